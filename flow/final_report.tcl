@@ -27,3 +27,10 @@ proc ::source {args} {
   }
   uplevel 1 [list ::regen_source {*}$args]
 }
+
+# The final step saves layout images through the GUI, which stops on the
+# clock tree's dummy loads (GUI-0111, a timing pin with no net) and never
+# returns. The images are not used, so the step sees a build without the GUI.
+proc ::ord::openroad_gui_compiled {} {
+  return 0
+}

@@ -112,8 +112,11 @@ module regen_cdc_fifo #(
     end
   end
 
+  // The word at the write pointer is not yet visible to the read side, so
+  // it is written on every edge while the FIFO has room. Its enable then
+  // depends on registered pointers only, not on wr_en and the logic behind it.
   always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
+    if (!wr_full) begin
       storage[wr_bin_q[ADDR_BITS-1:0]] <= wr_data;
     end
   end

@@ -28,6 +28,10 @@ source $constraint_dir/ports_converter.tcl
 source $constraint_dir/ports_axi.tcl
 source $constraint_dir/ports_scan.tcl
 
+# The tester's budgets on the functional ports in shift, so that the flow
+# repairs their hold paths on scan_clk as well.
+source $constraint_dir/ports_tester.tcl
+
 # ------------------------------------------------------------------------------
 #  Test controls
 # ------------------------------------------------------------------------------

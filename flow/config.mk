@@ -96,6 +96,7 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/detail_place.tcl
 
 # ------------------------------------------------------------------------------

@@ -22,7 +22,7 @@ STAGES = [
            "constraints/*.tcl"]),
     ("2", ["flow/floorplan.tcl", "flow/macros.tcl", "flow/pins.tcl", "flow/pdn.tcl",
            "flow/regions.tcl", "flow/tracks.tcl", "flow/fastroute.tcl", "flow/scan_replace.tcl"]),
-    ("3", ["flow/place.tcl", "flow/scan_stitch.tcl", "flow/detail_place.tcl"]),
+    ("3", ["flow/place.tcl", "flow/scan_stitch.tcl", "flow/resize.tcl", "flow/detail_place.tcl"]),
     ("4", ["flow/cts*.tcl", "flow/clock_report.tcl"]),
     ("5", ["flow/route*.tcl", "flow/antenna*.tcl"]),
     ("6", ["flow/final*.tcl"]),

@@ -1,0 +1,14 @@
+# ==============================================================================
+# resize.tcl : setup repair after placement buffering
+# ==============================================================================
+
+# Placement buffering splits every net above the fanout limit of 8 with the
+# smallest buffer, so high-fanout selects and clears reach their loads through
+# chains of 0.5 to 1 ns stages (the NCO operand load was at -6.6 ns). Setup
+# repair sizes those buffers up now, so that placement is judged on the
+# timing that the later stages keep. The margin covers the loss to
+# legalization and to the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -verbose
+report_wns
+report_tns

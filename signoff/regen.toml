@@ -9,10 +9,16 @@ patience = 4
 # clk_cfg runs at half the clk_core rate with rising edges aligned.
 related_clocks = [["clk_core", "clk_cfg"]]
 
+# The layout under sign-off is the ECO stage's output, which holds the routed
+# database of the flow with its last repairs.
+[vars]
+synth_results = "build/flow/results/ihp-sg13g2/regen/base"
+results       = "build/flow/results/ihp-sg13g2/regen/eco"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/regen/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/regen/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/regen/base/6_final.gds"
+synth = "$synth_results/1_2_yosys.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros

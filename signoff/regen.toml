@@ -109,3 +109,13 @@ reason = "scan flip-flops, chains and lockup latches are added in the flow after
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1) where a scan chain changes clock domain"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so the low response bit is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is one 32-bit word, so address bits 1:0 are ignored"

@@ -51,7 +51,7 @@ proc chain_is_scan_flop {inst} {
 }
 
 proc chain_is_latch {inst} {
-  return [string match sg13g2_dl* [[$inst getMaster] getName]]
+  return [string match {sg13g2_dl[hl]*} [[$inst getMaster] getName]]
 }
 
 proc chain_signal_inputs {inst} {

@@ -139,6 +139,30 @@ proc session_latencies {pin edge} {
   return $found
 }
 
+proc session_routed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# One extraction with the platform's rules serves every mode and corner. The
+# rules hold a single corner, so the slow and fast sessions read the same SPEF.
+proc session_extract {} {
+  lassign $::env(REGEN_CLOCK_EXTRACT) db_file spef_file
+  read_db $db_file
+  if {[session_routed_nets] == 0} {
+    puts "unrouted database, nothing to extract"
+    return
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $spef_file
+}
+
 proc session_main {} {
   upvar #0 tree_pins tree_pins sinks sinks tree_cells tree_cells corner_libs corner_libs clock_ports clock_ports
   lassign $::env(REGEN_CLOCK_SESSION) mode corner db_file spef_file result_file slew_clocks
@@ -170,9 +194,11 @@ proc session_main {} {
   if {$spef_file ne ""} {
     read_spef $spef_file
     puts $result [list note "parasitics from $spef_file"]
+  } elseif {[set routed [session_routed_nets]] > 0} {
+    puts $result [list unextracted $routed]
   } else {
     estimate_parasitics -placement
-    puts $result [list note "no SPEF for $corner, parasitics estimated from placement"]
+    puts $result [list note "unrouted database, parasitics estimated from placement"]
   }
 
   # ----------------------------------------------------------------------------
@@ -207,14 +233,17 @@ proc session_main {} {
     }
     dict for {clock times} $latencies {
       lassign $times early late
-      dict lappend groups [list $domain $clock] [list [expr {($early + $late) / 2.0}] $name]
+      dict lappend groups [list $domain $clock] [list $early $late $name]
     }
   }
+
+  # The earliest early and the latest late arrival bound the domain, as the
+  # timer's report_clock_latency gives them. Early and late differ by up to
+  # 0.3 ns at one pin on the routed tree, so a mean of the two understates both.
   dict for {key entries} $groups {
     lassign $key domain clock
-    set entries [lsort -real -index 0 $entries]
-    lassign [lindex $entries 0] first first_pin
-    lassign [lindex $entries end] last last_pin
+    lassign [lindex [lsort -real -index 0 $entries] 0] first - first_pin
+    lassign [lindex [lsort -real -index 1 $entries] end] - last last_pin
     set cells [expr {[dict exists $tree_cells $domain] ? [dict size [dict get $tree_cells $domain]] : 0}]
     puts $result [list group $domain $clock [llength $entries] $first $last $first_pin $last_pin $cells]
   }
@@ -253,6 +282,14 @@ proc session_main {} {
   close $result
 }
 
+if {[info exists ::env(REGEN_CLOCK_EXTRACT)]} {
+  if {[catch {session_extract} message]} {
+    puts "ERROR extraction: $message"
+    exit 1
+  }
+  exit 0
+}
+
 if {[info exists ::env(REGEN_CLOCK_SESSION)]} {
   if {[catch {session_main} message]} {
     puts "ERROR session: $message"
@@ -272,12 +309,13 @@ set constraints_dir constraints
 set modes {func shift capture}
 set corners {slow fast}
 set spef_files [dict create]
+set spef_all ""
 set jobs 3
 set timeout 1800
 set self_test 0
 set placed_db ""
 
-set usage "usage: check_clocks.tcl \[--db FILE\] \[--spef CORNER=FILE\]... \[--out DIR\] \[--constraints DIR\]
+set usage "usage: check_clocks.tcl \[--db FILE\] \[--spef \[CORNER=\]FILE\]... \[--out DIR\] \[--constraints DIR\]
        \[--modes LIST\] \[--corners LIST\] \[--skew-limit NS\] \[--insertion-limit NS\] \[--jobs N\]
        \[--timeout S\] \[--self-test \[--placed FILE\]\]"
 set arguments $argv
@@ -304,11 +342,11 @@ while {[llength $arguments] > 0} {
     --timeout         { set timeout $value }
     --placed          { set placed_db $value }
     --spef {
-      if {![regexp {^(\w+)=(.+)$} $value -> corner file]} {
-        puts $usage
-        exit 2
+      if {[regexp {^(\w+)=(.+)$} $value -> corner file]} {
+        dict set spef_files $corner $file
+      } else {
+        set spef_all $value
       }
-      dict set spef_files $corner $file
     }
     default {
       puts $usage
@@ -374,11 +412,22 @@ if {$self_test} {
   puts $handle "set_max_transition 0.01 -clock_path \[all_clocks\]"
   close $handle
 
+  set parasitics {}
+  if {$spef_all ne ""} {
+    lappend parasitics --spef $spef_all
+  }
+  dict for {corner file} $spef_files {
+    lappend parasitics --spef $corner=$file
+  }
+
   set cases [list \
-    tight_limits   [list --db $db_file --skew-limit 0.01 --insertion-limit 0.01] "skew over" \
-    no_tree        [list --db $placed_db] "no clock tree" \
-    missing_db     [list --db [file join $out_dir none.odb]] "cannot read" \
-    tight_slew     [list --db $db_file --constraints [file join $slew_dir constraints]] "slew over" \
+    tight_limits   [list --db $db_file {*}$parasitics --skew-limit 0.01 --insertion-limit 0.01] \
+                   {"skew over" "insertion over"} \
+    no_tree        [list --db $placed_db] {"no clock tree"} \
+    missing_db     [list --db [file join $out_dir none.odb]] {"cannot read"} \
+    missing_spef   [list --db $db_file --spef [file join $out_dir none.spef]] {"cannot read"} \
+    tight_slew     [list --db $db_file {*}$parasitics --constraints [file join $slew_dir constraints]] \
+                   {"slew over"} \
   ]
   foreach {name arguments expected} $cases {
     set command [list sh $script {*}$arguments --modes func --corners slow \
@@ -388,9 +437,12 @@ if {$self_test} {
     puts $handle $output
     close $handle
     set summary [lindex [lsearch -all -inline -regexp [split $output "\n"] {^\d+ passed, \d+ failed$}] end]
-    set named [expr {[string first $expected $output] >= 0}]
+    set named 1
+    foreach text $expected {
+      set named [expr {$named && [string first $text $output] >= 0}]
+    }
     puts [format "%-14s exit %s, %s" $name [expr {$status ? "non-zero" : "zero"}] $summary]
-    check_result [expr {$status != 0 && $named}] "self-test $name" "expected a failure naming '$expected'"
+    check_result [expr {$status != 0 && $named}] "self-test $name" "expected a failure naming [join $expected " and "]"
   }
   check_finish
 }
@@ -407,6 +459,9 @@ foreach corner $corners {
     check_finish
   }
   lappend inputs $kit_lib/sg13g2_stdcell/lib/[lindex [dict get $corner_libs $corner] 0].lib
+  if {$spef_all ne "" && ![dict exists $spef_files $corner]} {
+    dict set spef_files $corner $spef_all
+  }
   if {[dict exists $spef_files $corner]} {
     lappend inputs [dict get $spef_files $corner]
   }
@@ -419,7 +474,7 @@ foreach mode $modes {
   lappend inputs [file join $constraints_dir $mode.sdc]
 }
 if {[info exists env(FLOW_HOME)]} {
-  lappend inputs $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  lappend inputs $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 }
 foreach path $inputs {
   check_result [file readable $path] "input $path" "cannot read $path"
@@ -478,6 +533,32 @@ file mkdir $out_dir
 set report_file [file join $out_dir report.txt]
 set work_dir [file dirname [file normalize $constraints_dir]]
 set db_path [file normalize $db_file]
+
+# ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+
+set unextracted {}
+foreach corner $corners {
+  if {![dict exists $spef_files $corner]} {
+    lappend unextracted $corner
+  }
+}
+if {[llength $unextracted] > 0} {
+  set spef_file [file normalize [file join $out_dir extracted.spef]]
+  set ::env(REGEN_CLOCK_EXTRACT) [list $db_path $spef_file]
+  set status [catch {exec timeout $timeout openroad -no_init -no_splash -threads 1 -exit $script \
+    > [file join $out_dir extract.log] 2>@1} message]
+  unset ::env(REGEN_CLOCK_EXTRACT)
+  if {![check_result [expr {$status == 0}] "extraction" "$message, see [file join $out_dir extract.log]"]} {
+    check_finish
+  }
+  if {[file exists $spef_file]} {
+    foreach corner $unextracted {
+      dict set spef_files $corner $spef_file
+    }
+  }
+}
 
 set queue {}
 foreach mode $modes {
@@ -586,6 +667,9 @@ foreach mode $modes {
         note {
           lappend notes "$key: [lindex $line 1]"
         }
+        unextracted {
+          check_result 0 "$key parasitics" "[lindex $line 1] routed nets and no extracted parasitics"
+        }
         ideal {
           check_result 0 "$key clock [lindex $line 1]" "not propagated, the tree is not timed"
         }
@@ -651,8 +735,8 @@ report
 if {[info exists slew_note]} {
   report $slew_note
 }
-report [format "Skew limit %.3f ns, insertion delay limit %.3f ns, arrivals midway between early and late." \
-  $skew_limit $insertion_limit]
+report [format "Skew limit %.3f ns, insertion delay limit %.3f ns from the block pin." $skew_limit $insertion_limit]
+report "Insertion min is the earliest early arrival, max the latest late arrival, and skew their difference."
 report
 set format "%-8s %-6s %-6s %-9s %6s %8s %8s %8s %6s  %s"
 report [format $format mode corner domain clock sinks "min ns" "max ns" "skew ns" cells result]

@@ -171,6 +171,27 @@ foreach name {VDD VSS} {
   report_item supply_net/$name $ok "block pins and special wiring"
 }
 
+# ------------------------------------------------------------------------------
+# Setup slack at placement
+# ------------------------------------------------------------------------------
+
+# Placement is judged at the slow corner with the constraints' derates and
+# uncertainty and wire estimates from the placement. The bound is 5% of the
+# clk_core period.
+set placed_wns_limit -0.42
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+estimate_parasitics -placement
+set worst_path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+if {[llength $worst_path] == 0} {
+  report_item placed_wns 0 "no timed path found"
+} else {
+  set worst_path [lindex $worst_path 0]
+  set worst_slack [format %.3f [get_property $worst_path slack]]
+  set worst_end [get_full_name [get_property $worst_path endpoint]]
+  report_item placed_wns [expr {$worst_slack >= $placed_wns_limit}] \
+    "$worst_slack ns (at least $placed_wns_limit) at $worst_end"
+}
+
 puts "$passed passed, $failed failed"
 if {$failed > 0} {
   exit 1

@@ -2,17 +2,26 @@
 # checks.mk : the project's own checks
 # ==============================================================================
 
-RESULTS    ?= build/flow/results/ihp-sg13g2/regen/base
-PLACED_ODB ?= $(RESULTS)/3_place.odb
-FINAL_ODB  ?= $(RESULTS)/6_final.odb
-CHAINS     ?= $(RESULTS)/regen.chains
+# The flow's stages and the chains file stay in the base variant, and the ECO
+# writes the final database into the eco variant. Without a SPEF beside the
+# final database, the clock check extracts one with the platform's rules.
+BASE_RESULTS ?= build/flow/results/ihp-sg13g2/regen/base
+RESULTS      ?= build/flow/results/ihp-sg13g2/regen/eco
+PLACED_ODB   ?= $(BASE_RESULTS)/3_place.odb
+CHAINS       ?= $(BASE_RESULTS)/regen.chains
+FINAL_ODB    ?= $(RESULTS)/6_final.odb
+FINAL_V      ?= $(RESULTS)/6_final.v
+FINAL_GDS    ?= $(RESULTS)/6_final.gds
+FINAL_SPEF   ?= $(wildcard $(RESULTS)/6_final.spef)
+
 KIT_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIBS  := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(foreach m,RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
                 RM_IHPSG13_1P_512x16_c2_bm_bist,$(KIT_LIB)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
 .PHONY: occ-sim-rtl occ-sim-netlist fourstate-rtl fourstate-netlist check-placed \
-        check-floorplan check-chains check-clocks shift-sim picture self-tests check-placed-self-test
+        check-floorplan check-chains check-clocks shift-sim picture self-tests check-placed-self-test \
+        check-utilization check-topmetal2 own-checks signoff
 
 # ------------------------------------------------------------------------------
 # Simulations
@@ -22,13 +31,13 @@ occ-sim-rtl:
 	scripts/occ_sim/run_occ_sim.sh --out build/checks/occ_rtl rtl
 
 occ-sim-netlist:
-	scripts/occ_sim/run_occ_sim.sh --out build/checks/occ_netlist netlist $(RESULTS)/6_final.v
+	scripts/occ_sim/run_occ_sim.sh --out build/checks/occ_netlist netlist $(FINAL_V)
 
 fourstate-rtl:
 	scripts/fourstate/run_fourstate.sh --out build/checks/fourstate_rtl rtl
 
 fourstate-netlist:
-	scripts/fourstate/run_fourstate.sh --out build/checks/fourstate_netlist netlist $(RESULTS)/6_final.v
+	scripts/fourstate/run_fourstate.sh --out build/checks/fourstate_netlist netlist $(FINAL_V)
 
 shift-sim:
 	tclsh scripts/scan_shift_sim/run.tcl --db $(FINAL_ODB) --chains $(CHAINS) --out build/checks/shift
@@ -43,18 +52,21 @@ check-placed:
 	PLACED_ODB=$(PLACED_ODB) SDC_FILE=constraints/flow.sdc SLOW_LIBS="$(SLOW_LIBS)" \
 	  CHECK_LOG=build/flow/placed_logs.txt openroad -no_init -threads 4 -exit scripts/check_placed.tcl
 
-# A constraint on a port that does not exist and a clock left off every
-# register must both fail the placed-database check.
+# A constraint on a port that does not exist, a clock left off every
+# register and an output budget longer than the period must each fail the
+# placed-database check.
 check-placed-self-test:
 	mkdir -p build/checks
 	printf '%s\n' 'source constraints/flow.sdc' \
 	  'set_input_delay 1.0 -clock clk_core [get_ports no_such_port]' \
-	  'set_false_path -to [all_registers -data_pins]' > build/checks/bad_flow.sdc
+	  'set_false_path -to [all_registers -data_pins]' \
+	  'set_output_delay 20.0 -clock clk_cfg [get_ports s_axi_rdata*]' > build/checks/bad_flow.sdc
 	if PLACED_ODB=$(PLACED_ODB) SDC_FILE=build/checks/bad_flow.sdc SLOW_LIBS="$(SLOW_LIBS)" \
 	  openroad -no_init -threads 4 -exit scripts/check_placed.tcl > build/checks/bad_placed.log 2>&1; then \
 	  echo "check_placed passed a bad constraint file"; exit 1; fi
 	grep -q '^FAIL  sdc_names' build/checks/bad_placed.log
 	grep -q '^FAIL  check_setup' build/checks/bad_placed.log
+	grep -q '^FAIL  placed_wns' build/checks/bad_placed.log
 	echo "check_placed failed on the bad constraint file as it must"
 
 check-floorplan:
@@ -64,7 +76,13 @@ check-chains:
 	scripts/check_chains.tcl --db $(PLACED_ODB) --chains $(CHAINS)
 
 check-clocks:
-	scripts/check_clocks.tcl --db $(FINAL_ODB) --out build/checks/clocks
+	scripts/check_clocks.tcl --db $(FINAL_ODB) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) --out build/checks/clocks
+
+check-utilization:
+	scripts/check_utilization.tcl --db $(FINAL_ODB)
+
+check-topmetal2:
+	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --out build/checks/topmetal2
 
 picture:
 	$(PYTHON_EXE) scripts/layout_picture.py --db $(PLACED_ODB) --out runs/placed.png
@@ -78,27 +96,153 @@ self-tests: check-placed-self-test
 	scripts/fourstate/run_fourstate.sh --out build/checks/fourstate_self --self-test rtl
 	scripts/check_chains.tcl --self-test
 	scripts/check_floorplan.tcl --self-test
-	tclsh scripts/scan_shift_sim/run.tcl --self-test --out build/checks/shift_self
-	scripts/check_clocks.tcl --self-test --db $(RESULTS)/4_cts.odb --out build/checks/clocks_self
+	tclsh scripts/scan_shift_sim/run.tcl --self-test --db $(FINAL_ODB) --chains $(CHAINS) --out build/checks/shift_self
+	scripts/check_clocks.tcl --self-test --db $(FINAL_ODB) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) \
+	  --placed $(PLACED_ODB) --out build/checks/clocks_self
+	scripts/check_utilization.tcl --self-test --db $(FINAL_ODB)
+	$(PYTHON_EXE) scripts/check_topmetal2.py --self-test --out build/checks/topmetal2_self
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+OWN_CHECKS := occ-sim-rtl occ-sim-netlist shift-sim fourstate-rtl check-clocks check-utilization \
+              check-topmetal2
+OWN_LOGS   := build/checks/own
+
+# Every check runs, and the target fails at the end if any of them failed.
+own-checks:
+	rm -rf $(OWN_LOGS)
+	mkdir -p $(OWN_LOGS)
+	failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if (set -o pipefail; $(MAKE) --no-print-directory $$check 2>&1 | tee $(OWN_LOGS)/$$check.log); then \
+	    result=pass; \
+	  else \
+	    result=FAIL; failed=1; \
+	  fi; \
+	  printf '%-20s %s\n' $$check $$result >> $(OWN_LOGS)/summary.txt; \
+	done; \
+	echo "=== own checks"; cat $(OWN_LOGS)/summary.txt; \
+	exit $$failed
+
+# The flow runs first and the ECO after it, so their order is kept under -j.
+.NOTPARALLEL: signoff
+
+signoff: finish eco
+	mkdir -p build/checks
+	failed=0; \
+	(set -o pipefail; $(SIGNOFF) run $(CONFIG) -j 6 --out $(BUILD)/signoff/full 2>&1 | tee build/checks/signoff_full.log); \
+	verdict=$$(tail -n 1 build/checks/signoff_full.log); \
+	case "$$verdict" in \
+	  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) echo "signoff: $$verdict" ;; \
+	  *) echo "signoff: FAIL, the verdict is '$$verdict'"; failed=1 ;; \
+	esac; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	exit $$failed
 
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF     := build/handoff
-HANDOFF_RUN  = HANDOFF_DB=$(FINAL_ODB) HANDOFF_OUT=$(HANDOFF) openroad -no_init -threads 4 -exit scripts/handoff.tcl
+HANDOFF       := build/handoff
+HANDOFF_SELF  := build/checks/handoff_self
+SCANDEF       ?= $(dir $(CHAINS))regen.scandef
+HANDOFF_FROM   = $(FINAL_ODB) $(FINAL_GDS) $(FINAL_V) $(CHAINS) $(SCANDEF)
+HANDOFF_VIEWS  = regen.gds regen.lef regen.v regen_pg.v regen.chains regen.scandef \
+                 regen_slow.spef regen_typ.spef regen_fast.spef \
+                 regen_slow.lib regen_typ.lib regen_fast.lib \
+                 regen_func.sdc regen_shift.sdc regen_capture.sdc
 
-.PHONY: handoff
+# $(call handoff_run,TOOL,VARIABLES): one session of handoff.tcl, logged
+handoff_run = (set -o pipefail; $(2) HANDOFF_DB=$(FINAL_ODB) HANDOFF_OUT=$(HANDOFF) \
+                $(1) -no_init -threads 4 -exit scripts/handoff.tcl 2>&1 | tee -a $(HANDOFF)/check/handoff.log)
+
+.PHONY: handoff handoff-check-lib handoff-check-lef handoff-manifest handoff-self-test
+
 handoff:
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/regen.gds
-	cp $(CHAINS) $(RESULTS)/regen.scandef $(HANDOFF)/
-	HANDOFF_VIEW=lef $(HANDOFF_RUN)
-	HANDOFF_VIEW=netlist $(HANDOFF_RUN)
+	for input in $(HANDOFF_FROM); do \
+	  test -s $$input || { echo "handoff: $$input is missing or empty"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF)/check
+	rm -f $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS) MANIFEST) $(HANDOFF)/check/*
+
+	# Copies of the flow's results
+	cp $(FINAL_GDS) $(HANDOFF)/regen.gds
+	cp $(FINAL_V) $(HANDOFF)/regen.v
+	cp $(CHAINS) $(HANDOFF)/regen.chains
+	cp $(SCANDEF) $(HANDOFF)/regen.scandef
+
+	# Views written from the database, one session each
+	$(call handoff_run,openroad,HANDOFF_VIEW=lef)
+	$(call handoff_run,openroad,HANDOFF_VIEW=netlist)
 	for corner in slow typ fast; do \
-	  HANDOFF_VIEW=spef HANDOFF_CORNER=$$corner $(HANDOFF_RUN) || exit 1; \
-	  HANDOFF_VIEW=lib HANDOFF_CORNER=$$corner $(HANDOFF_RUN) || exit 1; \
+	  $(call handoff_run,openroad,HANDOFF_VIEW=spef HANDOFF_CORNER=$$corner) || exit 1; \
+	  $(call handoff_run,openroad,HANDOFF_VIEW=lib HANDOFF_CORNER=$$corner) || exit 1; \
 	done
 	for mode in func shift capture; do \
-	  HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode $(HANDOFF_RUN) || exit 1; \
+	  $(call handoff_run,openroad,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode) || exit 1; \
 	done
+
+	$(MAKE) --no-print-directory handoff-check-lib handoff-check-lef
+	grep '^handoff: regen' $(HANDOFF)/check/handoff.log > $(HANDOFF)/check/summary.txt
+	$(MAKE) --no-print-directory handoff-manifest
+
+handoff-check-lib:
+	mkdir -p $(HANDOFF)/check
+	for corner in slow typ fast; do \
+	  $(call handoff_run,sta,HANDOFF_VIEW=check_lib HANDOFF_CORNER=$$corner) || exit 1; \
+	done
+
+handoff-check-lef:
+	mkdir -p $(HANDOFF)/check
+	$(call handoff_run,openroad,HANDOFF_VIEW=check_lef)
+
+# Every view must be there and not empty, and the GDS must end in ENDLIB,
+# since it is copied while the flow may still be writing it.
+handoff-manifest:
+	cd $(HANDOFF) && for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	tail -c 4 $(HANDOFF)/regen.gds | od -An -tx1 | grep -q '00 04 04 00' || \
+	  { echo "handoff: regen.gds does not end in ENDLIB"; exit 1; }
+	cd $(HANDOFF) && { \
+	  printf '%-20s %12s  %s\n' view bytes sha256; \
+	  for view in $(HANDOFF_VIEWS); do \
+	    printf '%-20s %12s  %s\n' $$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1); \
+	  done; \
+	  printf '\n%-20s %12s  %s\n' source bytes sha256; \
+	  for source in $(abspath $(HANDOFF_FROM)); do \
+	    printf '%-20s %12s  %s\n  %s\n' $$(basename $$source) $$(stat -c %s $$source) \
+	      $$(sha256sum $$source | cut -d ' ' -f 1) $$source; \
+	  done; \
+	} > MANIFEST.part && mv MANIFEST.part MANIFEST
+	cat $(HANDOFF)/MANIFEST
+
+# A missing database, an empty view, an obstruction in the notch and a fast
+# view slower than the slow one must each stop the hand-off. The last two are
+# planted in copies of the views in $(HANDOFF).
+handoff-self-test:
+	rm -rf $(HANDOFF_SELF)
+	mkdir -p $(HANDOFF_SELF)/empty $(HANDOFF_SELF)/notch $(HANDOFF_SELF)/order
+	if $(MAKE) --no-print-directory handoff FINAL_ODB=$(HANDOFF_SELF)/missing.odb HANDOFF=$(HANDOFF_SELF)/views \
+	  > $(HANDOFF_SELF)/missing.log 2>&1; then echo "handoff passed without a database"; exit 1; fi
+	grep -q 'missing.odb is missing or empty' $(HANDOFF_SELF)/missing.log
+	cd $(HANDOFF_SELF)/empty && touch $(HANDOFF_VIEWS)
+	if $(MAKE) --no-print-directory handoff-manifest HANDOFF=$(HANDOFF_SELF)/empty \
+	  > $(HANDOFF_SELF)/empty.log 2>&1; then echo "handoff-manifest passed empty views"; exit 1; fi
+	grep -q 'regen.gds is missing or empty' $(HANDOFF_SELF)/empty.log
+
+	sed 's/^    LAYER Metal2 ;$$/&\n     RECT  1500 100 1510 110 ;/' $(HANDOFF)/regen.lef > $(HANDOFF_SELF)/notch/regen.lef
+	cp $(HANDOFF)/regen_typ.lib $(HANDOFF_SELF)/notch/
+	if $(MAKE) --no-print-directory handoff-check-lef HANDOFF=$(HANDOFF_SELF)/notch \
+	  > $(HANDOFF_SELF)/notch.log 2>&1; then echo "the LEF check passed an obstruction in the notch"; exit 1; fi
+	grep -q 'Metal2 obstruction 1500.0 100.0 1510.0 110.0 reaches into the notch' $(HANDOFF_SELF)/notch.log
+
+	cp $(HANDOFF)/regen_slow.lib $(HANDOFF)/regen_typ.lib $(HANDOFF_SELF)/order/
+	sed 's/^library (regen_slow)/library (regen_fast)/' $(HANDOFF)/regen_slow.lib > $(HANDOFF_SELF)/order/regen_fast.lib
+	if $(MAKE) --no-print-directory handoff-check-lib HANDOFF=$(HANDOFF_SELF)/order \
+	  > $(HANDOFF_SELF)/order.log 2>&1; then echo "the Liberty check passed a fast view as slow as the slow one"; exit 1; fi
+	grep -q 'clk_core to sym_ready is .* ns at fast, not below' $(HANDOFF_SELF)/order.log
+	echo "handoff failed on each planted fault as it must"

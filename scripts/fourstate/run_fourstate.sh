@@ -126,6 +126,14 @@ if [ "$mode" = rtl ]; then
   design=$out/regen_rtl.v
 else
   design=${sources[0]}
+
+  # The netlist's flops are the kit's primitives, which change Q in the same
+  # step as their clock, and the clock tree reaches them through different
+  # numbers of zero-delay buffers. Q is therefore given 1 ns, so that no flop
+  # or clock-gate latch sees a neighbour's new value at the edge.
+  sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #1 (\2, /' "${cell_models[0]}" > "$out/cells.v"
+  [ "$(grep -c 'buf #1 (Q' "$out/cells.v")" -gt 0 ] || give_up "no flop output found in ${cell_models[0]}"
+  cell_models[0]=$out/cells.v
 fi
 
 # ----------------------------------------------------------------------------

@@ -60,21 +60,21 @@ proc finish {} {
 # ------------------------------------------------------------------------------
 
 # Only flops count, since a lockup latch passes its bit in the same cycle.
-proc chain_lengths {file} {
-  set lengths [dict create]
+proc chain_flops {file} {
+  set flops [dict create]
   set channel [open $file r]
   set chain -1
   while {[gets $channel line] >= 0} {
     set words [regexp -all -inline {\S+} $line]
     if {[lindex $words 0] eq "chain"} {
       set chain [lindex $words 1]
-      dict set lengths $chain 0
+      dict set flops $chain {}
     } elseif {[string is integer -strict [lindex $words 0]] && $chain >= 0} {
-      dict incr lengths $chain
+      dict lappend flops $chain [lindex $words 1]
     }
   }
   close $channel
-  return $lengths
+  return $flops
 }
 
 # ------------------------------------------------------------------------------
@@ -109,17 +109,22 @@ proc cell_models {kit file} {
 # Netlist
 # ------------------------------------------------------------------------------
 
-# With a fault, one flop of chain 3 is taken out of the chain and its
-# neighbours joined, so the chain is one flop short.
-proc write_netlist {db_file file fault} {
+# A fault is given as two neighbouring flops of a chain. The second takes its
+# scan input from the net that feeds the first, so the chain is one flop
+# short. The names come from the chains file, because hold buffers on the
+# routed chains stop the chain tracer of check_chains.tcl.
+proc write_netlist {db_file file {fault {}}} {
   set script [file join [file dirname $file] write_netlist.tcl]
   set channel [open $script w]
   puts $channel "read_db $db_file"
-  if {$fault} {
-    puts $channel "set ::check_chains_library 1"
-    puts $channel "source [file normalize [file join $::here .. check_chains.tcl]]"
+  if {$fault ne {}} {
+    lassign $fault first second
     puts $channel "set block \[ord::get_db_block\]"
-    puts $channel "fault_bridge \$block \[fault_chain_flop \$block 3 100\]"
+    puts $channel "set first \[\$block findInst [list $first]\]"
+    puts $channel "set second \[\$block findInst [list $second]\]"
+    puts $channel "set net \[\[\$first findITerm SCD\] getNet\]"
+    puts $channel "\[\$second findITerm SCD\] disconnect"
+    puts $channel "\[\$second findITerm SCD\] connect \$net"
   }
   puts $channel "write_verilog $file"
   close $channel
@@ -149,14 +154,15 @@ proc simulate {netlist lengths name} {
 # ------------------------------------------------------------------------------
 
 if {[catch {
-  set lengths [chain_lengths $chains_file]
-  if {[dict size $lengths] != 8} {
-    error "$chains_file describes [dict size $lengths] chains"
+  set flops [chain_flops $chains_file]
+  if {[dict size $flops] != 8} {
+    error "$chains_file describes [dict size $flops] chains"
   }
+  set lengths [dict map {chain names} $flops {llength $names}]
   cell_models $kit $out_dir/cells.v
   if {$netlist eq ""} {
     set netlist $out_dir/regen_scan.v
-    write_netlist $db_file $netlist 0
+    write_netlist $db_file $netlist
   }
   lassign [simulate $netlist $lengths shift] status output
 } message]} {
@@ -184,7 +190,7 @@ if {$self_test} {
     finish
   }
   set status [catch {
-    write_netlist $db_file $out_dir/regen_broken.v 1
+    write_netlist $db_file $out_dir/regen_broken.v [lrange [dict get $flops 3] 99 100]
     lassign [simulate $out_dir/regen_broken.v $lengths broken] sim_status broken_output
   } message]
   if {$status} {

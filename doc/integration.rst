@@ -158,26 +158,143 @@ Ports                         Clock       External delay
 7 Hand-off views
 ================
 
-The views below are built from the routed database by ``make handoff``.
-Routing and the views are not finished, and their state is recorded in
-``runs/``.
+The views are built from the routed database by ``make handoff``, and each
+view that is written from the database comes from an OpenROAD session of its
+own with four threads. ``FINAL_ODB``, ``FINAL_GDS``, ``FINAL_V`` and
+``CHAINS`` name the database, the layout, the netlist and the chain file
+(from the flow's results by default, with ``regen.scandef`` beside the chain
+file), and ``HANDOFF`` names the output folder (``build/handoff`` by default).
+The target stops if an input or a view is missing or empty, or if a
+read-back check fails. It ends by writing ``MANIFEST``, which gives the size
+and SHA-256 of every view and of every input, with the input's path. ``make handoff-self-test``
+plants a missing database, an empty view, an obstruction in the notch and a
+fast Liberty view that is slower than the slow one, and each of them must
+stop the target.
 
-=====================  ==========================================================
-View                   Contents
-=====================  ==========================================================
-GDS                    final layout with the macros' own layouts
-LEF                    abstract with the L outline, the pins and the obstructions
-Liberty                one file for each corner (slow_1p08V_125C, typ_1p20V_25C
-                       and fast_1p32V_m40C)
-Netlist                final Verilog netlist with the scan chains
-SPEF                   parasitics extracted from the final layout
-SDC                    one set for each mode (``constraints/func.sdc``,
-                       ``shift.sdc`` and ``capture.sdc``)
-Scan chains            order of every chain, its ports, length and lockup latches
-=====================  ==========================================================
+The views and the way each is made are listed below. CORNER is ``slow``,
+``typ`` or ``fast`` (slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C), and
+MODE is ``func``, ``shift`` or ``capture``.
+
+===========  ======================  =====================================================
+View         File                    Made by
+===========  ======================  =====================================================
+GDS          ``regen.gds``           copy of the flow's ``6_final.gds``, with the SRAMs'
+                                     own layouts
+LEF          ``regen.lef``           ``write_abstract_lef`` with the notch cut out
+                                     (section 7.1)
+Netlist      ``regen.v``             copy of the flow's ``6_final.v`` (section 7.3)
+LVS netlist  ``regen_pg.v``          ``write_verilog -include_pwr_gnd`` without the fill
+                                     cells (section 7.3)
+SPEF         ``regen_CORNER.spef``   ``extract_parasitics`` with the platform's
+                                     ``IHP_rcx_patterns.rules`` (section 7.2)
+Liberty      ``regen_CORNER.lib``    ``write_timing_model``, one session for each corner
+                                     (section 7.2)
+SDC          ``regen_MODE.sdc``      ``write_sdc`` after ``constraints/MODE.sdc`` is read
+                                     (section 7.2)
+Scan chains  ``regen.chains``,       copies of the stitcher's files in the flow's results
+             ``regen.scandef``
+===========  ======================  =====================================================
 
 The kit characterizes its SRAMs for the fast corner at -55 C rather than
 -40 C, and the fast corner of the block uses those macro models.
+
+7.1 Abstract
+------------
+
+``write_abstract_lef`` gives the bounding box as the size of the block
+(``SIZE 2116.8 BY 1512``) and obstructs the notch on every layer, as if the
+block were a rectangle. The notch (x from 1,058.40 to 2,116.80 um, y from 0
+to 756.00 um) is therefore cut out of every obstruction, and an ``OVERLAP``
+obstruction of two rectangles describes the L. A placer that reads
+``OVERLAP`` keeps other cells out of the L only, so the converter interface
+can be placed in the notch. A tool that ignores ``OVERLAP`` takes the whole
+bounding box as the block. The remaining obstructions are the block's own
+shapes on Metal1 to TopMetal1, without bloat. TopMetal2 has none and is free
+for the chip grid.
+
+The pins of the abstract are listed below by edge. A signal pin on a
+horizontal edge is on Metal2, and one on a vertical edge is on Metal3.
+
+=======================  ====  =========  ==============================================
+Edge                     Pins  Layer      Ports
+=======================  ====  =========  ==============================================
+west                     17    Metal3     ``sym_``
+north                    131   Metal2     ``s_axi_``, ``scan_``, ``clk_core``, ``clk_cfg``,
+                                          ``rst_core_n``, ``rst_cfg_n``
+notch, horizontal edge   38    Metal2     ``res_``, ``clk_smp``, ``rst_smp_n``
+notch, vertical edge     37    Metal3     ``ref_``
+vertical straps          2     TopMetal1  ``VDD``, ``VSS``
+=======================  ====  =========  ==============================================
+
+The read-back loads the technology LEF and ``regen.lef`` into a new OpenROAD
+session with ``read_lef``. It checks that the ``OVERLAP`` rectangles leave
+exactly one notch, that no other obstruction reaches into it, that every
+signal pin lies on an edge of the L on the layer of that edge, that the
+supply pins are on TopMetal1 alone, and that the signal pins are exactly
+those of the typical Liberty view.
+
+7.2 Timing views
+----------------
+
+Each Liberty view is written in a session that holds only that corner's
+Liberty files (the platform's standard cells and the kit's SRAM views) and
+that corner's SPEF, because with several corners loaded the fast view takes
+the slow corner's delays. The session reads the SPEF before
+``constraints/func.sdc``, so that the port budgets are placed against the
+extracted tree, and the clocks are propagated. The model gives each clock
+pin's insertion delay as its minimum and maximum clock tree path, and
+``VDD`` and ``VSS`` are written as pg_pins on a voltage map of the corner's
+supply.
+
+``write_timing_model`` would count the driving cell of every input into
+each arc, the clock ports' included. The session therefore ignores the
+``set_driving_cell`` of ``constraints/environment.tcl``, and the chip's own
+drivers apply. On r03 the ``sg13g2_buf_4`` driver would have added about
+75 ps to the insertion delay and the clock-to-output delay of ``clk_core``
+at the fast corner. The 5% derates of the same file are part of the arcs.
+
+The parasitics follow sign-off. The nominal rules are extracted for every
+corner, and their capacitance is scaled by 1.12 for the slow corner (max RC)
+and by 0.88 for the fast corner (min RC), with the resistance unchanged.
+The SPEF views of r03 were compared once with sign-off's extraction. The
+typical one is the same file after the header, and the slow and fast ones
+give the same net capacitances within rounding.
+
+The read-back reads each Liberty view with ``read_liberty`` in OpenSTA,
+instantiates the block in a small netlist and reports two of its arcs. The
+clock-to-output delay must fall from slow to typ to fast. The setup of an
+input is its data path less the clock insertion, so it is negative here and
+rises towards the fast corner. The views of r03 gave the figures below
+(rise and fall, at the smallest load of the tables).
+
+=======  ===================  ===================  =========================
+Corner   ``clk_core``         ``clk_core`` to      ``s_axi_wdata[0]`` setup
+         insertion, max (ns)  ``sym_ready`` (ns)   to ``clk_cfg`` (ns)
+=======  ===================  ===================  =========================
+slow     2.147 / 2.342        2.67 / 2.63          -1.47 / -1.41
+typ      1.374 / 1.524        1.68 / 1.65          -0.95 / -0.91
+fast     0.968 / 1.041        1.12 / 1.11          -0.65 / -0.64
+=======  ===================  ===================  =========================
+
+The SDC views are written after each mode's SDC has been read on the
+database with the slow Liberty files and SPEF. Each port budget therefore
+names, as ``-reference_pin``, the register nearest the mean clock arrival of
+the built tree at the slow corner, and at other corners it follows that
+register's own latency. The read-back requires such budgets in every mode
+(392 in func and capture and 424 in shift for r03). The SDC views keep the
+driving cells. Read back once on r03 with the slow SPEF, the func and
+capture views gave sign-off's setup slack (-0.217 ns, 15 endpoints), and the
+shift view its output hold slack (-0.030 ns).
+
+7.3 Netlists
+------------
+
+``regen.v`` is the flow's ``6_final.v``, which is written without
+physical-only cells. It contains no fill cells (78,726 in the layout) and no
+antenna diodes (1,112 ``sg13g2_antennanp``), keeps the tie cells, and serves
+simulation and timing. ``regen_pg.v`` keeps the antenna diodes and the
+supply connections and leaves out only the fill cells, which contain no
+device, so it can be compared with ``regen.gds`` by LVS.
 
 8 Neighbours
 ============

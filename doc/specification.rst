@@ -365,8 +365,10 @@ command whose write response is still open when its handshake is cleared
 ends with ``SLVERR`` and is not carried out. ``RES_LATENCY`` is sent to the
 clk_smp side again after every reset (section 5). A core reset keeps the
 SRAM contents, so the coefficients survive it, and it restarts the
-scheduler from its start values. The other domains keep their state and
-their ports stay legal.
+scheduler from its start values. When ``CTRL.RUN`` stays set through a core
+reset, every pair restarts at rate ``RATE_NOM``, since the core sees
+``CTRL.RUN`` one cycle after the other register copies. The other domains
+keep their state and their ports stay legal.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``sym_ready``, ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are

@@ -254,9 +254,15 @@ module regen #(
   logic [5:0]  ring_delay_core;
   logic [17:0] lock_thresh_core;
   logic [15:0] timeout_core;
+  logic        copies_loaded;
 
+  // The copies hold their reset values in the first cycle after a core
+  // reset, so RUN reaches the units one cycle after the other copies. The
+  // units then take their start values, such as RATE_NOM, from loaded copies
+  // when RUN stayed set through the reset.
   always_ff @(posedge clk_core_g or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
+      copies_loaded    <= 1'b0;
       run_core         <= 1'b0;
       rolloff_core     <= 1'b0;
       loop_hold_core   <= 1'b0;
@@ -268,7 +274,8 @@ module regen #(
       lock_thresh_core <= 18'd1024;
       timeout_core     <= 16'd1000;
     end else begin
-      run_core         <= ctrl_run;
+      copies_loaded    <= 1'b1;
+      run_core         <= ctrl_run && copies_loaded;
       rolloff_core     <= ctrl_rolloff;
       loop_hold_core   <= ctrl_loop_hold;
       rate_nom_core    <= rate_nom;

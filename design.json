@@ -77,8 +77,8 @@
       "+test=underrun +case=underrun",
       "+test=reset_core +case=workload +seed=3 +samples=120",
       "+test=reset_cfg +case=clamp +seed=4 +samples=120",
-      "+test=reset_smp +case=latency4 +seed=5 +samples=120",
-      "+test=reset_all +case=workload +seed=6 +samples=120",
+      "+test=reset_smp +case=rowedge +seed=5 +samples=120 +loop_case=latency4",
+      "+test=reset_all +case=saturate +seed=6 +samples=120",
       "+test=axi +seed=7",
       "+test=latency +case=latency14 +seed=8 +smp_drift_ppm=2000",
       "+test=scan +case=workload +seed=9 +samples=120",

@@ -50,23 +50,25 @@ Case           Contents                                        Read by
 ``workload``   roll-off set 0, ``RES_LATENCY`` 2, closed loop  ``workload``,
                                                                ``pauses``,
                                                                ``reset_core``,
-                                                               ``reset_all``,
                                                                ``scan``
 ``hold``       ``LOOP_HOLD``, every phase visited, outputs of  ``coef``
                the other roll-off set as well
 ``rolloff1``   roll-off set 1, closed loop                     ``backlog``
 ``latency4``   ``RES_LATENCY`` 4, closed loop                  ``reset_smp``
 ``latency14``  ``RES_LATENCY`` 14, closed loop                 ``latency``
-``saturate``   rows at 1.6 times the prototype, outputs        none
+``saturate``   rows at 1.6 times the prototype, outputs        ``reset_all``
                saturate
 ``underrun``   ``LOOP_HOLD``, symbols released late, deficits  ``underrun``
                up to 63 and a restart
 ``clamp``      integrator saturation and a rate clamped at 0   ``reset_cfg``
+``rowedge``    ``LOOP_HOLD``, ``RATE_NOM`` 0x802A_AAAB         ``reset_smp``
 =============  ==============================================  ===============
 
-No bench run reads the ``saturate`` case, so the output saturation of
-specification section 3.4 is not yet compared between the RTL and the model.
-The model's self-test checks the rule in the model only.
+``RATE_NOM`` of the ``rowedge`` case is 0x802A_AAAB, whose low 23 bits times
+three are 2^23 + 1. Every third fetch therefore steps to just past a row
+boundary, by one more LSB each time, and a phase that falls 512 or more short
+of the model's reads the row before. The ``reset_all`` run compares five
+saturated values of the ``saturate`` case within its 120 samples.
 
 3 Testbench
 ===========
@@ -102,7 +104,8 @@ Run             Case           Other arguments       Covers
                                                      symbols and residuals for pair indices 6
                                                      and 7, the open-loop flag after
                                                      ``TIMEOUT`` without residuals and its W1C
-                                                     clear
+                                                     clear, the edges of the flag's read and
+                                                     clear at ``TIMEOUT`` 40 and 41
 ``coef``        ``hold``                             both sets loaded through the staging
                                                      registers and read back, read commands at
                                                      gaps of 0 to 11 cycles with ``STATUS``
@@ -118,21 +121,26 @@ Run             Case           Other arguments       Covers
                                                      full and full, ``SLVERR`` for a command in
                                                      the reset, registers and coefficients kept,
                                                      a symbol in the first cycle after release,
-                                                     a core reset with ``RUN`` set
+                                                     a core reset with ``RUN`` set and
+                                                     ``RATE_NOM`` away from its reset value, rates
+                                                     and lock bits after the restart
 ``reset_cfg``   ``clamp``      seed 4, 120 samples   a start after the rings ran dry with
                                                      ``RUN`` cleared, register reset alone at the
                                                      three FIFO levels, a read presented across
                                                      the release, reset values, integrator
-                                                     saturation and the rate clamp
-``reset_smp``   ``latency4``   seed 5, 120 samples   converter-side reset alone at the three
-                                                     FIFO levels, residuals ignored in the
-                                                     reset, core state kept, egress resumed in
-                                                     pair order, a residual held until its
-                                                     pair's last fetch of the new credit window
-``reset_all``   ``workload``   seed 6, 120 samples   a core, register or both resets at each
+                                                     saturation and the rate clamp, rates and
+                                                     lock bits after the restart
+``reset_smp``   ``rowedge``,   seed 5, 120 samples,  converter-side reset alone with the FIFO
+                ``latency4``   ``loop_case``         half full, empty and full, residuals ignored
+                                                     in the reset, core state kept, the stream
+                                                     compared exactly across each reset, then on
+                                                     ``latency4`` an owed residual dropped and
+                                                     the rates after a reset in traffic
+``reset_all``   ``saturate``   seed 6, 120 samples   a core, register or both resets at each
                                                      cycle of a command's crossing, a
                                                      half-staged row, all resets together at the
-                                                     minimum length in traffic
+                                                     minimum length in traffic, saturated
+                                                     outputs
 ``axi``         none           seed 7                reset values, writable fields, read-only
                                                      registers, byte strobes, channel order,
                                                      address bits 1:0, unmapped addresses,
@@ -160,6 +168,35 @@ The ports cannot produce a residual backlog of one pair without a protocol
 error, so the ``backlog`` run reaches it only through a deliberately lost
 residual. The lossy pair is then one sample short, and only its pair order
 is checked.
+
+A converter-side reset flushes the samples that each pair had fetched and
+the converter had not taken, and the pair resumes at its next fetch. With
+the loops held the stream then goes on as the case does, so ``reset_smp``
+compares it exactly from the first sample after the reset. The bench knows
+the number of flushed fetches at each level, as listed below.
+
+==========  =========================================  ==========================
+FIFO level  Converter before the reset                 Fetches flushed per pair
+==========  =========================================  ==========================
+half full   stopped at a pair boundary, grants used    4 (``GRANT_LEAD``)
+empty       drained with residuals withheld            0
+full        stopped from the start                     33 in all, from pair 0
+==========  =========================================  ==========================
+
+The full level holds 33 fetches because the sample in the egress register has
+been read by the clk_smp side and no longer takes a credit.
+
+The edge at which an open-loop fetch sets its flag is not given by the
+specification, so ``pauses`` judges the W1C rule by moving the event instead.
+With ``RES_LATENCY`` 1 and the converter stopped, pairs 0, 1 and 2 are issued
+open loop once each after the credit window, and one more ``TIMEOUT`` cycle
+moves the event of pair ``p`` by ``p + 1`` core cycles. A read samples at a
+clk_cfg edge and the clear acts at the first core edge of a clk_cfg cycle, so
+the two group the core edges in opposite pairs. For an odd move of pairs 0
+and 2, the first read that sees the flag and the last clear that leaves it
+set must therefore move by amounts that differ by exactly one clk_cfg cycle.
+Each read and clear is placed on a chosen clk_cfg edge after the ``RUN``
+write, after a core reset that restarts the block.
 
 4 Project scripts
 =================
@@ -242,9 +279,9 @@ Specification                          Checked by
 3.2 Consumption, underrun, deficit     ``underrun``, ``reset_cfg``, model
                                        self-test
 3.3 NCO                                every bit-exact run, model self-test
-3.4 Coefficients and filter            every bit-exact run, ``coef``, model
-                                       self-test, output saturation not run
-                                       on the RTL
+3.4 Coefficients and filter            every bit-exact run, ``coef``,
+                                       ``reset_all`` (saturation), model
+                                       self-test
 3.5 Slope sign                         every closed-loop run, ``latency``,
                                        ``reset_smp``
 3.6 Scheduling and credit window       ``workload``, ``latency``, ``reset_smp``,
@@ -252,8 +289,10 @@ Specification                          Checked by
                                        (lost residual)
 3.7 Timing loop                        every closed-loop run, ``reset_cfg``
                                        (saturation and clamp), ``coef`` and
-                                       ``underrun`` (``LOOP_HOLD``), model
-                                       self-test, RTL assertion of the update
+                                       ``underrun`` (``LOOP_HOLD``), the lock
+                                       count after a restart in ``reset_core``
+                                       and ``reset_cfg``, model self-test, RTL
+                                       assertion of the update
 3.8 Coefficient access                 ``coef``, ``axi``, ``reset_all``,
                                        ``scan``
 3.9 Egress                             ``workload``, ``pauses``
@@ -298,11 +337,15 @@ The results so far are listed below, each with the run that gave it.
 =====================  ==============================  ==========================================
 Check                  Scope                           Result
 =====================  ==============================  ==========================================
-``signoff``            RTL, with ``--only              bench 18 of 18 items,
-                       lock,design,bench,coverage,     ``bench_egress_msps`` 100, coverage
-                       mutants``                       99.8% of lines and 99.2% of branches,
-                                                       mutants 26 of 30 over all modules and 17
-                                                       of 20 in control logic (bars 26 and 14)
+``signoff``            RTL, with ``--only              bench 17 of 18 items, ``reset_core``
+                       lock,design,bench,coverage,     fails on the miss below, and coverage and
+                       mutants``                       mutants cannot run while a run fails,
+                                                       ``bench_egress_msps`` 100
+``signoff``            RTL, the same checks but        bench 18 of 18 items, coverage 100% of
+                       ``lock``, on a copy of the      lines and 99.4% of branches, mutants 27 of
+                       tree whose ``reset_core`` run   30 over all modules and 18 of 20 in
+                       expects ``RATE`` at             control logic (bars 26 and 14), 12 runs
+                       ``RATE_NOM`` 0x8000_0000        in 2.4 s
 model                  ``--self-test`` and             ``SELF-TEST PASS`` (17 checks, each of the
                        ``--write``                     five faulty variants caught), cases
                                                        written again identical to
@@ -319,22 +362,40 @@ model                  ``--self-test`` and             ``SELF-TEST PASS`` (17 ch
 ``self-tests``         every own check                 each fails on its planted fault
 =====================  ==============================  ==========================================
 
-The clock figures are pre-route estimates. The four surviving mutants of
-the full draw are listed below with the reason that the bench does not
-catch them.
+The clock figures are pre-route estimates.
+
+One check fails on the present RTL and is kept as a miss. After a core
+reset with ``RUN`` left set, every ``RATE`` reads 0x8000_0000, the reset value
+of the rate flops, instead of ``RATE_NOM``, which is the start value of
+specification section 3.6 that a core reset restarts from. The ``reset_core``
+run writes ``RATE_NOM`` 0x7FFF_C000 before that reset. With the loops held
+the rate then stays wrong until ``RUN`` is cleared.
+
+The surviving mutants of both draws are listed below with the reason that
+the bench does not catch them.
 
 ======================================================  ==============================================
 Survivor                                                Reason
 ======================================================  ==============================================
-the open-loop flag cleared one core cycle later         not visible at the ports
-``u_nco.rate`` without reset                            reloaded from ``RATE_NOM`` before any read can
-                                                        complete
-a rate bit on the FIFO-reset path                       reached only by a held-loop case at a chosen
-                                                        ``RATE_NOM``, which is not written yet
-the end test of the credit window (one count bit)       a residual held in the window was the only
-                                                        test, and residuals owed from before a reset
-                                                        are now dropped, so no kept residual can
-                                                        wait in the window
+the end test of the credit window (one count bit)       a residual reaches the loop at most two cycles
+                                                        before its pair's last window fetch, and its
+                                                        update takes five, so a window that ends a
+                                                        round or two early only moves the cycle of
+                                                        the first gated fetch
+``u_filter.product_q`` without reset                    loaded in every cycle and read only for a
+                                                        fetch in S5, so its reset value never reaches
+                                                        a port
+``u_nco.rate`` without reset                            the core clock runs through a core reset with
+                                                        ``RUN`` low, so the rate is loaded from the
+                                                        ``RATE_NOM`` copy, whose reset value is the
+                                                        same
+a residual taken one cycle after the last of its pair   needs two residuals of one pair next to each
+                                                        other in the FIFO, which the ports give only
+                                                        after five residuals of a round are lost,
+                                                        and after such losses the specification lets
+                                                        a full FIFO lose more
+the coefficient read enable held on                     extra reads in cycles with neither a fetch
+                                                        nor a read command, whose data no stage uses
 ======================================================  ==============================================
 
 The bench on the netlists (``gatesim``), ``occ-sim-netlist``,

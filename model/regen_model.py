@@ -466,6 +466,11 @@ CASES = {
               "with deficits of 1 to 20, one pair to a deficit of 63 and a restart",
         registers=dict(ctrl=CTRL_LOOP_HOLD, loop_gain=LOOP_GAIN, ring_delay=UNDERRUN_RING_DELAY),
         samples=300, levels=QAM16, seed=600, releases=UNDERRUN_RELEASES),
+    "rowedge": dict(
+        title="LOOP_HOLD set, RATE_NOM 0x802A_AAAB, whose step puts every third fetch "
+              "just past a row boundary, so that a rate short by 512 or more reads the row before",
+        registers=dict(ctrl=CTRL_LOOP_HOLD, rate_nom=0x802A_AAAB, loop_gain=LOOP_GAIN),
+        samples=300, levels=QAM16, seed=900),
     "clamp": dict(
         title="RATE_NOM 0x4000_0000, KP and KI 15, random large residuals, "
               "integrator saturation and rate clamp at 0, pairs identical",

@@ -487,6 +487,7 @@ module regen_tb;
   int          res_drop     [NUM_PAIRS];
   int          res_dropped;
   int          exact_until  [NUM_PAIRS];
+  int          exact_shift  [NUM_PAIRS];
   bit          inject_pending;
   logic [35:0] inject_line;
 
@@ -510,6 +511,7 @@ module regen_tb;
   task automatic check_sample(input int index, input logic [35:0] sample);
     logic [35:0] expected;
     logic [35:0] other;
+    int          line;
     int          row;
     bit          is_new;
     bit          is_old;
@@ -517,16 +519,21 @@ module regen_tb;
     expected = exp_mem[index];
     other    = alt_mem[index];
     case (compare_mode)
+
+      // a flushed stream resumes at each pair's next fetch of the case
       CMP_EXACT: begin
+        line = index + NUM_PAIRS * exact_shift[index % NUM_PAIRS];
         if (index / NUM_PAIRS >= exact_until[index % NUM_PAIRS]) begin
           if (sample[34:32] != 3'(index % NUM_PAIRS)) begin
             mismatches++;
             fail($sformatf("sample %0d from pair %0d out of pair order", index, sample[34:32]));
           end
-        end else if (sample != expected) begin
+        end else if (line >= NUM_PAIRS * num_samples) begin
+          fail($sformatf("sample %0d of pair %0d lies beyond the case", line / NUM_PAIRS, index % NUM_PAIRS));
+        end else if (sample != exp_mem[line]) begin
           mismatches++;
           fail($sformatf("sample %0d (pair %0d, index %0d): got %h expected %h",
-                         index, index % NUM_PAIRS, index / NUM_PAIRS, sample, expected));
+                         index, index % NUM_PAIRS, line / NUM_PAIRS, sample, exp_mem[line]));
         end
       end
 
@@ -708,6 +715,7 @@ module regen_tb;
       carry_count[pair] = 0;
       carry_base[pair]  = 0;
       carry_loud[pair]  = 0;
+      exact_shift[pair] = 0;
     end
   endtask
 
@@ -1004,6 +1012,67 @@ module regen_tb;
     reg_read(address, data);
     if (data !== expected)
       fail($sformatf("%s at %h reads %h, expected %h", label, address, data, expected));
+  endtask
+
+  // Accesses whose handshake falls on a chosen clk_cfg edge, counted from
+  // the start of the run. The slave must be idle one cycle ahead.
+  int cfg_edges;
+
+  always @(posedge clk_cfg)
+    cfg_edges++;
+
+  task automatic write_at_edge(input logic [11:0] address, input logic [31:0] data, input int edge_number);
+    bit b_done;
+
+    if (cfg_edges >= edge_number)
+      fail($sformatf("write to %h planned for cfg edge %0d at edge %0d", address, edge_number, cfg_edges));
+    while (cfg_edges < edge_number - 1)
+      cfg_tick();
+    s_axi_awaddr  = address;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = 4'hf;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    s_axi_bready  = 1'b1;
+    if (!s_axi_awready || !s_axi_wready)
+      fail($sformatf("write to %h not taken at cfg edge %0d", address, edge_number));
+    cfg_tick();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    b_done        = 1'b0;
+    for (int cycle = 0; cycle < 20 && !b_done; cycle++) begin
+      b_done = s_axi_bvalid;
+      if (b_done && s_axi_bresp != OKAY)
+        fail($sformatf("write to %h at cfg edge %0d answered %0d", address, edge_number, s_axi_bresp));
+      cfg_tick();
+    end
+    if (!b_done)
+      fail($sformatf("write to %h at cfg edge %0d never answered", address, edge_number));
+  endtask
+
+  task automatic read_at_edge(input logic [11:0] address, input int edge_number, output logic [31:0] data);
+    bit r_done;
+
+    if (cfg_edges >= edge_number)
+      fail($sformatf("read of %h planned for cfg edge %0d at edge %0d", address, edge_number, cfg_edges));
+    while (cfg_edges < edge_number - 1)
+      cfg_tick();
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready  = 1'b1;
+    if (!s_axi_arready)
+      fail($sformatf("read of %h not taken at cfg edge %0d", address, edge_number));
+    cfg_tick();
+    s_axi_arvalid = 1'b0;
+    r_done        = 1'b0;
+    data          = 32'h0;
+    for (int cycle = 0; cycle < 20 && !r_done; cycle++) begin
+      r_done = s_axi_rvalid;
+      data   = s_axi_rdata;
+      cfg_tick();
+    end
+    if (!r_done)
+      fail($sformatf("read of %h at cfg edge %0d never answered", address, edge_number));
   endtask
 
   // Pair indices NUM_PAIRS and above exist in the map and read as 0.
@@ -1478,10 +1547,12 @@ module regen_tb;
       fail($sformatf("%s egress %0.3f MS/s is below 99.5", label, msps));
   endtask
 
-  // Rate of one pair after count residuals of the stream that followed a
-  // reset, from the given integrator. Each sign comes from the samples that
-  // the converter received, with y(-1) taken as 0.
-  function automatic logic [31:0] carry_expect(input int pair, input int count, input longint start);
+  // Rate and lock count of one pair after count residuals of the stream that
+  // followed a reset, from the given integrator and a lock count of 0. Each
+  // sign comes from the samples that the converter received, with y(-1)
+  // taken as 0.
+  function automatic logic [31:0] carry_expect(input int pair, input int count, input longint start,
+                                               output int lock);
     logic [31:0] now;
     logic [31:0] old;
     logic [31:0] residual;
@@ -1493,6 +1564,7 @@ module regen_tb;
 
     integ = start;
     rate  = rate_nom;
+    lock  = 0;
     for (int index = 0; index < count; index++) begin
       now      = carry_sample[pair][index + 1];
       old      = index >= 1 ? carry_sample[pair][index - 1] : 32'h0;
@@ -1502,6 +1574,10 @@ module regen_tb;
       error    = (sign_i ? -longint'($signed(residual[31:16])) : longint'($signed(residual[31:16])))
                + (sign_q ? -longint'($signed(residual[15:0])) : longint'($signed(residual[15:0])));
       rate     = loop_update(integ, error);
+      if ((error < 0 ? -error : error) < longint'(lock_thresh))
+        lock = lock < 64 ? lock + 1 : 64;
+      else
+        lock = 0;
     end
     return rate;
   endfunction
@@ -1515,6 +1591,7 @@ module regen_tb;
     logic [31:0] rate;
     logic [31:0] expected;
     longint      integ [NUM_PAIRS];
+    logic [7:0]  lock_bits;
     int          lock;
     int          quiet;
     int          base;
@@ -1628,12 +1705,23 @@ module regen_tb;
     reg_read(REG_FLAGS, data);
     if (data[15:8] != 8'h00)
       fail($sformatf("%s: FLAGS %h, open loop after the restart", label, data));
+    lock_bits = 8'h00;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-      expected = carry_expect(pair, fetched - res_latency, integ[pair]);
+      expected = carry_expect(pair, fetched - res_latency, integ[pair], lock);
+      lock_bits[pair] = (lock == 64);
       reg_read(REG_RATE + 12'(4 * pair), rate);
       if (rate != expected)
         fail($sformatf("%s: RATE%0d %h after %0d new residuals, expected %h", label, pair, rate,
                        fetched - res_latency, expected));
+    end
+
+    // Lock counts restart with the core or with RUN. They run on through a
+    // converter-side reset from a count that the bench does not know.
+    if (domain != 2) begin
+      reg_read(REG_STATUS, data);
+      if (data[7:0] != lock_bits)
+        fail($sformatf("%s: STATUS lock %h after %0d new residuals, expected %h", label, data[7:0],
+                       fetched - res_latency, lock_bits));
     end
     note($sformatf("%s: FLAGS %h, RATE%0d %h after %0d new residuals", label, data, NUM_PAIRS - 1, rate,
                    fetched - res_latency));
@@ -1769,6 +1857,102 @@ module regen_tb;
     if (data[8])
       fail($sformatf("FLAGS %h: open-loop flag of pair 0 not cleared by W1C", data));
     axi_random_ready = 1'b0;
+
+    open_loop_edges();
+  endtask
+
+  // One start with no residual and the converter stopped. Pairs 0, 1 and 2
+  // are issued open loop once each, TIMEOUT + 1 cycles apart from the end of
+  // the credit window, and then the credit is spent. The access to the flag
+  // of the given pair falls offset cfg cycles after the RUN write. A clear is
+  // judged by a read long after the event.
+  task automatic open_loop_trial(input int pair, input int timeout, input int offset, input bit clear,
+                                 output bit seen);
+    logic [31:0] data;
+    int          start;
+
+    reg_write(REG_CTRL, 32'h0);
+    reset_pulse(1'b1, 1'b0, 1'b0, 110.0);
+    core_cycles(8);
+    reg_write(REG_TIMEOUT, 32'(timeout));
+    start = cfg_edges + 4;
+    write_at_edge(REG_CTRL, CTRL_RUN, start);
+    if (clear) begin
+      write_at_edge(REG_FLAGS, 32'h100 << pair, start + offset);
+      core_cycles(3 * timeout + 100);
+      reg_read(REG_FLAGS, data);
+    end else begin
+      read_at_edge(REG_FLAGS, start + offset, data);
+    end
+    seen = data[8 + pair];
+  endtask
+
+  // Open-loop events against the FLAGS read and clear, at TIMEOUT T and
+  // T + 1, which moves the event of pair p by p + 1 core cycles. A read
+  // samples at a clk_cfg edge, so it sees an event at that edge and one at
+  // the next core edge from the same read on. The clear acts at the first
+  // core edge of a clk_cfg cycle, and an event at that edge or the next one
+  // is kept, so the clear pairs the core edges the other way. For an odd
+  // move the first read that sees the event and the last clear that keeps
+  // it therefore move by amounts that differ by exactly one cfg cycle.
+  task automatic open_loop_edges();
+    int  base;
+    int  first_read [2];
+    int  last_clear [2];
+    int  timeout;
+    int  moved_read;
+    int  moved_clear;
+    bit  seen;
+
+    conv_on    = 1'b0;
+    ready_mode = READY_LOW;
+    res_on     = 1'b0;
+    dec_on     = 1'b0;
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_RES_LATENCY, 32'd1);
+    for (int pair = 0; pair <= 2; pair += 2) begin
+      for (int step = 0; step < 2; step++) begin
+        timeout = 40 + step;
+
+        // credit window of 30 fetches from the fourth core edge after RUN
+        base = (34 + timeout + pair * (timeout + 1)) / 2;
+        first_read[step] = NEVER;
+        for (int offset = base - 4; offset <= base + 6 && first_read[step] == NEVER; offset++) begin
+          open_loop_trial(pair, timeout, offset, 1'b0, seen);
+          if (seen && offset == base - 4)
+            fail($sformatf("TIMEOUT %0d: open-loop flag of pair %0d already set at %0d", timeout, pair, offset));
+          if (seen)
+            first_read[step] = offset;
+        end
+        last_clear[step] = NEVER;
+        if (first_read[step] == NEVER) begin
+          fail($sformatf("TIMEOUT %0d: no open-loop flag of pair %0d within %0d cfg cycles of RUN", timeout,
+                         pair, base + 6));
+          return;
+        end
+
+        for (int offset = first_read[step] - 6; offset <= first_read[step] + 1; offset++) begin
+          open_loop_trial(pair, timeout, offset, 1'b1, seen);
+          if (!seen && offset == first_read[step] - 6)
+            fail($sformatf("TIMEOUT %0d: a clear at %0d removed a later open-loop event of pair %0d", timeout,
+                           offset, pair));
+          if (seen)
+            last_clear[step] = offset;
+        end
+        if (last_clear[step] >= first_read[step])
+          fail($sformatf("TIMEOUT %0d: a clear after the first read of pair %0d's flag left it set", timeout,
+                         pair));
+        note($sformatf("TIMEOUT %0d, pair %0d: flag first read at %0d, last kept by a clear at %0d", timeout, pair,
+                       first_read[step], last_clear[step]));
+      end
+
+      moved_read  = first_read[1] - first_read[0];
+      moved_clear = last_clear[1] - last_clear[0];
+      if (moved_read + moved_clear != pair + 1 || moved_read - moved_clear > 1 || moved_clear - moved_read > 1
+          || moved_read == moved_clear)
+        fail($sformatf("pair %0d event %0d cycles later: first read moved %0d, last kept clear %0d", pair,
+                       pair + 1, moved_read, moved_clear));
+    end
   endtask
 
   // 3. coefficient access during traffic
@@ -2034,11 +2218,16 @@ module regen_tb;
 
     // Core reset with RUN left set and the converter stopped. The scheduler
     // restarts from its start values and no residual can update a rate.
+    // RATE_NOM is moved off its reset value first, so that a rate left at
+    // the reset value shows.
     dec_hold = 1'b1;
+    reg_write(REG_RATE_NOM, 32'h7fff_c000);
     reset_pulse(1'b1, 1'b0, 1'b0, 110.0);
     core_cycles(40);
     for (int pair = 0; pair < NUM_PAIRS; pair++)
-      reg_expect(REG_RATE + 12'(4 * pair), rate_nom, $sformatf("RATE%0d after a core reset with RUN set", pair));
+      reg_expect(REG_RATE + 12'(4 * pair), 32'h7fff_c000,
+                 $sformatf("RATE%0d after a core reset with RUN set", pair));
+    reg_write(REG_RATE_NOM, rate_nom);
     reg_read(REG_STATUS, data);
     if (data[7:0] != 8'h00)
       fail($sformatf("STATUS %h: lock kept through a core reset", data));
@@ -2096,27 +2285,77 @@ module regen_tb;
     reset_with_converter(1);
   endtask
 
+  // Converter stopped at a pair boundary until the grants run out, so that
+  // every pair has fetched GRANT_LEAD samples beyond those taken.
+  task automatic stop_at_boundary();
+    stop_at = NUM_PAIRS * (taken / NUM_PAIRS + 2);
+    wait_taken(stop_at, 100);
+    core_cycles(64);
+  endtask
+
   // 7. converter-side reset alone at each FIFO level, then RES_LATENCY
+  //
+  // The levels run on a case with the loops held, so that the stream after
+  // each reset goes on exactly as the case does. A reset flushes each
+  // pair's fetched samples that were not yet taken, and the pair resumes at
+  // its next fetch. The order is half full, empty, then full.
   task automatic run_reset_smp();
     logic [31:0] data;
     logic [31:0] previous_rate;
     logic [31:0] rate;
-    longint      integ;
+    logic [31:0] flags;
     string       label;
+    string       loop_case;
     int          resumed;
     int          held;
+    int          level;
+    int          flushed;
 
+    if (!$value$plusargs("loop_case=%s", loop_case) || !case_ctrl[2]) begin
+      fail("reset_smp needs a LOOP_HOLD case and a closed-loop +loop_case");
+      finish_run();
+    end
     program_case(1'b0);
     load_rows(1'b0);
     start_case(READY_HIGH, CMP_EXACT);
-    for (int level = 0; level < 3; level++) begin
+    for (int step = 0; step < 3; step++) begin
+      level = step == 0 ? 1 : (step == 1 ? 0 : 2);
       label = $sformatf("smp reset at FIFO level %0d", level);
       note(label);
       wait_taken(taken + NUM_PAIRS * 24, 100);
-      compare_mode = CMP_NONE;
-      fifo_level(level);
 
-      // residuals during the reset are ignored
+      // every fetched sample taken, or GRANT_LEAD per pair held, or 33 held
+      case (level)
+        0: begin
+          stop_at_boundary();
+          res_on  = 1'b0;
+          stop_at = NEVER;
+          wait_taken(taken + NUM_PAIRS * GRANT_LEAD, 100);
+          smp_cycles(40);
+          if (ref_valid || taken % NUM_PAIRS != 0)
+            fail($sformatf("%s: reference FIFO did not drain at a pair boundary (%0d taken)", label, taken));
+        end
+        1: begin
+          stop_at_boundary();
+          for (int pair = 0; pair < NUM_PAIRS; pair++)
+            exact_shift[pair] += GRANT_LEAD;
+        end
+        default: begin
+          restart_case(READY_LOW, CMP_EXACT);
+          core_cycles(80);
+
+          // 32 in the FIFO and one in the egress register, which the clk_smp
+          // side has read
+          flushed = 33;
+          if (NUM_PAIRS * (res_latency + GRANT_LEAD) < flushed)
+            fail($sformatf("%s: credit window shorter than %0d fetches", label, flushed));
+          for (int pair = 0; pair < NUM_PAIRS; pair++)
+            exact_shift[pair] = (flushed + NUM_PAIRS - 1 - pair) / NUM_PAIRS;
+        end
+      endcase
+
+      // converter held through the reset, residuals during it ignored
+      stop_at       = taken;
       ready_mode    = READY_HIGH;
       res_on        = 1'b1;
       res_zero      = 1'b1;
@@ -2127,6 +2366,7 @@ module regen_tb;
       res_zero_base = taken;
       #(110.0 + random_range(0, 16));
       rst_smp_n     = 1'b1;
+      stop_at       = NEVER;
 
       // core state kept, a new credit window from pair 0
       expect_registers(label);
@@ -2135,11 +2375,29 @@ module regen_tb;
       reg_read(REG_STATUS, data);
       if (data[15:8] != PAIR_MASK)
         fail($sformatf("%s: pairs left the consuming state (STATUS %h)", label, data));
-
-      res_zero = 1'b0;
-      program_case(1'b0);
-      restart_case(READY_HIGH, CMP_EXACT);
     end
+
+    // held loops: no flag, every rate at RATE_NOM
+    wait_taken(taken + NUM_PAIRS * 24, 100);
+    stop_at_boundary();
+    reg_read(REG_FLAGS, flags);
+    if (flags != 32'h0)
+      fail($sformatf("FLAGS %h after the converter-side resets", flags));
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      reg_expect(REG_RATE + 12'(4 * pair), rate_nom, $sformatf("RATE%0d with the loops held", pair));
+    note($sformatf("stream compared across three converter-side resets, %0d mismatches", mismatches));
+
+    // closed-loop case for the residuals owed across a reset
+    conv_on      = 1'b0;
+    ready_mode   = READY_LOW;
+    compare_mode = CMP_NONE;
+    res_zero     = 1'b0;
+    smp_cycles(4);
+    case_name = loop_case;
+    load_case();
+    program_case(1'b0);
+    load_rows(1'b0);
+    restart_case(READY_HIGH, CMP_EXACT);
     finish_case(1'b1);
 
     // A residual of pair 4 that arrives while the pair has delivered no more
@@ -2869,12 +3127,14 @@ module regen_tb;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       res_drop[pair]    = NEVER;
       exact_until[pair] = NEVER;
+      exact_shift[pair] = 0;
     end
     res_stray      = 1'b0;
     res_last_pair  = -1;
     res_strays     = 0;
     axi_random_ready   = 1'b0;
     axi_abort_on_reset = 1'b0;
+    cfg_edges          = 0;
     write_request      = 1'b0;
     read_request       = 1'b0;
     run_go             = 1'b0;

@@ -84,7 +84,6 @@ export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 export MACRO_PLACE_HALO     = 40 40
-export HOLD_SLACK_MARGIN    = 0.05
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -111,6 +110,13 @@ export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_tree.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
+
+# Repair after the tree and after global routing aims above zero, because
+# sign-off extracts with 12% more capacitance at the slow corner and less at
+# the fast one. r03 closed at +0.021 ns in the flow and read -0.217 ns setup
+# at sign-off.
+export SETUP_SLACK_MARGIN = 0.20
+export HOLD_SLACK_MARGIN  = 0.08
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -200,7 +200,7 @@ that follows the write handshake. An underrun or open-loop event at that
 edge or the next one leaves the bit set.
 
 Every other clk_cfg register reaches the core through a registered copy,
-which changes at the second clk_core edge after the write handshake. A
+which changes at the third clk_core edge after the write handshake. A
 fetch uses ``CTRL.ROLLOFF`` as the copy holds it at S0. A loop update
 samples ``LOOP_GAIN`` and ``LOCK_THRESH`` in its second stage and
 ``RATE_NOM`` in its fourth, so one update can see an old gain with a new

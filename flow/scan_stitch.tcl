@@ -333,7 +333,9 @@ set scandef     [file join $::env(RESULTS_DIR) $design.scandef]
 
 set table [open $chains_file w]
 puts $table "# scan chains of $design, scan_mode = 1 and scan_en = 1, shifted by scan_clk"
+puts $table "# written by flow/scan_stitch.tcl"
 set def [open $scandef w]
+puts $def "# scan chains of $design, written by flow/scan_stitch.tcl"
 puts $def "VERSION 5.8 ;"
 puts $def "DIVIDERCHAR \"/\" ;"
 puts $def "BUSBITCHARS \"\[\]\" ;"

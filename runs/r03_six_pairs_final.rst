@@ -80,10 +80,50 @@ not appear in sign-off timing. The setup miss sits in the NCO operand load
 the AXI read data in shift, where the port's minimum output delay of 0 ns
 meets an early launch.
 
-4 Not checked
+4 Complete sign-off run
+=======================
+
+The final report's layout images stopped the finish step on r03 (GUI-0111,
+a timing pin of a clock-tree dummy load without a net), so no GDS was
+written in the run itself. With the images left out, the finish step wrote
+the GDS of the same database, and the complete ``signoff run`` was made on
+it with the RTL and configuration of a later commit (``r03_signoff.txt``
+keeps its output). The verdict is SIGNOFF FAIL, with 24 checks passed. The
+kit's DRC deck (3 of 3) and LVS (12 of 12), routing, antennas, the power
+grid, static IR drop, the macros, placement, equivalence, crossings and the
+netlist simulations pass. The failures were:
+
+=============  =====================================================  ==============================
+Check          Tool's line                                            Follow-up
+=============  =====================================================  ==============================
+structure      2 constant outputs (``s_axi_bresp[0]``,                allowed with their reasons
+               ``s_axi_rresp[0]``), 4 unread inputs (address bits     in the configuration
+               1:0)
+mutants        25 of 30 caught (at least 85%)                         new bench checks, 27 of 30
+rtl            3,027 of 6,641 registers' next states differ           the RTL had changed since
+               from the RTL (the crossing FIFO's storage)             synthesis (FIFO word enable)
+record         runs/signoff.csv has no row for regen                  written by the last run
+slack          as section 3                                           ECO stage
+electrical     as section 3                                           ECO stage
+=============  =====================================================  ==============================
+
+The whole run took 72 minutes with four jobs, most of it in the DRC deck.
+
+5 Not checked
 =============
 
-No DRC or LVS with the kit's decks, no gate-level simulation, no IR-drop
-analysis and no hand-off views were made in this session, and the sign-off
-command's layout, logic, function-on-netlist and decks groups were not run
-on this database.
+The project's own post-layout checks were first run on this database, with
+the results below.
+
+=====================  ==============================================================
+Check                  Result
+=====================  ==============================================================
+occ-sim-netlist        252 passed, 0 failed
+shift-sim              8 of 8 chains, 829 to 830 flip-flops each
+check-clocks           109 passed; worst clk_core skew 0.593 ns and insertion
+                       2.517 ns (func, slow corner, extracted parasitics)
+check-utilization      47.40% of the L core less the macros (57.65% with them)
+check-topmetal2        no TopMetal2 shape, no violation
+fourstate-netlist      28 passed, 4 failed (``scan_out`` unknown after reset in
+                       functional mode, listed in the verification plan)
+=====================  ==============================================================

@@ -20,7 +20,7 @@ FLOW_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STAMP = $(PYTHON) $(CURDIR)/scripts/flow_stamp.py
 STAMP_ARGS = --root $(CURDIR) --results $(FLOW_RESULT) --stamps $(FLOW_WORK)/stamps
 
-.PHONY: synth floorplan global_place place cts global_route route finish flow_clean
+.PHONY: synth floorplan global_place place cts global_route route finish eco eco_build flow_clean
 
 synth:
 	$(FLOW_STAMP) check $(STAMP_ARGS)
@@ -61,6 +61,51 @@ finish:
 	$(FLOW_STAMP) check $(STAMP_ARGS)
 	$(FLOW_MAKE) finish
 	$(FLOW_STAMP) record $(STAMP_ARGS)
+
+# ------------------------------------------------------------------------------
+# ECO on the routed database
+# ------------------------------------------------------------------------------
+
+# The ECO writes the eco variant from the base variant's final database. The
+# repair runs one session for each sign-off mode, each reading the database of
+# the one before. The next session legalizes the new cells and routes the
+# design globally again, and the flow's own detailed-route, fill and finish
+# stages complete the variant. The thread counts are pinned, so that runs
+# repeat, with six for detailed routing as in the base variant.
+ECO_RESULT     = $(FLOW_WORK)/results/ihp-sg13g2/regen/eco
+ECO_OBJECTS    = $(FLOW_WORK)/objects/ihp-sg13g2/regen/eco
+ECO_MAKE       = $(FLOW_MAKE) NUM_CORES=4 FLOW_VARIANT=eco
+ECO_RUN        = ECO_BASE=$(FLOW_RESULT)/6_final.odb $(ECO_MAKE) run
+ECO_STAMP_ARGS = --root $(CURDIR) --results $(ECO_RESULT) --base $(FLOW_RESULT) \
+                 --stamps $(FLOW_WORK)/stamps/eco
+
+# The GDS is written last, so it marks a complete run.
+eco:
+	$(FLOW_STAMP) check $(ECO_STAMP_ARGS)
+	test -f $(ECO_RESULT)/6_final.gds || $(MAKE) --no-print-directory eco_build
+	$(FLOW_STAMP) record $(ECO_STAMP_ARGS)
+
+eco_build:
+	mkdir -p $(ECO_RESULT) $(ECO_OBJECTS)
+	ECO_MODE=func ECO_INPUT=$(FLOW_RESULT)/6_final.odb ECO_OUTPUT=$(ECO_OBJECTS)/eco_func.odb \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_func
+	ECO_MODE=capture ECO_INPUT=$(ECO_OBJECTS)/eco_func.odb ECO_OUTPUT=$(ECO_OBJECTS)/eco_capture.odb \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_capture
+	ECO_MODE=shift ECO_INPUT=$(ECO_OBJECTS)/eco_capture.odb ECO_OUTPUT=$(ECO_OBJECTS)/eco_shift.odb \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
+	ECO_INPUT=$(ECO_OBJECTS)/eco_shift.odb \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_place
+	cp $(FLOW_RESULT)/5_route.sdc $(ECO_RESULT)/5_1_grt.sdc
+	$(ECO_MAKE) NUM_CORES=6 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc
+	for mode in func capture shift; do \
+	  ECO_MODE=$$mode $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_report_$$mode || exit 1; \
+	done
+	cat $(FLOW_WORK)/reports/ihp-sg13g2/regen/eco/eco_timing.rpt
+	$(ECO_MAKE) do-6_report
+	cp $(ECO_RESULT)/6_1_fill.sdc $(ECO_RESULT)/6_final.sdc
+	$(ECO_MAKE) do-gds
 
 flow_clean:
 	rm -rf $(FLOW_WORK)

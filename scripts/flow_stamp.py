@@ -28,6 +28,29 @@ STAGES = [
     ("6", ["flow/final*.tcl"]),
 ]
 
+# The ECO stage writes the eco variant from the base variant's routed
+# database, which stands for every input before it. The stage also reads the
+# sign-off constraints, the flow settings and its own finish.
+ECO_STAGES = [
+    ("6", ["{base}/6_final.odb", "flow/eco*.tcl", "constraints/*.sdc", "constraints/*.tcl",
+           "flow/config.mk", "flow/fastroute.tcl", "flow/final*.tcl"]),
+]
+
+
+# Synthesis reads only the top and the source list of design.json, so the
+# bench's entries in it do not restart the flow.
+SYNTH_KEYS = ("top", "files", "inc")
+
+
+def file_content(path, root):
+    if os.path.abspath(path) == os.path.abspath(os.path.join(root, "design.json")):
+        with open(path) as handle:
+            design = json.load(handle)
+        subset = {key: design.get(key) for key in SYNTH_KEYS}
+        return json.dumps(subset, sort_keys=True).encode()
+    with open(path, "rb") as handle:
+        return handle.read()
+
 
 def rtl_files(root):
     with open(os.path.join(root, "design.json")) as handle:
@@ -35,22 +58,30 @@ def rtl_files(root):
     return list(design["files"])
 
 
-def stage_digests(root):
+def stage_digests(root, base=None):
     digests = []
     running = hashlib.sha256()
-    for index, (stage, patterns) in enumerate(STAGES):
+    stages = ECO_STAGES if base else STAGES
+    for index, (stage, patterns) in enumerate(stages):
         names = []
-        if index == 0:
+        if index == 0 and not base:
             names += rtl_files(root)
         for pattern in patterns:
+            if pattern.startswith("{base}/"):
+                names.append(pattern.replace("{base}", os.path.abspath(base)))
+                continue
             names += sorted(glob.glob(os.path.join(root, pattern)))
         for name in sorted(set(names)):
             path = name if os.path.isabs(name) else os.path.join(root, name)
             if not os.path.isfile(path):
                 sys.exit(f"flow_stamp: missing input {name}")
-            running.update(os.path.relpath(path, root).encode())
-            with open(path, "rb") as handle:
-                running.update(handle.read())
+            # The base variant's files are named by their place in it, so that
+            # the digest does not depend on the work folder.
+            label = os.path.relpath(path, root)
+            if base and path.startswith(os.path.abspath(base) + os.sep):
+                label = "base/" + os.path.relpath(path, base)
+            running.update(label.encode())
+            running.update(file_content(path, root))
         digests.append((stage, running.copy().hexdigest()))
     return digests
 
@@ -63,10 +94,10 @@ def stage_outputs(results, stage):
 # Commands
 # ------------------------------------------------------------------------------
 
-def check(root, results, stamps):
+def check(root, results, stamps, variant_base=None):
     base = time.time()
     stale = False
-    digests = stage_digests(root)
+    digests = stage_digests(root, variant_base)
 
     # The digests are kept for record, so that an input edited while the
     # stage runs is not stamped as built.
@@ -111,10 +142,11 @@ def main():
     parser.add_argument("--root", default=".")
     parser.add_argument("--results", required=True)
     parser.add_argument("--stamps", required=True)
+    parser.add_argument("--base", help="the base variant's results, for the ECO stage")
     args = parser.parse_args()
     root = os.path.abspath(args.root)
     if args.command == "check":
-        check(root, args.results, args.stamps)
+        check(root, args.results, args.stamps, args.base)
     else:
         record(root, args.results, args.stamps)
 

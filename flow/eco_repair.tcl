@@ -1,0 +1,165 @@
+# ==============================================================================
+# eco_repair.tcl : one sign-off mode's repair on the routed database
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] eco_util.tcl]
+
+set mode   $::env(ECO_MODE)
+set folder $::env(OBJECTS_DIR)/$mode
+
+read_db $::env(ECO_INPUT)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ------------------------------------------------------------------------------
+# Constraints and parasitics
+# ------------------------------------------------------------------------------
+
+# Each mode gets a session of its own, because an SDC read on top of another
+# keeps the first one's case analysis and exceptions.
+set ::clock_tree_built 1
+source constraints/$mode.sdc
+eco_read_parasitics $folder
+
+proc eco_summary {step} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco_repair: %-7s %-12s %-4s setup %7.3f hold %7.3f" $::mode $step $corner \
+      [sta::format_time [sta::worst_slack_scene $scene max] 3] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 3]]
+  }
+}
+eco_summary before
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# The scan stitcher joins scan_in and scan_out straight to the chain's first
+# and last flip-flops, after the ports were buffered, so a port can meet
+# logic with no buffer between (r04: 13 ports). Each such port gets a buffer
+# beside its pin. Antenna diodes on the net do not count as logic.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set port_master [[ord::get_db] findMaster sg13g2_buf_2]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getName] in $clock_ports} {
+    continue
+  }
+  set logic {}
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      lappend logic $iterm
+    }
+  }
+  if {[llength $logic] == 0 || [regexp {^sg13g2_tie} [[[[lindex $logic 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  if {[llength $logic] == 1 && [regexp {^sg13g2_(buf|dlygate)} \
+        [[[[lindex $logic 0] getInst] getMaster] getName]]} {
+    continue
+  }
+
+  # The buffer takes the port onto a net of its own: an input drives the
+  # buffer, which drives the old loads, and an output is driven by the
+  # buffer, whose input stays on the old net with its other loads.
+  set name   eco_${mode}_port_$port_buffers
+  set buffer [odb::dbInst_create $block $port_master $name]
+  set box    [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $logic {
+      $iterm disconnect
+      $iterm connect $port_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  } else {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  incr port_buffers
+}
+puts "eco_repair: $port_buffers buffers at ports"
+
+# ------------------------------------------------------------------------------
+# Slew and capacitance
+# ------------------------------------------------------------------------------
+
+# The margins cover the nets that repair adds, which are estimated from
+# placement until the layout is extracted again.
+repair_design -slew_margin 15 -cap_margin 15
+
+# repair_design leaves an SRAM's read data over the macro's 64 fF limit where
+# the pin drives several gates, each with its antenna diode. A buffer at the
+# pin takes those loads off the macro.
+set violators [dict get [eco_limit_violators slow $folder/limits_after_repair.rpt] capacitance]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {![$iterm isOutputSignal] || $name ni $violators} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_2 \
+      -net [get_nets [[$iterm getNet] getName]] \
+      -location [list $x $y] -buffer_name eco_${mode}_sram_$sram_buffers \
+      -net_name eco_${mode}_sram_${sram_buffers}_net
+    incr sram_buffers
+  }
+}
+puts "eco_repair: $sram_buffers buffers at SRAM read data"
+eco_summary design
+
+# ------------------------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------------------------
+
+# Sign-off's extraction matches the one above, so the margins only cover the
+# changed nets. A hold margin of 0.03 ns was seen to leave nothing at
+# sign-off on this kit.
+repair_timing -setup -setup_margin 0.10
+eco_summary setup
+repair_timing -hold -hold_margin 0.10 -setup_margin 0.05
+eco_summary hold
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+# The next mode's extraction would read the old wires of a changed net as
+# its own, so those wires go now and the net is estimated until it is
+# routed again.
+set changed_nets [dict get [eco_changes $::env(ECO_BASE)] nets]
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco_repair: [dict size $changed_nets] nets changed since the routed database"
+
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $::env(ECO_OUTPUT)

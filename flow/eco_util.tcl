@@ -1,0 +1,112 @@
+# ==============================================================================
+# eco_util.tcl : steps shared by the ECO sessions
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+
+# Extracts the routed layout with the platform's rules and reads it at both
+# corners. The rules are nominal, and sign-off scales their capacitance by
+# 1.12 at the slow corner and 0.88 at the fast one, so the copies here are
+# scaled in the same way. Placement estimates are set up first, so that the
+# nets that repair changes are estimated again while the others keep their
+# extracted values.
+proc eco_read_parasitics {folder} {
+  file mkdir $folder
+  estimate_parasitics -placement
+
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $folder/nominal.spef
+
+  set handle [open $folder/nominal.spef]
+  set text [read $handle]
+  close $handle
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
+      error "eco_util.tcl: no capacitance unit in $folder/nominal.spef"
+    }
+    set handle [open $folder/$corner.spef w]
+    puts -nonewline $handle $scaled
+    close $handle
+    read_spef -corner $corner $folder/$corner.spef
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Limit checks
+# ------------------------------------------------------------------------------
+
+# Pins over their slew, capacitance or fanout limit at one corner, as a dict
+# of check name to pin names, read back from the timer's own report.
+proc eco_limit_violators {corner file} {
+  report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout \
+    -violators > $file
+  set found [dict create slew {} capacitance {} fanout {}]
+  set section ""
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    switch -regexp -matchvar match -- $line {
+      {^max (slew|capacitance|fanout)\s*$} {
+        set section [lindex $match 1]
+      }
+      {^(\S+)\s.*\(VIOLATED\)\s*$} {
+        if {$section eq ""} {
+          error "eco_util.tcl: violation outside a section in $file: $line"
+        }
+        dict lappend found $section [lindex $match 1]
+      }
+    }
+  }
+  close $handle
+  return $found
+}
+
+# ------------------------------------------------------------------------------
+# Changes against the routed database
+# ------------------------------------------------------------------------------
+
+proc eco_terminals {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+# Cells that are new or have a new master, and signal nets whose terminals
+# differ from the flow's routed database or that have no wires, as a dict of
+# insts and nets, each a dict of name to object.
+proc eco_changes {base_file} {
+  set block      [ord::get_db_block]
+  set base_db    [odb::dbDatabase_create]
+  odb::read_db $base_db $base_file
+  set base_block [[$base_db getChip] getBlock]
+
+  set insts [dict create]
+  foreach inst [$block getInsts] {
+    set base_inst [$base_block findInst [$inst getName]]
+    if {$base_inst eq "NULL" || [[$base_inst getMaster] getName] ne [[$inst getMaster] getName]} {
+      dict set insts [$inst getName] $inst
+    }
+  }
+
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terminals [eco_terminals $net]
+    set base_net  [$base_block findNet [$net getName]]
+    if {$base_net eq "NULL" || [eco_terminals $base_net] ne $terminals
+        || ([$net getWire] eq "NULL" && [llength $terminals] > 1)} {
+      dict set nets [$net getName] $net
+    }
+  }
+  odb::dbDatabase_destroy $base_db
+  return [dict create insts $insts nets $nets]
+}

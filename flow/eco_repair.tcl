@@ -21,17 +21,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 # keeps the first one's case analysis and exceptions.
 set ::clock_tree_built 1
 source constraints/$mode.sdc
-eco_read_parasitics $folder
-
-proc eco_summary {step} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "eco_repair: %-7s %-12s %-4s setup %7.3f hold %7.3f" $::mode $step $corner \
-      [sta::format_time [sta::worst_slack_scene $scene max] 3] \
-      [sta::format_time [sta::worst_slack_scene $scene min] 3]]
-  }
-}
-eco_summary before
 
 # ------------------------------------------------------------------------------
 # Port buffers
@@ -40,7 +29,9 @@ eco_summary before
 # The scan stitcher joins scan_in and scan_out straight to the chain's first
 # and last flip-flops, after the ports were buffered, so a port can meet
 # logic with no buffer between (r04: 13 ports). Each such port gets a buffer
-# beside its pin. Antenna diodes on the net do not count as logic.
+# beside its pin. Antenna diodes on the net do not count as logic. The
+# buffers go in ahead of the extraction, because an edit of the database
+# after it leaves the parasitics inconsistent (EST-0104).
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set port_master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -98,6 +89,18 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "eco_repair: $port_buffers buffers at ports"
+
+eco_read_parasitics $folder
+
+proc eco_summary {step} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco_repair: %-7s %-12s %-4s setup %7.3f hold %7.3f" $::mode $step $corner \
+      [sta::format_time [sta::worst_slack_scene $scene max] 3] \
+      [sta::format_time [sta::worst_slack_scene $scene min] 3]]
+  }
+}
+eco_summary before
 
 # ------------------------------------------------------------------------------
 # Slew and capacitance

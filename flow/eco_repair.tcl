@@ -42,7 +42,16 @@ foreach clock [all_clocks] {
   }
 }
 set port_buffers 0
-foreach bterm [$block getBTerms] {
+
+# Only func mode defines every clock. In shift clk_core and clk_smp are held
+# by case analysis and are no clocks, and a buffer at clk_core there went
+# into the root of its tree on r05 (0.45 ns more insertion).
+if {$mode ne "func"} {
+  set port_candidates {}
+} else {
+  set port_candidates [$block getBTerms]
+}
+foreach bterm $port_candidates {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue

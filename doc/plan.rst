@@ -409,3 +409,28 @@ crossing. A residual that is lost although the converter goes on leaves its
 pair one sample short until the next start (specification section 3.6),
 and the backlog behind it may then fill the FIFO, which normal operation
 never reaches.
+
+8 Repair and ECO
+================
+
+The flow repairs timing at three points, each with the flow SDC, in which
+``scan_mode`` and ``scan_en`` are free so that shift paths are repaired as
+well. After placement buffering, setup is repaired to a margin of 0.1 ns,
+because the buffering splits every net above the fanout limit of 8 with the
+smallest buffer and leaves chains of slow stages on wide selects. After the
+clock tree and after global routing, setup is repaired to +0.20 ns and hold
+to +0.08 ns, because sign-off extracts with 12% more capacitance at the slow
+corner and 12% less at the fast one than the flow's own extraction.
+
+The last misses are repaired by the ECO stage on the routed database. Each
+sign-off mode (func, capture, shift) is repaired in a session of its own,
+with that mode's SDC and the layout extracted and scaled as sign-off does.
+A session repairs slew and capacitance, adds a buffer at each port that
+meets logic directly (in func mode only, where every clock is defined), and
+repairs setup and hold to 0.1 ns. Only new and resized cells are then
+legalized. The router cannot read back the routed wires at off-grid SRAM
+and block pins, so every signal wire is removed, the design is routed
+globally again, and the flow's own detailed routing, antenna repair, fill
+and finish complete the ``eco`` variant, which sign-off reads. The fresh
+route changes every net's parasitics, so the ECO's margins must cover that
+change too.

@@ -14,8 +14,11 @@ Each run that decided something has a record beside this table. Slack is
 the worst setup slack (WNS) and its total (TNS) at the slow corner in func
 mode, hold is the worst hold slack at either corner, overflow is global
 routing overflow, and area is standard-cell area without the macros. A dash
-means the stage was not reached. For r03 slack is the sign-off command's,
-with its own extraction (hold is the worst output hold, in shift).
+means the stage was not reached. From r03 on, slack is the sign-off
+command's, with its own extraction, in every mode (for r05 the worst is a
+recovery check), and area counts the antenna diodes but no fill. r05e is the ECO stage's output of r05, and the
+DRC column counts the router's violations and, from r03 on, the kit's
+deck in the sign-off run.
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -23,4 +26,7 @@ Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Ar
 r01    8           placement    -12.77    n/a       -0.26    \-        \-     853,467       r01_trial_8pairs.rst
 r02    6           route        +0.547    0         -1.031   0         0      878,173       r02_six_pairs_routed.rst
 r03    6           final        -0.217    -1.766    -0.068   0         0      \-            r03_six_pairs_final.rst
+r04    6           final        -0.262    -5.696    -0.035   0         0      885,378       r04_placement_repair.rst
+r05    6           final        -0.073    -0.469    +0.004   0         0      884,504       r05_frozen_rtl.rst
+r05e   6           ECO          -0.341    -0.562    +0.068   0         0      886,572       r05_frozen_rtl.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

@@ -119,3 +119,18 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so the low response 
 what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is one 32-bit word, so address bits 1:0 are ignored"
+
+# ------------------------------------------------------------------------------
+# Hand-off views kept in the repository
+# ------------------------------------------------------------------------------
+
+# The scan-chain description is written by flow/scan_stitch.tcl and kept in
+# handoff/ as the chip team's view; it must equal the one that the flow
+# builds again.
+[[rebuilt]]
+committed = "handoff/regen.chains"
+built     = "$synth_results/regen.chains"
+
+[[rebuilt]]
+committed = "handoff/regen.scandef"
+built     = "$synth_results/regen.scandef"

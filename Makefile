@@ -9,14 +9,15 @@ CONFIG       := signoff/regen.toml
 BUILD        := build
 THREADS      ?= 6
 
-.PHONY: all help cases cases-check bench mutants ci early checks signoff release \
-        occ-sim fourstate shift-sim check-chains check-floorplan clean-signoff
+.PHONY: all help cases cases-check bench mutants ci
 
 all: help
 
 help:
-	@echo "targets: cases cases-check bench mutants ci synth floorplan place cts route finish"
-	@echo "         early checks signoff handoff occ-sim fourstate shift-sim"
+	@echo "targets: cases cases-check bench mutants ci synth floorplan place cts route finish eco"
+	@echo "         signoff own-checks self-tests handoff check-placed check-floorplan check-chains"
+	@echo "         check-clocks check-utilization check-topmetal2 occ-sim-rtl occ-sim-netlist"
+	@echo "         fourstate-rtl fourstate-netlist shift-sim picture"
 
 # ------------------------------------------------------------------------------
 # Model and cases

@@ -354,39 +354,39 @@ The results so far are listed below, each with the run that gave it.
 =====================  ==============================  ==========================================
 Check                  Scope                           Result
 =====================  ==============================  ==========================================
-``signoff``            RTL, with ``--only              bench 17 of 18 items, ``reset_core``
-                       lock,design,bench,coverage,     fails on the miss below, and coverage and
-                       mutants``                       mutants cannot run while a run fails,
+``signoff``            RTL, with ``--only              bench 18 of 18 items, coverage 100% of
+                       lock,design,bench,coverage,     lines and 99.4% of branches, mutants 27 of
+                       mutants``                       30 over all modules and 18 of 20 in
+                                                       control logic (bars 26 and 14),
                                                        ``bench_egress_msps`` 100
-``signoff``            RTL, the same checks but        bench 18 of 18 items, coverage 100% of
-                       ``lock``, on a copy of the      lines and 99.4% of branches, mutants 27 of
-                       tree whose ``reset_core`` run   30 over all modules and 18 of 20 in
-                       expects ``RATE`` at             control logic (bars 26 and 14), 12 runs
-                       ``RATE_NOM`` 0x8000_0000        in 2.4 s
+``signoff``            complete run on r05, base and   27 checks pass in each, among them
+                       ECO variants                    ``gatesim`` (24 of 24), ``rtl``, ``equiv``
+                                                       and ``crossings``; the misses are timing
+                                                       and electrical (run records)
 model                  ``--self-test`` and             ``SELF-TEST PASS`` (17 checks, each of the
                        ``--write``                     five faulty variants caught), cases
                                                        written again identical to
                                                        ``tests/cases/``
 ``occ-sim-rtl``        RTL                             252 checks passed
+``occ-sim-netlist``    final netlist of r05            252 checks passed
 ``fourstate-rtl``      RTL                             32 checks passed
+``fourstate-netlist``  final netlist of r03            28 of 32, ``scan_out`` unknown after reset
 ``check-chains``       placed database                 25 checks passed
 ``check-floorplan``    placed database                 48 checks passed
-``shift-sim``          placed database                 passed
-``check-clocks``       first six-pair clock-tree       skew at most 0.332 ns (clk_core, shift),
-                       database, wire estimates from   insertion delay at most 2.414 ns
-                       placement                       (clk_core, func, slow corner), limits
-                                                       0.6 ns and 2.7 ns
+``shift-sim``          final database of r05           8 of 8 chains
+``check-clocks``       final database of r05,          skew at most 0.506 ns and insertion at
+                       extracted parasitics            most 2.451 ns (clk_core, func, slow
+                                                       corner), limits 0.6 ns and 2.7 ns; on
+                                                       the ECO variant 2.796 ns (fails)
+``check-utilization``  final database of r05           47.31% of the L core less the macros
+``check-topmetal2``    final GDS of r05                no TopMetal2 shape
 ``self-tests``         every own check                 each fails on its planted fault
 =====================  ==============================  ==========================================
 
-The clock figures are pre-route estimates.
-
-One check fails on the present RTL and is kept as a miss. After a core
-reset with ``RUN`` left set, every ``RATE`` reads 0x8000_0000, the reset value
-of the rate flops, instead of ``RATE_NOM``, which is the start value of
-specification section 3.6 that a core reset restarts from. The ``reset_core``
-run writes ``RATE_NOM`` 0x7FFF_C000 before that reset. With the loops held
-the rate then stays wrong until ``RUN`` is cleared.
+The ``reset_core`` run found that every ``RATE`` read 0x8000_0000, the
+reset value of the rate flops, instead of ``RATE_NOM`` after a core reset
+with ``RUN`` left set (specification section 4.2). The RTL was corrected,
+and the run passes since.
 
 The surviving mutants of both draws are listed below with the reason that
 the bench does not catch them.
@@ -415,7 +415,6 @@ the coefficient read enable held on                     extra reads in cycles wi
                                                         nor a read command, whose data no stage uses
 ======================================================  ==============================================
 
-The bench on the netlists (``gatesim``), ``occ-sim-netlist``,
-``fourstate-netlist``, routing, the GDS, the whole sign-off run and the
-hand-off views are not finished, and their results are recorded in
+``make signoff`` has not yet been run end to end from a clean checkout.
+Its parts ran one by one on r05, and their results are recorded in
 ``runs/``.

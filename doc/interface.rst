@@ -39,6 +39,11 @@ Port                Dir  Width  Function
 ``scan_out``        out  8      scan chain outputs
 ==================  ===  =====  ============================================
 
+``scan_out`` carries no function outside shift. The RTL ties it to 0, while
+the stitched netlist drives it from the last flip-flop of each chain in
+every mode, so a neighbour must ignore it unless ``scan_mode`` and
+``scan_en`` are high.
+
 1.2 Decoder symbols (clk_core)
 ------------------------------
 
@@ -55,7 +60,8 @@ Port                Dir  Width  Function
 ==================  ===  =====  ============================================
 
 A symbol whose pair index is ``NUM_PAIRS`` (6) or above is accepted and
-discarded.
+discarded. ``sym_ready`` is one signal for all pairs, so a ring that is
+full holds back the symbols of every pair (section 3.4).
 
 1.3 Residual in (clk_smp)
 -------------------------
@@ -124,23 +130,31 @@ Port                Dir  Width  Function
 ``s_axi_rresp``     out  2      ``OKAY`` (0) or ``SLVERR`` (2)
 ==================  ===  =====  ============================================
 
-The slave handles one write and one read at a time. The write address and
-data may arrive in either order or together. Address bits 1:0 are ignored.
-An access to an address that is not in the map returns ``SLVERR`` and reads
-as 0. A write and a read that meet on one register in the same cycle are
-both carried out, and the read returns the value from before the write. A
-B or R beat is presented until it is taken and is taken exactly once,
-because ``s_axi_bready`` and ``s_axi_rready`` drive the load enables of
-their output registers directly.
+The slave handles one write and one read at a time, and the two channels
+are independent. The write address and data may arrive in either order or
+together. A write takes effect at the clk_cfg edge after the one at which
+the slave holds both its address and its data (the write handshake), and
+its response is presented from that edge, or for a coefficient command once
+the command is carried out (section 2.2). A read samples its register at
+the clk_cfg edge after its address is taken. The next write address and
+data are taken only once the previous response has been taken.
+
+Address bits 1:0 are ignored. An access to an address that is not in the
+map returns ``SLVERR`` and reads as 0. A B or R beat is presented until it
+is taken and is taken exactly once, because ``s_axi_bready`` and
+``s_axi_rready`` drive the load enables of their output registers directly.
 
 2 Registers
 ===========
 
 All registers are 32 bits wide at word addresses. Per-pair fields and
 registers exist for pair indices 0 to 7, and those of pairs 6 and 7 read
-as 0. Reset values are those
-after ``rst_cfg_n``. Fields not listed read as 0 and ignore writes. RW
-fields honour ``s_axi_wstrb``. W1C bits are cleared by writing 1.
+as 0. The reset values of RW registers are those after ``rst_cfg_n``. The
+RO contents that come from the core domain take their reset values with
+``rst_core_n`` (0x8000_0000 for each rate, 0 for every other field). Fields
+not listed read as 0 and ignore writes. A write to an
+RO register is ignored and answered with ``OKAY``. RW fields honour
+``s_axi_wstrb``. W1C bits are cleared by writing 1.
 
 2.1 Register map
 ----------------
@@ -165,13 +179,13 @@ Offset   Name               Type  Contents
 0x020    ``LOCK_THRESH``    RW    bits 17:0; reset 1024
 0x024    ``TIMEOUT``        RW    bits 15:0, clk_core cycles; reset 1000
 0x040    ``COEF_ROW``       RW    bits 8:0 row address; reset 0
-0x044    ``COEF_WDATA0``    RW    row bits 31:0
-0x048    ``COEF_WDATA1``    RW    row bits 63:32
-0x04C    ``COEF_WDATA2``    RW    row bits 95:64
-0x050    ``COEF_WDATA3``    RW    row bits 127:96
-0x054    ``COEF_WDATA4``    RW    bits 15:0, row bits 143:128
+0x044    ``COEF_WDATA0``    RW    row bits 31:0; reset 0
+0x048    ``COEF_WDATA1``    RW    row bits 63:32; reset 0
+0x04C    ``COEF_WDATA2``    RW    row bits 95:64; reset 0
+0x050    ``COEF_WDATA3``    RW    row bits 127:96; reset 0
+0x054    ``COEF_WDATA4``    RW    bits 15:0, row bits 143:128; reset 0
 0x058    ``COEF_CMD``       WO    1 write row, 2 read row; other values
-                                  are ignored with ``OKAY``
+                                  are ignored with ``OKAY``; reads as 0
 0x060    ``COEF_RDATA0``    RO    read row bits 31:0
 0x064    ``COEF_RDATA1``    RO    read row bits 63:32
 0x068    ``COEF_RDATA2``    RO    read row bits 95:64
@@ -185,53 +199,172 @@ Offset   Name               Type  Contents
 2.2 Register behaviour
 ----------------------
 
-The write response of a ``COEF_CMD`` access is returned once the core has
-carried out the command. While the core domain is in reset, or if its
-handshake is cleared while the response is open, the access ends with
-``SLVERR``. A command that was already registered at the macros when the
-handshake was cleared is still carried out, so after ``SLVERR`` the row may
-hold its old or its new contents and must be written again or read back. ``STATUS`` bit 16 is high from the
-command's acceptance to its completion.
-
 Core-domain state (lock, consuming, occupancy, rates, read row, flags) is
-sampled directly at each clk_cfg edge, which is also a clk_core edge. A
-W1C write clears its bits at the first clk_core edge of the clk_cfg cycle
-that follows the write handshake. An underrun or open-loop event at that
-edge or the next one leaves the bit set.
+sampled directly at each clk_cfg edge, which is also a clk_core edge, so a
+read returns it as it stood just before that edge.
 
 Every other clk_cfg register reaches the core through a registered copy,
-which changes at the third clk_core edge after the write handshake. A
-fetch uses ``CTRL.ROLLOFF`` as the copy holds it at S0. A loop update
-samples ``LOOP_GAIN`` and ``LOCK_THRESH`` in its second stage and
-``RATE_NOM`` in its fourth, so one update can see an old gain with a new
-nominal rate when a write falls between them. ``RES_LATENCY`` and ``RING_DELAY`` are meant to be changed only
-while ``RUN`` is 0 or the loops are held.
+which changes at the third clk_core edge after the write handshake, one
+clk_core cycle after the response is presented. A fetch uses
+``CTRL.ROLLOFF`` as the copy holds it at S0. A loop update takes
+``LOOP_GAIN`` and ``LOCK_THRESH`` in its second stage (L2) and ``RATE_NOM``
+in its third (L3). ``RES_LATENCY`` and ``RING_DELAY`` are changed only while
+``RUN`` is 0 or ``LOOP_HOLD`` is set.
+
+A W1C write to ``FLAGS`` acts at the same third clk_core edge. The bits
+written with 1 are cleared there unless their event occurs at that edge.
+
+The write response of a ``COEF_CMD`` access is returned once the core has
+carried out the command, and ``STATUS`` bit 16 is high from the clk_cfg
+edge after the write handshake to the completion. While the core domain is
+in reset the access ends with ``SLVERR`` at once. If the command handshake
+is cleared while the response is open, the access also ends with
+``SLVERR``, but a command that had already reached the macros is still
+carried out, so after ``SLVERR`` the row may hold its old or its new
+contents and must be written again or read back. The read row
+(``COEF_RDATA0`` to ``COEF_RDATA4``) is cleared by a core reset, while the
+coefficients themselves survive it.
 
 3 Requests that meet
 ====================
 
-The outcome where requests can meet on one address or resource is given
+The outcome wherever requests can meet on one address or resource is given
+below. Each outcome was read from the RTL at the RTL freeze.
+
+3.1 Register slave
+------------------
+
+The cases of the AXI slave are listed below.
+
+=========================================  =========================================
+Case                                       Outcome
+=========================================  =========================================
+write and read of one register, the        the read returns the value before the
+read address taken at the write            write, and the write is carried out
+handshake edge (AW, W and AR together)
+the same, the read address taken one       the read returns the new value
+edge later or after
+the same on ``FLAGS`` (W1C)                the read returns the flags before the
+                                           clear
+``COEF_CMD`` write and ``STATUS`` read     bit 16 reads 0, and it is high from
+at the same edge                           the next edge
+write address before data, or data         order free, the write is carried out
+before address                             once both are held
+any write while a ``COEF_CMD`` response    AW and W are not taken until the
+is open                                    command completes, so ``COEF_ROW`` and
+                                           the staging words cannot change under
+                                           a command
+read while a ``COEF_CMD`` response is      taken and answered, and a read of
+open                                       ``COEF_RDATA`` during a read command
+                                           returns the old or the new row, so
+                                           only the row after the response is
+                                           defined
+write to an RO register (``RATE0..7``      ignored with ``OKAY``, the loop's
+while the loop updates the rate)           value stands
+=========================================  =========================================
+
+3.2 Coefficient macros
+----------------------
+
+A coefficient command and the filter's fetches share the five macros, the
+row capture registers beside them and the tap registers at the filter. The
+cases are listed below.
+
+=========================================  =========================================
+Case                                       Outcome
+=========================================  =========================================
+command and fetch issue in one cycle       the fetch has priority, and the
+                                           command starts in the first clk_core
+                                           cycle without an issue and uses the
+                                           macros one cycle later, in the S1 slot
+                                           that no fetch holds
+write command on a row that fetches read   fetches whose S1 precedes the command's
+                                           macro cycle see the old row and later
+                                           ones the new row, never a mixed row
+read command and fetch on the capture      never in one cycle, because the read
+and tap registers                          row passes them in the command's own
+                                           slot, which holds no fetch
+``CTRL.ROLLOFF`` written during traffic    each fetch takes every tap from the set
+                                           that the copy selects at its S0
+=========================================  =========================================
+
+3.3 Loop and rates
+------------------
+
+The loop's pipeline reads the clk_cfg copies while software may write
+them, and it writes the rates that the NCO reads. The cases are listed
 below.
 
-=======================================  =====================================
-Case                                     Outcome
-=======================================  =====================================
-coefficient command and output fetch     the fetch has priority, the command
-in one cycle                             takes the next cycle with no fetch
-coefficient write to the selected set    allowed; fetches before the write
-during traffic                           cycle see the old row and later ones
-                                         the new row, never a mixed tap
-AXI write and read of one register in    read returns the old value
-the same cycle
-``COEF_CMD`` while a command is open     the second write waits for the first
-                                         to complete (its AW and W are not
-                                         accepted)
-symbol for a full ring                   ``sym_ready`` is already low, no
-                                         symbol is lost
-symbol advance with an empty ring        zero symbol, underrun flag, deficit
-                                         (specification section 3.2)
-W1C write and a new event together       the bit stays set
-missing residual (protocol error)        pair one sample short until the
-                                         next start
-reset of one domain during a transfer    specification section 4.2
-=======================================  =====================================
+=========================================  =========================================
+Case                                       Outcome
+=========================================  =========================================
+``LOOP_GAIN`` or ``LOCK_THRESH`` written   an update whose L2 precedes the copy's
+while an update is in flight               change uses the old values and later
+                                           ones the new, with ``KP`` and ``KI``
+                                           always from one write
+``RATE_NOM`` written while an update is    an update whose L3 precedes the copy's
+in flight                                  change uses the old value, so an update
+                                           can see an old gain with a new nominal
+                                           rate
+``RATE_NOM`` written while ``RUN`` is 1    no rate moves until the pair's next
+                                           update, and none while ``LOOP_HOLD``
+                                           is set
+``RATE_NOM`` written while ``RUN`` is 0    every rate follows the copy
+update written for the pair whose          the operands take the new rate, so the
+operands load in the same cycle            fetch that the grant releases uses it
+residual of a pair with an update in       waits at the FIFO head until the pair's
+flight or a grant held                     grant is used
+=========================================  =========================================
+
+3.4 Symbol ring
+---------------
+
+The ingress writes the ring on the macro's port A and the window's
+prefetch reads it on port B, both on clk_core. The cases are listed below.
+
+=========================================  =========================================
+Case                                       Outcome
+=========================================  =========================================
+symbol presented while a ring is full      ``sym_ready`` is already low, and the
+                                           symbol waits on the port and is taken
+                                           once every ring holds 62 or fewer, so
+                                           no symbol is lost or overwritten
+ring write and prefetch read of one        never at one edge, since a read is
+address                                    requested only for a symbol already
+                                           written and reaches the macro two
+                                           edges after its write, and an entry is
+                                           written again only 64 symbols later,
+                                           which the limit of 63 held symbols
+                                           prevents while the entry is unread or
+                                           in flight
+symbol advance of a consuming pair with    zero symbol, underrun flag and one
+an empty ring                              more deficit (specification section
+                                           3.2)
+late symbol discarded while its read is    the read is cancelled and the
+in flight                                  prefetch register is not loaded
+=========================================  =========================================
+
+A ring holds at most 63 symbols, since ``sym_ready`` falls after the edge at
+which a symbol enters a ring that holds 62.
+
+3.5 Crossings and resets
+------------------------
+
+The cases at the crossing FIFOs and at resets are listed below.
+
+=========================================  =========================================
+Case                                       Outcome
+=========================================  =========================================
+residual captured while the residual       the residual is lost (specification
+FIFO is full                               section 3.6)
+residual arriving while ``RUN`` is 0       read and dropped
+FIFO write and read of one entry           never at one edge, an entry becomes
+                                           visible to the reader only after the
+                                           write pointer has crossed
+residual captured at the edge that         matched with the history before the
+consumes a sample of the same pair         consumption (specification section
+                                           3.5)
+reset of one domain during a transfer      specification section 4.2
+``COEF_CMD`` open when the handshake is    ``SLVERR``, row old or new (section 2.2)
+cleared
+=========================================  =========================================

@@ -91,14 +91,29 @@ recorded in ``runs/``.
 2.3 Outline
 -----------
 
-The outline is sized from the cell area of the scan-inserted, tie-repaired
-netlist, not from the synthesized count. Utilization is the area of cells and
-macros over the L core area, and the starting target is 52%. The core is
+Utilization has one definition in this project. It is the area of the
+standard cells and the macros over the area of the L-shaped core::
+
+    utilization = (cell area + macro area) / L core area
+
+The cell area counts every standard cell, antenna diodes included, except
+fill, decap, tap and end cells, and the L core area is the area of the
+rows. The starting
+utilization is this ratio on the netlist as the floorplan step leaves it,
+that is after the synthesis buffers are removed, tie cells are inserted and
+every flip-flop is replaced by its scan twin, before any placement buffer
+or repair. Its target is 52%. The same ratio on a later database is the
+placed or final utilization, which grows with port buffers, the clock tree
+and repair and has no target of its own. The flow's IFP-0104 figure
+divides by the core bounding box and is not used.
+
+The outline was fixed once, from the first six-pair synthesis (run r02).
+The core is
 inset by 10.08 um (21 sites) on the west and east sides and by 11.34 um
 (three rows) on the south and north sides, so a bounding box of W x H gives
 an L core of (W - 20.16)(H - 22.68) - WH/4. The notch corner (W/2, H/2) must
-lie on the site (0.48 um) and row (3.78 um) grid. The derivation for six
-pairs is given below.
+lie on the site (0.48 um) and row (3.78 um) grid. The derivation is given
+below.
 
 =============================================  =================  ==============
 Quantity                                       Value              Basis
@@ -113,11 +128,28 @@ Die bounding box, 1.4:1                        2,116.80 x         smallest on
 Notch (southeast quarter)                      1,058.40 x         derived
                                                756.00 um
 L core                                         2.322 mm2          derived
-Utilization at the floorplan                   51.7%              derived
+Starting utilization                           51.7%              derived, r02
 Placeable area outside the 40 um halos         1.62 mm2           estimate
 Cell density outside the halos                 46%                estimate
-Utilization, placed                            see ``runs/``      measured
 =============================================  =================  ==============
+
+The cell density outside the halos is a different quantity, the cell area
+alone over the area that cells can take, and it is kept here only as a
+check on placement.
+
+The utilization of the frozen RTL was measured on the databases of run r05
+with a short OpenROAD session that applies the definition above, against
+452,671 um2 of macros and 2,322,418 um2 of L core. The figures are listed
+below. The frozen RTL starts 0.2 points above the outline's 51.7%.
+
+=========================  ===========================  ===========  ===========
+Stage                      r05 database                 Cells (um2)  Utilization
+=========================  ===========================  ===========  ===========
+start (floorplan)          ``base/2_1_floorplan.odb``   752,383      51.9%
+placed                     ``base/3_place.odb``         800,170      53.9%
+final                      ``base/6_final.odb``         884,504      57.6%
+final, ECO variant         ``eco/6_final.odb``          886,572      57.7%
+=========================  ===========================  ===========  ===========
 
 The die and core are drawn as rectilinear polygons. The earlier eight-pair
 outlines are compared with the six-pair one in the table below. The plan's
@@ -284,8 +316,9 @@ The rails reach the TopMetal1 straps through via stacks at each crossing,
 and the Metal5 straps rise to them through TopVia1. The static drop is
 limited to 3% of the supply on each rail (VDD and VSS). Inside a chip the
 drop of the chip grid down to the block's TopMetal1 pins adds to the
-block's own, so the 3% is then shared between the levels and the block is
-held to its share. The measured drop is recorded in ``runs/``.
+block's own, so the 3% is then divided between the levels and the block is
+held to its part. The measured drop and what it leaves for the chip are
+given in the integration notes, section 5.3.
 
 Signals are routed on Metal2 to TopMetal1, and Metal1 is used for pin access
 and the rails. Over the macros only Metal5 and TopMetal1 are free.

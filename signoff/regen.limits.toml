@@ -104,3 +104,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_egress_msps"           # FIGURE egress_msps of the workload run
 min    = 99.5
+
+[[goal]]
+figure = "die_area_um2"                # the L's 2,116.80 x 1,512.00 um bounding box, from 52% starting utilization at RTL freeze
+min    = 3168000
+max    = 3233000

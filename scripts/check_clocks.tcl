@@ -1,6 +1,6 @@
 #!/bin/sh
 # ==============================================================================
-# check_clocks.tcl : clock skew, insertion delay and slew per domain
+# check_clocks.tcl : clock sinks, skew and insertion delay per domain
 # ==============================================================================
 
 # The shell runs the line below, which Tcl reads as part of this comment. \
@@ -27,6 +27,28 @@ set corner_libs {
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 
+# ------------------------------------------------------------------------------
+# Sink kinds
+# ------------------------------------------------------------------------------
+
+# flop     flip-flop behind the domain multiplexer
+# latch    scan lockup latch (sg13g2_dllrq_1)
+# sram     macro clock pin (A_CLK, B_CLK)
+# gate     clock pin of an integrated clock gate (sg13g2_slgcp_1)
+# control  sequencer or scan_en synchronizer flip-flop ahead of the multiplexer
+# reset    reset synchronizer flip-flop
+set sink_kinds {flop latch sram gate control reset}
+set domain_kinds {
+  core {flop latch sram gate control reset}
+  cfg  {flop latch reset}
+  smp  {flop gate control reset}
+}
+set reset_pattern {(^|\.)u_rst_\w+\.stage[12]_q\$}
+
+# shift.sdc ties clk_core and clk_smp low, which stops every sink ahead of the
+# multiplexers. Those sinks are held in shift and timed in the other modes.
+set held_kinds {shift {gate control}}
+
 # ==============================================================================
 # Session: one mode at one corner in OpenROAD
 # ==============================================================================
@@ -42,11 +64,64 @@ proc session_vertex_edges {vertex} {
   return $found
 }
 
+proc session_pin_edges {pin} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    lappend found {*}[session_vertex_edges $vertex]
+  }
+  return $found
+}
+
+# Clock pins of the clock gates: a library input that clocks a setup check
+# and also drives the cell's output.
+proc session_gate_pins {} {
+  set pins [dict create]
+  foreach cell [get_lib_cells */*] {
+    set checks {}
+    set drives {}
+    foreach arcs [$cell timing_arc_sets] {
+      if {[$arcs from] eq "NULL"} {
+        continue
+      }
+      switch -- [$arcs role] {
+        setup         { lappend checks [[$arcs from] bus_name] }
+        combinational { lappend drives [[$arcs from] bus_name] }
+      }
+    }
+    foreach port [lsort -unique $checks] {
+      if {$port ni $drives} {
+        continue
+      }
+      foreach inst [get_cells -quiet -filter "ref_name == [get_name $cell]" *] {
+        dict set pins [get_full_name $inst]/$port 1
+      }
+    }
+  }
+  return $pins
+}
+
+proc session_kind {pin name roles behind} {
+  if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    return sram
+  }
+  if {"Latch En to Q" in $roles} {
+    return latch
+  }
+  if {!$behind} {
+    return control
+  }
+  if {[regexp $::reset_pattern $name]} {
+    return reset
+  }
+  return flop
+}
+
 # Clock tree from one port, followed through wires and combinational arcs.
-# Each pin keeps the domain of the last controller multiplexer passed, and
-# register and macro clock pins end the walk.
+# Each pin keeps the domain of the last controller multiplexer passed.
+# Register and macro clock pins end the walk, while a clock gate's clock pin
+# is taken as a sink and the walk goes on through the gate.
 proc session_walk {port domain} {
-  upvar #0 tree_pins tree_pins sinks sinks tree_cells tree_cells domain_muxes domain_muxes
+  upvar #0 tree_pins tree_pins sinks sinks tree_cells tree_cells domain_muxes domain_muxes gate_pins gate_pins
   set port_pin [sta::find_pin $port]
   if {$port_pin eq "NULL"} {
     error "no port $port"
@@ -62,27 +137,30 @@ proc session_walk {port domain} {
     }
     dict set seen $name 1
     dict set tree_pins $name [list $pin $domain]
+    set edges [session_pin_edges $pin]
     if {[get_property $pin is_register_clock]} {
       if {![dict exists $sinks $name]} {
-        dict set sinks $name [list $pin $domain $behind]
+        set roles [lmap edge $edges {lindex $edge 0}]
+        dict set sinks $name [list $pin $domain [session_kind $pin $name $roles $behind] $behind]
       }
       continue
     }
-    foreach vertex [$pin vertices] {
-      foreach edge [session_vertex_edges $vertex] {
-        lassign $edge role to_pin
-        if {$role eq "wire"} {
-          lappend stack [list $to_pin $domain $behind]
-        } elseif {$role eq "combinational"} {
-          set cell [get_full_name [$to_pin instance]]
-          if {[dict exists $domain_muxes $cell]} {
-            lappend stack [list $to_pin [dict get $domain_muxes $cell] 1]
-          } else {
-            if {$behind} {
-              dict set tree_cells $domain $cell 1
-            }
-            lappend stack [list $to_pin $domain $behind]
+    if {[dict exists $gate_pins $name] && ![dict exists $sinks $name]} {
+      dict set sinks $name [list $pin $domain gate $behind]
+    }
+    foreach edge $edges {
+      lassign $edge role to_pin
+      if {$role eq "wire"} {
+        lappend stack [list $to_pin $domain $behind]
+      } elseif {$role eq "combinational"} {
+        set cell [get_full_name [$to_pin instance]]
+        if {[dict exists $domain_muxes $cell]} {
+          lappend stack [list $to_pin [dict get $domain_muxes $cell] 1]
+        } else {
+          if {$behind} {
+            dict set tree_cells $domain $cell 1
           }
+          lappend stack [list $to_pin $domain $behind]
         }
       }
     }
@@ -164,7 +242,8 @@ proc session_extract {} {
 }
 
 proc session_main {} {
-  upvar #0 tree_pins tree_pins sinks sinks tree_cells tree_cells corner_libs corner_libs clock_ports clock_ports
+  upvar #0 tree_pins tree_pins sinks sinks tree_cells tree_cells corner_libs corner_libs \
+    clock_ports clock_ports gate_pins gate_pins
   lassign $::env(REGEN_CLOCK_SESSION) mode corner db_file spef_file result_file slew_clocks
   set result [open $result_file w]
   fconfigure $result -buffering line
@@ -198,7 +277,7 @@ proc session_main {} {
     puts $result [list unextracted $routed]
   } else {
     estimate_parasitics -placement
-    puts $result [list note "unrouted database, parasitics estimated from placement"]
+    puts $result [list estimated]
   }
 
   # ----------------------------------------------------------------------------
@@ -208,6 +287,7 @@ proc session_main {} {
   set tree_pins  [dict create]
   set sinks      [dict create]
   set tree_cells [dict create]
+  set gate_pins  [session_gate_pins]
   foreach {port domain} $clock_ports {
     session_walk $port $domain
   }
@@ -216,40 +296,54 @@ proc session_main {} {
       puts $result [list ideal [get_name $clock]]
     }
   }
+  dict for {domain cells} $tree_cells {
+    puts $result [list tree $domain [dict size $cells]]
+  }
+
+  # Tree nets without parasitics
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set unannotated {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    set name [string trim $line]
+    if {[string match " *" $line] && [dict exists $tree_pins $name]
+        && [[lindex [dict get $tree_pins $name] 0] net] ne "NULL"} {
+      lappend unannotated $name
+    }
+  }
+  puts $result [list annotation [llength $unannotated] [lindex $unannotated 0]]
+
+  # Clock pins that no walk reached
+  foreach pin [all_registers -clock_pins] {
+    if {![dict exists $sinks [get_full_name $pin]]} {
+      puts $result [list outside [get_full_name $pin]]
+    }
+  }
+  dict for {name -} $gate_pins {
+    if {![dict exists $sinks $name]} {
+      puts $result [list outside $name]
+    }
+  }
 
   # ----------------------------------------------------------------------------
   # Arrivals at the sinks
   # ----------------------------------------------------------------------------
 
+  # Both the early and the late arrival are written, and the skew runs from
+  # the earliest early to the latest late one. The 5% derates of the
+  # constraints part them by up to 0.3 ns at one pin on the routed tree.
   sta::worst_slack_cmd max
-  set groups [dict create]
-  set unclocked [dict create]
   dict for {name item} $sinks {
-    lassign $item pin domain behind
+    lassign $item pin domain kind behind
     set latencies [session_latencies $pin [session_active_edge [lindex [$pin vertices] 0]]]
     if {[dict size $latencies] == 0} {
-      dict lappend unclocked [list $domain $behind] $name
+      puts $result [list held $domain $kind $behind $name]
       continue
     }
     dict for {clock times} $latencies {
       lassign $times early late
-      dict lappend groups [list $domain $clock] [list $early $late $name]
+      puts $result [list sink $domain $kind $clock [format %.6f $early] [format %.6f $late] $name]
     }
-  }
-
-  # The earliest early and the latest late arrival bound the domain, as the
-  # timer's report_clock_latency gives them. Early and late differ by up to
-  # 0.3 ns at one pin on the routed tree, so a mean of the two understates both.
-  dict for {key entries} $groups {
-    lassign $key domain clock
-    lassign [lindex [lsort -real -index 0 $entries] 0] first - first_pin
-    lassign [lindex [lsort -real -index 1 $entries] end] - last last_pin
-    set cells [expr {[dict exists $tree_cells $domain] ? [dict size [dict get $tree_cells $domain]] : 0}]
-    puts $result [list group $domain $clock [llength $entries] $first $last $first_pin $last_pin $cells]
-  }
-  dict for {key names} $unclocked {
-    lassign $key domain behind
-    puts $result [list unclocked $domain $behind [llength $names] [lindex [lsort $names] 0]]
   }
 
   # ----------------------------------------------------------------------------
@@ -314,15 +408,21 @@ set jobs 3
 set timeout 1800
 set self_test 0
 set placed_db ""
+set estimate 0
+set results_dir ""
 
 set usage "usage: check_clocks.tcl \[--db FILE\] \[--spef \[CORNER=\]FILE\]... \[--out DIR\] \[--constraints DIR\]
        \[--modes LIST\] \[--corners LIST\] \[--skew-limit NS\] \[--insertion-limit NS\] \[--jobs N\]
-       \[--timeout S\] \[--self-test \[--placed FILE\]\]"
+       \[--timeout S\] \[--estimate\] \[--results DIR\] \[--self-test \[--placed FILE\]\]"
 set arguments $argv
 while {[llength $arguments] > 0} {
   set arguments [lassign $arguments option]
   if {$option eq "--self-test"} {
     set self_test 1
+    continue
+  }
+  if {$option eq "--estimate"} {
+    set estimate 1
     continue
   }
   if {[llength $arguments] == 0} {
@@ -341,6 +441,7 @@ while {[llength $arguments] > 0} {
     --jobs            { set jobs $value }
     --timeout         { set timeout $value }
     --placed          { set placed_db $value }
+    --results         { set results_dir $value }
     --spef {
       if {[regexp {^(\w+)=(.+)$} $value -> corner file]} {
         dict set spef_files $corner $file
@@ -397,7 +498,8 @@ proc check_finish {} {
 # ------------------------------------------------------------------------------
 
 # Each bad input runs the whole check, which must exit non-zero and name the
-# expected failure.
+# expected failure. The last four judge copies of the first case's session
+# results with a fault planted in them.
 if {$self_test} {
   if {$placed_db eq ""} {
     set placed_db [file join [file dirname $db_file] 3_place.odb]
@@ -420,16 +522,46 @@ if {$self_test} {
     lappend parasitics --spef $corner=$file
   }
 
+  set good [file join $out_dir tight_limits func-slow.result]
+  set planted [dict create \
+    no_latch   {{line} {expr {![string match {sink * latch *} $line]}}} \
+    no_smp     {{line} {expr {![string match {sink smp *} $line]}}} \
+    unreadable {{line} {expr {1}}} \
+    unfinished {{line} {expr {$line ne "done"}}} \
+  ]
+  proc plant {name source} {
+    set directory [file join $::out_dir $name.results]
+    file mkdir $directory
+    set input [open $source]
+    set lines [lsearch -all -inline -not -exact [split [read $input] "\n"] ""]
+    close $input
+    set lines [lmap line $lines {if {[apply [dict get $::planted $name] $line]} {set line} else continue}]
+    if {$name eq "unreadable"} {
+      set lines [linsert $lines end-1 "sink core flop clk_core 2.1"]
+    }
+    set output [open [file join $directory func-slow.result] w]
+    puts $output [join $lines "\n"]
+    close $output
+    return $directory
+  }
+
   set cases [list \
-    tight_limits   [list --db $db_file {*}$parasitics --skew-limit 0.01 --insertion-limit 0.01] \
-                   {"skew over" "insertion over"} \
-    no_tree        [list --db $placed_db] {"no clock tree"} \
-    missing_db     [list --db [file join $out_dir none.odb]] {"cannot read"} \
-    missing_spef   [list --db $db_file --spef [file join $out_dir none.spef]] {"cannot read"} \
-    tight_slew     [list --db $db_file {*}$parasitics --constraints [file join $slew_dir constraints]] \
-                   {"slew over"} \
+    tight_limits [list --db $db_file {*}$parasitics --skew-limit 0.01 --insertion-limit 0.01] \
+                 {"core skew:" "core insertion delay:"} \
+    no_tree      [list --db $placed_db] {"no clock tree" "no extracted parasitics"} \
+    missing_db   [list --db [file join $out_dir none.odb]] {"cannot read"} \
+    missing_spef [list --db $db_file --spef [file join $out_dir none.spef]] {"cannot read"} \
+    tight_slew   [list --db $db_file {*}$parasitics --constraints [file join $slew_dir constraints]] \
+                 {"slew over"} \
+    no_latch     {} {"no latch sinks"} \
+    no_smp       {} {"smp: no sinks found on clk_smp"} \
+    unreadable   {} {"cannot read 'sink core flop clk_core 2.1'"} \
+    unfinished   {} {"results incomplete"} \
   ]
   foreach {name arguments expected} $cases {
+    if {[dict exists $planted $name]} {
+      set arguments [list --results [plant $name $good]]
+    }
     set command [list sh $script {*}$arguments --modes func --corners slow \
       --out [file join $out_dir $name] --jobs $jobs --timeout $timeout]
     set status [catch {exec {*}$command 2>@1} output]
@@ -452,11 +584,17 @@ if {$self_test} {
 # ------------------------------------------------------------------------------
 
 set kit_lib [expr {[info exists env(PDK_ROOT)] ? "$env(PDK_ROOT)/ihp-sg13g2/libs.ref" : ""}]
-set inputs [list $db_file]
+set inputs {}
+if {$results_dir eq ""} {
+  lappend inputs $db_file
+}
 foreach corner $corners {
   if {![dict exists $corner_libs $corner]} {
     check_result 0 "corner $corner" "not one of [dict keys $corner_libs]"
     check_finish
+  }
+  if {$results_dir ne ""} {
+    continue
   }
   lappend inputs $kit_lib/sg13g2_stdcell/lib/[lindex [dict get $corner_libs $corner] 0].lib
   if {$spef_all ne "" && ![dict exists $spef_files $corner]} {
@@ -471,18 +609,30 @@ foreach mode $modes {
     check_result 0 "mode $mode" "not one of [dict keys $mode_clocks]"
     check_finish
   }
-  lappend inputs [file join $constraints_dir $mode.sdc]
+  if {$results_dir eq ""} {
+    lappend inputs [file join $constraints_dir $mode.sdc]
+  } else {
+    foreach corner $corners {
+      lappend inputs [file join $results_dir $mode-$corner.result]
+    }
+  }
 }
-if {[info exists env(FLOW_HOME)]} {
-  lappend inputs $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+if {$results_dir eq ""} {
+  if {[info exists env(FLOW_HOME)]} {
+    lappend inputs $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl $env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  }
+  foreach variable {PDK_ROOT FLOW_HOME} {
+    check_result [info exists env($variable)] "environment $variable" "$variable is not set"
+  }
+  check_result [expr {[auto_execok openroad] ne ""}] "openroad" "openroad is not on the path"
 }
 foreach path $inputs {
   check_result [file readable $path] "input $path" "cannot read $path"
 }
-foreach variable {PDK_ROOT FLOW_HOME} {
-  check_result [info exists env($variable)] "environment $variable" "$variable is not set"
+if {$results_dir ne ""} {
+  check_result [expr {[file normalize $results_dir] ne [file normalize $out_dir]}] "results" \
+    "$results_dir is also the output folder, which is cleared first"
 }
-check_result [expr {[auto_execok openroad] ne ""}] "openroad" "openroad is not on the path"
 if {$failed > 0} {
   check_finish
 }
@@ -534,6 +684,15 @@ set report_file [file join $out_dir report.txt]
 set work_dir [file dirname [file normalize $constraints_dir]]
 set db_path [file normalize $db_file]
 
+set queue {}
+foreach mode $modes {
+  foreach corner $corners {
+    lappend queue [list $mode $corner]
+  }
+}
+set running [dict create]
+set status  [dict create]
+
 # ------------------------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------------------------
@@ -544,13 +703,13 @@ foreach corner $corners {
     lappend unextracted $corner
   }
 }
-if {[llength $unextracted] > 0} {
+if {$results_dir eq "" && [llength $unextracted] > 0} {
   set spef_file [file normalize [file join $out_dir extracted.spef]]
   set ::env(REGEN_CLOCK_EXTRACT) [list $db_path $spef_file]
-  set status [catch {exec timeout $timeout openroad -no_init -no_splash -threads 1 -exit $script \
+  set code [catch {exec timeout $timeout openroad -no_init -no_splash -threads 1 -exit $script \
     > [file join $out_dir extract.log] 2>@1} message]
   unset ::env(REGEN_CLOCK_EXTRACT)
-  if {![check_result [expr {$status == 0}] "extraction" "$message, see [file join $out_dir extract.log]"]} {
+  if {![check_result [expr {$code == 0}] "extraction" "$message, see [file join $out_dir extract.log]"]} {
     check_finish
   }
   if {[file exists $spef_file]} {
@@ -559,15 +718,6 @@ if {[llength $unextracted] > 0} {
     }
   }
 }
-
-set queue {}
-foreach mode $modes {
-  foreach corner $corners {
-    lappend queue [list $mode $corner]
-  }
-}
-set running [dict create]
-set status  [dict create]
 
 proc session_start {mode corner} {
   upvar #0 out_dir out_dir work_dir work_dir db_path db_path spef_files spef_files \
@@ -629,15 +779,61 @@ proc session_next {} {
   }
 }
 
-session_next
-vwait sessions_done
+# Judging earlier results reads them in place of the sessions' output.
+if {$results_dir eq ""} {
+  session_next
+  vwait sessions_done
+} else {
+  foreach item $queue {
+    set key [join $item -]
+    file copy [file join $results_dir $key.result] $out_dir
+    dict set status $key 0
+  }
+}
 
-# ------------------------------------------------------------------------------
+# ==============================================================================
 # Judgement
-# ------------------------------------------------------------------------------
+# ==============================================================================
+
+# One line of a session's results, checked for its form.
+proc result_fields {line} {
+  set forms {
+    note        {2 {}}
+    estimated   {1 {}}
+    unextracted {2 {1}}
+    ideal       {2 {}}
+    tree        {3 {2}}
+    annotation  {3 {1}}
+    outside     {2 {}}
+    held        {5 {3}}
+    sink        {7 {4 5}}
+    slew        {5 {2 3}}
+  }
+  if {[catch {llength $line} count] || $count == 0 || ![dict exists $forms [lindex $line 0]]} {
+    return {}
+  }
+  lassign [dict get $forms [lindex $line 0]] size numbers
+  if {$count != $size} {
+    return {}
+  }
+  foreach index $numbers {
+    if {![string is double -strict [lindex $line $index]]} {
+      return {}
+    }
+  }
+  return $line
+}
+
+proc domain_order {left right} {
+  set order {core cfg smp scan}
+  return [expr {[lsearch $order [lindex $left 0]] - [lsearch $order [lindex $right 0]]}]
+}
 
 set rows {}
+set gate_rows {}
 set notes {}
+set totals [dict create]
+set held_kinds_seen [dict create]
 foreach mode $modes {
   foreach corner $corners {
     set key $mode-$corner
@@ -650,65 +846,90 @@ foreach mode $modes {
     }
     set code [dict get $status $key]
     set complete [expr {[lindex $lines end] eq "done"}]
+    set source [expr {$results_dir eq "" ? "see [file join $out_dir $key.log]" : "from $results_dir"}]
     if {![check_result [expr {$code eq "0" && $complete}] "session $key" \
-        "exit $code, [expr {$complete ? "complete" : "results incomplete"}], see [file join $out_dir $key.log]"]} {
+        "exit $code, [expr {$complete ? "complete" : "results incomplete"}], $source"]} {
       continue
     }
 
-    set expected [dict get $mode_clocks $mode]
-    set found {}
+    # --------------------------------------------------------------------------
+    # Reading
+    # --------------------------------------------------------------------------
+
+    set groups     [dict create]
+    set gates      [dict create]
+    set held       [dict create]
+    set trees      [dict create]
+    set outside    {}
+    set parasitics 0
+    set annotated  0
     foreach line [lrange $lines 0 end-1] {
       set line [string trim $line]
-      if {[catch {llength $line}] || [llength $line] == 0} {
+      set fields [result_fields $line]
+      if {$fields eq {}} {
         check_result 0 "result $key" "cannot read '$line'"
         continue
       }
-      switch -- [lindex $line 0] {
+      switch -- [lindex $fields 0] {
         note {
-          lappend notes "$key: [lindex $line 1]"
+          lappend notes "$key: [lindex $fields 1]"
+          set parasitics 1
+        }
+        estimated {
+          set parasitics 1
+          if {$estimate} {
+            lappend notes "$key: unrouted database, parasitics estimated from placement"
+          } else {
+            check_result 0 "$key parasitics" "no extracted parasitics, the database is not routed"
+          }
         }
         unextracted {
-          check_result 0 "$key parasitics" "[lindex $line 1] routed nets and no extracted parasitics"
+          set parasitics 1
+          check_result 0 "$key parasitics" "[lindex $fields 1] routed nets and no extracted parasitics"
         }
         ideal {
-          check_result 0 "$key clock [lindex $line 1]" "not propagated, the tree is not timed"
+          check_result 0 "$key clock [lindex $fields 1]" "not propagated, the tree is not timed"
         }
-        group {
-          lassign $line - domain clock count first last first_pin last_pin cells
-          set skew [expr {$last - $first}]
-          set wanted [expr {[dict exists $expected $domain] && [dict get $expected $domain] eq $clock}]
-          set verdict {}
-          if {![check_result $wanted "$key $domain on $clock" "clock not expected in this domain in $mode mode"]} {
-            lappend verdict "unexpected clock"
-          }
-          if {![check_result [expr {$skew <= $skew_limit}] "$key $domain skew" \
-              [format "%.3f ns over %.3f ns, from %s to %s" $skew $skew_limit $first_pin $last_pin]]} {
-            lappend verdict "skew over"
-          }
-          if {![check_result [expr {$last <= $insertion_limit}] "$key $domain insertion delay" \
-              [format "%.3f ns over %.3f ns at %s" $last $insertion_limit $last_pin]]} {
-            lappend verdict "insertion over"
-          }
-          if {$wanted && $count > 8 && ![check_result [expr {$cells > 0}] "$key $domain tree" \
-              "no clock tree: $count sinks and no cell behind the controller multiplexer"]} {
-            lappend verdict "no clock tree"
-          }
-          if {$wanted} {
-            lappend found $domain
-          }
-          lappend rows [list $mode $corner $domain $clock $count $first $last $skew $cells \
-            [expr {$verdict eq {} ? "pass" : [join $verdict ", "]}]]
+        tree {
+          dict set trees [lindex $fields 1] [lindex $fields 2]
         }
-        unclocked {
-          lassign $line - domain behind count example
-          # Sequencers ahead of the gate stop with their functional clock in shift.
-          if {!$behind && $mode eq "shift"} {
+        annotation {
+          lassign $fields - count example
+          set annotated 1
+          check_result [expr {$count == 0}] "$key annotation" "$count tree pins drive nets without parasitics, such as $example"
+        }
+        outside {
+          lappend outside [lindex $fields 1]
+        }
+        held {
+          lassign $fields - domain kind behind name
+          set allowed [expr {!$behind && [dict exists $held_kinds $mode] && $kind in [dict get $held_kinds $mode]}]
+          if {![check_result $allowed "$key $domain unclocked" "$kind sink $name is reached by no clock"]} {
             continue
           }
-          check_result 0 "$key $domain unclocked" "$count clock pins reached by no clock, such as $example"
+          dict incr held $domain
+          dict incr held_kinds_seen $key-$domain-$kind
+        }
+        sink {
+          lassign $fields - domain kind clock early late name
+          set group [list $domain $clock]
+          if {![dict exists $groups $group counts $kind]} {
+            dict set groups $group counts $kind 0
+          }
+          dict set groups $group counts $kind [expr {[dict get $groups $group counts $kind] + 1}]
+          if {$kind eq "gate"} {
+            dict lappend gates $group [list $early $late $name]
+            continue
+          }
+          if {![dict exists $groups $group first] || $early < [lindex [dict get $groups $group first] 0]} {
+            dict set groups $group first [list $early $name]
+          }
+          if {![dict exists $groups $group last] || $late > [lindex [dict get $groups $group last] 0]} {
+            dict set groups $group last [list $late $name]
+          }
         }
         slew {
-          lassign $line - clock count worst pin
+          lassign $fields - clock count worst pin
           if {[dict exists $slew_limits $clock]} {
             set limit [dict get $slew_limits $clock]
             check_result [expr {$worst <= $limit}] "$key $clock slew" \
@@ -716,10 +937,78 @@ foreach mode $modes {
             lappend notes [format "%s: %s slew %.3f ns worst of %d tree pins (limit %.3f ns)" $key $clock $worst $count $limit]
           }
         }
-        default {
-          check_result 0 "result $key" "cannot read '$line'"
+      }
+    }
+    check_result $parasitics "$key parasitics" "the results name no parasitics"
+    check_result $annotated "$key annotation" "the results hold no parasitic annotation count"
+    check_result [expr {[llength $outside] == 0}] "$key sinks outside the trees" \
+      "[llength $outside] clock pins reached from no clock port, such as [lindex $outside 0]"
+
+    # --------------------------------------------------------------------------
+    # Limits and sink kinds per domain
+    # --------------------------------------------------------------------------
+
+    # A clock gate's clock pin is the root of the tree behind it and sits well
+    # ahead of the leaves, so it is counted and listed but kept out of the skew.
+    set expected [dict get $mode_clocks $mode]
+    set found {}
+    foreach group [lsort -command domain_order [dict keys $groups]] {
+      set item [dict get $groups $group]
+      lassign $group domain clock
+      set counts [dict get $item counts]
+      set count 0
+      foreach kind $sink_kinds {
+        if {[dict exists $counts $kind]} {
+          incr count [dict get $counts $kind]
         }
       }
+      set wanted [expr {[dict exists $expected $domain] && [dict get $expected $domain] eq $clock}]
+      set verdict {}
+      if {![check_result $wanted "$key $domain on $clock" "clock not expected in this domain in $mode mode"]} {
+        lappend verdict clock
+      }
+      if {![dict exists $item first]} {
+        check_result 0 "$key $domain" "only clock gates on $clock"
+        continue
+      }
+      lassign [dict get $item first] first first_pin
+      lassign [dict get $item last] last last_pin
+      set skew [expr {$last - $first}]
+      if {![check_result [expr {$skew <= $skew_limit}] "$key $domain skew" \
+          [format "%.3f ns over %.3f ns, from %s to %s" $skew $skew_limit $first_pin $last_pin]]} {
+        lappend verdict skew
+      }
+      if {![check_result [expr {$last <= $insertion_limit}] "$key $domain insertion delay" \
+          [format "%.3f ns over %.3f ns at %s" $last $insertion_limit $last_pin]]} {
+        lappend verdict insertion
+      }
+      set cells [expr {[dict exists $trees $domain] ? [dict get $trees $domain] : 0}]
+      if {$wanted && $count > 8 && ![check_result [expr {$cells > 0}] "$key $domain tree" \
+          "no clock tree: $count sinks and no cell behind the controller multiplexer"]} {
+        lappend verdict tree
+      }
+      set held_count [expr {[dict exists $held $domain] ? [dict get $held $domain] : 0}]
+      if {$wanted} {
+        lappend found $domain
+        set held_here [expr {[dict exists $held_kinds $mode] ? [dict get $held_kinds $mode] : {}}]
+        foreach kind [dict get $domain_kinds $domain] {
+          if {$kind in $held_here} {
+            set present [dict exists $held_kinds_seen $key-$domain-$kind]
+          } else {
+            set present [dict exists $counts $kind]
+          }
+          if {![check_result $present "$key $domain $kind" "no $kind sinks in the $domain domain"]} {
+            lappend verdict no-$kind
+          }
+        }
+        dict set totals $domain $key [expr {$count + $held_count}]
+      }
+      foreach gate [expr {[dict exists $gates $group] ? [dict get $gates $group] : {}}] {
+        lassign $gate early late name
+        lappend gate_rows [list $mode $corner $domain $clock $early $late $name]
+      }
+      lappend rows [list $mode $corner $domain $clock $counts $held_count $count $first $first_pin $last $last_pin \
+        $skew $cells [expr {$verdict eq {} ? "pass" : "fail([join $verdict ,])"}]]
     }
     foreach {domain clock} $expected {
       check_result [expr {$domain in $found}] "$key $domain" "no sinks found on $clock"
@@ -727,24 +1016,55 @@ foreach mode $modes {
   }
 }
 
-# ------------------------------------------------------------------------------
+# Every session must find the same sinks in a domain, whether timed or held.
+dict for {domain counts} $totals {
+  set values [lsort -unique [dict values $counts]]
+  check_result [expr {[llength $values] == 1}] "$domain sink count" \
+    "differs between sessions: [join [lmap {key value} $counts {list $key $value}] ", "]"
+}
+
+# ==============================================================================
 # Report
-# ------------------------------------------------------------------------------
+# ==============================================================================
 
 report
 if {[info exists slew_note]} {
   report $slew_note
 }
 report [format "Skew limit %.3f ns, insertion delay limit %.3f ns from the block pin." $skew_limit $insertion_limit]
-report "Insertion min is the earliest early arrival, max the latest late arrival, and skew their difference."
+report "Arrivals are clock latencies from the block pin. Skew runs from the earliest early to the latest late"
+report "arrival of a domain's sinks, and the latest sink has the largest insertion delay. Clock gates are counted"
+report "but not in the skew. Held sinks are stopped by the mode's constraints."
+
 report
-set format "%-8s %-6s %-6s %-9s %6s %8s %8s %8s %6s  %s"
-report [format $format mode corner domain clock sinks "min ns" "max ns" "skew ns" cells result]
+report "Sinks"
+set format "%-8s %-6s %-6s %-9s %6s %6s %5s %5s %8s %6s %5s %6s %6s"
+report [format $format mode corner domain clock flop latch sram gate control reset held total cells]
 foreach row $rows {
-  lassign $row mode corner domain clock count first last skew cells verdict
-  report [format "%-8s %-6s %-6s %-9s %6d %8.3f %8.3f %8.3f %6d  %s" \
-    $mode $corner $domain $clock $count $first $last $skew $cells $verdict]
+  lassign $row mode corner domain clock counts held_count count
+  set values [lmap kind $sink_kinds {expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}}]
+  report [format $format $mode $corner $domain $clock {*}$values $held_count [expr {$count + $held_count}] [lindex $row 12]]
 }
+
+report
+report "Skew and insertion"
+set format "%-8s %-6s %-6s %-9s %8s %8s %-46s %8s %-46s %s"
+report [format $format mode corner domain clock "skew ns" "early ns" "earliest sink" "late ns" "latest sink" result]
+foreach row $rows {
+  lassign $row mode corner domain clock - - - first first_pin last last_pin skew - verdict
+  report [format "%-8s %-6s %-6s %-9s %8.3f %8.3f %-46s %8.3f %-46s %s" \
+    $mode $corner $domain $clock $skew $first $first_pin $last $last_pin $verdict]
+}
+
+report
+report "Clock gates"
+set format "%-8s %-6s %-6s %-9s %8s %8s  %s"
+report [format $format mode corner domain clock "early ns" "late ns" pin]
+foreach row $gate_rows {
+  lassign $row mode corner domain clock early late name
+  report [format "%-8s %-6s %-6s %-9s %8.3f %8.3f  %s" $mode $corner $domain $clock $early $late $name]
+}
+
 report
 foreach note $notes {
   report $note

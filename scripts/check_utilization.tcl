@@ -1,6 +1,6 @@
 #!/bin/sh
 # ==============================================================================
-# check_utilization.tcl : standard-cell utilization of the L core
+# check_utilization.tcl : utilization of the L core, cells and macros
 # ==============================================================================
 
 # The shell runs the line below, which Tcl reads as part of this comment. \
@@ -9,8 +9,12 @@ REGEN_CHECK_ARGS="$*" exec openroad -no_init -no_splash -threads 1 -exit "$0"
 set ::check_chains_library 1
 source [file join [file dirname [info script]] check_chains.tcl]
 
-# Starting figure of the floorplan, reported beside the measured one
-set utilization_target 52.0
+# Starting utilization is cells and macros over the L core at the floorplan,
+# after tie insertion and scan replacement. The outline is drawn on the site
+# and row grid, which moves the figure by a few tenths of a point, so the
+# check allows one point either way.
+set utilization_target    52.0
+set utilization_tolerance 1.0
 
 # ------------------------------------------------------------------------------
 # Areas
@@ -85,13 +89,13 @@ proc utilization_report {block} {
   check_result [format "L core less macros %.1f um2" $free_area] [expr {$free_area > 0.0}] \
     [format "macros %.1f um2 fill the core" $area(macro)]
   if {$core_area > 0.0 && $cell_count > 0 && $free_area > 0.0} {
-    set utilization [expr {100.0 * $cell_area / $free_area}]
-    check_result [format "utilization %.2f%% (%.1f um2 of cells over %.1f um2)" \
-      $utilization $cell_area $free_area] 1
-
-    # The plan's starting target counts the macros as well.
-    puts [format "Cells and macros over the L core %.2f%%, against %.0f%% at the floorplan start" \
-      [expr {100.0 * ($cell_area + $area(macro)) / $core_area}] $utilization_target]
+    global utilization_tolerance
+    set utilization [expr {100.0 * ($cell_area + $area(macro)) / $core_area}]
+    check_result [format "utilization %.2f%% (%.1f um2 of cells and %.1f um2 of macros over %.1f um2),\
+against %.0f%% +/- %.0f" $utilization $cell_area $area(macro) $core_area $utilization_target $utilization_tolerance] \
+      [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+      "outside the band of the starting target"
+    puts [format "Cell density outside the macros %.2f%%" [expr {100.0 * $cell_area / $free_area}]]
   }
 }
 
@@ -99,7 +103,7 @@ proc utilization_report {block} {
 # Main
 # ------------------------------------------------------------------------------
 
-set db_file build/flow/results/ihp-sg13g2/regen/eco/6_final.odb
+set db_file build/flow/results/ihp-sg13g2/regen/base/2_1_floorplan.odb
 set self_test 0
 set fault ""
 set arguments [expr {[info exists ::env(REGEN_CHECK_ARGS)] ? $::env(REGEN_CHECK_ARGS) : ""}]
@@ -123,6 +127,7 @@ if {$self_test} {
   set expected [list \
     no_core    [list --db $db_file --fault no_core] "L core area" \
     no_cells   [list --db $db_file --fault no_cells] "standard cells counted" \
+    no_macros  [list --db $db_file --fault no_macros] "utilization" \
     missing_db [list --db [file join [file dirname $db_file] none.odb]] "utilization check runs" \
   ]
   foreach {fault command label} $expected {
@@ -146,6 +151,13 @@ if {[catch {
     no_cells {
       foreach inst [$block getInsts] {
         if {[cell_class [$inst getMaster]] in {logic antenna}} {
+          odb::dbInst_destroy $inst
+        }
+      }
+    }
+    no_macros {
+      foreach inst [$block getInsts] {
+        if {[cell_class [$inst getMaster]] eq "macro"} {
           odb::dbInst_destroy $inst
         }
       }

@@ -101,7 +101,7 @@ about 1.4 mm from the hub.
 ====================================
 
 The fixes above changed the architecture, so it was reviewed again in the
-same way. The second review found the four cases listed below.
+same way. The cases of the second review are listed below.
 
 =====  ========  ====================================  ====================================  ====================================
 Case   Severity  Failing case                          Fix                                   Test or run
@@ -123,6 +123,18 @@ R3     high      A reset of one domain alone created   Either reset clears both 
 R4     high      An asynchronous reset assertion       Assertion and release are both        ``reset_all``, ``fourstate-rtl``
                  corrupted logic that was running.     synchronized in each receiving clock  (32 checks), sign-off
                                                        (specification 4.2).                  ``crossings`` (see ``runs/``)
+R5     high      A converter pause, or a short reset   The wait count runs only after the    ``pauses`` (a pause of 0.6
+                 that empties the stream, let the      credit window and is cleared by a     ``TIMEOUT`` with no open-loop fetch
+                 wait count reach ``TIMEOUT``. The     FIFO reset, and ``TIMEOUT`` must      and the stream exact; no residual
+                 pair was then issued open loop and    exceed the longest ``ref_ready``      for ``TIMEOUT`` sets the flag), the
+                 ran one sample ahead of its           pause in use (specification 3.6).     reset runs (no open-loop flag after
+                 residuals, beyond the 12-cycle loop   The open-loop flag reports the        a restart with the converter
+                 limit.                                event.                                running through the reset)
+R6     high      A ``ref_ready`` pause between a       The history counts consumed samples   ``pauses`` (random pauses, the long
+                 sample's consumption and its          in clk_smp and the residual is        pause, every sample and every rate
+                 residual's return could match the     matched at depth ``RES_LATENCY - 1``  compared), ``latency``
+                 residual with the wrong slope sign.   before the same edge's consumption
+                                                       (specification 3.5).
 =====  ========  ====================================  ====================================  ====================================
 
 
@@ -144,18 +156,19 @@ C1     high      After a reset of one domain alone,    The clk_smp side counts e
                  RES_LATENCY - 4, and at RES_LATENCY   3.6).
                  4 the loop took about 17 cycles
                  against 12.
-C2     high      A ready that fell at 62 symbols left  sym_ready is high at 62               workload (per-ring ready check); a
-                 a pair waiting for a RING_DELAY of    (specification 3.1); the RTL already  run at RING_DELAY 63 is open
-                 63 forever.                           behaved so.
+C2     high      A ready that fell at 62 symbols left  sym_ready is high at 62               workload (per-ring ready check, and
+                 a pair waiting for a RING_DELAY of    (specification 3.1); the RTL already  each ring filled alone starts its
+                 63 forever.                           behaved so.                           pair at RING_DELAY 63)
 C3     medium    Load enables driven by ready alone    The wording now matches the RTL,      axi, pauses
                  would deadlock a master that waits    which loads when ready is high or
                  for valid.                            valid is low.
 C4     medium    A command carried out at the edge     SLVERR after a handshake reset means  reset_all (reset in each cycle of a
                  where the handshake reset arrived     the row may hold old or new contents  command, row read back)
                  was answered with SLVERR.             (interface 2.2).
-C5     medium    Whether a symbol accepted just        A symbol accepted fewer than four     the bench delivers symbols early; a
-                 before an advance counts for the      edges before S0 may or may not count  test at the boundary is open
-                 start and empty tests was undefined.  (specification 3.2).
+C5     medium    Whether a symbol accepted just        A symbol accepted fewer than four     reset_core (a start test and an
+                 before an advance counts for the      edges before S0 may or may not count  empty test, each with its symbol
+                 start and empty tests was undefined.  (specification 3.2).                  exactly four edges before the
+                                                                                             earliest S0; one edge later fails)
 C6     medium    Six pairs cannot bring the placed     Recorded as a miss against the plan;  runs r01 and r02
                  count near 32,000.                    the outline was re-derived from the
                                                        six-pair netlist.
@@ -170,7 +183,7 @@ C9     low       Whether a carrying fetch uses the     After its own advance (sp
                  was not stated.
 C10    low       The state kept across a FIFO-only     Listed item by item (specification    reset_smp
                  reset was incomplete.                 3.6).
-C11    low       A long ref_ready pause lets the       Stated in specification 3.6: TIMEOUT  none; open
-                 timeout issue fetches that leave      must exceed the longest pause in
-                 pairs one sample ahead for good.      use.
+C11    low       A long ref_ready pause lets the       Stated in specification 3.6: TIMEOUT  pauses (a pause of 0.6 TIMEOUT
+                 timeout issue fetches that leave      must exceed the longest pause in      leaves the stream exact with no
+                 pairs one sample ahead for good.      use.                                  open-loop flag)
 =====  ========  ====================================  ====================================  ====================================

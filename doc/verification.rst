@@ -68,7 +68,8 @@ Case           Contents                                        Read by
 three are 2^23 + 1. Every third fetch therefore steps to just past a row
 boundary, by one more LSB each time, and a phase that falls 512 or more short
 of the model's reads the row before. The ``reset_all`` run compares five
-saturated values of the ``saturate`` case within its 120 samples.
+saturated values of the ``saturate`` case within its 120 samples, and it
+fails when no compared sample is saturated.
 
 3 Testbench
 ===========
@@ -77,13 +78,15 @@ saturated values of the ``saturate`` case within its 120 samples.
 reference sample with ``expected.hex``, in order and exactly once. It
 presents residual ``r`` of a pair in the ``clk_smp`` cycle after the
 converter side has taken that pair's sample ``r + RES_LATENCY``. Every run
-starts by releasing all three resets together after their minimum length,
-and throughout it checks that no port accepts a transfer while the logic
-behind it is in reset. At the end of a case the bench freezes egress and
-compares ``STATUS``, ``FLAGS`` and every ``RATE`` register with the values
-that the case's samples and residuals give. A run passes when its last line
-is ``BENCH PASS``, and the sign-off command runs it on the RTL and on the
-synthesized and final netlists.
+starts from the simulator's random initial values with all three resets held
+for their minimum length. Runs with an even seed release them together, and
+runs with an odd seed release one alone and the other two 40 ns and 80 ns
+later. Throughout a run the bench checks that no port accepts a transfer
+while the logic behind it is in reset. At the end of a case the bench
+freezes egress and compares ``STATUS``, ``FLAGS`` and every ``RATE``
+register with the values that the case's samples and residuals give. A run
+passes when its last line is ``BENCH PASS``, and the sign-off command runs
+it on the RTL and on the synthesized and final netlists.
 
 Each run is selected by its ``+test`` argument, reads the case named by
 ``+case``, and may be shortened by ``+samples`` (samples per pair). The
@@ -97,15 +100,20 @@ Run             Case           Other arguments       Covers
                                                      99.5), the activity for power, occupancy
                                                      and ``sym_ready`` against the bench's own
                                                      ring count with each ring filled alone and
-                                                     all together, ``sym_ready`` held low with
-                                                     full rings
+                                                     all together, each ring filled alone
+                                                     reaching ``RING_DELAY`` 63 and consuming,
+                                                     ``sym_ready`` held low with full rings
 ``pauses``      ``workload``   seed 2, 300 samples   random ``ref_ready`` pauses and random AXI
                                                      ready signals, register reads in traffic,
                                                      symbols and residuals for pair indices 6
                                                      and 7, the open-loop flag after
                                                      ``TIMEOUT`` without residuals and its W1C
                                                      clear, the edges of the flag's read and
-                                                     clear at ``TIMEOUT`` 40 and 41
+                                                     clear at ``TIMEOUT`` 40 and 41, one
+                                                     ``ref_ready`` pause of 0.6 ``TIMEOUT``
+                                                     with no open-loop fetch, ``RATE0`` held
+                                                     to the end of the credit window at
+                                                     ``RES_LATENCY`` 1
 ``coef``        ``hold``                             both sets loaded through the staging
                                                      registers and read back, read commands at
                                                      gaps of 0 to 11 cycles with ``STATUS``
@@ -121,8 +129,12 @@ Run             Case           Other arguments       Covers
                                                      full and full, ``SLVERR`` for a command in
                                                      the reset, registers and coefficients kept,
                                                      a symbol in the first cycle after release,
+                                                     a start with ``RING_DELAY`` 1 and symbols
+                                                     four edges before the S0 that needs them,
                                                      a core reset with ``RUN`` set and
-                                                     ``RATE_NOM`` away from its reset value, rates
+                                                     ``RATE_NOM`` away from its reset value,
+                                                     ``OCCUPANCY0`` and ``RATE0`` read around a
+                                                     core reset at both ``clk_cfg`` phases, rates
                                                      and lock bits after the restart
 ``reset_cfg``   ``clamp``      seed 4, 120 samples   a start after the rings ran dry with
                                                      ``RUN`` cleared, register reset alone at the
@@ -133,14 +145,17 @@ Run             Case           Other arguments       Covers
 ``reset_smp``   ``rowedge``,   seed 5, 120 samples,  converter-side reset alone with the FIFO
                 ``latency4``   ``loop_case``         half full, empty and full, residuals ignored
                                                      in the reset, core state kept, the stream
-                                                     compared exactly across each reset, then on
-                                                     ``latency4`` an owed residual dropped and
-                                                     the rates after a reset in traffic
+                                                     compared exactly across each reset, 18
+                                                     resets of 100 ns across the FIFO
+                                                     crossings, then on ``latency4`` owed
+                                                     residuals dropped (one at the first
+                                                     ``clk_smp`` edge after the release) and the
+                                                     rates after a reset in traffic
 ``reset_all``   ``saturate``   seed 6, 120 samples   a core, register or both resets at each
                                                      cycle of a command's crossing, a
                                                      half-staged row, all resets together at the
                                                      minimum length in traffic, saturated
-                                                     outputs
+                                                     outputs compared
 ``axi``         none           seed 7                reset values, writable fields, read-only
                                                      registers, byte strobes, channel order,
                                                      address bits 1:0, unmapped addresses,
@@ -197,6 +212,74 @@ and 2, the first read that sees the flag and the last clear that leaves it
 set must therefore move by amounts that differ by exactly one clk_cfg cycle.
 Each read and clear is placed on a chosen clk_cfg edge after the ``RUN``
 write, after a core reset that restarts the block.
+
+Some rules are judged by edge counts that the specification bounds from
+one side. The ``RUN`` copy changes at the third core edge after the write
+handshake and at most one fetch issues per cycle, so fetch ``n`` after a
+start has its S0 no earlier than that edge plus ``n``. The ``reset_core``
+run starts with ``RING_DELAY`` 1, pair 1 empty and pair 0 holding one
+symbol, and has a symbol of pair 1 accepted exactly four edges before the
+earliest S0 of its first advance and one of pair 0 four edges before its
+second. The stream must then match the case, in which every pair consumes
+from its first advance. With either symbol one edge later the present RTL
+fails, so the test sits at the boundary. The ``pauses`` run starts three
+times at ``RES_LATENCY`` 1, where pair 0's last credit-window fetch is fetch
+24. The loop may take a residual only after that fetch and the update takes
+five cycles, so ``RATE0`` read with its R beat valid at edge 29 after the
+``RUN`` copy must still hold ``RATE_NOM``.
+
+A core reset is taken at one synchronized edge for the whole core domain.
+``reset_core`` asserts it 1 ns after a clk_cfg edge and 1 ns after the core
+edge between two, and at each phase reads ``OCCUPANCY0`` in one start and
+``RATE0`` in another, with the read handshake on each of three cfg edges
+around the assertion. The first read that sees ``OCCUPANCY0`` cleared must
+also be the first that sees ``RATE0`` changed from its value before the
+reset, which the loop had moved away from ``RATE_NOM``.
+
+The reset cases of specification section 4.2 are covered as listed below.
+A transfer between clocks is the command handshake between clk_cfg and
+clk_core or a passage through either crossing FIFO.
+
+=========================================  ====================================
+Case                                       Run
+=========================================  ====================================
+core reset alone in traffic                ``reset_core`` (FIFO empty, half
+                                           full, full, converter running),
+                                           ``reset_smp`` (crossing resets)
+register reset alone in traffic            ``reset_cfg`` (three FIFO levels,
+                                           converter running)
+converter-side reset alone in traffic      ``reset_smp`` (three FIFO levels,
+                                           crossing resets, converter running)
+access in the first cycle after the core   ``reset_core``, a symbol waiting at
+reset                                      the release is taken once
+access in the first cycle after the        ``reset_cfg``, a read presented
+register reset                             across the release
+access in the first cycle after the        ``reset_smp``, a residual at the
+converter-side reset                       first ``clk_smp`` edge is dropped
+minimum length from the start state,       odd seeds: ``workload``, ``coef``,
+one reset released alone                   ``underrun`` and ``axi`` (core
+                                           first), ``reset_core`` and ``scan``
+                                           (register first), ``reset_smp``
+                                           (converter side first)
+minimum length from the start state,       even seeds: ``pauses``,
+all together                               ``reset_cfg``, ``reset_all``,
+                                           ``latency``, ``backlog``
+minimum length together in traffic         ``reset_all`` (three),
+                                           ``reset_smp`` (six)
+minimum length in each cycle of the        ``reset_all``, core, register and
+command handshake                          both, at core cycles 0 to 11 of a
+                                           command
+minimum length in each cycle of a FIFO     ``reset_smp``, converter side, core
+crossing                                   and all three, each in six
+                                           consecutive ``clk_smp`` cycles after
+                                           a sample is taken
+=========================================  ====================================
+
+After a converter-side reset in the crossing sweep each pair must resume at
+a later fetch of the case and run on exactly. After a core reset, with
+``RUN`` cleared while the core is in reset, and after all three together,
+the next start is compared from sample 0, so a stale FIFO entry or pointer
+would show.
 
 4 Project scripts
 =================
@@ -292,9 +375,11 @@ Each part of the specification is checked as listed below.
 =====================================  ==========================================
 Specification                          Checked by
 =====================================  ==========================================
-3.1 Ingress and ring                   ``workload``, ``pauses``, ``underrun``
-3.2 Consumption, underrun, deficit     ``underrun``, ``reset_cfg``, model
-                                       self-test
+3.1 Ingress and ring                   ``workload`` (``RING_DELAY`` 63 reached),
+                                       ``pauses``, ``underrun``
+3.2 Consumption, underrun, deficit     ``underrun``, ``reset_cfg``,
+                                       ``reset_core`` (symbols four edges
+                                       before S0), model self-test
 3.3 NCO                                every bit-exact run, model self-test
 3.4 Coefficients and filter            every bit-exact run, ``coef``,
                                        ``reset_all`` (saturation), model
@@ -302,7 +387,8 @@ Specification                          Checked by
 3.5 Slope sign                         every closed-loop run, ``latency``,
                                        ``reset_smp``
 3.6 Scheduling and credit window       ``workload``, ``latency``, ``reset_smp``,
-                                       ``pauses`` (timeout), ``backlog``
+                                       ``pauses`` (timeout, a pause below it,
+                                       end of the credit window), ``backlog``
                                        (lost residual)
 3.7 Timing loop                        every closed-loop run, ``reset_cfg``
                                        (saturation and clamp), ``coef`` and
@@ -314,8 +400,9 @@ Specification                          Checked by
                                        ``scan``
 3.9 Egress                             ``workload``, ``pauses``
 4.1 Clocks                             sign-off timing group
-4.2 Resets                             ``reset_core``, ``reset_cfg``,
-                                       ``reset_smp``, ``reset_all``,
+4.2 Resets                             every run's start, ``reset_core``,
+                                       ``reset_cfg``, ``reset_smp``,
+                                       ``reset_all`` (section 3),
                                        ``fourstate-rtl``, sign-off
                                        ``crossings``
 5 Crossings                            sign-off ``crossings`` and ``sdc``, the
@@ -354,9 +441,10 @@ The results so far are listed below, each with the run that gave it.
 =====================  ==============================  ==========================================
 Check                  Scope                           Result
 =====================  ==============================  ==========================================
-``signoff``            RTL, with ``--only              bench 18 of 18 items, coverage 100% of
-                       lock,design,bench,coverage,     lines and 99.4% of branches, mutants 27 of
-                       mutants``                       30 over all modules and 18 of 20 in
+``signoff``            RTL 4fed963, with ``--only      bench 18 of 18 items, coverage 100% of
+                       lock,design,bench,coverage,     lines and 99.4% of branches (357 of 359),
+                       mutants -j 4``                  mutants 29 of 30 over all modules (one
+                                                       more proved equivalent) and 18 of 20 in
                                                        control logic (bars 26 and 14),
                                                        ``bench_egress_msps`` 100
 ``signoff``            complete run on r05, base and   27 checks pass in each, among them
@@ -388,32 +476,75 @@ reset value of the rate flops, instead of ``RATE_NOM`` after a core reset
 with ``RUN`` left set (specification section 4.2). The RTL was corrected,
 and the run passes since.
 
-The surviving mutants of both draws are listed below with the reason that
-the bench does not catch them.
+The mutant draws depend only on the frozen RTL, so their numbers stay. The
+command ``signoff run signoff/regen.toml --only
+lock,design,bench,coverage,mutants -j 4`` on that RTL gave the figures below
+before and after the bench changes described in section 3. After them the
+12 runs simulate 1.75 ms together in 3.8 s, and the command takes 5 min 44 s.
 
-======================================================  ==============================================
-Survivor                                                Reason
-======================================================  ==============================================
-the end test of the credit window (one count bit)       a residual reaches the loop at most two cycles
-                                                        before its pair's last window fetch, and its
-                                                        update takes five, so a window that ends a
-                                                        round or two early only moves the cycle of
-                                                        the first gated fetch
-``u_filter.product_q`` without reset                    loaded in every cycle and read only for a
-                                                        fetch in S5, so its reset value never reaches
-                                                        a port
-``u_nco.rate`` without reset                            the core clock runs through a core reset with
-                                                        ``RUN`` low, so the rate is loaded from the
-                                                        ``RATE_NOM`` copy, whose reset value is the
-                                                        same
-a residual taken one cycle after the last of its pair   needs two residuals of one pair next to each
-                                                        other in the FIFO, which the ports give only
-                                                        after five residuals of a round are lost,
-                                                        and after such losses the specification lets
-                                                        a full FIFO lose more
-the coefficient read enable held on                     extra reads in cycles with neither a fetch
-                                                        nor a read command, whose data no stage uses
-======================================================  ==============================================
+=============================  ==================  ==================
+Figure                         Before              After
+=============================  ==================  ==================
+mutants caught, all modules    27 of 30            29 of 30
+mutants caught, control logic  18 of 20            18 of 20
+bench items                    18 of 18            18 of 18
+lines, branches covered        879 of 879, 357     879 of 879, 357
+                               of 359              of 359
+=============================  ==================  ==================
+
+The five survivors of the earlier result are listed below with their
+outcome.
+
+=====  =====================================  =====================================
+Draw   Mutant                                 Outcome
+=====  =====================================  =====================================
+8      ``u_sched.issue_count[3]`` stuck at 1  caught by ``pauses``: ``RATE0`` has
+       in the end test of the credit window   changed by edge 29 after the ``RUN``
+                                              copy, before the credit window can
+                                              have ended
+10     ``u_filter.product_q`` without reset   equivalent, proof below
+24     ``u_nco.rate`` without reset           caught by ``reset_core``: ``RATE0``
+                                              reads its old value one read later
+                                              than ``OCCUPANCY0`` reads cleared
+91     ``busy`` without the L1 term, so a     survives, reason below
+       residual is taken one cycle after
+       the last of its pair
+105    coefficient read enable held on        equivalent, proof below
+=====  =====================================  =====================================
+
+Mutant 10 is equivalent at every port. ``product_q`` loads the products of
+``taps`` and ``symbols`` at every core edge, and both are cleared by the
+same synchronized core reset. That reset lasts at least 100 ns, which is
+12 core edges, and clk_core runs while it is asserted (specification 4.2).
+At the first core edge after its assertion ``product_q`` therefore loads
+0 in both forms, so the two forms differ only from the assertion to that
+edge and, at power-up, before it. In those cycles the only reader,
+``part_q``, is held in reset. When scan mode is left in reset the reset
+output can follow the synchronizer for up to two edges, but the stage
+tags are then cleared, so the S7 write of the reference FIFO is not made
+and no sample reaches a port.
+
+Mutant 105 is equivalent at every port. With the read enable held on, the
+five macros read the row at the fetch address in cycles where the RTL
+leaves them idle. A write cycle never has a fetch in S1, because a command
+starts only in a cycle without an issue, so in the mutant such a cycle
+reads and writes at once, which the kit's model treats as a write with
+write-through. The row capture loads in every cycle, so it differs only in
+the cycle after an extra read. That word reaches the filter with no valid
+stage tag and is never written to the reference FIFO, and ``coef_rdata``
+loads only at the third stage of a read command, from the command's own
+read two cycles earlier.
+
+Mutant 91 is not caught. It needs two residuals of one pair next to each
+other in the residual FIFO, with the first held at the head until the
+second arrives. Residuals enter in pair order, one for each consumed
+sample, so that happens only after the five residuals of the other pairs
+between them are lost, a protocol error (interface section 1.3). After such
+losses the specification lets the FIFO fill and lose further residuals and
+lets waiting pairs time out into open loop (section 3.6), so it gives no
+stream against which a test could judge the effect. The RTL assertion of
+the update rule (section 6) states the same rule, but the mutant check
+reads the RTL without assertions.
 
 ``make signoff`` has not yet been run end to end from a clean checkout.
 Its parts ran one by one on r05, and their results are recorded in

@@ -228,6 +228,12 @@ module regen_tb;
     end
   end
 
+  // rising clk_core edges since time 0
+  int core_edges;
+
+  always @(posedge clk_core)
+    core_edges++;
+
   task automatic core_cycles(input int count);
     repeat (count) @(negedge clk_core);
   endtask
@@ -488,6 +494,9 @@ module regen_tb;
   int          res_dropped;
   int          exact_until  [NUM_PAIRS];
   int          exact_shift  [NUM_PAIRS];
+  bit          resync       [NUM_PAIRS];
+  int          last_line    [NUM_PAIRS];
+  int          saturated;
   bit          inject_pending;
   logic [35:0] inject_line;
 
@@ -513,6 +522,7 @@ module regen_tb;
     logic [35:0] other;
     int          line;
     int          row;
+    int          pair;
     bit          is_new;
     bit          is_old;
 
@@ -522,7 +532,17 @@ module regen_tb;
 
       // a flushed stream resumes at each pair's next fetch of the case
       CMP_EXACT: begin
-        line = index + NUM_PAIRS * exact_shift[index % NUM_PAIRS];
+        pair = index % NUM_PAIRS;
+        if (resync[pair]) begin
+          line = last_line[pair] + NUM_PAIRS;
+          while (line < NUM_PAIRS * num_samples && line <= last_line[pair] + NUM_PAIRS * 48
+                 && sample != exp_mem[line])
+            line += NUM_PAIRS;
+          exact_shift[pair] = (line - index) / NUM_PAIRS;
+          resync[pair]      = 1'b0;
+        end
+        line = index + NUM_PAIRS * exact_shift[pair];
+        last_line[pair] = line;
         if (index / NUM_PAIRS >= exact_until[index % NUM_PAIRS]) begin
           if (sample[34:32] != 3'(index % NUM_PAIRS)) begin
             mismatches++;
@@ -534,6 +554,8 @@ module regen_tb;
           mismatches++;
           fail($sformatf("sample %0d (pair %0d, index %0d): got %h expected %h",
                          index, index % NUM_PAIRS, line / NUM_PAIRS, sample, exp_mem[line]));
+        end else if (sample[31:16] inside {16'h7fff, 16'h8000} || sample[15:0] inside {16'h7fff, 16'h8000}) begin
+          saturated++;
         end
       end
 
@@ -716,6 +738,8 @@ module regen_tb;
       carry_base[pair]  = 0;
       carry_loud[pair]  = 0;
       exact_shift[pair] = 0;
+      resync[pair]      = 1'b0;
+      last_line[pair]   = pair - NUM_PAIRS;
     end
   endtask
 
@@ -749,6 +773,9 @@ module regen_tb;
   int dec_blocked;
   int dec_blocked_max;
   int dec_strays;
+  int dec_pair_cap [NUM_PAIRS];
+  int dec_plan_pair;
+  int dec_plan_edge;
 
   // Rings counted by the bench, valid from empty rings with RUN clear
   bit ring_watch;
@@ -758,7 +785,8 @@ module regen_tb;
     int pair;
     for (int step = 0; step < NUM_PAIRS; step++) begin
       pair = (dec_turn + step) % NUM_PAIRS;
-      if (dec_next[pair] < pair_total[pair] && dec_next[pair] < dec_cap && (dec_only < 0 || pair == dec_only)
+      if (dec_next[pair] < pair_total[pair] && dec_next[pair] < dec_cap && dec_next[pair] < dec_pair_cap[pair]
+          && (dec_only < 0 || pair == dec_only)
           && pair_release[pair][dec_next[pair]] <= dec_limit)
         return pair;
     end
@@ -796,6 +824,17 @@ module regen_tb;
         fail($sformatf("sym_ready high with a ring holding %0d symbols", ring_fullest));
       if (ring_fullest <= 61 && !sym_ready)
         fail($sformatf("sym_ready low with every ring at %0d symbols or fewer", ring_fullest));
+    end
+
+    // planned symbol, accepted at exactly the planned edge
+    if (dec_plan_pair >= 0 && core_edges + 1 >= dec_plan_edge) begin
+      if (sym_valid || !sym_ready || core_edges + 1 > dec_plan_edge)
+        fail($sformatf("symbol of pair %0d not accepted at core edge %0d", dec_plan_pair, dec_plan_edge));
+      sym_valid     = 1'b1;
+      sym_pair      = 3'(dec_plan_pair);
+      sym_i         = pair_symbol[dec_plan_pair][dec_next[dec_plan_pair]][11:6];
+      sym_q         = pair_symbol[dec_plan_pair][dec_next[dec_plan_pair]][5:0];
+      dec_plan_pair = -1;
     end
 
     // a symbol that is shown stays until it is taken
@@ -1050,6 +1089,8 @@ module regen_tb;
       fail($sformatf("write to %h at cfg edge %0d never answered", address, edge_number));
   endtask
 
+  int read_valid_edge;
+
   task automatic read_at_edge(input logic [11:0] address, input int edge_number, output logic [31:0] data);
     bit r_done;
 
@@ -1067,8 +1108,9 @@ module regen_tb;
     r_done        = 1'b0;
     data          = 32'h0;
     for (int cycle = 0; cycle < 20 && !r_done; cycle++) begin
-      r_done = s_axi_rvalid;
-      data   = s_axi_rdata;
+      r_done          = s_axi_rvalid;
+      data            = s_axi_rdata;
+      read_valid_edge = cfg_edges;
       cfg_tick();
     end
     if (!r_done)
@@ -1739,6 +1781,8 @@ module regen_tb;
   // 1. sustained workload at full egress
   task automatic run_workload();
     logic [31:0] occupancy;
+    logic [31:0] status;
+    logic [31:0] flags;
 
     program_case(1'b0);
     load_rows(1'b0);
@@ -1759,6 +1803,18 @@ module regen_tb;
       dec_on     = 1'b0;
       if (dec_next[pair] < 62)
         fail($sformatf("ring of pair %0d alone held back at %0d symbols", pair, dec_next[pair]));
+
+      // a ring filled alone reaches RING_DELAY 63 and its pair consumes
+      reg_write(REG_RING_DELAY, 32'd63);
+      reg_write(REG_CTRL, (case_ctrl & CTRL_ROLL) | CTRL_RUN);
+      core_cycles(120);
+      reg_read(REG_STATUS, status);
+      reg_read(REG_FLAGS, flags);
+      if (status[15:8] != 8'(1 << pair) || flags != 32'h0)
+        fail($sformatf("ring of pair %0d at %0d symbols, RING_DELAY 63: STATUS %h FLAGS %h", pair, dec_next[pair],
+                       status, flags));
+      reg_write(REG_CTRL, case_ctrl & CTRL_ROLL);
+      reg_write(REG_RING_DELAY, 32'(ring_delay));
       reset_pulse(1'b1, 1'b0, 1'b0, 110.0);
       dec_restart = 1'b1;
       core_cycles(8);
@@ -1834,6 +1890,11 @@ module regen_tb;
         fail($sformatf("OCCUPANCY%0d reads %0d during traffic", pair, data));
       core_cycles(random_range(0, 40));
     end
+
+    // one pause of 0.6 TIMEOUT: no open-loop fetch, the stream stays exact
+    wait_taken(taken + NUM_PAIRS * 8, 100);
+    pause_left = int'(0.6 * timeout_cycles * period_core / 10.0);
+    note($sformatf("ref_ready low for %0d clk_smp cycles, TIMEOUT %0d", pause_left, timeout_cycles));
     finish_case(1'b1);
 
     // unused pairs were presented
@@ -1859,6 +1920,60 @@ module regen_tb;
     axi_random_ready = 1'b0;
 
     open_loop_edges();
+    window_end_edges();
+  endtask
+
+  // With RES_LATENCY 1 the credit window is 30 fetches and pair 0's last
+  // one is fetch 24. Its S0 starts no earlier than the third core edge after
+  // the RUN handshake plus 24, the loop takes the residual no earlier than
+  // the end of that S0 and the update takes five cycles, so RATE0 cannot
+  // change before that edge plus 29. A read whose R beat is valid at that
+  // edge must still return RATE_NOM. Three starts one cfg cycle apart put
+  // clk_smp at three phases against the window.
+  task automatic window_end_edges();
+    logic [31:0] data;
+    int          start;
+    int          handshake_edge;
+    int          limit;
+
+    reg_write(REG_TIMEOUT, 32'(timeout_cycles));
+    res_latency = 1;
+    for (int trial = 0; trial < 3; trial++) begin
+      reg_write(REG_CTRL, 32'h0);
+      reset_pulse(1'b1, 1'b0, 1'b0, 110.0);
+      core_cycles(8 + 2 * trial);
+      converter_restart();
+      compare_mode = CMP_NONE;
+      res_on       = 1'b1;
+      ready_mode   = READY_HIGH;
+      conv_on      = 1'b1;
+
+      start = cfg_edges + 4;
+      fork
+        write_at_edge(REG_CTRL, CTRL_RUN, start);
+        begin
+          wait (cfg_edges == start);
+          #1.0;
+          handshake_edge = core_edges;
+        end
+      join
+      limit = handshake_edge + 3 + NUM_PAIRS * 4 + 5;
+      read_at_edge(REG_RATE, start + (limit - handshake_edge) / 2 - 1, data);
+      if (handshake_edge + 2 * (read_valid_edge - start) > limit)
+        fail($sformatf("RATE0 read answered at core edge %0d, after edge %0d under test",
+                       handshake_edge + 2 * (read_valid_edge - start), limit));
+      if (data != rate_nom)
+        fail($sformatf("RATE0 %h at core edge %0d, %0d edges after the RUN copy: updated too early for the end of the credit window",
+                       data, limit, limit - handshake_edge - 3));
+      core_cycles(100);
+      reg_read(REG_RATE, data);
+      if (data == rate_nom)
+        fail("RATE0 not updated by the first residual");
+      stop_at = taken;
+      conv_on = 1'b0;
+      res_on  = 1'b0;
+    end
+    note("RATE0 held until the end of pair 0's credit window in three starts");
   endtask
 
   // One start with no residual and the converter stopped. Pairs 0, 1 and 2
@@ -2159,6 +2274,180 @@ module regen_tb;
     reg_expect(REG_TIMEOUT, 32'(timeout_cycles), label);
   endtask
 
+  // Start with RING_DELAY 1 and two symbols accepted exactly four edges
+  // before the S0 of the fetch that needs them. The RUN copy changes at the
+  // third core edge after the write handshake and at most one fetch issues
+  // per cycle, so fetch n after the start has its S0 no earlier than that
+  // edge plus n. Pair 1 starts empty and its first symbol meets the start
+  // test of its first advance. Pair 0 holds the symbol taken after the
+  // release, so it consumes at its first advance and its second symbol
+  // meets the empty test of its second advance.
+  task automatic boundary_start();
+    longint  carries;
+    int      counted;
+    int      first;
+    int      second;
+    int      start;
+    int      run_edge;
+    realtime deadline;
+
+    first   = -1;
+    second  = -1;
+    counted = 0;
+    for (int fetch = 0; fetch < 64 && second < 0; fetch++) begin
+      carries = (longint'(fetch + 1) * longint'(rate_nom)) >>> 32;
+      if (carries > longint'(counted)) begin
+        counted = int'(carries);
+        if (first < 0)
+          first = fetch;
+        else
+          second = fetch;
+      end
+    end
+    if (second < 0 || dec_next[0] != 1 || dec_next[1] != 0) begin
+      fail("boundary start: no second advance within 64 fetches, or rings not as expected");
+      return;
+    end
+
+    converter_restart();
+    reg_write(REG_RING_DELAY, 32'd1);
+    dec_pair_cap[0] = 1;
+    dec_pair_cap[1] = 0;
+    for (int pair = 2; pair < NUM_PAIRS; pair++)
+      dec_pair_cap[pair] = 40;
+    dec_limit = 0;
+    dec_hold  = 1'b0;
+    dec_on    = 1'b1;
+    deadline  = $realtime + 20000.0;
+    while (dec_next[NUM_PAIRS - 1] < 40 || dec_next[2] < 40) begin
+      core_cycles(8);
+      if ($realtime > deadline) begin
+        fail("boundary start: rings not filled");
+        finish_run();
+      end
+    end
+    core_cycles(8);
+
+    start = cfg_edges + 4;
+    fork
+      write_at_edge(REG_CTRL, (case_ctrl & (CTRL_ROLL | CTRL_HOLD)) | CTRL_RUN, start);
+      begin
+        wait (cfg_edges == start);
+        #1.0;
+        run_edge      = core_edges + 3;
+        dec_plan_edge = run_edge + NUM_PAIRS * first + 1 - 4;
+        dec_plan_pair = 1;
+        wait (dec_plan_pair < 0);
+        @(posedge clk_core);
+        #1.0;
+        for (int pair = 1; pair < NUM_PAIRS; pair++)
+          dec_pair_cap[pair] = NEVER;
+        dec_plan_edge = run_edge + NUM_PAIRS * second - 4;
+        dec_plan_pair = 0;
+        wait (dec_plan_pair < 0);
+        @(posedge clk_core);
+        #1.0;
+        dec_pair_cap[0] = NEVER;
+      end
+    join
+    note($sformatf("boundary start: RUN copy at core edge %0d, pair 1 symbol at %0d, pair 0 symbol at %0d", run_edge,
+                   run_edge + NUM_PAIRS * first - 3, run_edge + NUM_PAIRS * second - 4));
+    compare_mode = CMP_EXACT;
+    res_on       = 1'b1;
+    ready_mode   = READY_HIGH;
+    conv_on      = 1'b1;
+  endtask
+
+  // One short closed-loop start from a core reset, then a second core reset
+  // asserted 1 ns after a clk_cfg edge (phase 0) or after the core edge
+  // between two (phase 1), with one read whose handshake falls offset cfg
+  // edges after the edge before the assertion.
+  task automatic reset_read_trial(input logic [11:0] address, input int phase, input int offset,
+                                  output logic [31:0] prior, output logic [31:0] during);
+    int mark;
+
+    reg_write(REG_CTRL, case_ctrl & CTRL_ROLL);
+    reset_pulse(1'b1, 1'b0, 1'b0, 110.0);
+    dec_restart = 1'b1;
+    core_cycles(8);
+
+    // five symbols for pair 0, which keeps them while it waits
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      dec_pair_cap[pair] = pair == 0 ? 5 : 0;
+    dec_limit = 0;
+    dec_hold  = 1'b0;
+    dec_on    = 1'b1;
+    while (dec_next[0] < 5)
+      core_cycles(1);
+
+    converter_restart();
+    reg_write(REG_CTRL, (case_ctrl & CTRL_ROLL) | CTRL_RUN);
+    compare_mode = CMP_NONE;
+    res_on       = 1'b1;
+    ready_mode   = READY_HIGH;
+    conv_on      = 1'b1;
+    stop_at      = NUM_PAIRS * 12;
+    wait_taken(stop_at, 100);
+    core_cycles(64);
+    reg_read(address, prior);
+
+    mark = cfg_edges + 4;
+    fork
+      read_at_edge(address, mark + offset, during);
+      begin
+        wait (cfg_edges == mark);
+        #(phase == 0 ? 1.0 : period_core + 1.0);
+        rst_core_n = 1'b0;
+        #(110.0);
+        rst_core_n = 1'b1;
+      end
+    join
+    conv_on = 1'b0;
+    res_on  = 1'b0;
+  endtask
+
+  // A core reset clears the core domain at one synchronized edge, so a
+  // read that sees OCCUPANCY0 cleared must not see RATE0 as it was before
+  // the reset. Each read position is tried with both registers at both
+  // phases of clk_cfg.
+  task automatic reset_clear_edges();
+    logic [31:0] prior;
+    logic [31:0] during;
+    int          cleared_occupancy;
+    int          cleared_rate;
+
+    reg_write(REG_CTRL, case_ctrl & CTRL_ROLL);
+    reg_write(REG_RING_DELAY, 32'(ring_delay));
+    for (int phase = 0; phase < 2; phase++) begin
+      cleared_occupancy = NEVER;
+      cleared_rate      = NEVER;
+      for (int offset = 0; offset < 3; offset++) begin
+        reset_read_trial(REG_OCCUPANCY, phase, offset, prior, during);
+        if (prior != 32'd5)
+          fail($sformatf("OCCUPANCY0 %0d before the reset, expected 5", prior));
+        if (during == 32'h0 && cleared_occupancy == NEVER)
+          cleared_occupancy = offset;
+        if (during != 32'h0 && (during != prior || cleared_occupancy != NEVER))
+          fail($sformatf("OCCUPANCY0 %0d at read %0d of phase %0d", during, offset, phase));
+        reset_read_trial(REG_RATE, phase, offset, prior, during);
+        if (prior == rate_nom)
+          fail("RATE0 still at RATE_NOM before the reset");
+        if (during != prior && cleared_rate == NEVER)
+          cleared_rate = offset;
+        if (during == prior && cleared_rate != NEVER)
+          fail($sformatf("RATE0 %h from before the reset at read %0d of phase %0d", during, offset, phase));
+      end
+      note($sformatf("core reset at phase %0d: OCCUPANCY0 first cleared at read %0d, RATE0 at read %0d", phase,
+                     cleared_occupancy, cleared_rate));
+      if (cleared_occupancy == NEVER || cleared_rate != cleared_occupancy)
+        fail($sformatf("core reset at phase %0d: OCCUPANCY0 cleared at read %0d but RATE0 at read %0d", phase,
+                       cleared_occupancy, cleared_rate));
+    end
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      dec_pair_cap[pair] = NEVER;
+    dec_restart = 1'b1;
+  endtask
+
   // 5. core reset alone at each FIFO level
   task automatic run_reset_core();
     logic [1:0]   response;
@@ -2206,13 +2495,20 @@ module regen_tb;
       reg_read(REG_OCCUPANCY, data);
       if (data != 32'h1 || dec_next[0] != 1)
         fail($sformatf("%s: OCCUPANCY0 %0d after %0d symbols", label, data, dec_next[0]));
+      if (level == 2) begin
+        dec_pair_cap[0] = 1;
+        dec_pair_cap[1] = 0;
+      end
       dec_hold = 1'b0;
       reg_expect(REG_FLAGS, 32'h0, label);
       reg_expect(REG_STATUS, 32'h0, label);
       reg_expect(REG_RATE, rate_nom, label);
       coef_expect(row, coef_mem[row], {label, ", row after refused command"});
       res_on = 1'b1;
-      start_case(READY_HIGH, CMP_EXACT);
+      if (level == 2)
+        boundary_start();
+      else
+        start_case(READY_HIGH, CMP_EXACT);
     end
     finish_case(1'b1);
 
@@ -2232,6 +2528,7 @@ module regen_tb;
     if (data[7:0] != 8'h00)
       fail($sformatf("STATUS %h: lock kept through a core reset", data));
 
+    reset_clear_edges();
     reset_with_converter(0);
   endtask
 
@@ -2291,6 +2588,78 @@ module regen_tb;
     stop_at = NUM_PAIRS * (taken / NUM_PAIRS + 2);
     wait_taken(stop_at, 100);
     core_cycles(64);
+  endtask
+
+  // Resets at the minimum length across the FIFO crossings in traffic: the
+  // converter-side reset alone, the core reset alone and all three together,
+  // each asserted in each of six clk_smp cycles after a sample is taken, at
+  // a random point of the cycle. After a converter-side reset each pair must
+  // resume at a later fetch of the case and run on exactly. After the others
+  // a start from RUN compares the stream from sample 0, so a stale entry or
+  // a stuck pointer shows.
+  task automatic crossing_resets();
+    string   label;
+    realtime asserted;
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        label = $sformatf("%s reset in clk_smp cycle %0d of a crossing",
+                          kind == 0 ? "smp" : (kind == 1 ? "core" : "all"), offset);
+        wait_taken(taken + NUM_PAIRS * 6, 100);
+        @(posedge clk_smp);
+        #(offset * 10.0 + random_range(0, 9999) / 1000.0);
+        asserted = $realtime;
+        if (kind != 0)
+          rst_core_n = 1'b0;
+        if (kind != 1)
+          rst_smp_n = 1'b0;
+        if (kind == 2)
+          rst_cfg_n = 1'b0;
+
+        // RUN is cleared while the core alone is in reset, so that it comes
+        // out idle and the start below is the first one after the reset
+        fork
+          begin
+            if (kind == 1)
+              reg_write(REG_CTRL, case_ctrl & (CTRL_ROLL | CTRL_HOLD));
+          end
+          smp_cycles(4);
+        join
+        if ($realtime > asserted + 100.0)
+          fail($sformatf("%s: held longer than 100 ns", label));
+
+        // no sample is taken from here to the release
+        if (kind == 0) begin
+          taken         = (taken + NUM_PAIRS - 1) / NUM_PAIRS * NUM_PAIRS;
+          res_zero_base = taken;
+          for (int pair = 0; pair < NUM_PAIRS; pair++)
+            resync[pair] = 1'b1;
+        end else begin
+          conv_on     = 1'b0;
+          dec_restart = 1'b1;
+        end
+        last_pair = NUM_PAIRS - 1;
+        #(asserted + 100.0 - $realtime);
+        rst_core_n = 1'b1;
+        rst_cfg_n  = 1'b1;
+        rst_smp_n  = 1'b1;
+
+        if (kind != 0) begin
+          core_cycles(4);
+          if (kind == 2)
+            program_case(1'b0);
+          res_zero = 1'b1;
+          start_case(READY_HIGH, CMP_EXACT);
+          res_zero_base = 0;
+        end
+        wait_taken(taken + NUM_PAIRS * 8, 100);
+        if (mismatches != 0) begin
+          fail($sformatf("%s: stream not resumed exactly", label));
+          return;
+        end
+      end
+    end
+    note("stream compared after 18 resets across the crossings");
   endtask
 
   // 7. converter-side reset alone at each FIFO level, then RES_LATENCY
@@ -2377,6 +2746,8 @@ module regen_tb;
         fail($sformatf("%s: pairs left the consuming state (STATUS %h)", label, data));
     end
 
+    crossing_resets();
+
     // held loops: no flag, every rate at RATE_NOM
     wait_taken(taken + NUM_PAIRS * 24, 100);
     stop_at_boundary();
@@ -2402,16 +2773,23 @@ module regen_tb;
 
     // A residual of pair 4 that arrives while the pair has delivered no more
     // than RES_LATENCY samples since the reset is one the converter owed from
-    // before it, so it is dropped and never moves the rate. The converter
-    // stops short of pair 4's last window fetch by one sample, or by two if
-    // the output register counts as a 33rd credit.
+    // before it, so it is dropped and never moves the rate. The first is
+    // presented at the first clk_smp edge after the release. The converter
+    // then stops short of pair 4's last window fetch by one sample, or by two
+    // if the output register counts as a 33rd credit.
     compare_mode = CMP_NONE;
+    reg_read(REG_RATE + 12'd16, previous_rate);
     rst_smp_n    = 1'b0;
     smp_cycles(4);
     last_pair    = NUM_PAIRS - 1;
     #(110.0);
-    rst_smp_n    = 1'b1;
+    @(posedge clk_smp);
+    #1.0;
+    rst_smp_n      = 1'b1;
+    inject_line    = {1'b0, 3'd4, 16'd2048, 16'd1024};
+    inject_pending = 1'b1;
     core_cycles(100);
+    reg_expect(REG_RATE + 12'd16, previous_rate, "RATE4 after a residual at the release of rst_smp_n");
     held = NUM_PAIRS * (res_latency + 3) + 4;
     if (held < 33) begin
       fail("RES_LATENCY too short to hold a residual in the credit window");
@@ -2549,6 +2927,9 @@ module regen_tb;
       start_case(READY_HIGH, CMP_EXACT);
     end
     finish_case(1'b1);
+    note($sformatf("%0d compared samples saturated", saturated));
+    if (saturated == 0)
+      fail("no saturated output compared");
   endtask
 
   // 9. register slave
@@ -3117,6 +3498,12 @@ module regen_tb;
     dec_strays     = 0;
     dec_cap        = NEVER;
     dec_only       = -1;
+    dec_plan_pair  = -1;
+    dec_plan_edge  = 0;
+    core_edges     = 0;
+    saturated      = 0;
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      dec_pair_cap[pair] = NEVER;
     ring_watch     = 1'b0;
     inject_pending = 1'b0;
     carry_on       = 1'b0;
@@ -3128,6 +3515,8 @@ module regen_tb;
       res_drop[pair]    = NEVER;
       exact_until[pair] = NEVER;
       exact_shift[pair] = 0;
+      resync[pair]      = 1'b0;
+      last_line[pair]   = pair - NUM_PAIRS;
     end
     res_stray      = 1'b0;
     res_last_pair  = -1;
@@ -3146,12 +3535,28 @@ module regen_tb;
     note($sformatf("run %s, case %s, seed %0d, clk_core %0.3f ns, clk_smp offset %0.3f ns drift %0.1f ppm",
                    test_name, case_name, seed, period_core, smp_offset, smp_drift_ppm));
 
-    // all resets together at the minimum length from the start state
+    // Resets at the minimum length from the start state. Even seeds release
+    // all three together. Odd seeds release one alone at the minimum, chosen
+    // by the seed, and the other two 40 ns and 80 ns later. The order is
+    // taken from the seed rather than the random sequence, so that the
+    // run's later choices stay as they were.
     jitter = random_range(0, 8000) / 1000.0;
     #(100.0 + jitter);
-    rst_core_n = 1'b1;
-    rst_cfg_n  = 1'b1;
-    rst_smp_n  = 1'b1;
+    if (seed % 2 == 0) begin
+      rst_core_n = 1'b1;
+      rst_cfg_n  = 1'b1;
+      rst_smp_n  = 1'b1;
+    end else begin
+      for (int step = 0; step < 3; step++) begin
+        case ((seed / 2 + step) % 3)
+          0:       rst_core_n = 1'b1;
+          1:       rst_cfg_n  = 1'b1;
+          default: rst_smp_n  = 1'b1;
+        endcase
+        if (step < 2)
+          #(40.0);
+      end
+    end
     core_cycles(6);
 
     if (!(test_name inside {"workload", "pauses", "coef", "underrun", "reset_core", "reset_cfg", "reset_smp",

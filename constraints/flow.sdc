@@ -23,6 +23,14 @@ set_clock_groups -logically_exclusive \
 # ------------------------------------------------------------------------------
 
 source $constraint_dir/environment.tcl
+
+# Only the flow limits slew to 0.75 ns. Fanout buffering builds trees of the
+# smallest buffer at 1.1 to 1.5 ns a stage, and on r05 the core reset
+# reached the window registers through nine such stages (-0.073 ns of
+# recovery at sign-off). The limit makes repair size those trees up. It is
+# set on the design because repair does not read a limit given per clock,
+# and the clock trees stay far below it.
+set_max_transition 0.75 [current_design]
 source $constraint_dir/ports_symbol.tcl
 source $constraint_dir/ports_converter.tcl
 source $constraint_dir/ports_axi.tcl

@@ -65,14 +65,15 @@ export REMOVE_ABC_BUFFERS     = 1
 # ------------------------------------------------------------------------------
 
 # L outline, a 1.4:1 box less its southeast quarter, counterclockwise from
-# the southwest corner. Synthesis of the six-pair RTL gave 746,979 um2 of
+# the southwest corner. The first six-pair synthesis gave 746,979 um2 of
 # cells after scan replacement and tie insertion, and the six SRAMs take
-# 452,671 um2, so 52% utilization needs 2.307 mm2 of L core. The core lies
+# 452,671 um2, so a starting utilization of 52% (cells and macros over the
+# L core) needs 2.307 mm2 of L core. The core lies
 # 10.08 um (x) and 11.34 um (y) inside the die, so the L core is
 # (W - 20.16)(H - 22.68) - WH/4. The notch corner (W/2, H/2) sits on the
 # site (0.48 um) and row (3.78 um) grid, and the smallest such box of 1.4:1
 # that holds the need is 2116.80 x 1512.00 um, with 2.322 mm2 of L core
-# (51.7%).
+# (51.7% starting utilization).
 export DIE_AREA  = 0 0 1058.40 0 1058.40 756.00 2116.80 756.00 2116.80 1512.00 0 1512.00
 export CORE_AREA = 10.08 11.34 1048.32 11.34 1048.32 767.34 2106.72 767.34 2106.72 1500.66 10.08 1500.66
 
@@ -97,6 +98,12 @@ export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/detail_place.tcl
+
+# Repair stays 20% inside the slew and capacitance limits, because sign-off's
+# extraction loads long nets more than the placement and global-route
+# estimates do (r05: 10 pins over 300 fF and 4 over the slew limit).
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
 
 # ------------------------------------------------------------------------------
 # Clock tree

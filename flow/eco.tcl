@@ -26,6 +26,11 @@ if {[dict size $changed_insts] == 0 && [dict size $changed_nets] == 0} {
 # Legalization
 # ------------------------------------------------------------------------------
 
+# The global router starts from the routed database's guides, which it keeps
+# for every net that the repair and the legalization leave alone.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # Fill goes in again after detailed routing.
 remove_fillers
 
@@ -50,14 +55,42 @@ check_placement -verbose
 # Global routing
 # ------------------------------------------------------------------------------
 
-# The router cannot read back the wires that end on an SRAM pin or a block
-# pin off the routing grid (DRT-1010, a non-orthogonal wire), and an
-# incremental detailed route over the kept wires left 392,849 violations
-# after its first pass on r03. So every signal wire is removed, and the
-# repaired database is routed again from a fresh global route by the flow's
-# own detailed-route stage. The placement, the clock tree and the antenna
-# diodes of the flow stay as they are.
+# The incremental global route takes the nets that it saw change in this
+# session, and the repair changed its nets in the sessions before. Each
+# changed net is therefore made again under its own name, with its type,
+# its rule and its terminals, which marks it for the router.
+proc eco_renew_net {block net} {
+  set name   [$net getName]
+  set type   [$net getSigType]
+  set rule   [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach terminal [concat $iterms $bterms] {
+    $terminal disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach terminal [concat $iterms $bterms] {
+    $terminal connect $net
+  }
+}
+dict for {name net} $changed_nets {
+  eco_renew_net $block $net
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The detailed router cannot read back the wires that end on an SRAM pin or
+# a block pin off the routing grid (DRT-1010, a non-orthogonal wire), and
+# with those nets' wires removed, an incremental detailed route over the
+# kept wires reached 309,940 violations in its first pass on r05. So every
+# signal wire is removed, and the design is routed again in detail along
+# the guides, which are the routed database's own for every unchanged net.
 set destroyed 0
+set unguided {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -66,16 +99,14 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unguided [$net getName]
+  }
 }
 puts "eco: wires of $destroyed nets removed"
-
-source $::env(FASTROUTE_TCL)
-pin_access
-set route_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
-if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
-  set route_args $::env(GLOBAL_ROUTE_ARGS)
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] nets without a global route, [lrange $unguided 0 4]"
 }
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$route_args
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
 # ------------------------------------------------------------------------------

@@ -116,8 +116,10 @@ eco_summary before
 # ------------------------------------------------------------------------------
 
 # The margins cover the nets that repair adds, which are estimated from
-# placement until the layout is extracted again.
-repair_design -slew_margin 15 -cap_margin 15
+# placement until the layout is extracted again, and the new detailed route.
+# At 15% the SRAM pins came back 2.5% over their slew limit and 0.9% over
+# their load limit after the route on r05.
+repair_design -slew_margin 25 -cap_margin 25
 
 # repair_design leaves an SRAM's read data over the macro's 64 fF limit where
 # the pin drives several gates, each with its antenna diode. A buffer at the
@@ -150,12 +152,13 @@ eco_summary design
 # Setup and hold
 # ------------------------------------------------------------------------------
 
-# Sign-off's extraction matches the one above, so the margins only cover the
-# changed nets. A hold margin of 0.03 ns was seen to leave nothing at
-# sign-off on this kit.
-repair_timing -setup -setup_margin 0.10
+# Sign-off's extraction matches the one above within a few picoseconds, but
+# the design is routed again after the repair, which moved setup by 0.11 ns
+# on r04. The setup margin covers that. A hold margin of 0.03 ns was seen to
+# leave nothing at sign-off on this kit.
+repair_timing -setup -setup_margin 0.30
 eco_summary setup
-repair_timing -hold -hold_margin 0.10 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.10 -setup_margin 0.20
 eco_summary hold
 
 # ------------------------------------------------------------------------------

@@ -96,7 +96,8 @@ eco_build:
 	ECO_INPUT=$(ECO_OBJECTS)/eco_shift.odb \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_place
 	cp $(FLOW_RESULT)/5_route.sdc $(ECO_RESULT)/5_1_grt.sdc
-	$(ECO_MAKE) NUM_CORES=6 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+	$(ECO_MAKE) NUM_CORES=6 RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route run
+	$(ECO_MAKE) NUM_CORES=6 do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-6_1_fill do-6_1_fill.sdc
 	for mode in func capture shift; do \
 	  ECO_MODE=$$mode $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \

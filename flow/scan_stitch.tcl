@@ -220,7 +220,16 @@ for {set chain_index 0} {$chain_index < $scan_chain_count} {incr chain_index} {
 # Stitch
 # ------------------------------------------------------------------------------
 
-# A port's net is followed through the buffers that port buffering added.
+proc scan_place_at_port {inst bterm} {
+  set box [$bterm getBBox]
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# A port's net is followed through the buffer that port buffering added.
+# Port buffering skips a port that had no load before stitching, so such a
+# port gets its buffer here, because sign-off wants a buffer at every port
+# that switches.
 proc scan_in_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm == "NULL"} {
@@ -236,16 +245,27 @@ proc scan_in_net {block name} {
     if {[string match *buf* [[$buffer getMaster] getName]]} {
       foreach iterm [$buffer getITerms] {
         if {[$iterm isOutputSignal]} {
-          set net [$iterm getNet]
+          return [$iterm getNet]
         }
       }
     }
   }
+  if {[llength $loads] > 0} {
+    error "scan_stitch: $name already drives logic"
+  }
+  set buffer_name [regsub -all {[][]} "${name}_buffer" _]
+  set buffer [odb::dbInst_create $block $::port_buffer_master $buffer_name]
+  scan_place_at_port $buffer $bterm
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "${buffer_name}_net"]
+  [$buffer findITerm X] connect $net
   return $net
 }
 
 # The constant that synthesis left on a scan output is replaced by the last
-# flop of the chain. Its tie cell goes once nothing else reads it.
+# flop of the chain, gated by scan_mode, so that the output stays low in
+# functional mode as the RTL holds it. Its tie cell goes once nothing else
+# reads it, and a port without a buffer gets one.
 proc scan_out_connect {block name q_net} {
   set bterm [$block findBTerm $name]
   if {$bterm == "NULL" || [$bterm getNet] == "NULL"} {
@@ -270,11 +290,40 @@ proc scan_out_connect {block name q_net} {
     set net  [$load getNet]
   }
 
+  set gate_name [regsub -all {[][]} "${name}_gate" _]
+  set gate [odb::dbInst_create $block $::mode_gate_master $gate_name]
+  scan_place_at_port $gate $bterm
+  [$gate findITerm A] connect $q_net
+  [$gate findITerm B] connect $::scan_mode_net
+  set gated [odb::dbNet_create $block "${gate_name}_net"]
+  [$gate findITerm X] connect $gated
+
   $load disconnect
-  $load connect $q_net
+  if {$load eq $bterm} {
+    set buffer_name [regsub -all {[][]} "${name}_buffer" _]
+    set buffer [odb::dbInst_create $block $::port_buffer_master $buffer_name]
+    scan_place_at_port $buffer $bterm
+    [$buffer findITerm A] connect $gated
+    set port_net [odb::dbNet_create $block "${buffer_name}_net"]
+    [$buffer findITerm X] connect $port_net
+    $bterm connect $port_net
+  } else {
+    $load connect $gated
+  }
   if {$driver != "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy [$driver getInst]
     odb::dbNet_destroy $net
+  }
+}
+
+set ::port_buffer_master [$db findMaster sg13g2_buf_2]
+set ::mode_gate_master   [$db findMaster sg13g2_and2_1]
+set ::scan_mode_net      [[$block findBTerm scan_mode] getNet]
+set scan_mode_loads      [$::scan_mode_net getITerms]
+if {[llength $scan_mode_loads] == 1} {
+  set buffer [[lindex $scan_mode_loads 0] getInst]
+  if {[string match *buf* [[$buffer getMaster] getName]]} {
+    set ::scan_mode_net [[$buffer findITerm X] getNet]
   }
 }
 

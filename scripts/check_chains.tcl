@@ -81,6 +81,27 @@ proc chain_is_pass {inst} {
     && ![string match *tie* $cell]}]
 }
 
+# The gate at a chain's end passes the last flop on A while scan_mode, which
+# drives B through buffers at most, is high.
+proc chain_is_mode_gate {iterm} {
+  set inst [$iterm getInst]
+  if {![string match sg13g2_and2_* [[$inst getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+    return 0
+  }
+  set net [[$inst findITerm B] getNet]
+  for {set depth 0} {$depth < 20 && $net != "NULL"} {incr depth} {
+    if {[chain_input_port $net] eq "scan_mode"} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![chain_is_pass [$driver getInst]]} {
+      return 0
+    }
+    set net [[lindex [chain_signal_inputs [$driver getInst]] 0] getNet]
+  }
+  return 0
+}
+
 # Returns the clock port of a clock pin and whether a clock multiplexer lies
 # on the way. The multiplexer is followed on A0 and a clock gate on CLK.
 proc chain_clock {iterm} {
@@ -262,7 +283,7 @@ proc chain_next {net} {
         lappend found [list inst $inst]
       } elseif {[chain_is_latch $inst] && $pin eq "D"} {
         lappend found [list inst $inst]
-      } elseif {[chain_is_pass $inst]} {
+      } elseif {[chain_is_pass $inst] || [chain_is_mode_gate $iterm]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
             lappend nets [$output getNet]

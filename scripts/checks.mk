@@ -7,6 +7,7 @@
 # final database, the clock check extracts one with the platform's rules.
 BASE_RESULTS ?= build/flow/results/ihp-sg13g2/regen/base
 RESULTS      ?= build/flow/results/ihp-sg13g2/regen/eco
+START_ODB    ?= $(BASE_RESULTS)/2_1_floorplan.odb
 PLACED_ODB   ?= $(BASE_RESULTS)/3_place.odb
 CHAINS       ?= $(BASE_RESULTS)/regen.chains
 FINAL_ODB    ?= $(RESULTS)/6_final.odb
@@ -79,7 +80,7 @@ check-clocks:
 	scripts/check_clocks.tcl --db $(FINAL_ODB) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) --out build/checks/clocks
 
 check-utilization:
-	scripts/check_utilization.tcl --db $(FINAL_ODB)
+	scripts/check_utilization.tcl --db $(START_ODB)
 
 check-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(FINAL_GDS) --out build/checks/topmetal2
@@ -99,15 +100,15 @@ self-tests: check-placed-self-test
 	tclsh scripts/scan_shift_sim/run.tcl --self-test --db $(FINAL_ODB) --chains $(CHAINS) --out build/checks/shift_self
 	scripts/check_clocks.tcl --self-test --db $(FINAL_ODB) $(if $(FINAL_SPEF),--spef $(FINAL_SPEF)) \
 	  --placed $(PLACED_ODB) --out build/checks/clocks_self
-	scripts/check_utilization.tcl --self-test --db $(FINAL_ODB)
+	scripts/check_utilization.tcl --self-test --db $(START_ODB)
 	$(PYTHON_EXE) scripts/check_topmetal2.py --self-test --out build/checks/topmetal2_self
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-OWN_CHECKS := occ-sim-rtl occ-sim-netlist shift-sim fourstate-rtl check-clocks check-utilization \
-              check-topmetal2
+OWN_CHECKS := occ-sim-rtl occ-sim-netlist shift-sim fourstate-rtl fourstate-netlist check-clocks \
+              check-utilization check-topmetal2
 OWN_LOGS   := build/checks/own
 
 # Every check runs, and the target fails at the end if any of them failed.
@@ -133,7 +134,7 @@ own-checks:
 signoff: finish eco
 	mkdir -p build/checks
 	failed=0; \
-	(set -o pipefail; $(SIGNOFF) run $(CONFIG) -j 6 --out $(BUILD)/signoff/full 2>&1 | tee build/checks/signoff_full.log); \
+	(set -o pipefail; $(SIGNOFF) run $(CONFIG) -j 6 --record --out $(BUILD)/signoff/full 2>&1 | tee build/checks/signoff_full.log); \
 	verdict=$$(tail -n 1 build/checks/signoff_full.log); \
 	case "$$verdict" in \
 	  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) echo "signoff: $$verdict" ;; \

@@ -13,13 +13,23 @@ REGEN integration notes
 The regenerator is delivered as one hard block with an L-shaped outline. It
 serves six carrier pairs. Its bounding box is 2,116.80 x 1,512.00 um, and
 its southeast quarter (1,058.40 x 756.00 um) is left free for the converter
-interface, which the block expects to sit in that notch. The block has one
-supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The ports, registers and
-timing of the block are given in the specification and the interface
-description, and the floorplan and clocks in the implementation plan.
+interface, which the block expects to sit in that notch (section 8.2). The
+block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The ports,
+registers and timing of the block are given in the specification and the
+interface description, and the floorplan and clocks in the implementation
+plan.
+
+The layout figures below are from run r05, measured either on the flow's
+final database (the base variant) or on the ECO stage's output (the ECO
+variant, which the sign-off configuration reads). Each figure names its
+variant. They will be refreshed after the next run, in which the ECO stage
+no longer buffers the ``clk_core`` port.
 
 2 Clocks
 ========
+
+2.1 Arrival at the pins
+-----------------------
 
 The block needs the clocks listed below.
 
@@ -35,25 +45,66 @@ Clock         Frequency  Source                    Relation
 
 Paths between ``clk_cfg`` and ``clk_core`` are timed inside the block as
 synchronous paths, with the two clocks aligned at the block pins and
-``clk_cfg`` at exactly twice the ``clk_core`` period. Any offset between
-the two pins that the chip's tree leaves must therefore come out of the
-chip's own clock uncertainty. Inside the block each clock must reach its
-registers within 0.6 ns of skew and 2.7 ns of insertion delay from the pin,
-in every mode. The pre-route estimate on the first six-pair clock tree was
-at most 0.332 ns and 2.414 ns, and the routed figures are recorded in
-``runs/``. The Liberty views carry the measured insertion delay for
-balancing the chip's tree.
+``clk_cfg`` at exactly twice the ``clk_core`` period (16.666 ns in the
+constraints). Any offset between the two pins that the chip's tree leaves
+must therefore come out of the chip's own clock uncertainty. The block
+itself allows 0.25 ns of setup uncertainty on ``clk_core``, 0.30 ns on
+``clk_smp``, 0.50 ns on ``clk_cfg`` and 1.20 ns on ``scan_clk``, and 0.05 ns
+of hold uncertainty on each. ``clk_smp`` meets the other clocks only
+through the crossing FIFOs and synchronizers, so its phase is free.
+
+2.2 Insertion delay
+-------------------
+
+Inside the block each clock must reach its registers within 0.6 ns of skew
+and 2.7 ns of insertion delay from the pin, in every mode. The measured
+delays are listed below as the earliest and the latest arrival from the
+block pin in ns, from the project's clock check (``make check-clocks``)
+with the flow's extraction. The base variant's figures are those of
+``runs/r05_own_checks.txt``, and the ECO variant's come from the same check
+run on the ECO variant of r05 for this note.
+
+=======  ============  ==============  ===========  ===========  ===========  ===========
+Domain   Clock         Modes           Slow, r05    Slow, r05    Fast, r05    Fast, r05
+                                       base         ECO          base         ECO
+=======  ============  ==============  ===========  ===========  ===========  ===========
+core     ``clk_core``  func, capture   1.945-2.451  2.222-2.796  0.888-1.141  0.976-1.243
+cfg      ``clk_cfg``   func            2.058-2.360  2.099-2.427  0.879-1.036  0.905-1.071
+smp      ``clk_smp``   func, capture   1.346-1.831  1.544-2.043  0.590-0.824  0.673-0.913
+core     ``scan_clk``  shift           1.781-2.262  1.767-2.246  0.814-1.054  0.804-1.047
+cfg      ``scan_clk``  shift, capture  1.304-1.599  1.294-1.608  0.594-0.747  0.587-0.746
+smp      ``scan_clk``  shift           1.426-1.794  1.426-1.789  0.649-0.846  0.642-0.839
+=======  ============  ==============  ===========  ===========  ===========  ===========
+
+The ECO variant misses the insertion limit on ``clk_core`` at the slow
+corner (2.796 ns against 2.7 ns, with 0.573 ns of skew), because its ECO
+stage put a port buffer at the root of the ``clk_core`` tree. The fix is
+committed and has not yet been run. Every other row of both variants meets
+both limits. The Liberty views carry the insertion delay of each clock pin
+for balancing the chip's tree (section 7.2).
 
 3 Resets and start-up
 =====================
 
-Each of ``rst_core_n``, ``rst_cfg_n`` and ``rst_smp_n`` may be asserted at
-any time and in any order, and must be held for at least the minimum length
-of specification section 4.2. A reset also clears logic in the other clocks
-(the crossing FIFOs and the command handshake), so all three functional
-clocks should run while any reset is asserted. No port accepts a transfer
-while the logic behind it is in reset, so a master only has to wait for its
-ready signal after a release.
+The resets are listed below. Each is synchronized into every clock that it
+reaches, and the minimum lengths are derived in specification section 4.2.
+
+==============  ================================================  =========
+Reset           Clears                                            Minimum
+==============  ================================================  =========
+``rst_core_n``  core domain, both crossing FIFOs, the command     100 ns
+                handshake
+``rst_cfg_n``   registers, AXI slave, the command handshake       100 ns
+``rst_smp_n``   sign history, both crossing FIFOs                 100 ns
+==============  ================================================  =========
+
+The resets may be asserted at any time and released in any order. Both the
+assertion and the release of a reset are taken at the edges of the clocks
+that it reaches, through two synchronizer stages, so a reset acts only while
+those clocks run. All three functional clocks must therefore run for the
+whole length of any reset. No port accepts a transfer while the logic behind
+it is in reset, so a master only has to wait for its ready signal after a
+release.
 
 The start-up sequence is as follows.
 
@@ -72,104 +123,239 @@ The start-up sequence is as follows.
 Clearing ``CTRL.RUN`` stops the fetches but does not flush the crossing
 FIFOs. Before the next start, either the converter interface keeps pulling
 until ``ref_valid`` stays low, or a reset of ``rst_core_n`` or
-``rst_smp_n`` clears both FIFOs.
-``RES_LATENCY`` and ``RING_DELAY`` are changed only while ``RUN`` is 0 or
-``CTRL.LOOP_HOLD`` is set. A core reset keeps the coefficients, and a
-register reset returns every register to its reset value, which clears
-``RUN``.
+``rst_smp_n`` clears both FIFOs. ``RES_LATENCY`` and ``RING_DELAY`` are
+changed only while ``RUN`` is 0 or ``CTRL.LOOP_HOLD`` is set. A core reset
+keeps the coefficients, and a register reset returns every register to its
+reset value, which clears ``RUN``.
 
 4 Test modes
 ============
 
 The block has eight scan chains from ``scan_in[n]`` to ``scan_out[n]``,
 stitched by location and balanced in length, with a lockup latch at every
-change of clock domain. The tester drives the test controls as listed
-below. ``scan_clk`` is stopped low around every change of ``scan_mode`` or
-``scan_en``, so that no clock multiplexer switches while its inputs
-differ. The clk_cfg multiplexer switches on ``scan_mode`` and has no gate
-ahead of it, so ``scan_mode`` must also change while ``clk_cfg`` is low or
-stopped.
+change of clock domain. ``clk_core`` and ``clk_smp`` each pass through a
+clock controller, which synchronizes ``scan_en`` with its own functional
+clock and gives exactly two pulses of that clock in a capture window whose
+enable is set. Both functional clocks must therefore run at their own
+frequency throughout test mode. ``clk_cfg`` passes through a multiplexer
+only, and its domain runs on ``scan_clk`` in shift and capture.
+
+The tester drives the test controls in the steps listed below.
+``scan_clk`` is stopped low around every change of ``scan_mode``,
+``scan_en`` or a capture enable, so that no clock multiplexer switches
+while its inputs differ. The clk_cfg multiplexer switches on ``scan_mode``
+and has no gate ahead of it, so ``scan_mode`` must also change while
+``clk_cfg`` is low or stopped.
 
 =========  ===========================================================================
 Step       Tester action
 =========  ===========================================================================
-Entry      With every reset inactive, ``scan_clk`` stopped low and ``clk_cfg``
-           low, set ``scan_mode``. It stays high in shift and capture, and the
-           resets are held inactive throughout.
+Entry      With every reset asserted, ``scan_clk`` stopped low and ``clk_cfg``
+           low, set ``scan_mode``. Then release the resets, which stay inactive
+           through shift and capture.
 Shift      Raise ``scan_en``, then clock ``scan_clk`` at up to 25 MHz for the
            chain length and stop it low.
 Capture    Set ``scan_cap_core`` or ``scan_cap_smp``, never both in one window,
            lower ``scan_en`` and keep it low for at least the capture window of
-           specification section 6.1. The domain's controller gives exactly two
-           functional pulses. Raise ``scan_en`` again before the next shift.
-Exit       Lower ``scan_en``, then ``scan_mode`` while ``scan_clk`` and
-           ``clk_cfg`` are low, and assert every reset, because shift leaves
-           arbitrary state in every register.
+           specification section 6.1 (80 ns). The selected controller gives two
+           functional pulses one period apart, the first launching and the
+           second capturing. ``scan_clk`` stays stopped in the window, and
+           ``scan_en`` is raised again before the next shift.
+Exit       With ``scan_en`` low and ``scan_clk`` stopped, assert every reset,
+           lower ``scan_mode`` while ``clk_cfg`` is low, and hold the resets
+           for their minimum length with the functional clocks running,
+           because shift leaves arbitrary state in every register.
 =========  ===========================================================================
 
 The clk_core and clk_smp domains capture in separate windows, and paths
 between them are not timed in capture mode. Paths between the clk_cfg
 domain and either fast domain are not timed in capture mode either, so a
-capture of the clk_cfg domain (a ``scan_clk`` pulse in the window) should
-have a window of its own, or the pattern generator must mask the flip-flops
-that those paths reach.
+capture of the clk_cfg domain (a ``scan_clk`` pulse with ``scan_en`` low and
+neither capture enable set) needs a window of its own, or the pattern
+generator must mask the flip-flops that those paths reach.
+
+In ``scan_mode`` each reset bypasses its synchronizer. Lowering
+``scan_mode`` hands every reset back to its synchronizer, whose stages
+still hold the inactive value from shift, so a domain can leave reset for
+up to two edges of its clock before the asserted reset reaches it again.
+The reset length after exit therefore counts from the moment the functional
+clocks run.
 
 5 Power
 =======
 
-The supply pins are the block's vertical TopMetal1 straps. TopMetal2 is not
-used inside the block and is free for the chip grid, which connects to the
-straps with TopVia2 where it crosses them. The static drop inside the block
-is held to 3% of the supply on each rail, measured from the TopMetal1 pins
-at the power of the sustained workload. The drop of the chip grid down to
-those pins adds to it, so the chip team assigns the block its share of the
-chip's budget, and the block's grid is checked against that share.
+5.1 Supply pins
+---------------
+
+The supply pins are the block's vertical TopMetal1 straps, 4.0 um wide. A
+``VSS`` strap and a ``VDD`` strap 4.0 um apart form a group, and the groups
+repeat every 75.6 um. Their positions were read from the ECO
+variant of r05 and are listed below.
+
+=======  ======  ===========================  ======================================
+Rail     Straps  x of the straps (um)         y extent (um)
+=======  ======  ===========================  ======================================
+``VSS``  14      23.08 + 75.6 k, k = 0 to 13  11.12 to 1,500.88, full height
+``VSS``  14      1,081.48 + 75.6 k            757.64 to 1,500.88, above the notch
+``VDD``  14      31.08 + 75.6 k, k = 0 to 13  11.12 to 1,500.88, full height
+``VDD``  14      1,089.48 + 75.6 k            757.64 to 1,500.88, above the notch
+=======  ======  ===========================  ======================================
+
+The x values give the left edge of each strap. Four ``VSS`` straps start at
+y = 10.71 um and three end at 1,501.29 um. No strap enters the notch.
+Inside the block the Metal1 rails and the Metal5 straps over the SRAMs rise
+to these straps, and the block uses no TopMetal2.
+
+5.2 Chip grid
+-------------
+
+The chip's TopMetal2 grid runs across the straps and connects to each strap
+of its own rail with TopVia2 where it crosses it. With the kit's TopVia2
+(0.9 um square, 1.06 um apart, 0.5 um of TopMetal1 enclosure) a 4.0 um strap
+takes two vias side by side at each crossing. A horizontal TopMetal2 line
+over the southwest quadrant crosses the 14 western straps of its rail, and
+one above y = 757.64 um crosses all 28.
+
+TopMetal2 is empty over the whole block (``check-topmetal2`` found no shape
+on the base variant of r05, in ``runs/r05_own_checks.txt``, and none on the
+ECO variant in a run for this note). The chip's lines must keep the kit's
+wide-line rule TM2.bR: two TopMetal2 lines that run side by side for more
+than 50 um, one of them wider than 5 um, must be at least 5 um apart. A
+``VDD`` and ``VSS`` pair of wide TopMetal2 lines across the block therefore
+needs 5 um between them. Because the block contributes no TopMetal2, the
+chip's grid and fill must also bring the block's area to the kit's minimum
+TopMetal2 density (TM2.c, 25%).
+
+5.3 Static drop
+---------------
+
+The static drop inside the block is limited to 3% of the supply on each rail
+(36 mV at 1.2 V), measured from the TopMetal1 straps at the power of the
+sustained workload. Inside a chip the drop of the chip grid down to the
+straps adds to the block's own, so the two levels share the 3%. The block's
+share and what remains for the chip are listed below.
+
+======  ======================  ======================  ====================  ====================
+Rail    Block, sign-off ``ir``  Block, flow's report    Left for the chip     Left for the chip
+        (r05 ECO)               (r05 base)              (sign-off figure)     (flow's figure)
+======  ======================  ======================  ====================  ====================
+VDD     1.12 mV (0.093%)        7.3 mV (0.61%)          34.9 mV (2.91%)       28.7 mV (2.39%)
+VSS     0.72 mV (0.060%)        2.2 mV (0.19%)          35.3 mV (2.94%)       33.8 mV (2.82%)
+======  ======================  ======================  ====================  ====================
+
+The sign-off figure was taken with ideal supplies at the 28 straps of each
+rail and 75.0 mW of power on the bench's workload (``ir`` in
+``runs/r05_signoff_eco.txt``, figures in ``runs/r05_frozen_rtl.rst``). The
+flow's own report read larger drops on the base variant, and the difference
+between the two analyses has not been traced. The block's figure assumes
+every strap of a rail at one voltage, so the chip's drop must be taken at
+the worst strap.
 
 6 Pins
 ======
 
-Each interface has its own side of the L, as listed below.
+6.1 Pin map
+-----------
 
-============================  ===============================================
-Side                          Ports
-============================  ===============================================
-west edge                     ``sym_``
-north edge, near its centre   ``s_axi_``, ``scan_``, ``clk_core``,
-                              ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
-notch, horizontal edge        ``res_``
-notch, vertical edge          ``ref_``
-notch, inner corner           ``clk_smp``, ``rst_smp_n``
-============================  ===============================================
+Each interface has its own edge of the L. Every signal pin is a 0.20 x 1.00
+um rectangle reaching 1.00 um into the block from its edge, on Metal2 along
+a horizontal edge and on Metal3 along a vertical one. The pins are placed by
+``flow/pins.tcl`` and locked. The north pins span y = 1,511.00 to 1,512.00
+um, the pins on the notch's top edge y = 756.00 to 757.00 um, those on its
+west side x = 1,057.40 to 1,058.40 um, and the west pins x = 0 to 1.00 um.
+The centres below were read from the ECO variant of r05, as x along a
+horizontal edge and as y along a vertical one, with the ports in the order
+of increasing coordinate.
+
+===========  =======  ============================================  =================  ======
+Edge         Layer    Ports, in order                               Centres (um)       Pitch
+===========  =======  ============================================  =================  ======
+north        Metal2   ``scan_out[7]`` to ``[0]``,                   775.20 to 871.20   4.80
+                      ``scan_mode``, ``scan_in[7]`` to ``[0]``,
+                      ``scan_en``, ``scan_clk``,
+                      ``scan_cap_smp``, ``scan_cap_core``
+north        Metal2   ``s_axi_rdata[20]`` to ``[0]``,               894.24 to          2.88
+                      ``bvalid``, ``bresp[1:0]``, ``bready``,       1,044.00
+                      ``awvalid``, ``awready``,
+                      ``awaddr[11]`` to ``[0]``, ``arvalid``,
+                      ``arready``, ``araddr[11]`` to ``[0]``
+north        Metal2   ``rst_cfg_n``, ``clk_cfg``, ``clk_core``,     1,051.20 to        4.80
+                      ``rst_core_n``                                1,065.60
+north        Metal2   ``s_axi_rdata[21]`` to ``[31]``,              1,072.80 to        2.88
+                      ``rready``, ``rresp[0:1]``, ``rvalid``,       1,222.56
+                      ``wdata[0]`` to ``[31]``, ``wready``,
+                      ``wstrb[0]`` to ``[3]``, ``wvalid``
+notch top    Metal2   ``clk_smp``, ``rst_smp_n``                    1,072.80 and       9.60
+                                                                    1,082.40
+notch top    Metal2   ``res_i[0]`` to ``[15]``,                     1,101.60 to        4.80
+                      ``res_pair[0:2]``, ``res_q[0]`` to            1,269.60
+                      ``[15]``, ``res_valid``
+notch side   Metal3   ``ref_valid``, ``ref_ready``,                 564.90 to 716.10   4.20
+                      ``ref_q[15]`` to ``[0]``,
+                      ``ref_pair[2:0]``, ``ref_i[15]`` to
+                      ``[0]``
+west         Metal3   ``sym_i[0]`` to ``[5]``,                      320.04 to 387.24   4.20
+                      ``sym_pair[0:2]``, ``sym_q[0]`` to
+                      ``[5]``, ``sym_ready``, ``sym_valid``
+===========  =======  ============================================  =================  ======
+
+Within a row the ``s_axi_`` prefix is written once. The north edge holds
+131 pins, the notch top 38, the notch side 37 and the west edge 17, which
+are the 223 signal ports.
+
+6.2 Port budgets
+----------------
 
 Every output is driven by a flip-flop through a buffer, and every input ends
-at a flip-flop. The port budgets assume an ``sg13g2_buf_4`` driving each
-input and 10 fF on each output, with the external delays listed below for
-each clock.
+at a flip-flop. The budgets of the sign-off constraints are listed below.
+Each external delay counts from the mean arrival of the block's own tree of
+that clock, which each mode's SDC names as the register nearest it, and the
+inputs are driven by ``sg13g2_buf_4`` and the outputs loaded with 10 fF. The
+time left inside the block is derived in implementation plan section 6.2.
 
-============================  ==========  ================
-Ports                         Clock       External delay
-============================  ==========  ================
-``sym_``                      clk_core    3.75 ns
-``res_``, ``ref_``            clk_smp     3.5 ns
-``s_axi_``                    clk_cfg     8.3 ns
-``scan_``                     scan_clk    16 ns
-============================  ==========  ================
+==========================================  ============  ==============  ==============  ==============
+Ports                                       Clock         Modes           Input max/min   Output max/min
+==========================================  ============  ==============  ==============  ==============
+``sym_``                                    ``clk_core``  func, capture   3.75 / 0 ns     3.75 / 0 ns
+``res_``, ``ref_``                          ``clk_smp``   func, capture   3.5 / 0 ns      3.5 / 0 ns
+``s_axi_``                                  ``clk_cfg``   func            8.3 / 0 ns      8.3 / 0 ns
+``s_axi_``                                  ``scan_clk``  capture         8.3 / 0 ns      8.3 / 0 ns
+``scan_in``, ``scan_out``                   ``scan_clk``  shift           16.0 / 0 ns     16.0 / 0 ns
+``sym_``, ``res_``, ``ref_``, ``s_axi_``    ``scan_clk``  shift           16.0 / 0 ns     16.0 / 0 ns
+==========================================  ============  ==============  ==============  ==============
+
+No other port has a budget against a clock. ``scan_in`` and ``scan_out``
+are bounded to 8.0 ns outside shift. The resets are
+asynchronous and are bounded to 8.0 ns from the pin to the first stage of
+each synchronizer, which keeps the spread between the domains small.
+``scan_mode``, ``scan_en`` and the capture enables are held constant in
+each sign-off mode.
+
+Because the reference register follows the tree, a change of the tree moves
+every budget of that clock. On r05 the mean ``clk_core`` arrival at the
+slow corner was 2.297 ns on the base variant and 2.613 ns on the ECO
+variant (``runs/r05_frozen_rtl.rst``), so the ``sym_`` budgets of the two
+variants differ by 0.316 ns.
 
 7 Hand-off views
 ================
 
 The views are built from the routed database by ``make handoff``, and each
 view that is written from the database comes from an OpenROAD session of its
-own with four threads. ``FINAL_ODB``, ``FINAL_GDS``, ``FINAL_V`` and
-``CHAINS`` name the database, the layout, the netlist and the chain file
-(from the flow's results by default, with ``regen.scandef`` beside the chain
-file), and ``HANDOFF`` names the output folder (``build/handoff`` by default).
-The target stops if an input or a view is missing or empty, or if a
-read-back check fails. It ends by writing ``MANIFEST``, which gives the size
-and SHA-256 of every view and of every input, with the input's path. ``make handoff-self-test``
-plants a missing database, an empty view, an obstruction in the notch and a
-fast Liberty view that is slower than the slow one, and each of them must
-stop the target.
+own with four threads. ``FINAL_ODB``, ``FINAL_GDS`` and ``CHAINS`` name the
+database, the layout and the chain file (from the flow's results by default,
+with ``regen.scandef`` beside the chain file), and ``HANDOFF`` names the
+output folder (``build/handoff`` by default). Each view is read back by a
+check of its own, except the GDS, whose closing record alone is checked.
+The target stops if an input or a view is missing or
+empty, or if a read-back check fails. It ends by writing ``MANIFEST``, which
+gives the size and SHA-256 of every view and of every input, with the
+input's path, and ``record.txt``, which holds the read-back summary and the
+manifest for ``runs/``. ``make handoff-self-test`` plants a missing
+database, an empty view, an obstruction in the notch, a fast Liberty view
+that is slower than the slow one, a Liberty arc that is missing, 30 ps off
+or unreadable, an SDC view that sources a file, a slack 2 ps off and two
+swapped chain positions, and each of them must stop the target.
 
 The views and the way each is made are listed below. CORNER is ``slow``,
 ``typ`` or ``fast`` (slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C), and
@@ -182,17 +368,20 @@ GDS          ``regen.gds``           copy of the flow's ``6_final.gds``, with th
                                      own layouts
 LEF          ``regen.lef``           ``write_abstract_lef`` with the notch cut out
                                      (section 7.1)
-Netlist      ``regen.v``             copy of the flow's ``6_final.v`` (section 7.3)
+Netlist      ``regen.v``             ``write_verilog`` without the fill cells
+                                     (section 7.3)
 LVS netlist  ``regen_pg.v``          ``write_verilog -include_pwr_gnd`` without the fill
                                      cells (section 7.3)
 SPEF         ``regen_CORNER.spef``   ``extract_parasitics`` with the platform's
                                      ``IHP_rcx_patterns.rules`` (section 7.2)
-Liberty      ``regen_CORNER.lib``    ``write_timing_model``, one session for each corner
-                                     (section 7.2)
+Liberty      ``regen_CORNER.lib``    ``write_timing_model`` on the func SDC view without
+                                     drivers, one session for each corner (section 7.2)
 SDC          ``regen_MODE.sdc``      ``write_sdc`` after ``constraints/MODE.sdc`` is read
                                      (section 7.2)
 Scan chains  ``regen.chains``,       copies of the stitcher's files in the flow's results
-             ``regen.scandef``
+             ``regen.scandef``       (section 7.4)
+Scan test    ``regen.scan``          chains traced in the database, with the test
+                                     protocol (section 7.4)
 ===========  ======================  =====================================================
 
 The kit characterizes its SRAMs for the fast corner at -55 C rather than
@@ -239,19 +428,21 @@ those of the typical Liberty view.
 Each Liberty view is written in a session that holds only that corner's
 Liberty files (the platform's standard cells and the kit's SRAM views) and
 that corner's SPEF, because with several corners loaded the fast view takes
-the slow corner's delays. The session reads the SPEF before
-``constraints/func.sdc``, so that the port budgets are placed against the
-extracted tree, and the clocks are propagated. The model gives each clock
-pin's insertion delay as its minimum and maximum clock tree path, and
-``VDD`` and ``VSS`` are written as pg_pins on a voltage map of the corner's
-supply.
+the slow corner's delays. The session reads ``regen_func.sdc`` without its
+``set_driving_cell`` lines, and the clocks are propagated. A driving cell
+would be counted into every arc, the clock ports' included (about 75 ps of
+``sg13g2_buf_4`` on the insertion and clock-to-output delay of ``clk_core``
+at the fast corner on r03), and the chip's own drivers apply instead. The
+model gives each clock pin's insertion delay as its minimum and maximum
+clock tree path, and ``VDD`` and ``VSS`` are written as pg_pins on a voltage
+map of the corner's supply.
 
-``write_timing_model`` would count the driving cell of every input into
-each arc, the clock ports' included. The session therefore ignores the
-``set_driving_cell`` of ``constraints/environment.tcl``, and the chip's own
-drivers apply. On r03 the ``sg13g2_buf_4`` driver would have added about
-75 ps to the insertion delay and the clock-to-output delay of ``clk_core``
-at the fast corner. The 5% derates of the same file are part of the arcs.
+``write_timing_model`` sets the SDC's port budgets, output loads and timing
+derates aside. The arcs are therefore the corner's delays without the 5%
+derates of ``constraints/environment.tcl``, and the chip's own derates must
+cover the block as well. Each output pin's capacitance in the model is the
+load of the port net inside the block, which a timer adds to the load on
+the pin.
 
 The parasitics follow sign-off. The nominal rules are extracted for every
 corner, and their capacitance is scaled by 1.12 for the slow corner (max RC)
@@ -276,28 +467,108 @@ typ      1.374 / 1.524        1.68 / 1.65          -0.95 / -0.91
 fast     0.968 / 1.041        1.12 / 1.11          -0.65 / -0.64
 =======  ===================  ===================  =========================
 
-The SDC views are written after each mode's SDC has been read on the
-database with the slow Liberty files and SPEF. Each port budget therefore
-names, as ``-reference_pin``, the register nearest the mean clock arrival of
-the built tree at the slow corner, and at other corners it follows that
-register's own latency. The read-back requires such budgets in every mode
-(392 in func and capture and 424 in shift for r03). The SDC views keep the
-driving cells. Read back once on r03 with the slow SPEF, the func and
-capture views gave sign-off's setup slack (-0.217 ns, 15 endpoints), and the
-shift view its output hold slack (-0.030 ns).
+Each Liberty view is compared with flat timing at its corner by
+``scripts/handoff_compare.py``. The flat session reads the corner's Liberty
+files, ``regen.v`` and the corner's SPEF view into OpenSTA, sources
+``constraints/func.sdc`` without its port budgets and drivers, and
+propagates the clocks. For every input and clock it takes the latest data
+arrival less the capture clock's latency, plus the setup time, and the
+earliest one for hold, and for every output the latest arrival from each
+clock edge. The script reads every line of the model, reads the output
+tables at the SDC's load plus the pin's capacitance, and fails on a missing
+arc, an unparsed line or a difference of more than 20 ps. Interpolation in
+the tables leaves a few ps, while a driver counted into the clocks or a
+second corner in the session moves arcs by 75 ps or more, and 20 ps is less
+than half of the 50 ps hold uncertainty. The views of r05 (ECO variant)
+gave the differences below (model less flat timing), the last column
+against flat timing with the derates, which is reported and not judged.
+
+=======  ==========  ===============================================  ================
+Corner   Largest     Arc                                              With the derates
+=======  ==========  ===============================================  ================
+slow     -1.7 ps     ``clk_core`` to ``scan_out[4]``, falling output  -317.0 ps
+typ      -1.3 ps     ``clk_cfg`` to ``s_axi_rdata[16]``, rising       -195.4 ps
+fast     -1.2 ps     ``clk_cfg`` to ``s_axi_rdata[16]``, rising       -126.6 ps
+=======  ==========  ===============================================  ================
+
+Every corner has 258 setup, 228 hold and 168 clock-to-output arcs. The
+setup and hold arcs agree with flat timing within 0.01 ps, and the largest
+difference with the derates is the setup of ``sym_pair[2]`` at every corner,
+where the model is the smaller.
+
+The SDC views are written by ``write_sdc`` after each mode's SDC has been
+read on the database with the slow Liberty files and SPEF, so each is one
+file that sources nothing. Each port budget names, as ``-reference_pin``,
+the register nearest the mean clock arrival of the built tree at the slow
+corner, and at other corners it follows that register's own latency. The
+SDC views keep the driving cells. The read-back requires such budgets in
+every mode (392 in func and capture and 424 in shift on r05), and fails if
+a view sources a file, names a path of the build machine or calls a
+procedure of the project. Each mode is then timed twice: on the database
+with its own extraction and ``constraints/MODE.sdc``, and in a new OpenSTA
+session that reads only the Liberty files of the cells and macros,
+``regen.v``, the SPEF view and the SDC view. At the slow corner, where the
+views are written, the worst setup and hold slack must agree within 1 ps.
+At the fast corner ``constraints/MODE.sdc`` picks the fast corner's own
+reference registers, so the views differ by the latency between the two
+registers and the figures are only reported. The views of r05 (ECO
+variant) gave the worst slack below (ns, database and views).
+
+=======  ======  =================  =================
+Mode     Corner  Setup              Hold
+=======  ======  =================  =================
+func     slow    -0.3412 / -0.3412  0.2845 / 0.2845
+shift    slow    16.9609 / 16.9609  0.2900 / 0.2900
+capture  slow    -0.3412 / -0.3412  0.3213 / 0.3213
+func     fast    2.5252 / 2.5188    0.0677 / 0.0641
+shift    fast    18.1600 / 18.1600  0.0748 / 0.0644
+capture  fast    2.5252 / 2.5188    0.0950 / 0.0949
+=======  ======  =================  =================
+
+Written once by hand at the fast corner, the shift view gave the
+database's hold slack (0.0748 ns) in the same read-back, so the fast corner
+needs views of its own if its hold is to be judged on the views alone.
 
 7.3 Netlists
 ------------
 
-``regen.v`` is the flow's ``6_final.v``, which is written without
-physical-only cells. It contains no fill cells (78,726 in the layout) and no
-antenna diodes (1,112 ``sg13g2_antennanp``), keeps the tie cells, and serves
-simulation and timing. ``regen_pg.v`` keeps the antenna diodes and the
-supply connections and leaves out only the fill cells, which contain no
-device, so it can be compared with ``regen.gds`` by LVS.
+``regen.v`` and ``regen_pg.v`` are written from the database, without and
+with the supply connections. Both leave out only the fill cells (78,600 in
+the layout of r05), which contain no device, and keep the antenna diodes
+(1,287 ``sg13g2_antennanp``) and the tie cells. They hold the same cells as
+the database and the SPEF views, because the flow's ``6_final.v`` lacks the
+antenna diodes and timing on it would miss their pin capacitance.
+``regen.v`` serves simulation and timing, and ``regen_pg.v`` can be
+compared with ``regen.gds`` by LVS.
+
+7.4 Scan chains
+---------------
+
+``regen.chains`` and ``regen.scandef`` are the stitcher's files. They list
+each chain's scan ports and its flip-flops in shift order with their
+domains, and the lockup latch at each change of domain. ``regen.scan`` is
+written from the final database by ``scripts/handoff_chains.tcl`` and gives
+the test protocol of section 4 in short and, for each chain, its ports,
+length, lockup latches and first and last flip-flop. The three files are
+kept in ``handoff/``, and the target fails if a built one differs from its
+copy there (the stitcher's comment lines aside).
+
+The read-back traces every chain in the final database from ``scan_in[n]``
+through each flip-flop's ``SCD`` and each lockup latch's ``D`` to
+``scan_out[n]``, and requires the order, lengths and latches of
+``regen.chains``. Buffers and delay cells on the way are passed, and so are
+gates whose other inputs come from ``scan_mode``, ``scan_en`` or a tie
+cell. A gate that enables ``scan_out`` with ``scan_mode`` therefore changes
+neither file, and the self-test puts such a gate ahead of every scan
+output in a copy of the database to show it. On r05 the eight chains hold
+829 or 830 flip-flops and two lockup latches, and the port buffers of the
+ECO stage lie between the chain ends and the ports.
 
 8 Neighbours
 ============
+
+8.1 Decoders
+------------
 
 The decoders deliver symbols on ``sym_`` with a pair index from 0 to 5. A
 symbol for pair index 6 or 7 is accepted and discarded. At two samples per
@@ -305,15 +576,33 @@ symbol each pair takes 8.33 Msymbol/s at full egress. Once a pair
 consumes, its ring holds about ``RING_DELAY`` symbols, so a decoder may
 deliver up to ``RING_DELAY`` symbols late before the pair underruns, and
 up to the rest of the ring's 64 symbols early before ``sym_ready`` holds it
-back.
+back. One ``sym_ready`` serves all pairs, so one full ring holds back the
+symbols of every pair.
 
-The converter interface pulls the reference on ``ref_`` in strict pair
-order, at up to one sample per ``clk_smp`` cycle (100 MS/s in all). It
-returns one residual on ``res_`` for every sample that it consumed, in the
-same pair order and without back-pressure. Residual ``r`` of pair ``p`` must
-be presented after the converter has consumed sample ``r + RES_LATENCY`` of
-that pair and before it consumes the next one. ``RES_LATENCY`` is therefore
-set to the number of that pair's samples consumed between a sample and its
-residual, which must be 1 to 15. A residual that arrives at another depth is
-matched with the wrong slope sign and steers the loop the wrong way. Residuals
-for pair index 6 or 7 are ignored.
+8.2 Converter interface in the notch
+------------------------------------
+
+The notch (x from 1,058.40 to 2,116.80 um, y from 0 to 756.00 um, 0.80 mm2)
+is meant to hold the converter interface. The routed layout of the ECO
+variant of r05 has no shape inside the notch on any layer (a KLayout count
+made for this note), and no supply strap of the block enters it, so the
+notch takes its supplies and any TopMetal2 from the chip. The abstract
+cuts the notch out of every obstruction (section 7.1). The converter interface
+drives ``clk_smp`` and ``rst_smp_n`` and returns residuals on ``res_``, all
+at the notch's top edge, and pulls the reference on ``ref_`` at the notch's
+west side (section 6.1). Its registers for these ports should sit near the
+inner corner, because each direction has 3.5 ns of the 10 ns ``clk_smp``
+period outside the block (section 6.2), counted from the mean arrival of
+the block's ``clk_smp`` tree (section 2.2). The converter's own registers
+must therefore be clocked close to that arrival.
+
+The converter interface pulls the reference in strict pair order, at up to
+one sample per ``clk_smp`` cycle (100 MS/s in all). It returns one residual
+on ``res_`` for every sample that it consumed, in the same pair order and
+without back-pressure. Residual ``r`` of pair ``p`` must be presented after
+the converter has consumed sample ``r + RES_LATENCY`` of that pair and
+before it consumes the next one. ``RES_LATENCY`` is therefore set to the
+number of that pair's samples consumed between a sample and its residual,
+which must be 1 to 15. A residual that arrives at another depth is matched
+with the wrong slope sign and steers the loop the wrong way. Residuals for
+pair index 6 or 7 are ignored.

@@ -147,20 +147,33 @@ signoff: finish eco
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-HANDOFF       := build/handoff
-HANDOFF_SELF  := build/checks/handoff_self
-SCANDEF       ?= $(dir $(CHAINS))regen.scandef
-HANDOFF_FROM   = $(FINAL_ODB) $(FINAL_GDS) $(FINAL_V) $(CHAINS) $(SCANDEF)
-HANDOFF_VIEWS  = regen.gds regen.lef regen.v regen_pg.v regen.chains regen.scandef \
-                 regen_slow.spef regen_typ.spef regen_fast.spef \
-                 regen_slow.lib regen_typ.lib regen_fast.lib \
-                 regen_func.sdc regen_shift.sdc regen_capture.sdc
+HANDOFF          ?= build/handoff
+HANDOFF_SELF     ?= build/checks/handoff_self
+SCANDEF          ?= $(dir $(CHAINS))regen.scandef
+HANDOFF_FROM      = $(FINAL_ODB) $(FINAL_GDS) $(CHAINS) $(SCANDEF)
+HANDOFF_CORNERS  := slow typ fast
+HANDOFF_MODES    := func shift capture
+HANDOFF_VIEWS     = regen.gds regen.lef regen.v regen_pg.v regen.chains regen.scandef regen.scan \
+                    $(foreach c,$(HANDOFF_CORNERS),regen_$(c).spef) \
+                    $(foreach c,$(HANDOFF_CORNERS),regen_$(c).lib) \
+                    $(foreach m,$(HANDOFF_MODES),regen_$(m).sdc)
 
-# $(call handoff_run,TOOL,VARIABLES): one session of handoff.tcl, logged
+# Read-back limits. Interpolation in the model's output tables leaves a few
+# ps against flat timing, while a driver on a clock port or a second corner
+# in the session moves arcs by 75 ps or more. 20 ps lies between the two and
+# below half of the 50 ps hold uncertainty. The SDC views must give the
+# database's own slack, within the rounding of the written SPEF.
+HANDOFF_ARC_PS        := 20
+HANDOFF_SLACK_PS      := 1
+HANDOFF_SLACK_CORNERS ?= slow fast
+
+# $(call handoff_run,TOOL,VARIABLES[,SCRIPT]): one session, logged
 handoff_run = (set -o pipefail; $(2) HANDOFF_DB=$(FINAL_ODB) HANDOFF_OUT=$(HANDOFF) \
-                $(1) -no_init -threads 4 -exit scripts/handoff.tcl 2>&1 | tee -a $(HANDOFF)/check/handoff.log)
+                $(1) -no_init -threads 4 -exit $(or $(3),scripts/handoff.tcl) 2>&1 | tee -a $(HANDOFF)/check/handoff.log)
+handoff_py  = (set -o pipefail; $(PYTHON_EXE) scripts/handoff_compare.py $(1) 2>&1 | tee -a $(HANDOFF)/check/handoff.log)
 
-.PHONY: handoff handoff-check-lib handoff-check-lef handoff-manifest handoff-self-test
+.PHONY: handoff handoff-check-lib handoff-check-lef handoff-check-sdc handoff-check-chains \
+        handoff-check-arcs handoff-check-slack handoff-manifest handoff-record handoff-self-test
 
 handoff:
 	for input in $(HANDOFF_FROM); do \
@@ -171,24 +184,26 @@ handoff:
 
 	# Copies of the flow's results
 	cp $(FINAL_GDS) $(HANDOFF)/regen.gds
-	cp $(FINAL_V) $(HANDOFF)/regen.v
 	cp $(CHAINS) $(HANDOFF)/regen.chains
 	cp $(SCANDEF) $(HANDOFF)/regen.scandef
 
 	# Views written from the database, one session each
 	$(call handoff_run,openroad,HANDOFF_VIEW=lef)
 	$(call handoff_run,openroad,HANDOFF_VIEW=netlist)
-	for corner in slow typ fast; do \
+	for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_run,openroad,HANDOFF_VIEW=spef HANDOFF_CORNER=$$corner) || exit 1; \
-	  $(call handoff_run,openroad,HANDOFF_VIEW=lib HANDOFF_CORNER=$$corner) || exit 1; \
 	done
-	for mode in func shift capture; do \
+	for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_run,openroad,HANDOFF_VIEW=sdc HANDOFF_MODE=$$mode) || exit 1; \
 	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_run,openroad,HANDOFF_VIEW=lib HANDOFF_CORNER=$$corner) || exit 1; \
+	done
 
-	$(MAKE) --no-print-directory handoff-check-lib handoff-check-lef
+	$(MAKE) --no-print-directory handoff-check-sdc handoff-check-chains handoff-check-arcs \
+	  handoff-check-slack handoff-check-lib handoff-check-lef
 	grep '^handoff: regen' $(HANDOFF)/check/handoff.log > $(HANDOFF)/check/summary.txt
-	$(MAKE) --no-print-directory handoff-manifest
+	$(MAKE) --no-print-directory handoff-manifest handoff-record
 
 handoff-check-lib:
 	mkdir -p $(HANDOFF)/check
@@ -199,6 +214,59 @@ handoff-check-lib:
 handoff-check-lef:
 	mkdir -p $(HANDOFF)/check
 	$(call handoff_run,openroad,HANDOFF_VIEW=check_lef)
+
+handoff-check-sdc:
+	mkdir -p $(HANDOFF)/check
+	$(call handoff_py,sdc $(foreach m,$(HANDOFF_MODES),$(HANDOFF)/regen_$(m).sdc))
+
+# The chains are traced in the final database and must follow the copied
+# description. The stitcher's comment lines are left out of the comparison
+# with the committed copy, and regen.scan must equal its committed copy.
+handoff-check-chains:
+	mkdir -p $(HANDOFF)/check
+	$(call handoff_run,openroad,HANDOFF_CHAINS=$(HANDOFF)/regen.chains,scripts/handoff_chains.tcl)
+	for view in regen.chains regen.scandef; do \
+	  grep -v '^#' handoff/$$view > $(HANDOFF)/check/committed_$$view; \
+	  grep -v '^#' $(HANDOFF)/$$view > $(HANDOFF)/check/built_$$view; \
+	  cmp -s $(HANDOFF)/check/committed_$$view $(HANDOFF)/check/built_$$view || \
+	    { echo "handoff: $$view differs from handoff/$$view" | tee -a $(HANDOFF)/check/handoff.log; exit 1; }; \
+	done
+	cmp -s handoff/regen.scan $(HANDOFF)/regen.scan || \
+	  { echo "handoff: regen.scan differs from handoff/regen.scan, commit the new one if the chains changed" \
+	    | tee -a $(HANDOFF)/check/handoff.log; exit 1; }
+	echo "handoff: regen.scan equals handoff/regen.scan, regen.chains and regen.scandef equal handoff/" \
+	  | tee -a $(HANDOFF)/check/handoff.log
+
+handoff-check-arcs:
+	mkdir -p $(HANDOFF)/check
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_run,sta,HANDOFF_CHECK=arcs HANDOFF_CORNER=$$corner HANDOFF_MODE=func,scripts/handoff_timing.tcl) \
+	    || exit 1; \
+	  $(call handoff_py,arcs --lib $(HANDOFF)/regen_$$corner.lib --flat $(HANDOFF)/check/arcs_flat_$$corner.txt \
+	    --derated $(HANDOFF)/check/arcs_derated_$$corner.txt \
+	    --sdc $(HANDOFF)/regen_func.sdc --threshold-ps $(HANDOFF_ARC_PS)) || exit 1; \
+	done
+
+# The database's own timing (its extraction, constraints/MODE.sdc) against a
+# fresh sta that reads only the views. The SDC views name the reference
+# registers of the slow corner, where they are written, and are judged there.
+# At another corner the project's SDC picks that corner's own registers, so
+# its figures are only reported.
+handoff-check-slack:
+	mkdir -p $(HANDOFF)/check
+	for corner in $(HANDOFF_SLACK_CORNERS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    for check in database views; do \
+	      tool=$$(test $$check = database && echo openroad || echo sta); \
+	      $(call handoff_run,$$tool,HANDOFF_CHECK=$$check HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode,scripts/handoff_timing.tcl) \
+	        || exit 1; \
+	    done; \
+	  done; \
+	  judged=$$(test $$corner = slow || echo --not-judged); \
+	  $(call handoff_py,slack --corner $$corner $$judged --modes $(HANDOFF_MODES) --threshold-ps $(HANDOFF_SLACK_PS) \
+	    $(foreach m,$(HANDOFF_MODES),$(HANDOFF)/check/slack_database_$(m)_$$corner.txt \
+	    $(HANDOFF)/check/slack_views_$(m)_$$corner.txt)) || exit 1; \
+	done
 
 # Every view must be there and not empty, and the GDS must end in ENDLIB,
 # since it is copied while the flow may still be writing it.
@@ -221,12 +289,20 @@ handoff-manifest:
 	} > MANIFEST.part && mv MANIFEST.part MANIFEST
 	cat $(HANDOFF)/MANIFEST
 
-# A missing database, an empty view, an obstruction in the notch and a fast
-# view slower than the slow one must each stop the hand-off. The last two are
-# planted in copies of the views in $(HANDOFF).
+# The run record for runs/: summary and manifest
+handoff-record:
+	{ echo "make handoff on $(abspath $(FINAL_ODB)), read-back summary and manifest"; echo; \
+	  cat $(HANDOFF)/check/summary.txt; echo; cat $(HANDOFF)/MANIFEST; } > $(HANDOFF)/record.txt
+
+# Each planted fault must stop the hand-off: a missing database, an empty
+# view, an obstruction in the notch, a fast view slower than the slow one, a
+# Liberty arc that is missing, shifted or unreadable, an SDC view that
+# sources a file, a slack 2 ps off and two chain positions swapped. All but
+# the first two are planted in copies of the views in $(HANDOFF). A gated
+# chain end, on the other hand, must pass.
 handoff-self-test:
 	rm -rf $(HANDOFF_SELF)
-	mkdir -p $(HANDOFF_SELF)/empty $(HANDOFF_SELF)/notch $(HANDOFF_SELF)/order
+	mkdir -p $(addprefix $(HANDOFF_SELF)/,empty notch order arcs sdc slack chains/check)
 	if $(MAKE) --no-print-directory handoff FINAL_ODB=$(HANDOFF_SELF)/missing.odb HANDOFF=$(HANDOFF_SELF)/views \
 	  > $(HANDOFF_SELF)/missing.log 2>&1; then echo "handoff passed without a database"; exit 1; fi
 	grep -q 'missing.odb is missing or empty' $(HANDOFF_SELF)/missing.log
@@ -246,4 +322,51 @@ handoff-self-test:
 	if $(MAKE) --no-print-directory handoff-check-lib HANDOFF=$(HANDOFF_SELF)/order \
 	  > $(HANDOFF_SELF)/order.log 2>&1; then echo "the Liberty check passed a fast view as slow as the slow one"; exit 1; fi
 	grep -q 'clk_core to sym_ready is .* ns at fast, not below' $(HANDOFF_SELF)/order.log
+
+	# Liberty against flat timing
+	arcs="--flat $(HANDOFF)/check/arcs_flat_slow.txt --sdc $(HANDOFF)/regen_func.sdc --threshold-ps $(HANDOFF_ARC_PS)"; \
+	awk '/related_pin : "clk_cfg"/ && !done {sub(/clk_cfg/, "clk_core"); done = 1} 1' $(HANDOFF)/regen_slow.lib \
+	  > $(HANDOFF_SELF)/arcs/missing.lib; \
+	awk '/rise_constraint\(scalar\)/ {shift = 1} shift && /values\("/ {match($$0, /[-0-9.]+/); \
+	  $$0 = substr($$0, 1, RSTART - 1) sprintf("%.5f", substr($$0, RSTART, RLENGTH) + 0.03) substr($$0, RSTART + RLENGTH); \
+	  shift = 0; done = 1} 1' $(HANDOFF)/regen_slow.lib > $(HANDOFF_SELF)/arcs/shifted.lib; \
+	sed '0,/timing_type : setup_rising;/s//&\n        setup arc of the port/' $(HANDOFF)/regen_slow.lib \
+	  > $(HANDOFF_SELF)/arcs/unparsed.lib; \
+	for fault in missing shifted unparsed; do \
+	  if $(PYTHON_EXE) scripts/handoff_compare.py arcs --lib $(HANDOFF_SELF)/arcs/$$fault.lib $$arcs \
+	    > $(HANDOFF_SELF)/arcs/$$fault.log 2>&1; then echo "the arc comparison passed a $$fault arc"; exit 1; fi; \
+	done
+	grep -q 'no arc in' $(HANDOFF_SELF)/arcs/missing.log
+	grep -q 'model .* flat .* ps$$' $(HANDOFF_SELF)/arcs/shifted.log
+	grep -q 'cannot parse' $(HANDOFF_SELF)/arcs/unparsed.log
+
+	# Standalone SDC and slack
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF)/regen_func.sdc; } > $(HANDOFF_SELF)/sdc/regen_func.sdc
+	if $(PYTHON_EXE) scripts/handoff_compare.py sdc $(HANDOFF_SELF)/sdc/regen_func.sdc \
+	  > $(HANDOFF_SELF)/sdc.log 2>&1; then echo "the SDC check passed a view that sources a file"; exit 1; fi
+	grep -q 'sources a file' $(HANDOFF_SELF)/sdc.log
+	corner=$(firstword $(HANDOFF_SLACK_CORNERS)); \
+	for mode in $(HANDOFF_MODES); do \
+	  cp $(HANDOFF)/check/slack_database_$${mode}_$$corner.txt $(HANDOFF_SELF)/slack/; \
+	  awk '$$3 == "setup" {$$4 = sprintf("%.4f", $$4 + 0.002)} 1' $(HANDOFF)/check/slack_views_$${mode}_$$corner.txt \
+	    > $(HANDOFF_SELF)/slack/slack_views_$${mode}_$$corner.txt; \
+	done; \
+	if $(PYTHON_EXE) scripts/handoff_compare.py slack --corner $$corner --modes $(HANDOFF_MODES) \
+	  --threshold-ps $(HANDOFF_SLACK_PS) $(HANDOFF_SELF)/slack/*.txt > $(HANDOFF_SELF)/slack.log 2>&1; then \
+	  echo "the slack comparison passed a view 2 ps off"; exit 1; fi
+	grep -q 'FAILED' $(HANDOFF_SELF)/slack.log
+
+	# Chains
+	awk '/^ +2  / && !held {held = $$0; next} {print} /^ +3  / && held {print held; held = ""}' \
+	  $(HANDOFF)/regen.chains > $(HANDOFF_SELF)/chains/regen.chains
+	if $(MAKE) --no-print-directory handoff-check-chains HANDOFF=$(HANDOFF_SELF)/chains \
+	  > $(HANDOFF_SELF)/chains.log 2>&1; then echo "the chain check passed two swapped positions"; exit 1; fi
+	grep -q "element 2 is" $(HANDOFF_SELF)/chains.log
+
+	# An AND with scan_mode ahead of every scan output must change nothing
+	mkdir -p $(HANDOFF_SELF)/gate
+	HANDOFF_GATE_OUTPUTS=1 HANDOFF_CHAINS=$(HANDOFF)/regen.chains HANDOFF_DB=$(FINAL_ODB) HANDOFF_OUT=$(HANDOFF_SELF)/gate \
+	  openroad -no_init -threads 4 -exit scripts/handoff_chains.tcl > $(HANDOFF_SELF)/gate.log 2>&1
+	grep -q 'before the output .*sg13g2_and2_1' $(HANDOFF_SELF)/gate.log
+	cmp handoff/regen.scan $(HANDOFF_SELF)/gate/regen.scan
 	echo "handoff failed on each planted fault as it must"

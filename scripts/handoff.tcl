@@ -212,7 +212,8 @@ switch -- $view {
 
   netlist {
     # Fill cells hold no device and are left out. Antenna diodes stay, since
-    # LVS must find them.
+    # LVS must find them and timing counts their pin capacitance, so both
+    # netlists hold the same cells as the database.
     set empty {}
     foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]] {
       set signals [lmap term [$master getMTerms] {
@@ -221,7 +222,8 @@ switch -- $view {
       }]
       if {![llength $signals]} { lappend empty [$master getName] }
     }
-    puts "handoff: left out of the LVS netlist: [lsort $empty]"
+    puts "handoff: left out of the netlists: [lsort $empty]"
+    write_verilog -remove_cells $empty $out/regen.v
     write_verilog -include_pwr_gnd -remove_cells $empty $out/regen_pg.v
   }
 
@@ -238,10 +240,25 @@ switch -- $view {
 
   lib {
     # write_timing_model would count the clock ports' driving cell into every
-    # arc, so the SDC's driving cells are dropped in this session.
-    proc ::sta::set_driving_cell {args} {}
-    proc ::set_driving_cell {args} {}
-    read_sdc constraints/func.sdc
+    # arc, so the model reads the func view without any driver. It sets the
+    # SDC's derates aside by itself, so the arcs carry none.
+    set sdc $out/regen_func.sdc
+    if {![file readable $sdc] || [file size $sdc] == 0} {
+      puts "handoff: $sdc is missing, write the sdc view of func first"
+      exit 1
+    }
+    set source [open $sdc]
+    set lines [split [read $source] \n]
+    close $source
+    file mkdir $out/check
+    set model_sdc $out/check/model_func.sdc
+    set target [open $model_sdc w]
+    foreach line $lines {
+      if {[regexp {^\s*(set_driving_cell|set_drive|set_input_transition)\M} $line]} continue
+      puts $target $line
+    }
+    close $target
+    read_sdc $model_sdc
     set_propagated_clock [all_clocks]
     write_timing_model -library_name regen_$corner $out/regen_$corner.lib
 

@@ -455,15 +455,24 @@ clock tree and after global routing, setup is repaired to +0.20 ns and hold
 to +0.08 ns, because sign-off extracts with 12% more capacitance at the slow
 corner and 12% less at the fast one than the flow's own extraction.
 
+The flow SDC also limits every net's slew to 0.75 ns, and repair keeps 20%
+inside the slew and capacitance limits. The limit is the flow's alone and
+is not a sign-off figure. Without it the fanout trees of the synchronized
+resets were built from the smallest buffer at 1.1 to 1.5 ns a stage, and
+the core reset reached the window registers 7.2 ns after its synchronizer
+(run r05, recovery -0.073 ns at sign-off).
+
 The last misses are repaired by the ECO stage on the routed database. Each
 sign-off mode (func, capture, shift) is repaired in a session of its own,
 with that mode's SDC and the layout extracted and scaled as sign-off does.
-A session repairs slew and capacitance, adds a buffer at each port that
-meets logic directly (in func mode only, where every clock is defined), and
-repairs setup and hold to 0.1 ns. Only new and resized cells are then
-legalized. The router cannot read back the routed wires at off-grid SRAM
-and block pins, so every signal wire is removed, the design is routed
-globally again, and the flow's own detailed routing, antenna repair, fill
-and finish complete the ``eco`` variant, which sign-off reads. The fresh
-route changes every net's parasitics, so the ECO's margins must cover that
-change too.
+A session repairs slew and capacitance with a margin of 25%, adds a buffer
+at each port that meets logic directly (in func mode only, where every
+clock is defined), and repairs setup to 0.30 ns and hold to 0.10 ns. Only
+new and resized cells are then legalized. The global route is kept for
+every unchanged net, and the changed nets are routed globally around it.
+The detailed router cannot read back its own wires at off-grid SRAM and
+block pins, and it does not keep the wires of a routed database, so every
+signal wire is removed and the design is routed again in detail along the
+kept guides. Antenna repair, fill and finish then complete the ``eco``
+variant, which sign-off reads. The new detailed route moves the parasitics
+of every net a little, and the setup margin of the ECO covers that.

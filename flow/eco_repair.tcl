@@ -111,6 +111,23 @@ proc eco_summary {step} {
 }
 eco_summary before
 
+# Capture and shift are repaired without sight of func setup, and on r05 a
+# delay cell for shift hold at sym_pair[2] took 0.79 ns from its func setup
+# path. The func session therefore lists the nets of every func path with
+# less than 1.0 ns of setup slack, about one delay cell, and the later
+# sessions keep their repairs off those nets.
+set critical_file $::env(OBJECTS_DIR)/func/critical_nets.txt
+if {$mode ne "func"} {
+  set handle [open $critical_file]
+  set critical_nets [split [string trim [read $handle]] \n]
+  close $handle
+  if {[llength $critical_nets] == 0} {
+    error "eco_repair: no nets in $critical_file"
+  }
+  set_dont_touch [get_nets -quiet $critical_nets]
+  puts "eco_repair: [llength $critical_nets] nets of func setup paths held"
+}
+
 # ------------------------------------------------------------------------------
 # Slew and capacitance
 # ------------------------------------------------------------------------------
@@ -160,6 +177,29 @@ repair_timing -setup -setup_margin 0.30
 eco_summary setup
 repair_timing -hold -hold_margin 0.10 -setup_margin 0.20
 eco_summary hold
+
+if {$mode eq "func"} {
+  set critical_nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 1.0 -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || $net eq "NULL"} {
+        set net [get_nets -quiet [get_full_name $pin]]
+      }
+      if {$net ne "" && $net ne "NULL"} {
+        dict set critical_nets [get_full_name $net] 1
+      }
+    }
+  }
+  set handle [open $critical_file w]
+  puts $handle [join [dict keys $critical_nets] \n]
+  close $handle
+  puts "eco_repair: [dict size $critical_nets] nets on func paths under 1.0 ns of setup slack"
+} else {
+  unset_dont_touch [get_nets -quiet $critical_nets]
+}
 
 # ------------------------------------------------------------------------------
 # Result

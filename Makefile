@@ -17,7 +17,7 @@ help:
 	@echo "targets: cases cases-check bench mutants ci synth floorplan place cts route finish eco"
 	@echo "         signoff own-checks self-tests handoff check-placed check-floorplan check-chains"
 	@echo "         check-clocks check-utilization check-topmetal2 occ-sim-rtl occ-sim-netlist"
-	@echo "         fourstate-rtl fourstate-netlist shift-sim picture"
+	@echo "         fourstate-rtl fourstate-netlist shift-sim picture handoff-self-test"
 
 # ------------------------------------------------------------------------------
 # Model and cases

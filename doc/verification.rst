@@ -319,21 +319,19 @@ planted fault, as the model's self-test does with its faulty variants.
                          domain in every mode at the slow and fast corners,
                          from the block pin and including the controller
                          multiplexer, with the final layout's parasitics
-``check-utilization``    standard-cell area over the L-shaped core less the
-                         macros, on the final database
+``check-utilization``    cell and macro area over the L-shaped core at the
+                         floorplan, against the starting 52%
 ``check-topmetal2``      TopMetal2 spacing of the kit's rule TM2.bR (5 um
                          beside a line wider than 5 um over more than 50 um)
                          on the final GDS, which holds no TopMetal2 shape
 =======================  ======================================================
 
-The four-state simulation of the final netlist leaves ``scan_out`` unknown
-after reset in functional mode. The stitcher connects each chain's last
-flip-flop to its ``scan_out`` port, and six chains end on FIFO storage
-flip-flops, which have no reset. The RTL ties ``scan_out`` to 0, so
-``fourstate-rtl`` passes, and every other output is known after reset in
-both forms. ``fourstate-netlist`` is therefore not part of ``make
-own-checks``. Gating ``scan_out`` with ``scan_mode`` in the stitcher would
-remove the unknown value and is not done yet.
+The scan stitcher gates each ``scan_out`` with ``scan_mode``, so the
+netlist holds the port at 0 in functional mode as the RTL does. Before that
+gate, the four-state simulation of the final netlist left ``scan_out``
+unknown after reset, because six chains end on FIFO storage flip-flops,
+which have no reset (28 of 32 on r03). With the gate it passes 32 of 32 on
+the base database of r06 and is part of ``make own-checks``.
 
 5 Sign-off
 ==========
@@ -458,7 +456,7 @@ model                  ``--self-test`` and             ``SELF-TEST PASS`` (17 ch
 ``occ-sim-rtl``        RTL                             252 checks passed
 ``occ-sim-netlist``    final netlist of r05            252 checks passed
 ``fourstate-rtl``      RTL                             32 checks passed
-``fourstate-netlist``  final netlist of r03            28 of 32, ``scan_out`` unknown after reset
+``fourstate-netlist``  final netlist of r06 (base)     32 checks passed
 ``check-chains``       placed database                 25 checks passed
 ``check-floorplan``    placed database                 48 checks passed
 ``shift-sim``          final database of r05           8 of 8 chains

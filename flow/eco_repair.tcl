@@ -140,8 +140,14 @@ repair_design -slew_margin 25 -cap_margin 25
 
 # repair_design leaves an SRAM's read data over the macro's 64 fF limit where
 # the pin drives several gates, each with its antenna diode. A buffer at the
-# pin takes those loads off the macro.
+# pin takes those loads off the macro. It also leaves an SRAM's write data
+# over the macro's slew limit where a hold delay cell drives the long wire
+# to the pin (r06, A_DIN[15] of u_coef0 at 0.661 ns against 0.595 ns after
+# the route, while the repair had left it inside the limit). A buffer at the
+# pin drives the last stretch instead, wherever the slew at an SRAM input is
+# above 75% of the macros' 0.595 ns limit at the slow corner.
 set violators [dict get [eco_limit_violators slow $folder/limits_after_repair.rpt] capacitance]
+set sram_slew_bound [expr {0.75 * 0.595}]
 set sram_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -149,20 +155,35 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set name "[$inst getName]/[[$iterm getMTerm] getName]"
-    if {![$iterm isOutputSignal] || $name ni $violators} {
+    set net  [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {$name ni $violators} {
+        continue
+      }
+    } elseif {![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"
+              || [get_property [get_pins $name] slew_max] <= $sram_slew_bound} {
       continue
     }
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell sg13g2_buf_2 \
-      -net [get_nets [[$iterm getNet] getName]] \
+
+    # An input buffer drives this pin alone, since a net can reach several
+    # macros.
+    set buffer_args [list -net [get_nets [$net getName]]]
+    if {[$iterm isInputSignal]} {
+      set buffer_args [list -load_pins [get_pins $name]]
+    }
+    insert_buffer -buffer_cell sg13g2_buf_2 {*}$buffer_args \
       -location [list $x $y] -buffer_name eco_${mode}_sram_$sram_buffers \
       -net_name eco_${mode}_sram_${sram_buffers}_net
     incr sram_buffers
   }
 }
-puts "eco_repair: $sram_buffers buffers at SRAM read data"
+puts "eco_repair: $sram_buffers buffers at SRAM pins"
 eco_summary design
 
 # ------------------------------------------------------------------------------

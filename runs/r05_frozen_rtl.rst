@@ -116,7 +116,11 @@ That moves the mean clk_core arrival from 2.297 ns (base variant) to
 ``sym_`` input budget, taken from the mean arrival, moves with it. Port
 buffers are now added only in the func session, where every clock is
 defined (commit ``2a8a8ab``); the ECO has not been run again with that fix.
-The project's clock check on the ECO variant fails on the same cause, with
+A later reading of the same path (record ``r05b_eco_rework.rst``) corrects
+this diagnosis. The port buffer moves the capture registers by the same
+amount as the budget's reference, and the miss comes from a hold delay cell
+(``hold9466``, 0.79 ns) that the shift session put on ``sym_pair[2]``.
+The project's clock check on the ECO variant fails on the port buffer, with
 clk_core insertion of 2.796 ns (limit 2.7 ns) in func and capture at the
 slow corner and 0.573 ns of skew, against 2.451 ns and 0.506 ns on the base
 variant; the other 16 rows pass (107 of 109 items).

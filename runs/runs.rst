@@ -16,9 +16,12 @@ mode, hold is the worst hold slack at either corner, overflow is global
 routing overflow, and area is standard-cell area without the macros. A dash
 means the stage was not reached. From r03 on, slack is the sign-off
 command's, with its own extraction, in every mode (for r05 the worst is a
-recovery check), and area counts the antenna diodes but no fill. r05e is the ECO stage's output of r05, and the
-DRC column counts the router's violations and, from r03 on, the kit's
-deck in the sign-off run.
+recovery check), and area counts the antenna diodes but no fill. r05e is
+the ECO stage's output of r05, r05b the reworked ECO stage on r05's base
+(slack from the ECO's own extraction, no sign-off run), r06 the base
+variant of the clean run (sign-off slack, electrical and clock checks only)
+and r06e1 and r06e2 its two ECO passes. The DRC column counts the router's
+violations and, from r03 on, the kit's deck in the sign-off run.
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -29,4 +32,7 @@ r03    6           final        -0.217    -1.766    -0.068   0         0      \-
 r04    6           final        -0.262    -5.696    -0.035   0         0      885,378       r04_placement_repair.rst
 r05    6           final        -0.073    -0.469    +0.004   0         0      884,504       r05_frozen_rtl.rst
 r05e   6           ECO          -0.341    -0.562    +0.068   0         0      886,572       r05_frozen_rtl.rst
+r05b   6           ECO          +0.198    0         +0.073   0         0      \-            r05b_eco_rework.rst
+r06    6           final        +0.027    0         +0.029   0         0      915,469       r06_clean_signoff.rst
+r06e1  6           ECO          +0.338    0         +0.098   0         0      917,230       r06_clean_signoff.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

@@ -11,7 +11,7 @@ project's own Tcl hooks on an L-shaped outline.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed six-pair design of run r05 with the ECO stage
+The picture shows the routed six-pair design of run r06 with the ECO stage
 applied: SRAMs in dark grey, window blue, filter red, NCO green, loop
 yellow, slope cyan, registers purple, FIFOs orange, other cells light grey.
 The southeast quarter is the notch for the converter interface.
@@ -26,47 +26,29 @@ hand-off views in [doc/integration.rst](doc/integration.rst) and the runs in
 
 ## Status
 
-The design is **not signed off**. The complete `signoff run` was made on the
-routed full-size design in all three modes, on the flow's final database of
-run r05 and on the ECO stage's output of the same run. Both end in SIGNOFF
-FAIL with 27 checks passed. The base variant misses recovery by 0.073 ns
-on 8 reset endpoints, capacitance on 10 pins (worst 416 fF against 300
-fF), slew on 4 and the port-buffer rule on 12 scan ports. The
-ECO variant, which the configuration signs off, meets recovery, hold and
-the port-buffer rule but misses setup by 0.341 ns on 2 endpoints, because
-the ECO stage put a buffer into the clk_core root; it also misses two SRAM
-pin slews and one SRAM pin load by 3% or less. The kit's DRC and LVS
-decks, routing, antennas, the power grid, static IR drop, equivalence, the
-RTL match, crossings, the bench on both netlists, coverage and mutants pass
-in both. The project's own post-layout checks (`make own-checks`) pass on
-the base variant, and on the ECO variant the clock check fails on the same
-clk_core buffer. Open items:
-
-- the ECO stage's clk_core port buffer, fixed in `flow/eco_repair.tcl` but
-  not yet run again: setup -0.341 ns (2 endpoints) and clk_core insertion
-  2.796 ns against 2.7 ns on the ECO variant of r05;
-- slew at two SRAM `A_DIN` pins (0.610 ns against the macro's 0.595 ns)
-  and load at one `A_DOUT` pin (64.56 fF against 64 fF) after the ECO;
-- the ECO stage routes the whole design again from a fresh global route,
-  because the router could not read back the routed wires at off-grid SRAM
-  and block pins; that route moves every net's parasitics (r04: -0.006 ns
-  after +0.101 ns before the route);
-- `scan_out` follows the last flip-flop of each chain in functional mode and
-  is unknown after reset in the netlist (RTL ties it to 0);
-- `make signoff` has not been run from a clean checkout end to end; its
-  parts (flow, ECO, `signoff run`, `make own-checks`) were run one by one
-  on r05;
-- three mutants in all and two in control logic survive, each with its
-  reason in the verification plan.
+The design is **not signed off** yet. `make signoff` was run from a clean
+checkout (run r06, record in [runs/r06_clean_signoff.rst](runs/r06_clean_signoff.rst)).
+Its sign-off run on the ECO variant ended in SIGNOFF FAIL with 29 checks
+passed and one failed: the slew at one SRAM write-data pin (`u_coef0`
+`A_DIN[15]`, 0.661 ns against the macro's 0.595 ns at the slow corner).
+Setup, hold and recovery pass in all three modes at every corner (worst
+setup +0.338 ns, worst hold +0.098 ns), as do the kit's DRC and LVS decks,
+routing, antennas, the power grid, static IR drop, power, equivalence, the
+RTL match, crossings, structure, the bench on RTL and both netlists,
+coverage, mutants, the rebuilt chain description and the die-area goal.
+Every project check in `make own-checks` passes. The ECO stage now buffers
+SRAM inputs whose slew is above 75% of the limit, and its second pass is
+recorded in the same run record.
 
 RTL freeze is declared at commit `4fed963`, the last RTL change (pairs
-restart at `RATE_NOM` after a core reset). At that RTL the placed design
-(run r05, after scan replacement, tie cells and placement repair) holds
-49,952 standard cells with 800,170 um2 of cell area, and the six SRAMs take
-452,671 um2. The L-shaped core is 2,322,418 um2, the 2,116.80 x 1,512.00 um
-die less its southeast quarter inside a core margin of 10.08 um in x and
-11.34 um in y. A later RTL change needs a reason from a report, a review
-or a failing test, named in its commit.
+restart at `RATE_NOM` after a core reset). At that RTL the starting
+netlist at the floorplan holds 752,383 um2 of cells and the six SRAMs take
+452,671 um2, a starting utilization of 51.9% of the L-shaped core (cells
+and macros over the core, the one definition used throughout). The core is
+2,322,418 um2, the 2,116.80 x 1,512.00 um die less its southeast quarter
+inside a core margin of 10.08 um in x and 11.34 um in y. A later RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Targets
 
@@ -75,19 +57,20 @@ results, each with the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Egress (bench_egress_msps) | at least 99.5 MS/s | 100 | bench, workload run |
-| Bench, coverage | every run, 90% lines and branches | 18 of 18 items, 100% lines, 99.4% branches | `make ci` function step |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `make ci` function step |
-| Placed cells | about 32,000 | 54,761 at 8 pairs; 49,952 at 6 pairs | r01, r05 |
-| Starting utilization of the L core | 52% | 51.7% (outline); 53.9% placed with macros | r05 |
-| Placed setup slack, slow corner | at least -0.42 ns | -0.089 ns | r05 (`check-placed`) |
-| Setup slack, every mode, slow corner | at least 0 ns | -0.341 ns, 2 endpoints (ECO variant); setup met and recovery -0.073 ns before the ECO | r05 sign-off |
-| Hold slack, every mode and corner | at least 0 ns | +0.068 ns (ECO variant), +0.004 ns before it | r05 sign-off |
-| Skew per domain, every mode and corner | at most 0.6 ns | 0.506 ns (clk_core, func, slow) | r05 (`check-clocks`) |
-| Insertion delay from the block pin, every mode | at most 2.7 ns | 2.451 ns (clk_core, func, slow) | r05 (`check-clocks`) |
-| Static IR drop per rail | at most 3% | 0.093% VDD, 0.060% VSS, supplies ideal at the TopMetal1 pins | r05 sign-off `ir` |
-| DRC and LVS with the kit's decks | no violation | pass, pass | r05 sign-off |
-| TopMetal2 | unused; TM2.bR spacing | no shape | r05 (`check-topmetal2`) |
+| Egress (bench_egress_msps) | at least 99.5 MS/s | 100 | r06 sign-off, workload run |
+| Bench, coverage | every run, 90% lines and branches | 18 of 18 items, 100% lines, 99.4% branches | r06 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r06 sign-off |
+| Placed cells | about 32,000 | 54,761 at 8 pairs; 55,543 at 6 pairs after the ECO | r01, r06 |
+| Starting utilization of the L core | 52% | 51.9% (cells and macros over the L core at the floorplan) | r06 (`check-utilization`) |
+| Placed setup slack, slow corner | at least -0.42 ns | +0.019 ns | r06 (`check-placed`) |
+| Setup slack, every mode, slow corner | at least 0 ns | +0.338 ns | r06 sign-off |
+| Hold slack, every mode and corner | at least 0 ns | +0.098 ns | r06 sign-off |
+| Skew per domain, every mode and corner | at most 0.6 ns | 0.570 ns (clk_core, func and capture, slow corner) | r06 (`check-clocks`) |
+| Insertion delay from the block pin, every mode | at most 2.7 ns | 2.514 ns (clk_core, func and capture, slow corner) | r06 (`check-clocks`) |
+| Static IR drop per rail | at most 3% | 0.077% VDD, 0.055% VSS, supplies ideal at the TopMetal1 pins | r06 sign-off `ir` |
+| DRC and LVS with the kit's decks | no violation | pass, pass | r06 sign-off |
+| Die area (goal) | 3,168,000 to 3,233,000 um2 | 3,200,602 um2 | r06 sign-off |
+| TopMetal2 | unused; TM2.bR spacing | no shape | r06 (`check-topmetal2`) |
 
 ## Use
 
@@ -119,9 +102,8 @@ on the placed database, and the floorplan and chain checks.
 | `make handoff` | GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode, scan chains, manifest |
 
 `build/` holds every result and is never committed. `handoff/` keeps the
-scan-chain description (`regen.chains`, `regen.scandef`) of the frozen
-design as the chip team's view. Both files are written by
-`flow/scan_stitch.tcl`, and the sign-off command's `rebuilt` check compares
-them with the ones that the flow builds again. The committed files are
-r05's with the stitcher's present header lines, and the check has not yet
-run on a rebuild.
+scan-chain description of the frozen design as the chip team's view:
+`regen.chains` and `regen.scandef`, written by `flow/scan_stitch.tcl`,
+which the sign-off command's `rebuilt` check compares with the ones that
+the flow builds again (equal on r06), and `regen.scan`, the chains with
+the test protocol, written by `scripts/handoff_chains.tcl`.

@@ -132,6 +132,28 @@ if {$mode ne "func"} {
 # Slew and capacitance
 # ------------------------------------------------------------------------------
 
+# SRAM inputs whose slew on the routed layout is above 75% of the macros'
+# 0.595 ns limit at the slow corner, read before repair_design, which can
+# bring the figure inside on estimated parasitics that the new route does
+# not keep (r06: A_DIN[15] of u_coef0 at 0.661 ns after both passes).
+set sram_slew_bound [expr {0.75 * 0.595}]
+set sram_slow_inputs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[get_property [get_pins $name] slew_max] > $sram_slew_bound} {
+      lappend sram_slow_inputs $name
+    }
+  }
+}
+
 # The margins cover the nets that repair adds, which are estimated from
 # placement until the layout is extracted again, and the new detailed route.
 # At 15% the SRAM pins came back 2.5% over their slew limit and 0.9% over
@@ -142,12 +164,9 @@ repair_design -slew_margin 25 -cap_margin 25
 # the pin drives several gates, each with its antenna diode. A buffer at the
 # pin takes those loads off the macro. It also leaves an SRAM's write data
 # over the macro's slew limit where a hold delay cell drives the long wire
-# to the pin (r06, A_DIN[15] of u_coef0 at 0.661 ns against 0.595 ns after
-# the route, while the repair had left it inside the limit). A buffer at the
-# pin drives the last stretch instead, wherever the slew at an SRAM input is
-# above 75% of the macros' 0.595 ns limit at the slow corner.
+# to the pin. A buffer at the pin drives the last stretch instead, wherever
+# the slew at an SRAM input is above the bound before or after repair.
 set violators [dict get [eco_limit_violators slow $folder/limits_after_repair.rpt] capacitance]
-set sram_slew_bound [expr {0.75 * 0.595}]
 set sram_buffers 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -164,7 +183,8 @@ foreach inst [$block getInsts] {
         continue
       }
     } elseif {![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"
-              || [get_property [get_pins $name] slew_max] <= $sram_slew_bound} {
+              || ($name ni $sram_slow_inputs
+                  && [get_property [get_pins $name] slew_max] <= $sram_slew_bound)} {
       continue
     }
     set box [$iterm getBBox]

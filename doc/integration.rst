@@ -19,11 +19,11 @@ registers and timing of the block are given in the specification and the
 interface description, and the floorplan and clocks in the implementation
 plan.
 
-The layout figures below are from run r05, measured either on the flow's
-final database (the base variant) or on the ECO stage's output (the ECO
-variant, which the sign-off configuration reads). Each figure names its
-variant. They will be refreshed after the next run, in which the ECO stage
-no longer buffers the ``clk_core`` port.
+The layout figures below are from runs r05 and r06, measured either on the
+flow's final database (the base variant) or on the ECO stage's output (the
+ECO variant, which the sign-off configuration reads). Each figure names its
+run and variant. The floorplan, pins and supply straps are the same in both
+runs.
 
 2 Clocks
 ========
@@ -60,28 +60,24 @@ Inside the block each clock must reach its registers within 0.6 ns of skew
 and 2.7 ns of insertion delay from the pin, in every mode. The measured
 delays are listed below as the earliest and the latest arrival from the
 block pin in ns, from the project's clock check (``make check-clocks``)
-with the flow's extraction. The base variant's figures are those of
-``runs/r05_own_checks.txt``, and the ECO variant's come from the same check
-run on the ECO variant of r05 for this note.
+with the flow's extraction, on the final database of run r06 (ECO variant,
+first pass, ``make signoff`` from a clean checkout).
 
-=======  ============  ==============  ===========  ===========  ===========  ===========
-Domain   Clock         Modes           Slow, r05    Slow, r05    Fast, r05    Fast, r05
-                                       base         ECO          base         ECO
-=======  ============  ==============  ===========  ===========  ===========  ===========
-core     ``clk_core``  func, capture   1.945-2.451  2.222-2.796  0.888-1.141  0.976-1.243
-cfg      ``clk_cfg``   func            2.058-2.360  2.099-2.427  0.879-1.036  0.905-1.071
-smp      ``clk_smp``   func, capture   1.346-1.831  1.544-2.043  0.590-0.824  0.673-0.913
-core     ``scan_clk``  shift           1.781-2.262  1.767-2.246  0.814-1.054  0.804-1.047
-cfg      ``scan_clk``  shift, capture  1.304-1.599  1.294-1.608  0.594-0.747  0.587-0.746
-smp      ``scan_clk``  shift           1.426-1.794  1.426-1.789  0.649-0.846  0.642-0.839
-=======  ============  ==============  ===========  ===========  ===========  ===========
+=======  ============  ==============  ===========  ===========  ===========
+Domain   Clock         Modes           Slow         Fast         Worst skew
+=======  ============  ==============  ===========  ===========  ===========
+core     ``clk_core``  func, capture   1.944-2.514  0.870-1.135  0.570
+cfg      ``clk_cfg``   func            1.933-2.341  0.843-1.038  0.408
+smp      ``clk_smp``   func, capture   1.442-1.834  0.631-0.826  0.393
+core     ``scan_clk``  shift           1.772-2.286  0.797-1.054  0.513
+cfg      ``scan_clk``  shift, capture  1.332-1.675  0.608-0.780  0.343
+smp      ``scan_clk``  shift           1.500-1.762  0.675-0.829  0.262
+=======  ============  ==============  ===========  ===========  ===========
 
-The ECO variant misses the insertion limit on ``clk_core`` at the slow
-corner (2.796 ns against 2.7 ns, with 0.573 ns of skew), because its ECO
-stage put a port buffer at the root of the ``clk_core`` tree. The fix is
-committed and has not yet been run. Every other row of both variants meets
-both limits. The Liberty views carry the insertion delay of each clock pin
-for balancing the chip's tree (section 7.2).
+Every row meets both limits. The latest ``clk_core`` sink is the
+controller's sequencer (``u_occ_core.seq_second_q``), whose branch is
+balanced to the leaves. The Liberty views carry the insertion delay of each
+clock pin for balancing the chip's tree (section 7.2).
 
 3 Resets and start-up
 =====================
@@ -237,15 +233,15 @@ share and what remains for the chip are listed below.
 
 ======  ======================  ======================  ====================  ====================
 Rail    Block, sign-off ``ir``  Block, flow's report    Left for the chip     Left for the chip
-        (r05 ECO)               (r05 base)              (sign-off figure)     (flow's figure)
+        (r06 ECO, first pass)   (r05 base)              (sign-off figure)     (flow's figure)
 ======  ======================  ======================  ====================  ====================
-VDD     1.12 mV (0.093%)        7.3 mV (0.61%)          34.9 mV (2.91%)       28.7 mV (2.39%)
-VSS     0.72 mV (0.060%)        2.2 mV (0.19%)          35.3 mV (2.94%)       33.8 mV (2.82%)
+VDD     0.92 mV (0.077%)        7.3 mV (0.61%)          35.1 mV (2.92%)       28.7 mV (2.39%)
+VSS     0.66 mV (0.055%)        2.2 mV (0.19%)          35.3 mV (2.95%)       33.8 mV (2.82%)
 ======  ======================  ======================  ====================  ====================
 
 The sign-off figure was taken with ideal supplies at the 28 straps of each
-rail and 75.0 mW of power on the bench's workload (``ir`` in
-``runs/r05_signoff_eco.txt``, figures in ``runs/r05_frozen_rtl.rst``). The
+rail and 75.6 mW of power on the bench's workload (``ir`` in
+``runs/r06_signoff_first.txt``, figures in ``runs/r06_clean_signoff.rst``). The
 flow's own report read larger drops on the base variant, and the difference
 between the two analyses has not been traced. The block's figure assumes
 every strap of a rail at one voltage, so the chip's drop must be taken at

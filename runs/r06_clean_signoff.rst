@@ -148,3 +148,24 @@ smp      919     ``u_slope.history_i[38]`` 1.577,       0.167           0.362
 The own check reads more because it measures from the earliest early
 arrival to the latest late arrival under the 5% derates and includes the
 SRAM clock pins.
+
+6 Second and third ECO passes
+=============================
+
+The second pass (commit ``7dbafc0``) chose SRAM inputs for a buffer from
+their slew after ``repair_design``. It buffered 8 pins, but not
+``A_DIN[15]`` of ``u_coef0``, and its own report after the route still
+showed that pin at 0.66 ns:
+
+.. code-block:: text
+
+    u_coef_bank.u_coef0.g_sram.u_sram/A_DIN[15]    0.60    0.66   -0.06 (VIOLATED)
+
+``repair_design`` had brought the pin's estimate inside the bound, on
+parasitics that the new route does not keep. The second pass was not
+signed off. The third pass (commit ``7563d9d``) reads the slew of every
+SRAM input on the routed layout before ``repair_design`` as well, and
+buffered 62 pins in the func session. Each pass was run in a work folder of
+its own from the clean run's base database, and its result was put in the
+clean clone's build folder, where the content stamps took it as the ECO
+stage's output, before ``make signoff`` was run there again.

@@ -475,22 +475,24 @@ tables at the SDC's load plus the pin's capacitance, and fails on a missing
 arc, an unparsed line or a difference of more than 20 ps. Interpolation in
 the tables leaves a few ps, while a driver counted into the clocks or a
 second corner in the session moves arcs by 75 ps or more, and 20 ps is less
-than half of the 50 ps hold uncertainty. The views of r05 (ECO variant)
-gave the differences below (model less flat timing), the last column
-against flat timing with the derates, which is reported and not judged.
+than half of the 50 ps hold uncertainty. The views of r06 (ECO variant,
+first pass, ``runs/r06_handoff.txt``) gave the differences below (model
+less flat timing), the last column against flat timing with the derates,
+which is reported and not judged.
 
 =======  ==========  ===============================================  ================
 Corner   Largest     Arc                                              With the derates
 =======  ==========  ===============================================  ================
-slow     -1.7 ps     ``clk_core`` to ``scan_out[4]``, falling output  -317.0 ps
-typ      -1.3 ps     ``clk_cfg`` to ``s_axi_rdata[16]``, rising       -195.4 ps
-fast     -1.2 ps     ``clk_cfg`` to ``s_axi_rdata[16]``, rising       -126.6 ps
+slow     -1.2 ps     ``clk_cfg`` to ``s_axi_rdata[7]``, rising        -298.3 ps
+typ      -1.3 ps     ``clk_cfg`` to ``s_axi_rdata[2]``, rising        -179.7 ps
+fast     -1.2 ps     ``clk_cfg`` to ``s_axi_rdata[2]``, rising        -113.9 ps
 =======  ==========  ===============================================  ================
 
-Every corner has 258 setup, 228 hold and 168 clock-to-output arcs. The
-setup and hold arcs agree with flat timing within 0.01 ps, and the largest
-difference with the derates is the setup of ``sym_pair[2]`` at every corner,
-where the model is the smaller.
+Every corner has 258 setup, 228 hold and 152 clock-to-output arcs on r06
+(168 on r05, before ``scan_out`` was gated by ``scan_mode``). The setup and
+hold arcs agree with flat timing within 0.01 ps, and the largest difference
+with the derates is the setup of ``res_pair[2]`` at every corner, where the
+model is the smaller.
 
 The SDC views are written by ``write_sdc`` after each mode's SDC has been
 read on the database with the slow Liberty files and SPEF, so each is one
@@ -507,23 +509,23 @@ session that reads only the Liberty files of the cells and macros,
 views are written, the worst setup and hold slack must agree within 1 ps.
 At the fast corner ``constraints/MODE.sdc`` picks the fast corner's own
 reference registers, so the views differ by the latency between the two
-registers and the figures are only reported. The views of r05 (ECO
-variant) gave the worst slack below (ns, database and views).
+registers and the figures are only reported. The views of r06 (ECO
+variant, first pass) gave the worst slack below (ns, database and views).
 
 =======  ======  =================  =================
 Mode     Corner  Setup              Hold
 =======  ======  =================  =================
-func     slow    -0.3412 / -0.3412  0.2845 / 0.2845
-shift    slow    16.9609 / 16.9609  0.2900 / 0.2900
-capture  slow    -0.3412 / -0.3412  0.3213 / 0.3213
-func     fast    2.5252 / 2.5188    0.0677 / 0.0641
-shift    fast    18.1600 / 18.1600  0.0748 / 0.0644
-capture  fast    2.5252 / 2.5188    0.0950 / 0.0949
+func     slow    0.3379 / 0.3379    0.3312 / 0.3312
+shift    slow    17.1132 / 17.1132  0.3313 / 0.3313
+capture  slow    0.3379 / 0.3379    0.3312 / 0.3312
+func     fast    2.8387 / 2.8340    0.1005 / 0.1005
+shift    fast    18.1183 / 18.1183  0.0984 / 0.0984
+capture  fast    2.8387 / 2.8340    0.1005 / 0.1005
 =======  ======  =================  =================
 
-Written once by hand at the fast corner, the shift view gave the
-database's hold slack (0.0748 ns) in the same read-back, so the fast corner
-needs views of its own if its hold is to be judged on the views alone.
+On r05 a shift view written once by hand at the fast corner gave the
+database's hold slack in the same read-back, so the fast corner needs views
+of its own if its hold is to be judged on the views alone.
 
 7.3 Netlists
 ------------

@@ -467,8 +467,12 @@ sign-off mode (func, capture, shift) is repaired in a session of its own,
 with that mode's SDC and the layout extracted and scaled as sign-off does.
 A session repairs slew and capacitance with a margin of 25%, adds a buffer
 at each port that meets logic directly (in func mode only, where every
-clock is defined), and repairs setup to 0.30 ns and hold to 0.10 ns. Only
-new and resized cells are then legalized. The global route is kept for
+clock is defined), puts a buffer at each SRAM input whose slew is above
+75% of the macros' limit on the routed layout, and repairs setup to
+0.30 ns and hold to 0.10 ns. The capture and shift sessions keep their
+repairs off the nets of func paths with less than 1.0 ns of setup slack,
+because they cannot see func setup. Only new and resized cells are then
+legalized. The global route is kept for
 every unchanged net, and the changed nets are routed globally around it.
 The detailed router cannot read back its own wires at off-grid SRAM and
 block pins, and it does not keep the wires of a routed database, so every

@@ -445,27 +445,28 @@ Check                  Scope                           Result
                                                        more proved equivalent) and 18 of 20 in
                                                        control logic (bars 26 and 14),
                                                        ``bench_egress_msps`` 100
-``signoff``            complete run on r05, base and   27 checks pass in each, among them
-                       ECO variants                    ``gatesim`` (24 of 24), ``rtl``, ``equiv``
-                                                       and ``crossings``; the misses are timing
-                                                       and electrical (run records)
+``signoff``            complete run on r06 (ECO        29 checks pass, among them ``gatesim``
+                       variant, first pass), from      (24 of 24), ``rtl``, ``equiv``,
+                       ``make signoff`` in a clean     ``crossings``, ``slack``, ``drc`` and
+                       checkout                        ``lvs``; ``electrical`` fails on one
+                                                       SRAM input's slew (run record)
 model                  ``--self-test`` and             ``SELF-TEST PASS`` (17 checks, each of the
                        ``--write``                     five faulty variants caught), cases
                                                        written again identical to
                                                        ``tests/cases/``
 ``occ-sim-rtl``        RTL                             252 checks passed
-``occ-sim-netlist``    final netlist of r05            252 checks passed
+``occ-sim-netlist``    final netlist of r06            252 checks passed
 ``fourstate-rtl``      RTL                             32 checks passed
-``fourstate-netlist``  final netlist of r06 (base)     32 checks passed
+``fourstate-netlist``  final netlist of r06             32 checks passed
 ``check-chains``       placed database                 25 checks passed
 ``check-floorplan``    placed database                 48 checks passed
-``shift-sim``          final database of r05           8 of 8 chains
-``check-clocks``       final database of r05,          skew at most 0.506 ns and insertion at
-                       extracted parasitics            most 2.451 ns (clk_core, func, slow
-                                                       corner), limits 0.6 ns and 2.7 ns; on
-                                                       the ECO variant 2.796 ns (fails)
-``check-utilization``  final database of r05           47.31% of the L core less the macros
-``check-topmetal2``    final GDS of r05                no TopMetal2 shape
+``shift-sim``          final database of r06           8 of 8 chains
+``check-clocks``       final database of r06,          skew at most 0.570 ns and insertion at
+                       extracted parasitics            most 2.514 ns (clk_core, func and
+                                                       capture, slow corner), limits 0.6 ns
+                                                       and 2.7 ns
+``check-utilization``  floorplan database of r06       51.89% of the L core, cells and macros
+``check-topmetal2``    final GDS of r06                no TopMetal2 shape
 ``self-tests``         every own check                 each fails on its planted fault
 =====================  ==============================  ==========================================
 

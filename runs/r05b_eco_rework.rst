@@ -107,6 +107,6 @@ sign-off leaves out):
 The new detailed route took 0.19 ns of the 0.388 ns that the repair left,
 which the setup margin of 0.30 ns was set to cover. The ECO changed 114
 cells and 189 nets. The sign-off command was not run on this variant,
-because the rebuilt run r06 carries the same ECO and was signed off in
-full. The detailed route with antenna repair took about 45 minutes on 6
+because the rebuilt run r06 carries the same ECO and went through the
+complete sign-off run. The detailed route with antenna repair took about 45 minutes on 6
 threads beside other jobs.

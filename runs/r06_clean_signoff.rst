@@ -165,7 +165,40 @@ showed that pin at 0.66 ns:
 parasitics that the new route does not keep. The second pass was not
 signed off. The third pass (commit ``7563d9d``) reads the slew of every
 SRAM input on the routed layout before ``repair_design`` as well, and
-buffered 62 pins in the func session. Each pass was run in a work folder of
-its own from the clean run's base database, and its result was put in the
-clean clone's build folder, where the content stamps took it as the ECO
-stage's output, before ``make signoff`` was run there again.
+buffered 62 pins in the func session. Its own report after the route:
+
+.. code-block:: text
+
+    mode     corner  setup_ns   hold_ns   slew    cap fanout
+    func     slow      0.336     0.327      1      0      5
+    func     fast      2.815     0.099      0      0      5
+    shift    slow     17.127     0.327      1      0      5
+    shift    fast     18.108     0.093      0      0      5
+
+    u_coef_bank.u_coef0.g_sram.u_sram/A_DIN[15]    0.60    0.66   -0.07 (VIOLATED)
+
+The pin was not among the 62. On the flow's own route it meets the limit
+(it is not among the 21 pins that sign-off lists on the base variant), so
+no reading before the new route marks it. The ECO's detailed route gives
+the net a longer path each time, with the same guides. Each pass was run
+in a work folder of its own from the clean run's base database. The second
+and third passes were not run through the sign-off command, because their
+own reports show the same miss, and the first pass remains the best
+database.
+
+7 Result
+========
+
+No pass gave SIGNOFF PASS. The best database is the first ECO pass, with
+one pin over its slew limit by 0.066 ns and every other check and every own
+check passing. The miss stands in ``signoff/pending`` with its figure and
+cause. Three attempts at it, each at a different point of the ECO, missed
+it. A fix that would hold is at the base flow: the hold repair after the
+clock tree should not drive an SRAM input through a delay cell over a long
+wire, or a buffer at the pin should follow every hold cell there. That
+needs the flow again from the clock tree and was not run.
+
+The release check (``signoff run --release``) was run on the first pass,
+and its verdict is in ``r06_release.txt``. The hand-off views were built
+from the first pass and read back (``r06_handoff.txt``). The worst paths
+of each mode and corner are in ``r06_worst_paths.txt``.

@@ -19,8 +19,9 @@ command's, with its own extraction, in every mode (for r05 the worst is a
 recovery check), and area counts the antenna diodes but no fill. r05e is
 the ECO stage's output of r05, r05b the reworked ECO stage on r05's base
 (slack from the ECO's own extraction, no sign-off run), r06 the base
-variant of the clean run (sign-off slack, electrical and clock checks only)
-and r06e1 and r06e2 its two ECO passes. The DRC column counts the router's
+variant of the clean run (sign-off slack, electrical and clock checks only),
+r06e1 its first ECO pass, through the complete sign-off run, and r06e3 its third ECO pass
+(slack from the ECO's own extraction, no sign-off run). The DRC column counts the router's
 violations and, from r03 on, the kit's deck in the sign-off run.
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
@@ -35,4 +36,5 @@ r05e   6           ECO          -0.341    -0.562    +0.068   0         0      88
 r05b   6           ECO          +0.198    0         +0.073   0         0      \-            r05b_eco_rework.rst
 r06    6           final        +0.027    0         +0.029   0         0      915,469       r06_clean_signoff.rst
 r06e1  6           ECO          +0.338    0         +0.098   0         0      917,230       r06_clean_signoff.rst
+r06e3  6           ECO          +0.336    0         +0.093   0         0      \-            r06_clean_signoff.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

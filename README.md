@@ -26,19 +26,32 @@ hand-off views in [doc/integration.rst](doc/integration.rst) and the runs in
 
 ## Status
 
-The design is **not signed off** yet. `make signoff` was run from a clean
-checkout (run r06, record in [runs/r06_clean_signoff.rst](runs/r06_clean_signoff.rst)).
-Its sign-off run on the ECO variant ended in SIGNOFF FAIL with 29 checks
-passed and one failed: the slew at one SRAM write-data pin (`u_coef0`
-`A_DIN[15]`, 0.661 ns against the macro's 0.595 ns at the slow corner).
-Setup, hold and recovery pass in all three modes at every corner (worst
-setup +0.338 ns, worst hold +0.098 ns), as do the kit's DRC and LVS decks,
-routing, antennas, the power grid, static IR drop, power, equivalence, the
-RTL match, crossings, structure, the bench on RTL and both netlists,
-coverage, mutants, the rebuilt chain description and the die-area goal.
-Every project check in `make own-checks` passes. The ECO stage now buffers
-SRAM inputs whose slew is above 75% of the limit, and its second pass is
-recorded in the same run record.
+The design is **not signed off**. One miss is open: the slew at one SRAM
+write-data pin (`u_coef0` `A_DIN[15]`, 0.661 ns against the macro's
+0.595 ns at the slow corner), listed in `signoff/pending` with its cause.
+It is driven by a hold delay cell over about 224 um of wire and meets the
+limit on the flow's own route, and the ECO stage's new detailed route
+lengthens it; three attempts in the ECO stage missed it.
+
+`make signoff` was run from a clean checkout (run r06, record in
+[runs/r06_clean_signoff.rst](runs/r06_clean_signoff.rst)). Its sign-off
+run on the ECO variant ended in SIGNOFF FAIL with 29 checks passed and that
+one item failed. Setup, hold and recovery pass in all three modes at every
+corner (worst setup +0.338 ns, worst hold +0.098 ns), as do the kit's DRC
+and LVS decks, routing, antennas, the power grid, static IR drop, power,
+equivalence, the RTL match, crossings, structure, the bench on RTL and both
+netlists, coverage, mutants, the rebuilt chain description and the
+die-area goal. Every project check in `make own-checks` passes.
+
+Release 1.0 is declared on the database of run r06 (ECO variant, first
+pass), built by `make signoff` from commit `9ea692a` (base flow from
+`d6717b3`, whose stage inputs are the same). It delivers the views of
+`make handoff` built from that database and read back
+([runs/r06_handoff.txt](runs/r06_handoff.txt)): GDS, LEF with the notch,
+Liberty at the slow, typical and fast corners, netlists with and without
+supply pins, SPEF per corner, standalone SDC for func, shift and capture,
+and the scan-chain description with its test protocol. The release check
+on that database is in [runs/r06_release.txt](runs/r06_release.txt).
 
 RTL freeze is declared at commit `4fed963`, the last RTL change (pairs
 restart at `RATE_NOM` after a core reset). At that RTL the starting
@@ -65,6 +78,7 @@ results, each with the run that gave it.
 | Placed setup slack, slow corner | at least -0.42 ns | +0.019 ns | r06 (`check-placed`) |
 | Setup slack, every mode, slow corner | at least 0 ns | +0.338 ns | r06 sign-off |
 | Hold slack, every mode and corner | at least 0 ns | +0.098 ns | r06 sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | 1 pin over slew (`u_coef0` `A_DIN[15]`, 0.661 ns against 0.595 ns); capacitance and fanout met | r06 sign-off |
 | Skew per domain, every mode and corner | at most 0.6 ns | 0.570 ns (clk_core, func and capture, slow corner) | r06 (`check-clocks`) |
 | Insertion delay from the block pin, every mode | at most 2.7 ns | 2.514 ns (clk_core, func and capture, slow corner) | r06 (`check-clocks`) |
 | Static IR drop per rail | at most 3% | 0.077% VDD, 0.055% VSS, supplies ideal at the TopMetal1 pins | r06 sign-off `ir` |

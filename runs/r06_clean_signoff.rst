@@ -198,7 +198,10 @@ clock tree should not drive an SRAM input through a delay cell over a long
 wire, or a buffer at the pin should follow every hold cell there. That
 needs the flow again from the clock tree and was not run.
 
-The release check (``signoff run --release``) was run on the first pass,
-and its verdict is in ``r06_release.txt``. The hand-off views were built
+The release check (``signoff run --release``) was run on the first pass
+and ended in SIGNOFF FAIL with 30 checks passed (``record`` now compares
+with the first pass's figures and passes) and the same electrical item
+failed, since a release allows nothing open. Its verdict is in
+``r06_release.txt``. The hand-off views were built
 from the first pass and read back (``r06_handoff.txt``). The worst paths
 of each mode and corner are in ``r06_worst_paths.txt``.

@@ -131,7 +131,8 @@ export HOLD_SLACK_MARGIN  = 0.08
 
 export MIN_ROUTING_LAYER    = Metal2
 export MAX_ROUTING_LAYER    = TopMetal1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_prepare.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Finishing

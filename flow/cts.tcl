@@ -75,10 +75,18 @@ proc tree_mean_arrival {pins} {
     error "cts.tcl: no clock pin to measure"
   }
   set sum 0.0
+  set count 0
   foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
   }
-  return [expr {$sum / [llength $pins]}]
+  if {$count < [llength $pins] / 2} {
+    error "cts.tcl: $count of [llength $pins] clock pins have an arrival"
+  }
+  return [expr {$sum / $count}]
 }
 
 # A clock's register clock pins, less those of the given instances.
@@ -92,27 +100,37 @@ proc tree_clock_pins {clock_name except} {
   return $pins
 }
 
-# Puts delay cells in front of the load pins, one at a time on the net that
-# now drives them, until the measured pins reach the target arrival.
-proc tree_delay_branch {name loads measured target} {
+# Puts cells in front of the load pins, one at a time on the net that now
+# drives them, until the measured pins reach the target arrival. Delay
+# gates serve the long controller branches, and a trunk that every leaf of
+# a domain shares gets clock buffers only, whose delay tracks the tree's own
+# over the corners.
+proc tree_delay_branch {name loads measured target {kind delay}} {
   set driver_inst [get_cells -of_objects [lindex $loads 0]]
   set block    [ord::get_db_block]
   set dbu      [$block getDbUnitsPerMicron]
   set location [[$block findInst [get_full_name $driver_inst]] getLocation]
   set x [expr {[lindex $location 0] / double($dbu)}]
   set y [expr {[lindex $location 1] / double($dbu)}]
-  for {set step 0} {$step < 8} {incr step} {
+  set steps [expr {$kind eq "buffer" ? 12 : 8}]
+  set tolerance [expr {$kind eq "buffer" ? 0.06 : 0.15}]
+  for {set step 0} {$step < $steps} {incr step} {
     set arrival [tree_mean_arrival $measured]
     set deficit [expr {$target - $arrival}]
-    if {$deficit < 0.15} {
+    if {$deficit < $tolerance} {
       break
     }
-    set cell [expr {$deficit > 0.6 ? "sg13g2_dlygate4sd3_1" : ($deficit > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+    if {$kind eq "buffer"} {
+      set cell sg13g2_buf_2
+    } else {
+      set cell [expr {$deficit > 0.6 ? "sg13g2_dlygate4sd3_1" : ($deficit > 0.3 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+    }
     set net [get_full_name [get_nets -of_objects [lindex $loads 0]]]
     insert_buffer -buffer_cell $cell -net $net -load_pins $loads -location [list $x $y] \
       -buffer_name ${name}_delay_$step -net_name ${name}_delay_${step}_clock
     estimate_parasitics -placement
   }
+  set arrival [tree_mean_arrival $measured]
   puts [format "cts.tcl: %s at %.3f ns after %d cells, target %.3f ns" $name $arrival $step $target]
 }
 
@@ -148,12 +166,24 @@ foreach {controller clock_name} {u_occ_core clk_core u_occ_smp clk_smp} {
   }
 }
 
-# clk_cfg and clk_core are timed against each other, and the tree builder
-# balances each clock on its own. So clk_cfg is delayed ahead of its
-# multiplexer, where scan_clk does not pass, until its leaves meet the
-# clk_core leaves.
-tree_delay_branch clk_cfg_balance [get_pins u_mux_cfg.u_cell/A0] [tree_clock_pins clk_cfg {}] \
-  [tree_mean_arrival [tree_clock_pins clk_core u_occ_core.*]]
+# clk_cfg and clk_core are timed against each other in func and in shift,
+# where scan_clk drives both trees, and the tree builder balances each clock
+# on its own. In shift, scan_clk reaches the cfg tree without the clk_core
+# controller's gate and the larger core tree, so the cfg leaves came 0.45 to
+# 0.6 ns early (r06), and hold repair padded every cfg to core path with
+# delay cells, those into the SRAM write data among them. The shift balance
+# therefore goes below u_mux_cfg, where both clocks pass, and clk_cfg makes
+# up the rest of its own deficit ahead of the multiplexer.
+set cfg_pins  [tree_clock_pins clk_cfg {}]
+set core_pins [tree_clock_pins clk_core u_occ_core.*]
+set cfg_root  [get_pins u_mux_cfg.u_cell/X]
+set cfg_trunk [get_pins -of_objects [get_nets -of_objects $cfg_root] -filter "direction == input"]
+
+set_case_analysis 1 [get_ports {scan_mode scan_en}]
+tree_delay_branch scan_clk_cfg_balance $cfg_trunk $cfg_pins [tree_mean_arrival $core_pins] buffer
+
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
+tree_delay_branch clk_cfg_balance [get_pins u_mux_cfg.u_cell/A0] $cfg_pins [tree_mean_arrival $core_pins]
 
 unset_case_analysis [get_ports {scan_mode scan_en}]
 

@@ -18,8 +18,16 @@ set changes [eco_changes $::env(ECO_BASE)]
 set changed_insts [dict get $changes insts]
 set changed_nets  [dict get $changes nets]
 puts "eco: [dict size $changed_insts] new or resized cells, [dict size $changed_nets] changed nets"
+# A repair that changed nothing hands the routed database over as it is.
+set report [open $::env(REPORTS_DIR)/eco_timing.rpt w]
 if {[dict size $changed_insts] == 0 && [dict size $changed_nets] == 0} {
-  puts "eco: the repair changed nothing, and the variant is routed again as it is"
+  puts "eco: the repair changed nothing, and the routed database is handed over unchanged"
+  puts $report "ECO on [file tail $::env(ECO_BASE)]: no change, the routed database is handed over unchanged"
+  puts $report ""
+  puts $report [format "%-8s %-5s %9s %9s %6s %6s %6s" mode corner setup_ns hold_ns slew cap fanout]
+  close $report
+  close [open $::env(RESULTS_DIR)/eco_unchanged w]
+  exit
 }
 
 # ------------------------------------------------------------------------------
@@ -114,7 +122,6 @@ write_db $::env(RESULTS_DIR)/5_1_grt.odb
 # ------------------------------------------------------------------------------
 
 # eco_report.tcl adds one line for each mode and corner.
-set report [open $::env(REPORTS_DIR)/eco_timing.rpt w]
 puts $report "ECO on [file tail $::env(ECO_BASE)]: [dict size $changed_insts] new or resized cells,\
 [dict size $changed_nets] changed nets, every signal net routed again"
 puts $report ""

@@ -154,11 +154,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The ECO repairs only what is over a limit, so a database that meets every
+# limit passes through unchanged. Fanout is left out, because the timer
+# counts antenna diodes as loads and sign-off does not.
+set limit_violations 0
+foreach corner {slow fast} {
+  set violators [eco_limit_violators $corner $folder/limits_before_$corner.rpt]
+  incr limit_violations [llength [dict get $violators slew]]
+  incr limit_violations [llength [dict get $violators capacitance]]
+}
+puts "eco_repair: $limit_violations slew and capacitance violations"
+
 # The margins cover the nets that repair adds, which are estimated from
 # placement until the layout is extracted again, and the new detailed route.
 # At 15% the SRAM pins came back 2.5% over their slew limit and 0.9% over
 # their load limit after the route on r05.
-repair_design -slew_margin 25 -cap_margin 25
+if {$limit_violations > 0} {
+  repair_design -slew_margin 25 -cap_margin 25
+}
 
 # repair_design leaves an SRAM's read data over the macro's 64 fF limit where
 # the pin drives several gates, each with its antenna diode. A buffer at the
@@ -214,10 +227,17 @@ eco_summary design
 # the design is routed again after the repair, which moved setup by 0.11 ns
 # on r04. The setup margin covers that. A hold margin of 0.03 ns was seen to
 # leave nothing at sign-off on this kit.
-repair_timing -setup -setup_margin 0.30
-eco_summary setup
-repair_timing -hold -hold_margin 0.10 -setup_margin 0.20
-eco_summary hold
+set setup_slack [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 3]
+if {$setup_slack < 0.0} {
+  repair_timing -setup -setup_margin 0.30
+  eco_summary setup
+}
+set hold_slack [expr {min([sta::format_time [sta::worst_slack_scene [sta::find_scene slow] min] 3],
+                          [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 3])}]
+if {$hold_slack < 0.0} {
+  repair_timing -hold -hold_margin 0.10 -setup_margin 0.20
+  eco_summary hold
+}
 
 if {$mode eq "func"} {
   set critical_nets [dict create]

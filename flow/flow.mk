@@ -20,7 +20,8 @@ FLOW_MAKE    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_STAMP = $(PYTHON) $(CURDIR)/scripts/flow_stamp.py
 STAMP_ARGS = --root $(CURDIR) --results $(FLOW_RESULT) --stamps $(FLOW_WORK)/stamps
 
-.PHONY: synth floorplan global_place place cts global_route route finish eco eco_build flow_clean
+.PHONY: synth floorplan global_place place cts global_route route finish eco eco_build eco_handover \
+        eco_route flow_clean
 
 synth:
 	$(FLOW_STAMP) check $(STAMP_ARGS)
@@ -93,8 +94,24 @@ eco_build:
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_capture
 	ECO_MODE=shift ECO_INPUT=$(ECO_OBJECTS)/eco_capture.odb ECO_OUTPUT=$(ECO_OBJECTS)/eco_shift.odb \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
+	rm -f $(ECO_RESULT)/eco_unchanged
 	ECO_INPUT=$(ECO_OBJECTS)/eco_shift.odb \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_place
+	if test -f $(ECO_RESULT)/eco_unchanged; then $(MAKE) --no-print-directory eco_handover; \
+	  else $(MAKE) --no-print-directory eco_route; fi
+
+# A repair that changed nothing hands the base variant's final views over
+# unchanged, and the reports show every slack equal.
+eco_handover:
+	for file in 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.def \
+	  6_final.spef 6_final.gds; do cp $(FLOW_RESULT)/$$file $(ECO_RESULT)/$$file || exit 1; done
+	for mode in func capture shift; do \
+	  ECO_MODE=$$mode $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_report_$$mode || exit 1; \
+	done
+	cat $(FLOW_WORK)/reports/ihp-sg13g2/regen/eco/eco_timing.rpt
+
+eco_route:
 	cp $(FLOW_RESULT)/5_route.sdc $(ECO_RESULT)/5_1_grt.sdc
 	$(ECO_MAKE) NUM_CORES=6 RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route run
 	$(ECO_MAKE) NUM_CORES=6 do-5_3_fillcell do-5_route do-5_route.sdc \

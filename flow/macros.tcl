@@ -10,8 +10,9 @@ set height  [expr {[$die yMax] / double($dbu)}]
 set channel 40.0
 set halo    40.0
 
-# Sites are 0.48 um wide and rows 3.78 um tall from the die origin, so a
-# macro on that grid cuts whole sites and rows.
+# Sites are 0.48 um wide and rows 3.78 um tall from the die origin. A macro
+# starts on that grid plus its track shift, and the spacings below keep one
+# site spare for the shift.
 proc on_grid {value pitch} {
   return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
@@ -41,9 +42,56 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
+# The kit's SRAM pins sit on Metal2 at a bit pitch of 11.24 um, which is no
+# multiple of the 0.48 um Metal2 track pitch, so no origin puts every pin on
+# a track. Each macro is shifted right by the part of a track that puts the
+# most signal pins on one (the track's centre line inside the pin), because
+# the detailed router reaches such a pin without an off-track jog.
+proc track_shift {inst} {
+  set block  [ord::get_db_block]
+  set master [$inst getMaster]
+  set layer  [[ord::get_db_tech] findLayer Metal2]
+  set grid   [$block findTrackGrid $layer]
+  lassign [$grid getGridPatternX 0] track_origin - pitch
+  set centres {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "Metal2"} {
+          lappend centres [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set best_shift 0
+  set best_count -1
+  set step [[ord::get_db_tech] getManufacturingGrid]
+  for {set shift 0} {$shift < $pitch} {incr shift $step} {
+    set count 0
+    foreach pin $centres {
+      lassign $pin low high
+      set low  [expr {$low + $shift - $track_origin}]
+      set high [expr {$high + $shift - $track_origin}]
+      if {($high - 1) / $pitch > ($low) / $pitch} {
+        incr count
+      }
+    }
+    if {$count > $best_count} {
+      set best_count $count
+      set best_shift $shift
+    }
+  }
+  return [list [expr {$best_shift / double([$block getDbUnitsPerMicron])}] $best_count [llength $centres]]
+}
+
 proc place_fixed {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  lassign [track_shift $inst] shift on_track pins
+  place_macro -macro_name [$inst getName] -location [list [expr {$x + $shift}] $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
+  puts [format "macro %s shifted %.3f um, %d of %d signal pins on Metal2 tracks" [$inst getName] $shift $on_track $pins]
 }
 
 # ------------------------------------------------------------------------------
@@ -79,12 +127,12 @@ foreach inst [$block getInsts] {
 lassign [macro_size $coef0] wide_x wide_y
 set north_y [on_grid [expr {$height - $channel - $wide_y}] 3.78]
 set west_x  [on_grid [expr {$channel + 0.47}] 0.48]
-set east_x  [expr {[on_grid [expr {$width - $channel - $wide_x}] 0.48]}]
+set east_x  [on_grid [expr {$width - $channel - $wide_x - 0.48}] 0.48]
 
 place_fixed $coef0 $west_x $north_y R0
-place_fixed $coef1 [on_grid [expr {$west_x + $wide_x + $halo + 0.48}] 0.48] $north_y R0
+place_fixed $coef1 [on_grid [expr {$west_x + $wide_x + $halo + 0.96}] 0.48] $north_y R0
 place_fixed $coef3 $east_x $north_y R0
-place_fixed $coef2 [on_grid [expr {$east_x - $halo - $wide_x}] 0.48] $north_y R0
+place_fixed $coef2 [on_grid [expr {$east_x - $halo - $wide_x - 0.48}] 0.48] $north_y R0
 
 # ------------------------------------------------------------------------------
 # South edge
@@ -95,7 +143,7 @@ lassign [macro_size $ring0] ring_x ring_y
 set south_y [on_grid [expr {$channel + 3.77}] 3.78]
 
 place_fixed $ring0 $west_x $south_y MX
-place_fixed $coef4 [on_grid [expr {$west_x + $ring_x + $halo + 0.48}] 0.48] $south_y MX
+place_fixed $coef4 [on_grid [expr {$west_x + $ring_x + $halo + 0.96}] 0.48] $south_y MX
 
 # ------------------------------------------------------------------------------
 # Halo

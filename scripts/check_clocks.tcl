@@ -22,6 +22,14 @@ set mode_clocks {
   capture {core clk_core cfg scan_clk smp clk_smp}
 }
 set clock_ports {clk_core core clk_cfg cfg clk_smp smp scan_clk scan}
+
+# The cfg-to-core offset is judged against the skew limit where both domains
+# run on scan_clk, and reported for func, where clk_cfg is timed
+# synchronously with clk_core.
+set offset_modes {
+  shift   judged
+  func    reported
+}
 set corner_libs {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
@@ -498,7 +506,7 @@ proc check_finish {} {
 # ------------------------------------------------------------------------------
 
 # Each bad input runs the whole check, which must exit non-zero and name the
-# expected failure. The last four judge copies of the first case's session
+# expected failure. The last five judge copies of the first case's session
 # results with a fault planted in them.
 if {$self_test} {
   if {$placed_db eq ""} {
@@ -522,32 +530,47 @@ if {$self_test} {
     lappend parasitics --spef $corner=$file
   }
 
-  set good [file join $out_dir tight_limits func-slow.result]
+  # Mode of the planted session, and the lines kept from it
+  set good [file join $out_dir tight_limits]
   set planted [dict create \
-    no_latch   {{line} {expr {![string match {sink * latch *} $line]}}} \
-    no_smp     {{line} {expr {![string match {sink smp *} $line]}}} \
-    unreadable {{line} {expr {1}}} \
-    unfinished {{line} {expr {$line ne "done"}}} \
+    no_latch   {func  {{line} {expr {![string match {sink * latch *} $line]}}}} \
+    no_smp     {func  {{line} {expr {![string match {sink smp *} $line]}}}} \
+    unreadable {func  {{line} {expr {1}}}} \
+    unfinished {func  {{line} {expr {$line ne "done"}}}} \
+    early_cfg  {shift {{line} {expr {1}}}} \
   ]
-  proc plant {name source} {
+  proc plant {name} {
+    lassign [dict get $::planted $name] mode keep
     set directory [file join $::out_dir $name.results]
     file mkdir $directory
-    set input [open $source]
+    set input [open [file join $::good $mode-slow.result]]
     set lines [lsearch -all -inline -not -exact [split [read $input] "\n"] ""]
     close $input
-    set lines [lmap line $lines {if {[apply [dict get $::planted $name] $line]} {set line} else continue}]
+    set lines [lmap line $lines {if {[apply $keep $line]} {set line} else continue}]
     if {$name eq "unreadable"} {
       set lines [linsert $lines end-1 "sink core flop clk_core 2.1"]
     }
-    set output [open [file join $directory func-slow.result] w]
+
+    # Every cfg leaf 0.8 ns early, as on a tree without the cfg-to-core balance
+    if {$name eq "early_cfg"} {
+      set lines [lmap line $lines {
+        if {[string match {sink cfg *} $line]} {
+          foreach index {4 5} {
+            lset line $index [format %.6f [expr {[lindex $line $index] - 0.8}]]
+          }
+        }
+        set line
+      }]
+    }
+    set output [open [file join $directory $mode-slow.result] w]
     puts $output [join $lines "\n"]
     close $output
     return $directory
   }
 
   set cases [list \
-    tight_limits [list --db $db_file {*}$parasitics --skew-limit 0.01 --insertion-limit 0.01] \
-                 {"core skew:" "core insertion delay:"} \
+    tight_limits [list --db $db_file {*}$parasitics --skew-limit 0.01 --insertion-limit 0.01 --modes {func shift}] \
+                 {"core skew:" "core insertion delay:" "shift-slow cfg-to-core offset:"} \
     no_tree      [list --db $placed_db] {"no clock tree" "no extracted parasitics"} \
     missing_db   [list --db [file join $out_dir none.odb]] {"cannot read"} \
     missing_spef [list --db $db_file --spef [file join $out_dir none.spef]] {"cannot read"} \
@@ -557,12 +580,13 @@ if {$self_test} {
     no_smp       {} {"smp: no sinks found on clk_smp"} \
     unreadable   {} {"cannot read 'sink core flop clk_core 2.1'"} \
     unfinished   {} {"results incomplete"} \
+    early_cfg    {} {"shift-slow cfg-to-core offset:"} \
   ]
   foreach {name arguments expected} $cases {
     if {[dict exists $planted $name]} {
-      set arguments [list --results [plant $name $good]]
+      set arguments [list --results [plant $name] --modes [lindex [dict get $planted $name] 0]]
     }
-    set command [list sh $script {*}$arguments --modes func --corners slow \
+    set command [list sh $script --modes func --corners slow {*}$arguments \
       --out [file join $out_dir $name] --jobs $jobs --timeout $timeout]
     set status [catch {exec {*}$command 2>@1} output]
     set handle [open [file join $out_dir $name.txt] w]
@@ -831,6 +855,7 @@ proc domain_order {left right} {
 
 set rows {}
 set gate_rows {}
+set offset_rows {}
 set notes {}
 set totals [dict create]
 set held_kinds_seen [dict create]
@@ -1013,6 +1038,49 @@ foreach mode $modes {
     foreach {domain clock} $expected {
       check_result [expr {$domain in $found}] "$key $domain" "no sinks found on $clock"
     }
+
+    # --------------------------------------------------------------------------
+    # Offset between the cfg and core leaves
+    # --------------------------------------------------------------------------
+
+    if {![dict exists $offset_modes $mode]} {
+      continue
+    }
+    set judged [expr {[dict get $offset_modes $mode] eq "judged"}]
+    set ends {}
+    set missing {}
+    foreach domain {cfg core} {
+      set group [list $domain [dict get $expected $domain]]
+      if {[dict exists $groups $group first]} {
+        lappend ends {*}[dict get $groups $group first] {*}[dict get $groups $group last]
+      } else {
+        lappend missing "$domain on [lindex $group 1]"
+      }
+    }
+    if {$missing ne {}} {
+      set detail "no timed sinks in [join $missing " or "]"
+      if {$judged} {
+        check_result 0 "$key cfg-to-core offset" $detail
+      } else {
+        lappend notes "$key: cfg-to-core offset not measured, $detail"
+      }
+      continue
+    }
+    lassign $ends cfg_first cfg_first_pin cfg_last cfg_last_pin core_first core_first_pin core_last core_last_pin
+    if {$cfg_last - $core_first >= $core_last - $cfg_first} {
+      set offset [expr {$cfg_last - $core_first}]
+      set pins [list $cfg_last_pin $core_first_pin]
+    } else {
+      set offset [expr {$core_last - $cfg_first}]
+      set pins [list $cfg_first_pin $core_last_pin]
+    }
+    set verdict reported
+    if {$judged} {
+      set ok [check_result [expr {$offset <= $skew_limit}] "$key cfg-to-core offset" \
+        [format "%.3f ns over %.3f ns, between cfg sink %s and core sink %s" $offset $skew_limit {*}$pins]]
+      set verdict [expr {$ok ? "pass" : "fail"}]
+    }
+    lappend offset_rows [list $mode $corner $cfg_first $cfg_last $core_first $core_last $offset {*}$pins $verdict]
   }
 }
 
@@ -1034,7 +1102,9 @@ if {[info exists slew_note]} {
 report [format "Skew limit %.3f ns, insertion delay limit %.3f ns from the block pin." $skew_limit $insertion_limit]
 report "Arrivals are clock latencies from the block pin. Skew runs from the earliest early to the latest late"
 report "arrival of a domain's sinks, and the latest sink has the largest insertion delay. Clock gates are counted"
-report "but not in the skew. Held sinks are stopped by the mode's constraints."
+report "but not in the skew. Held sinks are stopped by the mode's constraints. The cfg-to-core offset is the"
+report "largest arrival difference between a cfg and a core sink of the kinds in the skew. It is held to the skew"
+report "limit in shift and given for comparison in func."
 
 report
 report "Sinks"
@@ -1054,6 +1124,16 @@ foreach row $rows {
   lassign $row mode corner domain clock - - - first first_pin last last_pin skew - verdict
   report [format "%-8s %-6s %-6s %-9s %8.3f %8.3f %-46s %8.3f %-46s %s" \
     $mode $corner $domain $clock $skew $first $first_pin $last $last_pin $verdict]
+}
+
+report
+report "Offset between cfg and core"
+set format "%-8s %-6s %10s %10s %10s %10s %9s  %-46s %-46s %s"
+report [format $format mode corner "cfg early" "cfg late" "core early" "core late" "offset ns" "cfg sink" "core sink" result]
+foreach row $offset_rows {
+  lassign $row mode corner cfg_first cfg_last core_first core_last offset cfg_pin core_pin verdict
+  report [format "%-8s %-6s %10.3f %10.3f %10.3f %10.3f %9.3f  %-46s %-46s %s" \
+    $mode $corner $cfg_first $cfg_last $core_first $core_last $offset $cfg_pin $core_pin $verdict]
 }
 
 report

@@ -214,6 +214,17 @@ proc check_floorplan {block config_file chains_file} {
       [expr {[[$coef4 getBBox] xMin] > [[$ring getBBox] xMax]}] "u_coef4 is not east of the ring"
   }
 
+  # SRAM pins on Metal2 tracks
+  set off_track {}
+  foreach inst $macros {
+    lassign [macro_tracks $inst] on_track best pins
+    if {$on_track < $best} {
+      lappend off_track "[$inst getName] $on_track of $pins, $best possible"
+    }
+  }
+  check_result "every macro origin puts the most signal pins on Metal2 tracks" [expr {[llength $off_track] == 0}] \
+    [check_list $off_track]
+
   # halos, channels and keep-outs
   set crowded {}
   foreach inst $macros {
@@ -364,6 +375,43 @@ proc check_floorplan {block config_file chains_file} {
   check_chains $block $chains_file
 }
 
+# Signal pins of a macro whose Metal2 shape a Metal2 track crosses inside,
+# as placed and at the best origin on the manufacturing grid along one track
+# pitch.
+proc macro_tracks {inst} {
+  set block  [ord::get_db_block]
+  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]] getGridPatternX 0] track_origin - pitch
+  set origin [lindex [$inst getLocation] 0]
+  set spans {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "Metal2"} {
+          lappend spans [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  set counts {}
+  set step [[ord::get_db_tech] getManufacturingGrid]
+  for {set shift 0} {$shift < $pitch} {incr shift $step} {
+    set count 0
+    foreach span $spans {
+      lassign $span low high
+      set low  [expr {$low + $origin + $shift - $track_origin}]
+      set high [expr {$high + $origin + $shift - $track_origin}]
+      if {($high - 1) / $pitch > $low / $pitch} {
+        incr count
+      }
+    }
+    lappend counts $count
+  }
+  return [list [lindex $counts 0] [tcl::mathfunc::max {*}$counts] [llength $spans]]
+}
+
 # ------------------------------------------------------------------------------
 # Deliberate faults
 # ------------------------------------------------------------------------------
@@ -376,6 +424,12 @@ proc floorplan_fault {block fault} {
       $inst setPlacementStatus PLACED
       lassign [$inst getLocation] x y
       $inst setLocation $x [expr {$y - 300 * $dbu}]
+    }
+    macro_off_track {
+      set inst [lindex [matching_insts $block u_coef_bank.u_coef0.*] 0]
+      $inst setPlacementStatus PLACED
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + round(0.24 * $dbu)}] $y
     }
     macro_rotated {
       set inst [lindex [matching_insts $block u_ring.*] 0]
@@ -462,6 +516,7 @@ if {$self_test} {
   set script [info script]
   set expected {
     macro_moved         "u_coef_bank.u_coef1.* along the north edge"
+    macro_off_track     "every macro origin puts the most signal pins on Metal2 tracks"
     macro_rotated       "u_ring.* faces its pins north"
     port_side           "ports on their sides by prefix"
     halo_intruder       "no row and no cell within the * macro halos"

@@ -5,13 +5,15 @@
 # Hold repair at global route puts delay cells on SRAM input nets and then
 # runs no design repair, and a delay cell driving a long wire into an SRAM
 # pin broke the macro's 0.595 ns slew limit at sign-off (r06: 21 pins). The
-# estimates here read such pins at half of the extracted slew, so the rule is
-# drawn from the layout instead. Each SRAM input whose driver sits more than
-# the reach below from the pin gets its own buffer just outside the pin
-# side's halo and capture strip, which drives only the last stretch.
+# estimates here read such pins at down to half of the extracted slew (r06),
+# so the rule is drawn from the layout as well. Each SRAM input whose driver
+# sits more than the reach below from the pin, or whose estimated slew is
+# above 40% of the limit, gets its own buffer just outside the pin side's
+# halo and capture strip, which drives only the last stretch.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set reach  60.0
+set slew_bound [expr {0.4 * 0.5952}]
 set halo   40.0
 set row    3.78
 
@@ -116,12 +118,14 @@ foreach inst [$block getInsts] {
     }
     lassign [box_centre [$iterm getBBox]] pin_x pin_y
     lassign [box_centre [$driver getBBox]] driver_x driver_y
-    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $reach} {
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $reach
+        && [get_property $pin slew_max] <= $slew_bound} {
       continue
     }
 
     # The pin's antenna diode from route_prepare.tcl moves with it.
-    set loads [list [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]]
+    set loads [list $pin]
     set diode ""
     set diode_distance $reach
     foreach load [$net getITerms] {

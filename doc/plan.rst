@@ -196,6 +196,23 @@ pair ends 760 um from the west edge, which leaves 298 um beside the notch
 for the reference side. The row of ``u_coef0`` leaves its pin edge about
 1.4 mm from the hub, the longest distance in the block.
 
+The kit's macros carry their signal pins on Metal2 at a bit pitch of
+11.24 um, which is no multiple of the 0.48 um Metal2 track pitch, so no
+origin puts every pin on a track. Each macro starts on the site grid and is
+then shifted right by the part of a track, on the 5 nm manufacturing grid,
+that puts the most signal pins on a track (the track's centre line inside
+the pin). The shifts and counts are listed below. The floorplan check
+recomputes the best count for each macro and fails where the placed origin
+gives fewer.
+
+======================  ========  ======================
+Instance                Shift     Pins on Metal2 tracks
+======================  ========  ======================
+``u_coef0`` to ``3``    0.185 um  105 of 188
+``u_coef4``             0.295 um  60 of 108
+``u_ring``              0.015 um  126 of 216
+======================  ========  ======================
+
 3.2 Regions
 -----------
 
@@ -291,6 +308,20 @@ ahead of the gate, at about 0.55 ns, while the leaves behind the gate,
 multiplexer and tree are reached at about 2.1 ns (estimates). Their branch
 is delayed to the leaf latency after the tree is built, and they count in
 the domain's skew.
+
+The clk_cfg tree is smaller than the clk_core tree and has no pulse gate
+ahead of it, so its leaves come early unless the tree is delayed. The cfg
+to core paths are timed in func on clk_cfg and clk_core, and in shift on
+scan_clk alone, which passes the cfg multiplexer on its own input. Two
+delays therefore follow the tree. A chain of sg13g2_buf_2 below
+``u_mux_cfg``, where both clocks pass, brings the cfg leaves to the mean
+core arrival in shift (scan_mode and scan_en held at 1). Delay cells ahead
+of the multiplexer's clk_cfg input then make up what remains in func. With
+only the second delay, the cfg leaves came 0.45 to 0.6 ns ahead of the core
+leaves in shift (run r06, 0.954 ns between the earliest and the latest of
+the two domains at the slow corner), and hold repair padded every cfg to
+core path. The clock check fails where a cfg sink and a core sink in shift
+lie more than 0.6 ns apart.
 
 5 Power grid and routing
 ========================
@@ -454,6 +485,17 @@ smallest buffer and leaves chains of slow stages on wide selects. After the
 clock tree and after global routing, setup is repaired to +0.20 ns and hold
 to +0.08 ns, because sign-off extracts with 12% more capacitance at the slow
 corner and 12% less at the fast one than the flow's own extraction.
+
+The macros' own hold time is 0.606 ns at the slow corner and 0.241 ns at
+the fast one, so hold repair puts delay cells on most SRAM inputs. A delay
+cell that drives a long wire into an SRAM pin breaks the macros' slew limit
+of 0.595 ns in the extracted layout (run r06: 21 pins), while the
+global-route estimate reads the same pins at down to half of that. After
+the last hold repair, at global route, each SRAM input whose driver sits
+more than 60 um from the pin, or whose estimated slew is above 40% of the
+limit, gets an sg13g2_buf_2 of its own just outside the halo and capture
+strip, which drives only the last stretch. The pin's antenna diode moves to
+the buffer's output net.
 
 The flow SDC also limits every net's slew to 0.75 ns, and repair keeps 20%
 inside the slew and capacitance limits. The limit is the flow's alone and

@@ -91,30 +91,59 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The detailed router cannot read back the wires that end on an SRAM pin or
-# a block pin off the routing grid (DRT-1010, a non-orthogonal wire), and
-# with those nets' wires removed, an incremental detailed route over the
-# kept wires reached 309,940 violations in its first pass on r05. So every
-# signal wire is removed, and the design is routed again in detail along
-# the guides, which are the routed database's own for every unchanged net.
-set destroyed 0
+# ------------------------------------------------------------------------------
+# Nets for the detailed route
+# ------------------------------------------------------------------------------
+
+# The detailed router keeps the wires of every net without guides and routes
+# only the nets that have them. So the changed nets and the nets on cells
+# that the legalization moved lose their wires and keep their new guides,
+# and every other net loses its guides and keeps its wires. The router
+# checks kept clock wires against the tree's non-default spacing at the
+# cell pins beside the rails, which it had relaxed itself on its first
+# route (r06: 108 Metal1 and Metal2 spacing reports on untouched clock
+# nets), so the kept nets' rules are taken off for the route and put back
+# after it by eco_route.tcl.
+set reroute $changed_nets
+foreach name [eco_moved_insts $::env(ECO_BASE)] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+
+set rules [open $::env(OBJECTS_DIR)/eco_kept_rules.txt w]
 set unguided {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+  if {[dict exists $reroute [$net getName]]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unguided [$net getName]
+    }
+    continue
   }
-  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unguided [$net getName]
+  $net clearGuides
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    puts $rules [list [$net getName] [$rule getName]]
+    $net setNonDefaultRule NULL
   }
 }
-puts "eco: wires of $destroyed nets removed"
+close $rules
 if {[llength $unguided] > 0} {
   error "eco: [llength $unguided] nets without a global route, [lrange $unguided 0 4]"
 }
+set handle [open $::env(OBJECTS_DIR)/eco_rerouted_nets.txt w]
+puts $handle [join [lsort [dict keys $reroute]] \n]
+close $handle
+puts "eco: [dict size $reroute] nets routed again in detail, every other net keeps its wires"
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
 # ------------------------------------------------------------------------------
@@ -123,7 +152,7 @@ write_db $::env(RESULTS_DIR)/5_1_grt.odb
 
 # eco_report.tcl adds one line for each mode and corner.
 puts $report "ECO on [file tail $::env(ECO_BASE)]: [dict size $changed_insts] new or resized cells,\
-[dict size $changed_nets] changed nets, every signal net routed again"
+[dict size $changed_nets] changed nets, [dict size $reroute] nets routed again"
 puts $report ""
 puts $report [format "%-8s %-5s %9s %9s %6s %6s %6s" mode corner setup_ns hold_ns slew cap fanout]
 close $report

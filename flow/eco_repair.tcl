@@ -227,8 +227,10 @@ eco_summary design
 # the design is routed again after the repair, which moved setup by 0.11 ns
 # on r04. The setup margin covers that. A hold margin of 0.03 ns was seen to
 # leave nothing at sign-off on this kit.
+# ECO_SETUP_TRIGGER lets a run repair setup on a database that meets it.
+set setup_trigger [expr {[info exists ::env(ECO_SETUP_TRIGGER)] ? $::env(ECO_SETUP_TRIGGER) : 0.0}]
 set setup_slack [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 3]
-if {$setup_slack < 0.0} {
+if {$setup_slack < $setup_trigger} {
   repair_timing -setup -setup_margin 0.30
   eco_summary setup
 }

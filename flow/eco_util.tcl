@@ -110,3 +110,22 @@ proc eco_changes {base_file} {
   odb::dbDatabase_destroy $base_db
   return [dict create insts $insts nets $nets]
 }
+
+# Cells of the flow's routed database that now stand at another location or
+# in another orientation, by name.
+proc eco_moved_insts {base_file} {
+  set block      [ord::get_db_block]
+  set base_db    [odb::dbDatabase_create]
+  odb::read_db $base_db $base_file
+  set base_block [[$base_db getChip] getBlock]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set base_inst [$base_block findInst [$inst getName]]
+    if {$base_inst ne "NULL" && ([$base_inst getLocation] ne [$inst getLocation]
+                                 || [$base_inst getOrient] ne [$inst getOrient])} {
+      lappend moved [$inst getName]
+    }
+  }
+  odb::dbDatabase_destroy $base_db
+  return $moved
+}

@@ -21,7 +21,7 @@ FLOW_STAMP = $(PYTHON) $(CURDIR)/scripts/flow_stamp.py
 STAMP_ARGS = --root $(CURDIR) --results $(FLOW_RESULT) --stamps $(FLOW_WORK)/stamps
 
 .PHONY: synth floorplan global_place place cts global_route route finish eco eco_build eco_handover \
-        eco_route flow_clean
+        eco_route eco-demo flow_clean
 
 synth:
 	$(FLOW_STAMP) check $(STAMP_ARGS)
@@ -73,9 +73,11 @@ finish:
 # design globally again, and the flow's own detailed-route, fill and finish
 # stages complete the variant. The thread counts are pinned, so that runs
 # repeat, with six for detailed routing as in the base variant.
-ECO_RESULT     = $(FLOW_WORK)/results/ihp-sg13g2/regen/eco
-ECO_OBJECTS    = $(FLOW_WORK)/objects/ihp-sg13g2/regen/eco
-ECO_MAKE       = $(FLOW_MAKE) NUM_CORES=4 FLOW_VARIANT=eco
+ECO_VARIANT   ?= eco
+ECO_RESULT     = $(FLOW_WORK)/results/ihp-sg13g2/regen/$(ECO_VARIANT)
+ECO_OBJECTS    = $(FLOW_WORK)/objects/ihp-sg13g2/regen/$(ECO_VARIANT)
+ECO_REPORTS    = $(FLOW_WORK)/reports/ihp-sg13g2/regen/$(ECO_VARIANT)
+ECO_MAKE       = $(FLOW_MAKE) NUM_CORES=4 FLOW_VARIANT=$(ECO_VARIANT)
 ECO_RUN        = ECO_BASE=$(FLOW_RESULT)/6_final.odb $(ECO_MAKE) run
 ECO_STAMP_ARGS = --root $(CURDIR) --results $(ECO_RESULT) --base $(FLOW_RESULT) \
                  --stamps $(FLOW_WORK)/stamps/eco
@@ -109,7 +111,7 @@ eco_handover:
 	  ECO_MODE=$$mode $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_report_$$mode || exit 1; \
 	done
-	cat $(FLOW_WORK)/reports/ihp-sg13g2/regen/eco/eco_timing.rpt
+	cat $(ECO_REPORTS)/eco_timing.rpt
 
 eco_route:
 	cp $(FLOW_RESULT)/5_route.sdc $(ECO_RESULT)/5_1_grt.sdc
@@ -120,10 +122,20 @@ eco_route:
 	  ECO_MODE=$$mode $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_report_$$mode || exit 1; \
 	done
-	cat $(FLOW_WORK)/reports/ihp-sg13g2/regen/eco/eco_timing.rpt
+	$(PYTHON) flow/eco_compare.py $(ECO_OBJECTS)/func/nominal.spef $(ECO_OBJECTS)/report_func/nominal.spef \
+	  $(ECO_OBJECTS)/eco_rerouted_nets.txt >> $(ECO_REPORTS)/eco_timing.rpt
+	cat $(ECO_REPORTS)/eco_timing.rpt
 	$(ECO_MAKE) do-6_report
 	cp $(ECO_RESULT)/6_1_fill.sdc $(ECO_RESULT)/6_final.sdc
 	$(ECO_MAKE) do-gds
+
+# The ECO stage shown on the routed base database with a real change: setup
+# is repaired to the ECO's margin wherever the slack is below 1 ns, in a
+# variant of its own, and the change is routed incrementally.
+eco-demo:
+	rm -rf $(FLOW_WORK)/results/ihp-sg13g2/regen/eco_demo $(FLOW_WORK)/objects/ihp-sg13g2/regen/eco_demo \
+	  $(FLOW_WORK)/reports/ihp-sg13g2/regen/eco_demo $(FLOW_WORK)/logs/ihp-sg13g2/regen/eco_demo
+	$(MAKE) --no-print-directory eco_build ECO_VARIANT=eco_demo ECO_SETUP_TRIGGER=1.0
 
 flow_clean:
 	rm -rf $(FLOW_WORK)

@@ -32,7 +32,7 @@ STAGES = [
 # database, which stands for every input before it. The stage also reads the
 # sign-off constraints, the flow settings and its own finish.
 ECO_STAGES = [
-    ("6", ["{base}/6_final.odb", "flow/eco*.tcl", "constraints/*.sdc", "constraints/*.tcl",
+    ("6", ["{base}/6_final.odb", "flow/eco*.tcl", "flow/eco*.py", "constraints/*.sdc", "constraints/*.tcl",
            "flow/config.mk", "flow/fastroute.tcl", "flow/final*.tcl"]),
 ]
 

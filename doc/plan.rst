@@ -507,18 +507,26 @@ the core reset reached the window registers 7.2 ns after its synchronizer
 The last misses are repaired by the ECO stage on the routed database. Each
 sign-off mode (func, capture, shift) is repaired in a session of its own,
 with that mode's SDC and the layout extracted and scaled as sign-off does.
-A session repairs slew and capacitance with a margin of 25%, adds a buffer
-at each port that meets logic directly (in func mode only, where every
-clock is defined), puts a buffer at each SRAM input whose slew is above
-75% of the macros' limit on the routed layout, and repairs setup to
-0.30 ns and hold to 0.10 ns. The capture and shift sessions keep their
-repairs off the nets of func paths with less than 1.0 ns of setup slack,
-because they cannot see func setup. Only new and resized cells are then
-legalized. The global route is kept for
-every unchanged net, and the changed nets are routed globally around it.
-The detailed router cannot read back its own wires at off-grid SRAM and
-block pins, and it does not keep the wires of a routed database, so every
-signal wire is removed and the design is routed again in detail along the
-kept guides. Antenna repair, fill and finish then complete the ``eco``
-variant, which sign-off reads. The new detailed route moves the parasitics
-of every net a little, and the setup margin of the ECO covers that.
+A session repairs only what is over a limit, so a database that meets
+every limit passes through unchanged, and the flow then hands the base
+variant's views over as the ``eco`` variant. Where slew or capacitance is
+over its limit, a session repairs both with a margin of 25%. It adds a
+buffer at each port that meets logic directly (in func mode only, where
+every clock is defined), puts a buffer at each SRAM input whose slew is
+above 75% of the macros' limit, and, where setup or hold is missed, repairs
+setup to 0.30 ns and hold to 0.10 ns. The capture and shift sessions keep
+their repairs off the nets of func paths with less than 1.0 ns of setup
+slack, because they cannot see func setup.
+
+Only new and resized cells are then legalized. The changed nets are routed
+globally around the kept guides of every other net. The detailed router
+keeps the wires of every net that has no guides, so the changed nets and
+the nets on moved cells lose their wires and keep their guides, and every
+other net loses its guides and keeps its wires. The clock nets' non-default
+rules are taken off for that route and put back after it, because the
+router flags its own kept clock wires against the wider spacing at the
+cell pins beside the rails (108 reports on r06). Antenna repair, fill and
+finish then complete the ``eco`` variant, which sign-off reads. The ECO
+reports how many nets it routed again and the largest change of extracted
+capacitance on a net that it did not route (``make eco-demo`` repairs setup
+on a database that meets it, in a variant of its own, to show the stage).

@@ -165,10 +165,22 @@ foreach corner {slow fast} {
 }
 puts "eco_repair: $limit_violations slew and capacitance violations"
 
+# Setup and hold are read before any repair, since they decide it too.
+set setup_trigger [expr {[info exists ::env(ECO_SETUP_TRIGGER)] ? $::env(ECO_SETUP_TRIGGER) : 0.0}]
+set setup_slack [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 3]
+set hold_slack [expr {min([sta::format_time [sta::worst_slack_scene [sta::find_scene slow] min] 3],
+                          [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 3])}]
+
 # The margins cover the nets that repair adds, which are estimated from
 # placement until the layout is extracted again, and the new detailed route.
 # At 15% the SRAM pins came back 2.5% over their slew limit and 0.9% over
 # their load limit after the route on r05.
+# The repairs run inside an incremental global route, which loads the
+# routed database's guides. Without it, the first resize crashed in the
+# global router's net callback (signal 11 in addDirtyNet, r07 eco-demo).
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 if {$limit_violations > 0} {
   repair_design -slew_margin 25 -cap_margin 25
 }
@@ -228,18 +240,15 @@ eco_summary design
 # on r04. The setup margin covers that. A hold margin of 0.03 ns was seen to
 # leave nothing at sign-off on this kit.
 # ECO_SETUP_TRIGGER lets a run repair setup on a database that meets it.
-set setup_trigger [expr {[info exists ::env(ECO_SETUP_TRIGGER)] ? $::env(ECO_SETUP_TRIGGER) : 0.0}]
-set setup_slack [sta::format_time [sta::worst_slack_scene [sta::find_scene slow] max] 3]
 if {$setup_slack < $setup_trigger} {
   repair_timing -setup -setup_margin 0.30
   eco_summary setup
 }
-set hold_slack [expr {min([sta::format_time [sta::worst_slack_scene [sta::find_scene slow] min] 3],
-                          [sta::format_time [sta::worst_slack_scene [sta::find_scene fast] min] 3])}]
 if {$hold_slack < 0.0} {
   repair_timing -hold -hold_margin 0.10 -setup_margin 0.20
   eco_summary hold
 }
+global_route -end_incremental
 
 if {$mode eq "func"} {
   set critical_nets [dict create]

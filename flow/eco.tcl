@@ -114,8 +114,18 @@ foreach name [eco_moved_insts $::env(ECO_BASE)] {
   }
 }
 
+# The repair sessions' extraction rewrote every wire in ordered form, which
+# the detailed router misreads at off-track SRAM pins (DRT-1010, a
+# non-orthogonal wire, on 16 untouched nets in the r07 eco-demo). Each kept
+# net therefore gets its wire back from the routed database as the router
+# wrote it.
+set base_db    [odb::dbDatabase_create]
+odb::read_db $base_db $::env(ECO_BASE)
+set base_block [[$base_db getChip] getBlock]
+
 set rules [open $::env(OBJECTS_DIR)/eco_kept_rules.txt w]
 set unguided {}
+set restored 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
@@ -130,6 +140,15 @@ foreach net [$block getNets] {
     continue
   }
   $net clearGuides
+  set base_net [$base_block findNet [$net getName]]
+  if {$base_net ne "NULL" && [$base_net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append [$base_net getWire]
+    $net setWireOrdered 0
+    incr restored
+  }
   set rule [$net getNonDefaultRule]
   if {$rule ne "NULL"} {
     puts $rules [list [$net getName] [$rule getName]]
@@ -137,6 +156,8 @@ foreach net [$block getNets] {
   }
 }
 close $rules
+odb::dbDatabase_destroy $base_db
+puts "eco: $restored kept nets take their wires from [file tail $::env(ECO_BASE)]"
 if {[llength $unguided] > 0} {
   error "eco: [llength $unguided] nets without a global route, [lrange $unguided 0 4]"
 }

@@ -105,7 +105,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # nets), so the kept nets' rules are taken off for the route and put back
 # after it by eco_route.tcl.
 set reroute $changed_nets
-foreach name [eco_moved_insts $::env(ECO_BASE)] {
+set moved_insts [eco_moved_insts $::env(ECO_BASE)]
+foreach name $moved_insts {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -113,6 +114,72 @@ foreach name [eco_moved_insts $::env(ECO_BASE)] {
     }
   }
 }
+
+# A kept wire that crosses a new, resized or moved cell below Metal4 can
+# sit on one of its new pins, which the router then cannot reach without a
+# short (r07 eco-demo: two shorts on Metal2 that no iteration removed). Such
+# nets are routed again too. A segment counts when its box, widened by 1 um,
+# meets the cell.
+set ::cell_boxes {}
+foreach name [concat [dict keys $changed_insts] $moved_insts] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  lappend ::cell_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+proc eco_meets_cells {x0 y0 x1 y1} {
+  foreach box $::cell_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+      return 1
+    }
+  }
+  return 0
+}
+set decoder [odb::dbWireDecoder]
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
+      || [dict exists $reroute [$net getName]] || [llength $::cell_boxes] == 0} {
+    continue
+  }
+  $decoder begin [$net getWire]
+  set layer ""
+  set last {}
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      set last {}
+      continue
+    }
+    if {$opcode ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT \
+                    $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    if {$layer in {Metal1 Metal2 Metal3}} {
+      if {$last eq {}} {
+        set last [list $x $y]
+      }
+      lassign $last last_x last_y
+      if {[eco_meets_cells [expr {min($x, $last_x)}] [expr {min($y, $last_y)}] \
+                           [expr {max($x, $last_x)}] [expr {max($y, $last_y)}]]} {
+        dict set reroute [$net getName] $net
+        incr crossing
+        break
+      }
+    }
+    set last [list $x $y]
+    if {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+      set layer [[$decoder getLayer] getName]
+    }
+  }
+}
+puts "eco: $crossing kept nets cross a changed or moved cell and are routed again"
 
 # The repair sessions' extraction rewrote every wire in ordered form, which
 # the detailed router misreads at off-track SRAM pins (DRT-1010, a

@@ -19,11 +19,12 @@ registers and timing of the block are given in the specification and the
 interface description, and the floorplan and clocks in the implementation
 plan.
 
-The layout figures below are from runs r05 and r06, measured either on the
-flow's final database (the base variant) or on the ECO stage's output (the
-ECO variant, which the sign-off configuration reads). Each figure names its
-run and variant. The floorplan, pins and supply straps are the same in both
-runs.
+The layout figures below are from runs r05, r07 and r08, measured either
+on the flow's final database (the base variant) or on the ECO stage's
+output (the ECO variant, which the sign-off configuration reads, and which
+equals the base variant in r07 and r08). Each figure names its run. The
+pins and supply straps are the same in every run, and from r07 on the SRAMs
+sit up to 0.295 um further east (their Metal2 track shift).
 
 2 Clocks
 ========
@@ -60,24 +61,27 @@ Inside the block each clock must reach its registers within 0.6 ns of skew
 and 2.7 ns of insertion delay from the pin, in every mode. The measured
 delays are listed below as the earliest and the latest arrival from the
 block pin in ns, from the project's clock check (``make check-clocks``)
-with the flow's extraction, on the final database of run r06 (ECO variant,
-first pass, ``make signoff`` from a clean checkout).
+with the flow's extraction, on the final database of run r08 (the routed
+base database, which the ECO handed over unchanged, ``make signoff`` from a
+clean checkout).
 
 =======  ============  ==============  ===========  ===========  ===========
 Domain   Clock         Modes           Slow         Fast         Worst skew
 =======  ============  ==============  ===========  ===========  ===========
-core     ``clk_core``  func, capture   1.944-2.514  0.870-1.135  0.570
-cfg      ``clk_cfg``   func            1.933-2.341  0.843-1.038  0.408
-smp      ``clk_smp``   func, capture   1.442-1.834  0.631-0.826  0.393
-core     ``scan_clk``  shift           1.772-2.286  0.797-1.054  0.513
-cfg      ``scan_clk``  shift, capture  1.332-1.675  0.608-0.780  0.343
-smp      ``scan_clk``  shift           1.500-1.762  0.675-0.829  0.262
+core     ``clk_core``  func, capture   1.864-2.424  0.842-1.112  0.560
+cfg      ``clk_cfg``   func            1.947-2.375  0.840-1.037  0.428
+smp      ``clk_smp``   func, capture   1.348-1.823  0.589-0.818  0.474
+core     ``scan_clk``  shift           1.724-2.212  0.776-1.034  0.488
+cfg      ``scan_clk``  shift, capture  1.798-2.210  0.798-0.992  0.411
+smp      ``scan_clk``  shift           1.405-1.757  0.626-0.807  0.353
 =======  ============  ==============  ===========  ===========  ===========
 
 Every row meets both limits. The latest ``clk_core`` sink is the
-controller's sequencer (``u_occ_core.seq_second_q``), whose branch is
-balanced to the leaves. The Liberty views carry the insertion delay of each
-clock pin for balancing the chip's tree (section 7.2).
+controller's sequencer (``u_occ_core.seq_shift_q``), whose branch is
+balanced to the leaves. In shift the cfg and core sinks lie within
+0.486 ns of each other at the slow corner (0.236 ns at the fast one). The
+Liberty views carry the insertion delay of each clock pin for balancing the
+chip's tree (section 7.2).
 
 3 Resets and start-up
 =====================
@@ -233,15 +237,15 @@ share and what remains for the chip are listed below.
 
 ======  ======================  ======================  ====================  ====================
 Rail    Block, sign-off ``ir``  Block, flow's report    Left for the chip     Left for the chip
-        (r06 ECO, first pass)   (r05 base)              (sign-off figure)     (flow's figure)
+        (r08)                   (r05 base)              (sign-off figure)     (flow's figure)
 ======  ======================  ======================  ====================  ====================
-VDD     0.92 mV (0.077%)        7.3 mV (0.61%)          35.1 mV (2.92%)       28.7 mV (2.39%)
-VSS     0.66 mV (0.055%)        2.2 mV (0.19%)          35.3 mV (2.95%)       33.8 mV (2.82%)
+VDD     0.78 mV (0.065%)        7.3 mV (0.61%)          35.2 mV (2.93%)       28.7 mV (2.39%)
+VSS     0.83 mV (0.069%)        2.2 mV (0.19%)          35.2 mV (2.93%)       33.8 mV (2.82%)
 ======  ======================  ======================  ====================  ====================
 
 The sign-off figure was taken with ideal supplies at the 28 straps of each
-rail and 75.6 mW of power on the bench's workload (``ir`` in
-``runs/r06_signoff_first.txt``, figures in ``runs/r06_clean_signoff.rst``). The
+rail and 75.3 mW of power on the bench's workload (``ir`` in the sign-off
+run of r08, figures in ``runs/r07_clock_balance.rst``). The
 flow's own report read larger drops on the base variant, and the difference
 between the two analyses has not been traced. The block's figure assumes
 every strap of a rail at one voltage, so the chip's drop must be taken at
@@ -475,20 +479,20 @@ tables at the SDC's load plus the pin's capacitance, and fails on a missing
 arc, an unparsed line or a difference of more than 20 ps. Interpolation in
 the tables leaves a few ps, while a driver counted into the clocks or a
 second corner in the session moves arcs by 75 ps or more, and 20 ps is less
-than half of the 50 ps hold uncertainty. The views of r06 (ECO variant,
-first pass, ``runs/r06_handoff.txt``) gave the differences below (model
-less flat timing), the last column against flat timing with the derates,
-which is reported and not judged.
+than half of the 50 ps hold uncertainty. The views of r07
+(``runs/r07_handoff.txt``, the database that r08 rebuilt) gave the
+differences below (model less flat timing), the last column against flat
+timing with the derates, which is reported and not judged.
 
 =======  ==========  ===============================================  ================
 Corner   Largest     Arc                                              With the derates
 =======  ==========  ===============================================  ================
-slow     -1.2 ps     ``clk_cfg`` to ``s_axi_rdata[7]``, rising        -298.3 ps
-typ      -1.3 ps     ``clk_cfg`` to ``s_axi_rdata[2]``, rising        -179.7 ps
-fast     -1.2 ps     ``clk_cfg`` to ``s_axi_rdata[2]``, rising        -113.9 ps
+slow     -1.2 ps     ``clk_cfg`` to ``s_axi_rdata[16]``, rising       -307.0 ps
+typ      -1.1 ps     ``clk_cfg`` to ``s_axi_rdata[16]``, rising       -183.9 ps
+fast     -1.1 ps     ``clk_cfg`` to ``s_axi_rdata[7]``, rising        -117.2 ps
 =======  ==========  ===============================================  ================
 
-Every corner has 258 setup, 228 hold and 152 clock-to-output arcs on r06
+Every corner has 258 setup, 228 hold and 152 clock-to-output arcs on r07
 (168 on r05, before ``scan_out`` was gated by ``scan_mode``). The setup and
 hold arcs agree with flat timing within 0.01 ps, and the largest difference
 with the derates is the setup of ``res_pair[2]`` at every corner, where the
@@ -509,18 +513,18 @@ session that reads only the Liberty files of the cells and macros,
 views are written, the worst setup and hold slack must agree within 1 ps.
 At the fast corner ``constraints/MODE.sdc`` picks the fast corner's own
 reference registers, so the views differ by the latency between the two
-registers and the figures are only reported. The views of r06 (ECO
-variant, first pass) gave the worst slack below (ns, database and views).
+registers and the figures are only reported. The views of r07 gave the
+worst slack below (ns, database and views).
 
 =======  ======  =================  =================
 Mode     Corner  Setup              Hold
 =======  ======  =================  =================
-func     slow    0.3379 / 0.3379    0.3312 / 0.3312
-shift    slow    17.1132 / 17.1132  0.3313 / 0.3313
-capture  slow    0.3379 / 0.3379    0.3312 / 0.3312
-func     fast    2.8387 / 2.8340    0.1005 / 0.1005
-shift    fast    18.1183 / 18.1183  0.0984 / 0.0984
-capture  fast    2.8387 / 2.8340    0.1005 / 0.1005
+func     slow    0.1196 / 0.1196    0.1947 / 0.1947
+shift    slow    16.9828 / 16.9828  0.1778 / 0.1778
+capture  slow    0.1196 / 0.1196    0.1947 / 0.1947
+func     fast    2.8821 / 2.8915    0.0441 / 0.0441
+shift    fast    18.1717 / 18.1717  0.0263 / 0.0264
+capture  fast    2.8821 / 2.8915    0.0441 / 0.0441
 =======  ======  =================  =================
 
 On r05 a shift view written once by hand at the fast corner gave the

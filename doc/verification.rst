@@ -331,7 +331,7 @@ netlist holds the port at 0 in functional mode as the RTL does. Before that
 gate, the four-state simulation of the final netlist left ``scan_out``
 unknown after reset, because six chains end on FIFO storage flip-flops,
 which have no reset (28 of 32 on r03). With the gate it passes 32 of 32 on
-the base database of r06 and is part of ``make own-checks``.
+the final database of r08 and is part of ``make own-checks``.
 
 5 Sign-off
 ==========
@@ -445,28 +445,31 @@ Check                  Scope                           Result
                                                        more proved equivalent) and 18 of 20 in
                                                        control logic (bars 26 and 14),
                                                        ``bench_egress_msps`` 100
-``signoff``            complete run on r06 (ECO        29 checks pass, among them ``gatesim``
-                       variant, first pass), from      (24 of 24), ``rtl``, ``equiv``,
-                       ``make signoff`` in a clean     ``crossings``, ``slack``, ``drc`` and
-                       checkout                        ``lvs``; ``electrical`` fails on one
-                                                       SRAM input's slew (run record)
+``signoff``            complete run on r08 (base       SIGNOFF PASS, 30 checks pass, among
+                       database handed over by the     them ``gatesim`` (24 of 24), ``rtl``,
+                       ECO), from ``make signoff`` in  ``equiv``, ``crossings``, ``slack``,
+                       a clean checkout                ``electrical``, ``drc`` and ``lvs``
+``signoff --release``  the same database (run on       SIGNOFF PASS, 31 checks pass
+                       r07, which r08 rebuilt)
 model                  ``--self-test`` and             ``SELF-TEST PASS`` (17 checks, each of the
                        ``--write``                     five faulty variants caught), cases
                                                        written again identical to
                                                        ``tests/cases/``
 ``occ-sim-rtl``        RTL                             252 checks passed
-``occ-sim-netlist``    final netlist of r06            252 checks passed
+``occ-sim-netlist``    final netlist of r08            252 checks passed
 ``fourstate-rtl``      RTL                             32 checks passed
-``fourstate-netlist``  final netlist of r06             32 checks passed
+``fourstate-netlist``  final netlist of r08             32 checks passed
 ``check-chains``       placed database                 25 checks passed
-``check-floorplan``    placed database                 48 checks passed
-``shift-sim``          final database of r06           8 of 8 chains
-``check-clocks``       final database of r06,          skew at most 0.570 ns and insertion at
-                       extracted parasitics            most 2.514 ns (clk_core, func and
-                                                       capture, slow corner), limits 0.6 ns
-                                                       and 2.7 ns
-``check-utilization``  floorplan database of r06       51.89% of the L core, cells and macros
-``check-topmetal2``    final GDS of r06                no TopMetal2 shape
+``check-floorplan``    placed database                 49 checks passed, with the SRAM
+                                                       track phase
+``shift-sim``          final database of r08           8 of 8 chains
+``check-clocks``       final database of r08,          skew at most 0.560 ns and insertion at
+                       extracted parasitics            most 2.424 ns (clk_core, func and
+                                                       capture, slow corner), cfg and core
+                                                       sinks within 0.486 ns in shift, limits
+                                                       0.6, 2.7 and 0.6 ns
+``check-utilization``  floorplan database of r08       51.89% of the L core, cells and macros
+``check-topmetal2``    final GDS of r08                no TopMetal2 shape
 ``self-tests``         every own check                 each fails on its planted fault
 =====================  ==============================  ==========================================
 

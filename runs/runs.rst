@@ -21,8 +21,11 @@ the ECO stage's output of r05, r05b the reworked ECO stage on r05's base
 (slack from the ECO's own extraction, no sign-off run), r06 the base
 variant of the clean run (sign-off slack, electrical and clock checks only),
 r06e1 its first ECO pass, through the complete sign-off run, and r06e3 its third ECO pass
-(slack from the ECO's own extraction, no sign-off run). The DRC column counts the router's
-violations and, from r03 on, the kit's deck in the sign-off run.
+(slack from the ECO's own extraction, no sign-off run). r07 and r08 are clean runs of the
+flow with the shift clock balance, in which the ECO handed the base database over unchanged
+(complete sign-off runs), and r07d the ECO stage on r07's base with a setup repair (slack from
+the ECO's own extraction). The DRC column counts the router's violations and, from r03 on,
+the kit's deck in the sign-off run.
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -37,4 +40,7 @@ r05b   6           ECO          +0.198    0         +0.073   0         0      \-
 r06    6           final        +0.027    0         +0.029   0         0      915,469       r06_clean_signoff.rst
 r06e1  6           ECO          +0.338    0         +0.098   0         0      917,230       r06_clean_signoff.rst
 r06e3  6           ECO          +0.336    0         +0.093   0         0      \-            r06_clean_signoff.rst
+r07    6           final        +0.120    0         +0.026   0         0      914,860       r07_clock_balance.rst
+r07d   6           ECO          +0.256    0         +0.008   \-        0      \-            r07_clock_balance.rst
+r08    6           final        +0.120    0         +0.026   0         0      914,860       r07_clock_balance.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

@@ -11,10 +11,10 @@ project's own Tcl hooks on an L-shaped outline.
 
 ![routed layout](runs/routed.png)
 
-The picture shows the routed six-pair design of run r06 with the ECO stage
-applied: SRAMs in dark grey, window blue, filter red, NCO green, loop
-yellow, slope cyan, registers purple, FIFOs orange, other cells light grey.
-The southeast quarter is the notch for the converter interface.
+The picture shows the routed six-pair design of run r08: SRAMs in dark
+grey, window blue, filter red, NCO green, loop yellow, slope cyan,
+registers purple, FIFOs orange, other cells light grey. The southeast
+quarter is the notch for the converter interface.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -26,32 +26,38 @@ hand-off views in [doc/integration.rst](doc/integration.rst) and the runs in
 
 ## Status
 
-The design is **not signed off**. One miss is open: the slew at one SRAM
-write-data pin (`u_coef0` `A_DIN[15]`, 0.661 ns against the macro's
-0.595 ns at the slow corner), listed in `signoff/pending` with its cause.
-It is driven by a hold delay cell over about 224 um of wire and meets the
-limit on the flow's own route, and the ECO stage's new detailed route
-lengthens it; three attempts in the ECO stage missed it.
+Release 1.1 is **signed off**. `make signoff` from a clean checkout of
+commit `6548b6b` (run r08, record in
+[runs/r07_clock_balance.rst](runs/r07_clock_balance.rst)) ended in
+SIGNOFF PASS in func, shift and capture, with every project check in
+`make own-checks` passing and `signoff/pending` empty. The ECO stage found
+nothing over a limit and handed the routed base database over unchanged,
+so that database is the release. The sign-off run recorded its figures in
+[runs/signoff.csv](runs/signoff.csv), and `signoff run --release` on the
+same database gave SIGNOFF PASS with 31 checks passed
+([runs/r07_release.txt](runs/r07_release.txt), run on r07's database,
+which r08 rebuilt with an identical DEF, less its date line, and netlist). Release 1.1 delivers the views of `make handoff`
+built from it and read back ([runs/r07_handoff.txt](runs/r07_handoff.txt)):
+GDS, LEF with the notch, Liberty at the slow, typical and fast corners,
+netlists with and without supply pins, SPEF per corner, standalone SDC for
+func, shift and capture, and the scan-chain description with its test
+protocol. Later commits change only documents and `runs/`.
 
-`make signoff` was run from a clean checkout (run r06, record in
-[runs/r06_clean_signoff.rst](runs/r06_clean_signoff.rst)). Its sign-off
-run on the ECO variant ended in SIGNOFF FAIL with 29 checks passed and that
-one item failed. Setup, hold and recovery pass in all three modes at every
-corner (worst setup +0.338 ns, worst hold +0.098 ns), as do the kit's DRC
-and LVS decks, routing, antennas, the power grid, static IR drop, power,
-equivalence, the RTL match, crossings, structure, the bench on RTL and both
-netlists, coverage, mutants, the rebuilt chain description and the
-die-area goal. Every project check in `make own-checks` passes.
+Release 1.1 differs from 1.0 in the flow alone. The shift clock is
+balanced between the cfg and core trees, each SRAM input that hold repair
+left behind a far driver gets a buffer at the pin, the SRAMs sit at the
+track phase that puts the most pins on Metal2 tracks, and the ECO stage
+routes only the nets that it changed.
 
-Release 1.0 is declared on the database of run r06 (ECO variant, first
-pass), built by `make signoff` from commit `9ea692a` (base flow from
-`d6717b3`, whose stage inputs are the same). It delivers the views of
-`make handoff` built from that database and read back
-([runs/r06_handoff.txt](runs/r06_handoff.txt)): GDS, LEF with the notch,
-Liberty at the slow, typical and fast corners, netlists with and without
-supply pins, SPEF per corner, standalone SDC for func, shift and capture,
-and the scan-chain description with its test protocol. The release check
-on that database is in [runs/r06_release.txt](runs/r06_release.txt).
+Release 1.0 was declared on the database of run r06 (ECO variant, first
+pass, built from commit `9ea692a`) and was released without sign-off. Its
+one open item was the slew at an SRAM write-data pin (`u_coef0`
+`A_DIN[15]`, 0.661 ns against the macro's 0.595 ns at the slow corner),
+driven by a hold delay cell over a long wire ([runs/r06_release.txt](runs/r06_release.txt)).
+
+The ECO stage is shown on a real change by `make eco-demo`, which repairs
+setup on the routed base database in a variant of its own and routes the
+change incrementally (section 8 of the plan; figures in the run record).
 
 RTL freeze is declared at commit `4fed963`, the last RTL change (pairs
 restart at `RATE_NOM` after a core reset). At that RTL the starting
@@ -70,21 +76,22 @@ results, each with the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Egress (bench_egress_msps) | at least 99.5 MS/s | 100 | r06 sign-off, workload run |
-| Bench, coverage | every run, 90% lines and branches | 18 of 18 items, 100% lines, 99.4% branches | r06 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r06 sign-off |
-| Placed cells | about 32,000 | 54,761 at 8 pairs; 55,543 at 6 pairs after the ECO | r01, r06 |
-| Starting utilization of the L core | 52% | 51.9% (cells and macros over the L core at the floorplan) | r06 (`check-utilization`) |
-| Placed setup slack, slow corner | at least -0.42 ns | +0.019 ns | r06 (`check-placed`) |
-| Setup slack, every mode, slow corner | at least 0 ns | +0.338 ns | r06 sign-off |
-| Hold slack, every mode and corner | at least 0 ns | +0.098 ns | r06 sign-off |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | 1 pin over slew (`u_coef0` `A_DIN[15]`, 0.661 ns against 0.595 ns); capacitance and fanout met | r06 sign-off |
-| Skew per domain, every mode and corner | at most 0.6 ns | 0.570 ns (clk_core, func and capture, slow corner) | r06 (`check-clocks`) |
-| Insertion delay from the block pin, every mode | at most 2.7 ns | 2.514 ns (clk_core, func and capture, slow corner) | r06 (`check-clocks`) |
-| Static IR drop per rail | at most 3% | 0.077% VDD, 0.055% VSS, supplies ideal at the TopMetal1 pins | r06 sign-off `ir` |
-| DRC and LVS with the kit's decks | no violation | pass, pass | r06 sign-off |
-| Die area (goal) | 3,168,000 to 3,233,000 um2 | 3,200,602 um2 | r06 sign-off |
-| TopMetal2 | unused; TM2.bR spacing | no shape | r06 (`check-topmetal2`) |
+| Egress (bench_egress_msps) | at least 99.5 MS/s | 100 | r08 sign-off, workload run |
+| Bench, coverage | every run, 90% lines and branches | 18 of 18 items, 100% lines, 99.4% branches | r08 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r08 sign-off |
+| Placed cells | about 32,000 | 54,761 at 8 pairs; 55,500 at 6 pairs, final | r01, r08 |
+| Starting utilization of the L core | 52% | 51.9% (cells and macros over the L core at the floorplan) | r08 (`check-utilization`) |
+| Placed setup slack, slow corner | at least -0.42 ns | +0.089 ns | r08 (`check-placed`) |
+| Setup slack, every mode, slow corner | at least 0 ns | +0.120 ns | r08 sign-off |
+| Hold slack, every mode and corner | at least 0 ns | +0.026 ns (shift, fast corner, output `ref_q[13]`) | r08 sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM input 0.200 ns against 0.595 ns | r08 sign-off |
+| Skew per domain, every mode and corner | at most 0.6 ns | 0.560 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) |
+| cfg to core sinks under scan_clk in shift | at most 0.6 ns | 0.486 ns (slow corner) | r08 (`check-clocks`) |
+| Insertion delay from the block pin, every mode | at most 2.7 ns | 2.424 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) |
+| Static IR drop per rail | at most 3% | 0.065% VDD, 0.069% VSS, supplies ideal at the TopMetal1 pins | r08 sign-off `ir` |
+| DRC and LVS with the kit's decks | no violation | pass, pass | r08 sign-off |
+| Die area (goal) | 3,168,000 to 3,233,000 um2 | 3,200,602 um2 | r08 sign-off |
+| TopMetal2 | unused; TM2.bR spacing | no shape | r08 (`check-topmetal2`) |
 
 ## Use
 
@@ -111,6 +118,7 @@ on the placed database, and the floorplan and chain checks.
 | `make occ-sim-rtl fourstate-rtl shift-sim` | the project's own simulations (netlist forms: `occ-sim-netlist`, `fourstate-netlist`) |
 | `make self-tests` | shows each own check failing on a planted fault |
 | `make eco` | the ECO stage on the routed database, written as the `eco` variant of the flow |
+| `make eco-demo` | the ECO stage with a setup repair on a database that meets setup, as the `eco_demo` variant |
 | `make own-checks` | the own post-layout checks on the final database |
 | `make signoff` | rebuilds the level to GDS with the ECO stage, runs `signoff run` and the own checks |
 | `make handoff` | GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode, scan chains, manifest |
@@ -119,5 +127,5 @@ on the placed database, and the floorplan and chain checks.
 scan-chain description of the frozen design as the chip team's view:
 `regen.chains` and `regen.scandef`, written by `flow/scan_stitch.tcl`,
 which the sign-off command's `rebuilt` check compares with the ones that
-the flow builds again (equal on r06), and `regen.scan`, the chains with
+the flow builds again (equal on r08), and `regen.scan`, the chains with
 the test protocol, written by `scripts/handoff_chains.tcl`.

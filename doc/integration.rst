@@ -479,8 +479,8 @@ tables at the SDC's load plus the pin's capacitance, and fails on a missing
 arc, an unparsed line or a difference of more than 20 ps. Interpolation in
 the tables leaves a few ps, while a driver counted into the clocks or a
 second corner in the session moves arcs by 75 ps or more, and 20 ps is less
-than half of the 50 ps hold uncertainty. The views of r07
-(``runs/r07_handoff.txt``, the database that r08 rebuilt) gave the
+than half of the 50 ps hold uncertainty. The views of r08
+(``runs/r08_handoff.txt``) gave the
 differences below (model less flat timing), the last column against flat
 timing with the derates, which is reported and not judged.
 
@@ -492,7 +492,7 @@ typ      -1.1 ps     ``clk_cfg`` to ``s_axi_rdata[16]``, rising       -183.9 ps
 fast     -1.1 ps     ``clk_cfg`` to ``s_axi_rdata[7]``, rising        -117.2 ps
 =======  ==========  ===============================================  ================
 
-Every corner has 258 setup, 228 hold and 152 clock-to-output arcs on r07
+Every corner has 258 setup, 228 hold and 152 clock-to-output arcs on r08
 (168 on r05, before ``scan_out`` was gated by ``scan_mode``). The setup and
 hold arcs agree with flat timing within 0.01 ps, and the largest difference
 with the derates is the setup of ``res_pair[2]`` at every corner, where the
@@ -513,7 +513,7 @@ session that reads only the Liberty files of the cells and macros,
 views are written, the worst setup and hold slack must agree within 1 ps.
 At the fast corner ``constraints/MODE.sdc`` picks the fast corner's own
 reference registers, so the views differ by the latency between the two
-registers and the figures are only reported. The views of r07 gave the
+registers and the figures are only reported. The views of r08 gave the
 worst slack below (ns, database and views).
 
 =======  ======  =================  =================

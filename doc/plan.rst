@@ -520,9 +520,13 @@ slack, because they cannot see func setup.
 
 Only new and resized cells are then legalized. The changed nets are routed
 globally around the kept guides of every other net. The detailed router
-keeps the wires of every net that has no guides, so the changed nets and
-the nets on moved cells lose their wires and keep their guides, and every
-other net loses its guides and keeps its wires. The clock nets' non-default
+keeps the wires of every net that has no guides, so the changed nets, the
+nets on moved cells and the nets whose wires cross a new, resized or moved
+cell below Metal4 lose their wires and keep their guides, and every other
+net loses its guides and keeps its wires. Those kept wires are taken from
+the routed database, because the repair sessions' extraction rewrites every
+wire in an ordered form that the router misreads at off-track SRAM pins
+(DRT-1010). The clock nets' non-default
 rules are taken off for that route and put back after it, because the
 router flags its own kept clock wires against the wider spacing at the
 cell pins beside the rails (108 reports on r06). Antenna repair, fill and

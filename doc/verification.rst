@@ -449,8 +449,7 @@ Check                  Scope                           Result
                        database handed over by the     them ``gatesim`` (24 of 24), ``rtl``,
                        ECO), from ``make signoff`` in  ``equiv``, ``crossings``, ``slack``,
                        a clean checkout                ``electrical``, ``drc`` and ``lvs``
-``signoff --release``  the same database (run on       SIGNOFF PASS, 31 checks pass
-                       r07, which r08 rebuilt)
+``signoff --release``  the same database             SIGNOFF PASS, 31 checks pass
 model                  ``--self-test`` and             ``SELF-TEST PASS`` (17 checks, each of the
                        ``--write``                     five faulty variants caught), cases
                                                        written again identical to

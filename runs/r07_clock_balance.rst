@@ -20,8 +20,10 @@ ECO sessions and ``-j 6`` for the sign-off run. The RTL is the frozen
   read it, and ``3ffe161`` (the new hand-off chains) before the sign-off
   run. Its content stamps match those commits.
 - r08 started from ``6548b6b``, with the pending list emptied. The ECO
-  scripts of ``02433be`` were pulled in before its ECO stage. None of the
-  base stages reads a file that changed between the two commits.
+  scripts of ``02433be`` were pulled in before its ECO stage, and
+  ``7487097`` before its sign-off run. None of the base stages reads a file
+  that changed between those commits, and ``7487097`` changes the ECO only
+  past the point where an unchanged database is handed over.
 
 2 Cause
 =======
@@ -126,24 +128,74 @@ for r08.
 =================
 
 r08 rebuilt the database of r07. Its final DEF, less the date line, and its
-netlist are identical to r07's, and its ECO again found nothing over a
-limit and handed the base database over. The sign-off run's verdict and the
-own checks are in section 8. The release check and the hand-off views were
-run on r07's database, which is the same layout.
+netlist are identical to r07's. Its ECO again found nothing over a limit
+and handed the base database over, and the ECO's report shows every slack
+as the repair sessions read it on the base:
 
 .. code-block:: text
 
-    SIGNOFF PASS regen: 31 passed; not applicable: frozen, levels, faults
-            (signoff run --release -j 6, on r07, runs/r07_release.txt)
+    ECO on 6_final.odb: no change, the routed database is handed over unchanged
 
-``make handoff`` on the same database read its views back within the
-limits (Liberty at most 1.2 ps against flat timing, SDC views equal to the
-database's slow-corner slack, chains equal to ``handoff/``), in
-``runs/r07_handoff.txt``. The scan chains were stitched again on the new
+    mode     corner  setup_ns   hold_ns   slew    cap fanout
+    func     slow      0.120     0.195      0      0      5
+    func     fast      2.879     0.044      0      0      5
+    capture  slow      0.120     0.195      0      0      5
+    capture  fast      2.879     0.044      0      0      5
+    shift    slow     16.886     0.090      0      0      5
+    shift    fast     18.172     0.008      0      0      5
+
+The sign-off run ended in SIGNOFF PASS (``runs/r08_signoff.txt``, figures
+in ``runs/signoff.csv``, worst paths in ``runs/r08_worst_paths.txt``):
+
+.. code-block:: text
+
+    PASS  electrical   28 of 28 items passed, 307 s
+    PASS  slack        51 of 51 items passed, 336 s
+    PASS  drc          3 of 3 items passed, 2156 s
+    SIGNOFF PASS regen: 30 passed; not applicable: frozen, levels, faults, record
+
+Every own check in ``make own-checks`` passed, as listed below.
+
+=====================  ====================================================
+Check                  r08
+=====================  ====================================================
+``occ-sim-rtl``        252 passed
+``occ-sim-netlist``    252 passed
+``shift-sim``          8 of 8 chains
+``fourstate-rtl``      32 passed
+``fourstate-netlist``  32 passed
+``check-clocks``       240 passed, skew at most 0.560 ns, insertion at most
+                       2.424 ns, cfg to core in shift 0.486 ns (slow)
+``check-utilization``  51.89% of the L core at the floorplan
+``check-topmetal2``    no TopMetal2 shape
+=====================  ====================================================
+
+``check-placed`` on r08's placed database gave a placed setup slack of
++0.089 ns (47 passed). The ECO's fanout column counts the antenna diodes,
+which sign-off leaves out. The scan chains were stitched again on the new
 placement, so ``handoff/`` holds the new chain description, and the
 sign-off command's ``rebuilt`` check passed on it.
 
-7 ECO stage on a real change (r07d)
+7 Release check and hand-off
+============================
+
+``signoff run --release`` on r08's database, from the clean clone at
+``7487097``, ended in SIGNOFF PASS (``runs/r08_release.txt``):
+
+.. code-block:: text
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS regen: 31 passed; not applicable: frozen, levels, faults
+
+``make handoff`` on the same database read every view back within its
+limits (``runs/r08_handoff.txt``). The Liberty views differ from flat
+timing by at most 1.2 ps (limit 20 ps), the SDC views give the database's
+own slow-corner setup and hold slack in every mode (0.0 ps apart), and the
+chains, ``regen.scandef`` and ``regen.scan`` equal ``handoff/``. The same
+two runs on r07's database gave the same verdict and the same read-back
+summary, and the LEF and netlists of the two runs have the same checksums.
+
+8 ECO stage on a real change (r07d)
 ===================================
 
 ``make eco-demo`` ran on r07's routed base database with the setup trigger
@@ -194,3 +246,15 @@ nets. The capacitance of untouched nets moves through coupling to the 60
 rerouted nets, which the extraction counts in each net's total. The ECO's
 slack comes from its own extraction, and sign-off was not run on r07d. A
 metal-only change would also need spare cells, and the block carries none.
+
+9 Not run and open
+==================
+
+- The shift balance changes where a delay sits in the clock tree, not the
+  plan's clock structure, and no new plan review was held for it.
+- Hold is the thinnest margin: +0.026 ns at the fast corner in shift on the
+  ``ref_q`` output budget, and +0.044 ns on the ring's read address in func.
+- No origin puts every SRAM pin on a Metal2 track, so the track shift is a
+  best phase, and the ECO restores the routed wires rather than relying on
+  the pins.
+- Sign-off was not run on the ECO demonstration r07d.

@@ -40,7 +40,7 @@ r05b   6           ECO          +0.198    0         +0.073   0         0      \-
 r06    6           final        +0.027    0         +0.029   0         0      915,469       r06_clean_signoff.rst
 r06e1  6           ECO          +0.338    0         +0.098   0         0      917,230       r06_clean_signoff.rst
 r06e3  6           ECO          +0.336    0         +0.093   0         0      \-            r06_clean_signoff.rst
-r07    6           final        +0.120    0         +0.026   0         0      914,860       r07_clock_balance.rst
+r07    6           final        +0.120    0         +0.026   0         0      914,857       r07_clock_balance.rst
 r07d   6           ECO          +0.256    0         +0.008   \-        0      \-            r07_clock_balance.rst
-r08    6           final        +0.120    0         +0.026   0         0      914,860       r07_clock_balance.rst
+r08    6           final        +0.120    0         +0.026   0         0      914,857       r07_clock_balance.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

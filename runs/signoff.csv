@@ -1,15 +1,15 @@
 name,figure,value
 regen,bench_egress_msps,100
-regen,cell_area_um2,917230
+regen,cell_area_um2,914857
 regen,core_area_um2,3.12257e+06
 regen,die_area_um2,3.2006e+06
 regen,excepted_endpoints,1244
 regen,exceptions,36
-regen,hold_slack_ns,0.098369
+regen,hold_slack_ns,0.026325
 regen,max_delays_ns,8
 regen,period_ns,8.333
-regen,power_mw,75.5752
-regen,setup_slack_ns,0.337916
+regen,power_mw,75.2623
+regen,setup_slack_ns,0.119638
 regen,synth_cells,53182
 regen,timed_endpoints,45563
-regen,wire_length_um,2.82598e+06
+regen,wire_length_um,2.82723e+06

@@ -26,28 +26,31 @@ hand-off views in [doc/integration.rst](doc/integration.rst) and the runs in
 
 ## Status
 
-Release 1.1 is **signed off**. `make signoff` from a clean checkout of
-commit `6548b6b` (run r08, record in
+Release 1.1 is declared at commit `7487097` and is **signed off**.
+`make signoff` from a fresh clone (run r08, record in
 [runs/r07_clock_balance.rst](runs/r07_clock_balance.rst)) ended in
 SIGNOFF PASS in func, shift and capture, with every project check in
-`make own-checks` passing and `signoff/pending` empty. The ECO stage found
-nothing over a limit and handed the routed base database over unchanged,
-so that database is the release. The sign-off run recorded its figures in
+`make own-checks` passing and `signoff/pending` empty. The run started at
+`6548b6b`, whose flow stages read the same files as `7487097`, and its ECO
+scripts were brought to `02433be` before its ECO stage. `7487097` changes
+only the ECO's route of changed nets, which a database with nothing to
+repair never reaches. The ECO stage found nothing over a limit and handed
+the routed base database over unchanged, so that database is the release. The sign-off run recorded its figures in
 [runs/signoff.csv](runs/signoff.csv), and `signoff run --release` on the
-same database gave SIGNOFF PASS with 31 checks passed
-([runs/r07_release.txt](runs/r07_release.txt), run on r07's database,
-which r08 rebuilt with an identical DEF, less its date line, and netlist). Release 1.1 delivers the views of `make handoff`
-built from it and read back ([runs/r07_handoff.txt](runs/r07_handoff.txt)):
+same database gave SIGNOFF PASS ([runs/r08_release.txt](runs/r08_release.txt)).
+Release 1.1 delivers the views of `make handoff` built from that database
+and read back ([runs/r08_handoff.txt](runs/r08_handoff.txt)):
 GDS, LEF with the notch, Liberty at the slow, typical and fast corners,
 netlists with and without supply pins, SPEF per corner, standalone SDC for
 func, shift and capture, and the scan-chain description with its test
-protocol. Later commits change only documents and `runs/`.
+protocol. Commits after `7487097` change only documents and `runs/`.
 
 Release 1.1 differs from 1.0 in the flow alone. The shift clock is
 balanced between the cfg and core trees, each SRAM input that hold repair
 left behind a far driver gets a buffer at the pin, the SRAMs sit at the
 track phase that puts the most pins on Metal2 tracks, and the ECO stage
-routes only the nets that it changed.
+routes again only the nets that it changes and those whose wires cross a
+cell that it changes or moves.
 
 Release 1.0 was declared on the database of run r06 (ECO variant, first
 pass, built from commit `9ea692a`) and was released without sign-off. Its

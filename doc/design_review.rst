@@ -187,3 +187,64 @@ C11    low       A long ref_ready pause lets the       Stated in specification 3
                  timeout issue fetches that leave      must exceed the longest pause in      leaves the stream exact with no
                  pairs one sample ahead for good.      use.                                  open-loop flag)
 =====  ========  ====================================  ====================================  ====================================
+
+
+4 Review of the reference mute
+==============================
+
+Release 1.2 adds the reference mute (``REF_MUTE``) as a functional change
+on release 1.1. The specification and the change alone were reviewed in
+the same way, with register copy timing, the loop hold, the crossing FIFOs,
+scan and resets worked through case by case. The cases found are listed
+below. Runs named in the last column are bench runs of the patched design
+(``signoff/regen_mute.toml``), and r09 is the ECO run in ``runs/``.
+
+=====  ========  ====================================  ====================================  ====================================
+Case   Severity  Failing case                          Fix                                   Test or run
+=====  ========  ====================================  ====================================  ====================================
+M1     high      A held loop keeps the proportional    None in the logic, because the        ``mute`` (every rate read at 38
+                 part of its last update in the rate,  change asks for the ``LOOP_HOLD``     stops equals the model, which holds
+                 so a locked pair with a last error    behaviour. Specification 3.10 now     the rate)
+                 of 1,000 slips one symbol in about    gives the slip and says that a long
+                 1 ms of mute and can empty or fill    mute is ended by a start of the
+                 its ring.                             pair's stream.
+M2     medium    After open-loop fetches the pair      The hold count is ``RES_LATENCY +     ``mute_open_loop`` (pair 0 one
+                 runs ahead of its residuals, so a     8``, which covers a pair up to three  sample ahead, residuals up to
+                 count of ``RES_LATENCY + 5`` let the  samples ahead (specification 3.10).   ``j + 3`` held, ``j + 4`` applied),
+                 residual of sample ``j + 1``, or of                                         model self-test
+                 the muted sample itself, update the
+                 loop.
+M3     medium    The new flip-flops had no stated      They are scan flip-flops on the       ``shift-sim`` on the ECO database
+                 scan treatment, so they were either   existing chains beside a register of  (r09), chain view of the release
+                 off the chains or changed the chain   their own domain, and the chain view
+                 view unannounced.                     is written again by the ECO
+                                                       (specification 3.10).
+M4     low       A converter-side reset cleared the    A FIFO reset keeps the hold counts.   ``mute_smp_reset`` (the first
+                 hold count while the sample history                                         ``RES_LATENCY + 8`` residuals after
+                 kept the muted 0, so the first                                              the reset are held)
+                 residual of the new stream updated
+                 the loop with a sign formed against
+                 it.
+M5     low       Other pairs stay bit-equal and the    Specification 3.10 limits the claim   ``mute_traffic``, ``mute`` (other
+                 flags behave as without the mute      to rings below 63 symbols and gives   pairs compared sample by sample);
+                 only while no ring reaches 63         the flags by their rules. A ring      a ring held full by a muted pair is
+                 symbols, because ``sym_ready`` is     held full by a muted pair is not      not tested
+                 shared.                               prevented.
+M6     low       The first muted sample cannot be      Specification 3.10 gives the exact    ``mute`` (13 events, each at fetch
+                 named from the ports while traffic    placement from the ports, fetch       ``c + 24``), ``mute_traffic`` (a
+                 flows, and the muted first fetch      ``c + 24`` after ``c`` taken samples  window in free traffic)
+                 after a core reset shows nowhere.     with the converter stopped, and
+                                                       states the core-reset case as a
+                                                       property of the copy.
+M7     low       Software could not tell release 1.2   ``ID`` reads 0x5247_4E32 from         ``axi`` (``ID`` and ``REF_MUTE``
+                 from 1.1 without an access that ends  release 1.2.                          fields and strobes)
+                 in ``SLVERR`` on 1.1.
+=====  ========  ====================================  ====================================  ====================================
+
+Points found sound in the same review include the copy timing (the copy
+changes at the third clk_core edge after the write handshake, as for
+``CTRL.ROLLOFF``), one switch per pair for each write, the hold window in
+normal operation and in the credit window, the order of a fetch and an
+acceptance in one cycle, ``LOOP_HOLD`` and the mute together, the grants of
+held residuals, the clk_smp side, which sees ordinary samples, and the
+unchanged reset lengths.

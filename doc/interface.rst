@@ -164,7 +164,8 @@ The map is listed below.
 =======  =================  ====  ==============================================
 Offset   Name               Type  Contents
 =======  =================  ====  ==============================================
-0x000    ``ID``             RO    0x5247_4E31
+0x000    ``ID``             RO    0x5247_4E32 from release 1.2 (0x5247_4E31
+                                  in release 1.1)
 0x004    ``CTRL``           RW    bit 0 ``RUN``, bit 1 ``ROLLOFF``,
                                   bit 2 ``LOOP_HOLD``; reset 0
 0x008    ``STATUS``         RO    bits 7:0 lock per pair, bits 15:8 consuming
@@ -178,6 +179,8 @@ Offset   Name               Type  Contents
 0x01C    ``RING_DELAY``     RW    bits 5:0, 1 to 63; reset 32
 0x020    ``LOCK_THRESH``    RW    bits 17:0; reset 1024
 0x024    ``TIMEOUT``        RW    bits 15:0, clk_core cycles; reset 1000
+0x028    ``REF_MUTE``       RW    bit n mutes pair n's reference, bits 5:0;
+                                  reset 0; release 1.2 on
 0x040    ``COEF_ROW``       RW    bits 8:0 row address; reset 0
 0x044    ``COEF_WDATA0``    RW    row bits 31:0; reset 0
 0x048    ``COEF_WDATA1``    RW    row bits 63:32; reset 0
@@ -209,7 +212,15 @@ clk_core cycle after the response is presented. A fetch uses
 ``CTRL.ROLLOFF`` as the copy holds it at S0. A loop update takes
 ``LOOP_GAIN`` and ``LOCK_THRESH`` in its second stage (L2) and ``RATE_NOM``
 in its third (L3). ``RES_LATENCY`` and ``RING_DELAY`` are changed only while
-``RUN`` is 0 or ``LOOP_HOLD`` is set.
+``RUN`` is 0 or ``LOOP_HOLD`` is set. A fetch is muted when its pair's bit
+of the ``REF_MUTE`` copy is set at S0 (specification section 3.10), so
+the write that sets or clears a bit acts on each pair's first fetch whose
+S0 falls at or after that third edge.
+
+``REF_MUTE`` exists from release 1.2, whose ``ID`` ends in 0x32. In release
+1.1 ``ID`` ends in 0x31 and offset 0x028 is not in the map and answers
+``SLVERR``, so software reads ``ID`` before it uses the mute. Bits 7:6 of ``REF_MUTE`` belong to pairs
+that the build does not have, so they read 0 and ignore writes.
 
 A W1C write to ``FLAGS`` acts at the same third clk_core edge. The bits
 written with 1 are cleared there unless their event occurs at that edge.
@@ -310,6 +321,13 @@ in flight                                  change uses the old value, so an upda
                                            update, and none while ``LOOP_HOLD``
                                            is set
 ``RATE_NOM`` written while ``RUN`` is 0    every rate follows the copy
+``REF_MUTE`` written during traffic        each fetch is muted or not as the copy
+                                           holds its pair's bit at S0, and each
+                                           pair switches at one sample
+``REF_MUTE`` cleared while residuals of    those residuals stay held by the
+muted samples are still to come            pair's hold count (specification
+                                           section 3.10)
+``REF_MUTE`` and ``LOOP_HOLD`` together    a residual is held if either holds it
 update written for the pair whose          the operands take the new rate, so the
 operands load in the same cycle            fetch that the grant releases uses it
 residual of a pair with an update in       waits at the FIFO head until the pair's

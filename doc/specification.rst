@@ -169,7 +169,8 @@ For each pair's output ``y(j)`` (``j`` counts that pair's fetches from the
 start, with ``y(-1) = y(-2) = 0``) the central difference of the previous
 sample is ``d(j) = y(j) - y(j-2)``, computed for I and Q in 17 bits. The
 sign bit of ``d(j)`` (1 for negative) is written into the reference FIFO
-together with ``y(j)``. It is called the carried sign of sample ``j``.
+together with ``y(j)``. It is called the carried sign of sample ``j``. A
+muted sample (section 3.10) enters the difference as 0.
 
 In the clk_smp domain each pair keeps a history of the carried signs of its
 last 16 consumed samples. Depth 0 is the sign carried by the pair's most
@@ -267,7 +268,8 @@ Unless ``CTRL.LOOP_HOLD`` is set, the pair's loop state is updated::
 overflow handling of SCUBA-2 Low Pass Filtering, section 2.3. ``KP`` and
 ``KI`` are 4-bit shift gains from ``LOOP_GAIN``. With ``LOOP_HOLD`` set the
 error is formed and counted by the lock detector but integrator and rate are
-left as they are.
+left as they are. A pair whose reference is muted is held in the same way
+for a number of residuals (section 3.10).
 
 The lock detector counts consecutive residuals with ``|e| < LOCK_THRESH``,
 up to 64. A residual at or above the threshold clears the count. A pair is
@@ -304,6 +306,92 @@ transfer, when ``ref_valid`` and ``ref_ready`` are high at a rising edge of
 directly, so each sample is presented until it is taken and is taken once.
 The converter pulls at up to one sample per clk_smp cycle, that is 100 MS/s
 in all, or 16.7 MS/s per pair at two samples per symbol.
+
+3.10 Reference mute
+-------------------
+
+``REF_MUTE`` (release 1.2 on) lets the canceller stop subtracting one
+pair's reference, for example while that pair's decoder reports
+uncorrectable frames, without stopping the stream or touching the other
+pairs. Bit ``p`` mutes pair ``p``. Bits 6 and 7 belong to pairs that this
+build does not have, and they read 0 and ignore writes.
+
+The register reaches the core through its registered copy, as the other
+clk_cfg registers do (REGEN ports and registers, section 2.2). A fetch of
+pair ``p`` is muted when bit ``p`` of the copy is set at its S0, the same
+point at which the fetch takes ``CTRL.ROLLOFF``. The first muted sample of
+a pair is therefore its first fetch whose S0 falls at or after the third
+clk_core edge after the write handshake that sets the bit, and the first
+unmuted sample is the first such fetch after the write that clears it.
+
+A muted fetch is carried out in full. The NCO steps, the window shifts and
+consumes symbols, and the row is read. Its output ``y(j)`` is 0 in I and
+Q, and that 0 is the sample that the reference FIFO, the carried sign and
+the pair's sample history of section 3.5 receive. The muted sample leaves on
+``ref_`` in its usual place in the stream, with its pair index and the
+usual handshake and ``ref_i = ref_q = 0``. The number, order and pair
+indices of the samples are unchanged, and every other pair's samples are
+bit for bit those of a run without the mute.
+
+A muted pair's loop acts as under ``LOOP_HOLD`` for that pair alone. Each
+pair has a hold count. Every muted fetch of pair ``p`` sets it to
+``RES_LATENCY + 8``. Every residual of pair ``p`` that the loop accepts
+while the count is above 0 lowers it by one and is held: its error is
+formed, the lock detector counts it and it gives a grant, but the
+integrator and the rate are left as they are. In normal operation fetch
+``j`` is released by residual ``j - RES_LATENCY - 4``, so a muted fetch
+``j`` holds residuals ``j - RES_LATENCY - 3`` to ``j + 4``. These include
+the residual of the muted sample itself, which carries the whole received
+signal, and those of samples ``j - 1`` and ``j + 1``, whose carried signs
+were formed against the muted 0. The three further residuals cover a pair
+that open-loop fetches have put up to three samples ahead of its
+residuals (section 3.6), where fetch ``j`` is released by an earlier
+residual and the window ends that many samples sooner. Holding a few good
+residuals more costs only their updates. In the credit window, where
+residuals are not yet accepted, a muted fetch holds the first
+``RES_LATENCY + 8`` residuals. A fetch and an acceptance of one pair fall in
+one cycle only for an open-loop fetch, and the acceptance then sees the
+count before the fetch sets it. The hold count is cleared by a start and by
+a core reset. A reset of a crossing FIFO leaves it as it is, because the
+pair's sample history keeps its muted samples across that reset.
+
+A held update leaves in the rate the proportional part of the pair's last
+update before the mute, as ``LOOP_HOLD`` does. With a last error ``e`` the
+phase then gains ``|e| << KP`` on every fetch against the pair's frequency
+estimate, which is one symbol in ``2^32 / (|e| << KP)`` fetches (16,777 at
+``|e|`` 1,000 and ``KP`` 8, about 1 ms at 100 MS/s). A mute that lasts
+longer than the symbol slip that the application accepts is therefore
+ended by a start of the pair's stream rather than by clearing the bit.
+
+The mute changes neither the lock detector nor the rules of ``FLAGS``.
+While a pair is muted, the residual returned for its samples normally
+carries the whole received signal, so its error exceeds ``LOCK_THRESH``,
+the lock count is cleared and the lock bit in ``STATUS`` falls. After the
+mute is cleared the lock bit returns once 64 consecutive residuals lie
+below the threshold. A muted pair still consumes symbols, so its underrun
+and open-loop flags follow the usual rules. The other pairs' samples are
+bit for bit those of a run without the mute as long as no ring reaches 63
+symbols, because ``sym_ready`` is shared by all pairs (section 3.1).
+
+The new registers of release 1.2 are scan flip-flops on the existing eight
+chains, each placed beside a register of its own clock domain. The chain
+view delivered with the release gives their positions and the chain
+lengths.
+
+``rst_cfg_n`` clears ``REF_MUTE``, and the copy follows at the next
+clk_core edge, so later fetches are not muted. A core reset clears the copy
+and the hold counts. The copy is loaded again in the first cycle after the
+core reset, one cycle before the core sees ``CTRL.RUN``, so a pair whose bit
+stayed set is muted from its first fetch after the reset.
+
+The first muted sample is defined by the fetch's S0, which the ports do
+not show while traffic flows, because the issue time depends on the
+residual crossing. It can be placed exactly from the ports by writing
+``REF_MUTE`` while the scheduler stands still. With ``ref_ready`` held low
+after the converter has taken ``c`` samples, the scheduler stops once every
+pair has fetched four samples past its own last taken one, that is after
+fetch ``c + 23`` in egress order. A write then acts on each pair's next
+fetch, that is from fetch ``c + 24`` on.
 
 4 Clocks and resets
 ===================

@@ -1,0 +1,512 @@
+ff8016fd9037fbd446fbf036fda016ff8ffe
+ff8016fd9037fbc446fc1035fda016ff8fff
+ff8016fd9038fba446fc3035fda016ff8fff
+ff9016fd9039fb8446fc5034fda016ff8fff
+ff9016fd9039fb6446fc6033fdb016ff8fff
+ff9016fd903afb4446fc8033fdb016ff8fff
+ff9016fd803afb3446fca032fdb016ff8fff
+ff9016fd803bfb1445fcc031fdb016ff8fff
+ff9016fd803cfaf445fce031fdb016ff8fff
+ff9016fd803cfae445fd0030fdc016ff8fff
+ff9016fd803dfac445fd202ffdc016ff8fff
+ff9016fd703dfaa445fd402ffdc016ff8fff
+ff9016fd703efa9445fd602efdc016ff7fff
+ff9016fd703ffa7444fd802dfdd016ff7fff
+ff9016fd703ffa5444fd902dfdd016ff7fff
+ff9016fd7040fa4444fdb02cfdd016ff7000
+ffa016fd7040fa2444fdd02bfdd016ff7000
+ffa016fd6041fa0443fdf02afde015ff7000
+ffa016fd6041f9f443fe102afde015ff7000
+ffa016fd6042f9d443fe3029fde015ff7000
+ffa016fd6042f9c443fe5028fde015ff7000
+ffa015fd6043f9a442fe7028fdf015ff7000
+ffa015fd6044f98442fea027fdf015ff7000
+ffa015fd6044f97441fec026fdf015ff7000
+ffa015fd5045f95441fee025fdf015ff7000
+ffa015fd5045f94441ff0025fe0015ff7000
+ffa015fd5046f92440ff2024fe0015ff7000
+ffa015fd5046f91440ff4023fe0015ff7000
+ffa015fd5047f8f43fff6022fe0015ff7000
+ffb015fd5047f8e43fff8022fe1015ff6001
+ffb015fd5048f8c43effa021fe1015ff6001
+ffb015fd4048f8b43effc020fe1015ff6001
+ffb015fd4049f8a43dffe01ffe2015ff6001
+ffb015fd4049f8843d00101ffe2015ff6001
+ffb015fd404af8743c00301efe2015ff6001
+ffb015fd404af8543c00501dfe2015ff6001
+ffb015fd404bf8443b00701cfe3015ff6001
+ffb015fd404bf8343b00901bfe3015ff6001
+ffb015fd404bf8143a00c01bfe3015ff6001
+ffb015fd404cf8043900e01afe4015ff6001
+ffb015fd404cf7e439010019fe4015ff6001
+ffc015fd304df7d438012018fe4014ff6001
+ffc015fd304df7c437014017fe4014ff6001
+ffc015fd304ef7a437017017fe5014ff6002
+ffc015fd304ef79436019016fe5014ff6002
+ffc015fd304ff7843501b015fe5014ff6002
+ffc014fd304ff7743401d014fe6014ff6002
+ffc014fd304ff75434020013fe6014ff6002
+ffc014fd3050f74433022012fe6014ff5002
+ffc014fd3050f73432024012fe7014ff5002
+ffc014fd3051f72431027011fe7014ff5002
+ffc014fd3051f70431029010fe7014ff5002
+ffc014fd3051f6f43002b00ffe8014ff5002
+ffd014fd2052f6e42f02e00efe8014ff5002
+ffd014fd2052f6d42e03000dfe8014ff5002
+ffd014fd2052f6c42d03200cfe9013ff5002
+ffd014fd2053f6a42c03500cfe9013ff5002
+ffd014fd2053f6942b03700bfe9013ff5003
+ffd014fd2054f6842a03a00afea013ff5003
+ffd014fd2054f6742903c009fea013ff5003
+ffd014fd2054f6642803e008fea013ff5003
+ffd014fd2055f65427041007feb013ff5003
+ffd013fd2055f64426043006feb013ff5003
+ffd013fd2055f63425046005feb013ff5003
+ffd013fd2056f61424048005fec013ff5003
+ffe013fd2056f6042304b004fec013ff5003
+ffe013fd2056f5f42204d003fed013ff5003
+ffe013fd2057f5e421050002fed012ff5003
+ffe013fd2057f5d420052001fed012ff5003
+ffe013fd2057f5c41f054000fee012ff5003
+ffe013fd2057f5b41e057ffffee012ff5003
+ffe013fd2058f5a41d059ffefee012ff5004
+ffe013fd2058f5941c05cffdfef012ff5004
+ffe013fd2058f5841b05fffdfef012ff5004
+ffe013fd2059f57419061ffcfef012ff5004
+ffe012fd2059f56418064ffbff0012ff5004
+fff012fd2059f56417066ffaff0012ff5004
+fff012fd2059f55416069ff9ff1011ff4004
+fff012fd205af5441506bff8ff1011ff4004
+fff012fd205af5341306eff7ff1011ff4004
+fff012fd205af52412070ff6ff2011ff4004
+fff012fd205af51411073ff5ff2011ff4004
+fff012fd205bf50410076ff4ff3011ff4004
+fff012fd205bf4f40e078ff3ff3011ff4004
+fff012fd205bf4e40d07bff2ff3011ff4004
+fff012fd205bf4e40c07dff1ff4010ff4004
+fff012fd205cf4d40a080ff0ff4010ff4005
+fff011fd205cf4c409083fefff5010ff4005
+000011fd205cf4b407085fefff5010ff4005
+000011fd205cf4a406088feeff5010ff4005
+000011fd205cf4a40508bfedff6010ff4005
+000011fd205df4940308dfecff6010ff4005
+000011fd205df48402090febff7010ff4005
+000011fd205df47400093feaff700fff4005
+000011fd205df473ff095fe9ff700fff4005
+000011fd205df463fd098fe8ff800fff4005
+000011fd205df453fc09bfe7ff800fff4005
+000010fd205ef443fa09efe6ff900fff4005
+000010fd205ef443f90a0fe5ff900fff4005
+000010fd205ef433f70a3fe4ffa00fff4005
+001010fd205ef423f60a6fe3ffa00fff4005
+001010fd205ef423f40a8fe2ffa00eff4005
+001010fd205ef413f30abfe1ffb00eff4006
+001010fd205ff413f10aefe0ffb00eff4006
+001010fd205ff403ef0b1fdfffc00eff4006
+001010fd205ff3f3ee0b4fdeffc00eff4006
+001010fd205ff3f3ec0b6fddffd00eff4006
+00100ffd305ff3e3eb0b9fdcffd00eff4006
+00100ffd305ff3e3e90bcfdbffd00dff4006
+00100ffd305ff3d3e70bffdaffe00dff4006
+00100ffd305ff3c3e60c1fd9ffe00dff4006
+00200ffd305ff3c3e40c4fd8fff00dff4006
+00200ffd3060f3b3e20c7fd7fff00dff4006
+00200ffd3060f3b3e00cafd600000dff4006
+00200ffd3060f3a3df0cdfd500000cff4006
+00200ffd3060f3a3dd0d0fd400000cff4006
+00200efd3060f393db0d2fd300100cff4006
+00200efd3060f393d90d5fd200100cff4006
+00200efd3060f383d80d8fd100200cff4006
+00200efd3060f383d60dbfd000200cff4007
+00200efd4060f383d40defcf00300bff4007
+00200efd4060f373d20e1fce00300bff4007
+00200efd4060f373d00e4fcd00400bff4007
+00200efd4060f363ce0e7fcc00400bff4007
+00300efd4060f363cc0e9fcb00500bff4007
+00300dfd4060f353cb0ecfca00500bff4007
+00300dfd4060f353c90effc900500aff4007
+00300dfd4060f353c70f2fc800600aff4007
+00300dfd4060f343c50f5fc700600aff4007
+00300dfd4060f343c30f8fc600700aff4007
+00300dfd5060f343c10fbfc500700aff4007
+00300dfd5060f333bf0fefc400800aff4007
+00300dfd5060f333bd101fc3008009ff4007
+00300cfd5060f333bb104fc2009009ff4007
+00300cfd5060f323b9107fc1009009ff4007
+00300cfd5060f323b710afc000a009ff4007
+00400cfd5060f323b510dfbf00a009ff4007
+00400cfd5060f323b310ffbe00b008ff4007
+00400cfd5060f313b1112fbd00b008ff5008
+00400cfd6060f313af115fbc00c008ff5008
+00400cfd6060f313ad118fbb00c008ff5008
+00400bfd6060f313ab11bfba00d008ff5008
+00400bfd6060f303a911efb900d008ff5008
+00400bfd6060f303a6121fb800d007ff5008
+00400bfd6060f303a4124fb700e007ff5008
+00400bfd6060f303a2127fb600e007ff5008
+00400bfd7060f303a012afb500f007ff5008
+00400bfd7060f2f39e12dfb400f007ff5008
+00400bfd7060f2f39c130fb3010006ff5008
+00400afd7060f2f39a133fb2010006ff5008
+00500afd7060f2f397136fb1011006ff5008
+00500afd7060f2f395139fb0011006ff5008
+00500afd705ff2f39313cfaf012006ff5008
+00500afd805ff2f39113ffae012005ff5008
+00500afd805ff2f38e142fad013005ff5008
+00500afd805ff2f38c146fac013005ff5008
+00500afd805ff2e38a149fab014005ff5008
+005009fd805ff2e38814cfaa014005ff5008
+005009fd805ff2e38514ffa9015004ff5008
+005009fd905ff2e383152fa8015004ff5008
+005009fd905ff2e381155fa7016004ff5008
+005009fd905ef2e37e158fa6016004ff5008
+005009fd905ef2e37c15bfa5017003ff5009
+005009fd905ef2e37a15efa4017003ff5009
+006009fd905ef2e377161fa3018003ff5009
+006008fda05ef2e375164fa2018003ff6009
+006008fda05ef2e373167fa1019003ff6009
+006008fda05ef2e37016afa0019002ff6009
+006008fda05df2e36e16df9f01a002ff6009
+006008fda05df2e36c170f9e01a002ff6009
+006008fda05df2e369173f9d01b002ff6009
+006008fdb05df2f367177f9c01b002ff6009
+006007fdb05df2f36417af9b01c001ff6009
+006007fdb05df2f36217df9a01c001ff6009
+006007fdb05cf2f35f180f9901d001ff6009
+006007fdb05cf2f35d183f9801d001ff6009
+006007fdb05cf2f35b186f9701e000ff6009
+006007fdc05cf2f358189f9601e000ff6009
+006007fdc05cf2f35618cf9501f000ff6009
+006007fdc05bf2f35318ff9401f000ff6009
+007006fdc05bf30351192f93020000ff6009
+007006fdc05bf3034e196f92020fffff6009
+007006fdd05bf3034b199f91020fffff6009
+007006fdd05bf3034919cf90021fffff7009
+007006fdd05af3034619ff8f021fffff7009
+007006fdd05af303441a2f8e022ffeff7009
+007006fdd05af313411a5f8d022ffeff7009
+007006fde05af3133f1a8f8c023ffeff7009
+007005fde059f3133c1abf8b023ffeff7009
+007005fde059f3133a1aef8a024ffdff7009
+007005fde059f323371b2f89024ffdff7009
+007005fde059f323341b5f88025ffdff7009
+007005fdf059f323321b8f87025ffdff7009
+007005fdf058f3232f1bbf86026ffdff7009
+007005fdf058f3332c1bef85026ffcff7009
+007004fdf058f3332a1c1f85027ffcff7009
+007004fdf058f333271c4f84027ffcff7009
+007004fe0057f333241c7f83028ffcff7009
+008004fe0057f343221cbf82028ffbff800a
+008004fe0057f3431f1cef81029ffbff800a
+008004fe0056f3431c1d1f80029ffbff800a
+008004fe0056f3531a1d4f7f02affbff800a
+008004fe1056f353171d7f7e02affaff800a
+008003fe1056f353141daf7d02bffaff800a
+008003fe1055f363121ddf7c02bffaff800a
+008003fe1055f3630f1e0f7b02cffaff800a
+008003fe2055f3630c1e4f7a02cff9ff800a
+008003fe2054f373091e7f7902dff9ff800a
+008003fe2054f373071eaf7802dff9ff800a
+008003fe2054f383041edf7802eff9ff800a
+008003fe2054f383011f0f7702eff9ff900a
+008002fe3053f382fe1f3f7602fff8ff900a
+008002fe3053f392fc1f6f7502fff8ff900a
+008002fe3053f392f91f9f74030ff8ff900a
+008002fe3052f3a2f61fdf73030ff8ff900a
+008002fe4052f3a2f3200f72031ff7ff900a
+008002fe4052f3b2f0203f71031ff7ff900a
+008002fe4051f3b2ee206f70032ff7ff900a
+008002fe4051f3c2eb209f6f032ff7ff900a
+008001fe5051f3c2e820cf6f032ff6ff900a
+009001fe5050f3c2e520ff6e033ff6ff900a
+009001fe5050f3d2e2212f6d033ff6ff900a
+009001fe5050f3d2df216f6c034ff6ffa00a
+009001fe504ff3e2dd219f6b034ff5ffa00a
+009001fe604ff3e2da21cf6a035ff5ffa00a
+009001fe604ff3f2d721ff69035ff5ffa00a
+009000fe604ef3f2d4222f69036ff5ffa00a
+009000fe604ef402d1225f68036ff4ffa00a
+009000fe704ef402ce228f67037ff4ffa00a
+009000fe704df412cb22bf66037ff4ffa00a
+009000fe704df422c822ef65038ff4ffa00a
+009000fe704df422c6232f64038ff3ffa00a
+009000fe804cf432c3235f64039ff3ffb00a
+009000fe804cf432c0238f63039ff3ffb00a
+009000fe804bf442bd23bf62039ff3ffb00a
+009ffffe804bf442ba23ef6103aff2ffb00a
+009ffffe904bf452b7241f6003aff2ffb00a
+009ffffe904af462b4244f6003bff2ffb00a
+009ffffe904af462b1247f5f03bff2ffb00a
+009ffffe904af472ae24af5e03cff1ffb00a
+009ffffe9049f472ab24df5d03cff1ffb00a
+009ffffea049f482a8250f5c03dff1ffb00a
+009ffffea048f492a5254f5c03dff1ffc00a
+009ffefea048f492a2257f5b03dff0ffc00a
+009ffefea048f4a29f25af5a03eff0ffc00a
+009ffefeb047f4b29c25df5903eff0ffc00a
+009ffefeb047f4b299260f5903fff0ffc00a
+009ffefeb046f4c296263f5803ffefffc00a
+009ffefeb046f4c293266f57040fefffc00a
+009ffefec046f4d290269f56040fefffc00a
+009ffefec045f4e28d26cf56041fefffc00a
+009ffefec045f4f28a26ff55041feeffc00a
+009ffdfec044f4f287272f54041feeffd00a
+009ffdfed044f50284275f53042feeffd00a
+009ffdfed043f51281278f53042feeffd00a
+00affdfed043f5127e27bf52043fedffd00a
+008002fe603bfa8462faa03afe6002008ffa
+008002fe603bfa7462fac03afe6002008ffa
+008002fe603bfa5462fad03afe6002008ffa
+008002fe603cfa4462faf039fe6002007ffa
+008002fe603cfa2462fb1039fe6003007ffa
+008001fe603cfa1462fb2038fe6003007ffa
+008001fe603df9f462fb4038fe6003007ffa
+008001fe603df9e461fb6038fe6003007ffa
+008001fe603df9c461fb7037fe6003007ffa
+008001fe603ef9b461fb9037fe6003007ffa
+008001fe703ef99461fbb037fe6003007ffa
+008001fe703ef98461fbd036fe6003007ffa
+008001fe703ff96461fbe036fe6004007ffa
+008001fe703ff95460fc0035fe5004007ffa
+008000fe703ff93460fc2035fe5004007ffa
+008000fe703ff92460fc4034fe5004007ffa
+008000fe7040f9045ffc6034fe5004007ffa
+009000fe7040f8f45ffc7034fe5004007ffa
+009000fe7040f8e45ffc9033fe5004007ffa
+009000fe7040f8c45efcb033fe5004007ffa
+009000fe7041f8b45efcd032fe5004006ffa
+009000fe7041f8a45efcf032fe5005006ffa
+009ffffe7041f8845dfd1031fe5005006ffa
+009ffffe7041f8745dfd3031fe5005006ffa
+009ffffe8042f8645dfd4030fe5005006ffa
+009ffffe8042f8445cfd6030fe5005006ffa
+009ffffe8042f8345cfd802ffe5005006ffa
+009ffffe8042f8245bfda02ffe5005006ffa
+009ffffe8043f8045bfdc02efe5005006ffa
+009ffffe8043f7f45afde02efe5005006ffa
+009ffffe8043f7e45afe002efe5006006ffa
+009ffefe8043f7d459fe202dfe5006006ffa
+009ffefe8043f7b458fe402dfe5006006ffa
+009ffefe8044f7a458fe602cfe5006006ffa
+009ffefe8044f79457fe802bfe5006006ffa
+009ffefe9044f78457fea02bfe6006005ffa
+009ffefe9044f77456fec02afe6006005ffa
+009ffefe9044f76455fee02afe6006005ffa
+009ffefe9045f74455ff0029fe6006005ffa
+009ffefe9045f73454ff2029fe6007005ffa
+009ffdfe9045f72453ff4028fe6007005ffa
+009ffdfe9045f71452ff7028fe6007005ffa
+009ffdfe9045f70452ff9027fe6007005ffa
+009ffdfe9045f6f451ffb027fe6007005ffa
+009ffdfea046f6e450ffd026fe6007005ffa
+009ffdfea046f6d44ffff026fe6007005ffa
+00affdfea046f6c44f001025fe6007005ffa
+00affdfea046f6b44e003024fe6007005ffa
+00affdfea046f6a44d006024fe6007005ffa
+00affcfea046f6944c008023fe6008004ffa
+00affcfea046f6844b00a023fe6008004ffa
+00affcfea046f6744a00c022fe6008004ffa
+00affcfea047f6644900e021fe6008004ffa
+00affcfeb047f65448011021fe6008004ffa
+00affcfeb047f64447013020fe6008004ffa
+00affcfeb047f63446015020fe6008004ffa
+00affcfeb047f6244501701ffe6008004ffa
+00affcfeb047f6144401a01efe7008004ffa
+00affbfeb047f6044301c01efe7009004ffa
+00affbfeb047f5f44201e01dfe7009004ffa
+00affbfec047f5f44102101dfe7009004ffa
+00affbfec047f5e44002301cfe7009003ffa
+00affbfec047f5d43f02501bfe7009003ffa
+00affbfec047f5c43e02801bfe7009003ffa
+00affbfec047f5b43d02a01afe7009003ffa
+00affbfec048f5a43c02c019fe7009003ffa
+00affbfec048f5a43a02f019fe7009003ffa
+00affbfec048f59439031018fe7009003ffa
+00affafed048f58438034017fe7009003ffa
+00affafed048f57437036017fe800a003ffa
+00affafed048f57436038016fe800a003ffa
+00affafed048f5643403b015fe800a003ffa
+00affafed048f5543303d015fe800a003ffa
+00affafed048f54432040014fe800a002ffa
+00affafed048f54431042013fe800a002ffa
+00affafee048f5342f045013fe800a002ffa
+00affafee048f5242e047012fe800a002ffa
+00affafee048f5242d04a011fe800a002ffa
+00aff9fee048f5142b04c011fe800a002ffa
+00aff9fee048f5042a04f010fe900a002ffa
+00aff9fee048f5042805100ffe900b002ffa
+00aff9fef048f4f42705400efe900b002ffa
+00aff9fef048f4e42605600efe900b002ffa
+00aff9fef048f4e42405900dfe900b002ffa
+00aff9fef048f4d42305b00cfe900b002ffa
+00aff9fef048f4d42105e00bfe900b001ffa
+00aff9fef048f4c42006100bfe900b001ffa
+00aff9fef048f4c41e06300afea00b001ffa
+00aff9ff0048f4b41d066009fea00b001ffa
+00aff8ff0048f4b41b068009fea00b001ffa
+00aff8ff0047f4a41a06b008fea00b001ffa
+00aff8ff0047f4a41806e007fea00b001ffa
+00aff8ff0047f49416070006fea00c001ffa
+00aff8ff0047f49415073006fea00c001ffa
+00aff8ff1047f48413076005feb00c001ffa
+00aff8ff1047f48411078004feb00c001ffa
+00aff8ff1047f4741007b003feb00c000ffa
+00aff8ff1047f4740e07e002feb00c000ffa
+00aff8ff1047f4640c080002feb00c000ffa
+00aff8ff1047f4640b083001feb00c000ffa
+00aff8ff2047f46409086000fec00c000ffa
+00aff7ff2047f45407089ffffec00c000ffa
+00aff7ff2047f4540608bffffec00c000ffb
+00aff7ff2046f4440408effefec00c000ffb
+00aff7ff2046f44402091ffdfec00c000ffb
+00aff7ff2046f44400094ffcfec00c000ffb
+00aff7ff3046f433fe096ffbfed00c000ffb
+00aff7ff3046f433fd099ffbfed00dfffffb
+00aff7ff3046f433fb09cffafed00dfffffb
+00aff7ff3046f423f909fff9fed00dfffffb
+00aff7ff3046f423f70a1ff8fed00dfffffb
+00aff7ff3046f423f50a4ff7fed00dfffffb
+00aff7ff4045f423f30a7ff6fee00dfffffb
+00aff6ff4045f413f10aaff6fee00dfffffb
+00aff6ff4045f413ef0adff5fee00dfffffb
+00aff6ff4045f413ee0b0ff4fee00dfffffb
+00aff6ff4045f413ec0b2ff3fee00dfffffb
+00aff6ff4045f403ea0b5ff2fef00dfffffb
+00aff6ff5045f403e80b8ff1fef00dffeffb
+00aff6ff5044f403e60bbff1fef00dffeffb
+00aff6ff5044f403e40beff0fef00dffeffb
+00aff6ff5044f403e20c1feffef00dffeffb
+00aff6ff5044f403e00c4feeff000dffeffb
+00aff6ff5044f3f3de0c7fedff000dffeffb
+009ff6ff6044f3f3db0cafecff000dffeffb
+009ff6ff6043f3f3d90ccfecff000effeffb
+009ff6ff6043f3f3d70cffebff100effeffb
+009ff6ff6043f3f3d50d2feaff100effeffb
+009ff5ff6043f3f3d30d5fe9ff100effeffb
+009ff5ff6043f3f3d10d8fe8ff100effdffb
+009ff5ff7042f3f3cf0dbfe7ff100effdffc
+009ff5ff7042f3f3cd0defe6ff200effdffc
+009ff5ff7042f3e3ca0e1fe5ff200effdffc
+009ff5ff7042f3e3c80e4fe5ff200effdffc
+009ff5ff7042f3e3c60e7fe4ff200effdffc
+009ff5ff8041f3e3c40eafe3ff300effdffc
+009ff5ff8041f3e3c20edfe2ff300effdffc
+009ff5ff8041f3e3bf0f0fe1ff300effdffc
+009ff5ff8041f3e3bd0f3fe0ff300effdffc
+009ff5ff8041f3e3bb0f6fdfff400effdffc
+009ff5ff8040f3e3b90f9fdeff400effcffc
+009ff5ff9040f3e3b60fcfdeff400effcffc
+009ff5ff9040f3e3b40fffddff400effcffc
+009ff5ff9040f3f3b2102fdcff500effcffc
+009ff5ff903ff3f3af105fdbff500effcffc
+009ff4ff903ff3f3ad108fdaff500effcffc
+009ff4ff903ff3f3ab10cfd9ff500effcffc
+009ff4ffa03ff3f3a810ffd8ff600effcffc
+009ff4ffa03ef3f3a6112fd7ff600effcffc
+009ff4ffa03ef3f3a3115fd6ff600effcffc
+009ff4ffa03ef3f3a1118fd5ff600effcffc
+009ff4ffa03ef3f39f11bfd4ff700effbffc
+009ff4ffb03df3f39c11efd4ff700effbffc
+009ff4ffb03df4039a121fd3ff700effbffd
+009ff4ffb03df40397124fd2ff700effbffd
+009ff4ffb03df40395127fd1ff800effbffd
+008ff4ffb03cf4039212afd0ff800effbffd
+008ff4ffb03cf4039012efcfff800effbffd
+008ff4ffc03cf4038d131fceff900effbffd
+008ff4ffc03cf4138b134fcdff900effbffd
+008ff4ffc03bf41388137fccff900effbffd
+008ff4ffc03bf4138613afcbff900effbffd
+008ff4ffc03bf4138313dfcaffa00effaffd
+008ff4ffc03bf41381141fc9ffa00fffaffd
+008ff4ffd03af4237e144fc9ffa00fffaffd
+008ff4ffd03af4237b147fc8ffb00fffaffd
+008ff4ffd03af4237914afc7ffb00fffaffd
+008ff4ffd039f4237614dfc6ffb00fffaffd
+008ff4ffd039f43374150fc5ffb00fffaffd
+008ff4ffd039f43371154fc4ffc00fffaffd
+008ff4ffe039f4336e157fc3ffc00fffaffd
+008ff3ffe038f4436c15afc2ffc00fffaffd
+008ff3ffe038f4436915dfc1ffd00effaffe
+008ff3ffe038f44366160fc0ffd00effaffe
+008ff3ffe037f45364164fbfffd00eff9ffe
+008ff3ffe037f45361167fbeffe00eff9ffe
+008ff3fff037f4535e16afbdffe00eff9ffe
+008ff3fff036f4635c16dfbcffe00eff9ffe
+007ff3fff036f46359170fbbfff00eff9ffe
+007ff3fff036f46356174fbbfff00eff9ffe
+007ff3fff035f47353177fbafff00eff9ffe
+007ff3fff035f4735117afb9fff00eff9ffe
+007ff3000035f4734e17dfb800000eff9ffe
+007ff3000034f4834b181fb700000eff9ffe
+007ff3000034f48348184fb600000eff9ffe
+007ff3000034f49346187fb500100eff9ffe
+007ff3000034f4934318afb400100eff8ffe
+007ff3000033f4a34018efb300100eff8ffe
+007ff3001033f4a33d191fb200200eff8ffe
+007ff3001033f4a33a194fb100200eff8fff
+007ff3001032f4b338197fb000200eff8fff
+007ff3001032f4b33519bfaf00300eff8fff
+007ff3001032f4c33219efae00300eff8fff
+007ff3001031f4c32f1a1fad00300eff8fff
+007ff3002031f4d32c1a4fac00400eff8fff
+007ff3002031f4d3291a8fac00400eff8fff
+007ff3002030f4e3261abfab00400eff8fff
+006ff3002030f4e3231aefaa00500eff8fff
+006ff300202ff4f3211b1fa900500eff7fff
+006ff300202ff4f31e1b5fa800500eff7fff
+006ff300302ff5031b1b8fa700600eff7fff
+006ff300302ef503181bbfa600600eff7fff
+006ff300302ef513151bffa500600eff7fff
+006ff300302ef513121c2fa400700eff7fff
+006ff300302df5230f1c5fa300700eff7fff
+006ff300302df5230c1c8fa200800eff7000
+006ff300302df533091ccfa100800eff7000
+006ff300402cf543061cffa000800eff7000
+006ff300402cf543031d2f9f00900dff7000
+006ff300402cf553001d6f9e00900dff7000
+006ff300402bf552fd1d9f9e00900dff7000
+006ff300402bf562fa1dcf9d00a00dff7000
+006ff300402bf562f71e0f9c00a00dff6000
+006ff300402af572f41e3f9b00a00dff6000
+005ff300502af582f11e6f9a00b00dff6000
+005ff3005029f582ee1e9f9900b00dff6000
+005ff3005029f592eb1edf9800b00dff6000
+005ff3005029f5a2e81f0f9700c00dff6000
+005ff3005028f5a2e51f3f9600c00dff6000
+005ff3005028f5b2e21f7f9500d00dff6000
+005ff3005028f5b2df1faf9400d00dff6000
+005ff3006027f5c2dc1fdf9300d00dff6001
+005ff3006027f5d2d9201f9300e00dff6001
+005ff3006027f5d2d5204f9200e00dff6001
+005ff3006026f5e2d2207f9100e00dff6001
+005ff3006026f5f2cf20af9000f00cff6001
+005ff3006025f5f2cc20ef8f00f00cff6001
+005ff3006025f602c9211f8e00f00cff6001
+005ff3007025f612c6214f8d01000cff5001
+005ff3007024f622c3218f8c01000cff5001
+004ff3007024f622c021bf8b01100cff5001
+004ff3007024f632bd21ef8a01100cff5001
+004ff3007023f642b9221f8a01100cff5001
+004ff3007023f642b6225f8901200cff5001
+004ff3007022f652b3228f8801200cff5001
+004ff3007022f662b022bf8701200cff5001
+004ff3008022f672ad22ff8601300cff5002
+004ff3008021f672aa232f8501300cff5002
+004ff3008021f682a7235f8401400bff5002
+004ff4008021f692a3239f8301400bff5002
+004ff4008020f692a023cf8301400bff5002
+004ff4008020f6a29d23ff8201500bff5002
+004ff400801ff6b29a242f8101500bff5002
+004ff400801ff6c297246f8001500bff5002
+004ff400901ff6d293249f7f01600bff5002
+004ff400901ef6d29024cf7e01600bff5002
+003ff400901ef6e28d24ff7d01700bff5002
+003ff400901df6f28a253f7d01700bff4002
+003ff400901df70287256f7c01700bff4002
+003ff400901df70283259f7b01800aff4002
+003ff400901cf7128025cf7a01800aff4002
+003ff400901cf7227d260f7901900aff4003
+003ff400901cf7327a263f7801900aff4003
+003ff400a01bf74276266f7801900aff4003
+003ff400a01bf74273269f7701a00aff4003
+003ff400a01af7527026df7601a00aff4003

@@ -1,0 +1,2 @@
+00000000
+0000003f

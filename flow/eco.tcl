@@ -63,29 +63,8 @@ check_placement -verbose
 # Global routing
 # ------------------------------------------------------------------------------
 
-# The incremental global route takes the nets that it saw change in this
-# session, and the repair changed its nets in the sessions before. Each
-# changed net is therefore made again under its own name, with its type,
-# its rule and its terminals, which marks it for the router.
-proc eco_renew_net {block net} {
-  set name   [$net getName]
-  set type   [$net getSigType]
-  set rule   [$net getNonDefaultRule]
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  foreach terminal [concat $iterms $bterms] {
-    $terminal disconnect
-  }
-  odb::dbNet_destroy $net
-  set net [odb::dbNet_create $block $name]
-  $net setSigType $type
-  if {$rule ne "NULL"} {
-    $net setNonDefaultRule $rule
-  }
-  foreach terminal [concat $iterms $bterms] {
-    $terminal connect $net
-  }
-}
+# The repair changed its nets in the sessions before this one, so each is
+# marked for the incremental global route (eco_util.tcl).
 dict for {name net} $changed_nets {
   eco_renew_net $block $net
 }
@@ -120,19 +99,47 @@ foreach name $moved_insts {
 # short (r07 eco-demo: two shorts on Metal2 that no iteration removed). Such
 # nets are routed again too. A segment counts when its box, widened by 1 um,
 # meets the cell.
-set ::cell_boxes {}
+# With ECO_CROSSING set to pins, only the places that the router cannot
+# share are counted: a Metal1 segment over a changed cell, and a Metal2
+# segment within 0.3 um of one of its signal pins, where the pin's access via
+# lands. With metal1, which a functional ECO with hundreds of new cells uses,
+# only the first counts, and eco_route.tcl routes again the nets of any
+# violation that remains.
+set crossing_rule [expr {[info exists ::env(ECO_CROSSING)] ? $::env(ECO_CROSSING) : "cells"}]
+set ::cell_boxes [dict create Metal1 {} Metal2 {} Metal3 {}]
+proc eco_add_box {layer box margin} {
+  dict lappend ::cell_boxes $layer [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                                      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
 foreach name [concat [dict keys $changed_insts] $moved_insts] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     continue
   }
-  set box [$inst getBBox]
+  if {$crossing_rule in {pins metal1}} {
+    eco_add_box Metal1 [$inst getBBox] 0
+    if {$crossing_rule eq "metal1"} {
+      continue
+    }
+    set margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      eco_add_box Metal2 [$iterm getBBox] $margin
+    }
+    continue
+  }
   set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-  lappend ::cell_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                           [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  foreach layer {Metal1 Metal2 Metal3} {
+    eco_add_box $layer [$inst getBBox] $margin
+  }
 }
-proc eco_meets_cells {x0 y0 x1 y1} {
-  foreach box $::cell_boxes {
+proc eco_meets_cells {layer x0 y0 x1 y1} {
+  if {![dict exists $::cell_boxes $layer]} {
+    return 0
+  }
+  foreach box [dict get $::cell_boxes $layer] {
     lassign $box bx0 by0 bx1 by1
     if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
       return 1
@@ -144,7 +151,7 @@ set decoder [odb::dbWireDecoder]
 set crossing 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
-      || [dict exists $reroute [$net getName]] || [llength $::cell_boxes] == 0} {
+      || [dict exists $reroute [$net getName]] || [llength [concat {*}[dict values $::cell_boxes]]] == 0} {
     continue
   }
   $decoder begin [$net getWire]
@@ -166,8 +173,8 @@ foreach net [$block getNets] {
         set last [list $x $y]
       }
       lassign $last last_x last_y
-      if {[eco_meets_cells [expr {min($x, $last_x)}] [expr {min($y, $last_y)}] \
-                           [expr {max($x, $last_x)}] [expr {max($y, $last_y)}]]} {
+      if {[eco_meets_cells $layer [expr {min($x, $last_x)}] [expr {min($y, $last_y)}] \
+                                  [expr {max($x, $last_x)}] [expr {max($y, $last_y)}]]} {
         dict set reroute [$net getName] $net
         incr crossing
         break

@@ -26,13 +26,77 @@ while {[check_antennas] && $rounds < 5} {
   incr rounds
 }
 
+# A kept net whose wire met the new routes can be taken up by the router,
+# which then has no guide to route it again (r09t, a trial patch: 18 of
+# 50,776 kept nets beside 852 new cells), and the router can end beside a
+# kept wire that it may not move (r09t: 8 spacing and short reports after
+# such nets were routed alone). Such nets, and every net named in a
+# remaining violation, get a global route of their own and are routed again
+# with every other wire kept, for at most four rounds.
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_util.tcl]
+source $::env(FASTROUTE_TCL)
+set rescued [dict create]
+for {set round 1} {$round <= 4} {incr round} {
+  set again [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set again [$net getName] $net
+    }
+  }
+  set lost [dict size $again]
+  set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set violations 0
+  foreach line [split [read $handle] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      # the names keep their escaped brackets, so they are split, not read as a list
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          set net [$block findNet [string range $source 4 end]]
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set again [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  close $handle
+  if {[dict size $again] == 0} {
+    break
+  }
+  puts "eco_route: round $round, $lost kept nets without a wire and $violations violations,\
+[dict size $again] nets routed again"
+  global_route -start_incremental
+  dict for {name net} $again {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    eco_renew_net $block $net
+    dict set rescued $name 1
+  }
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {![dict exists $again [$net getName]]} {
+      $net clearGuides
+    }
+  }
+  # a round that stalls is cut short, since the next one frees more nets
+  detailed_route {*}[lreplace $route_args 5 5 20]
+}
+set handle [open $::env(OBJECTS_DIR)/eco_rescued_nets.txt w]
+puts $handle [join [lsort [dict keys $rescued]] \n]
+close $handle
+
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
   error "eco_route: the design has unrouted nets"
 }
 
 # Rules of the kept nets
-set block [ord::get_db_block]
 set handle [open $::env(OBJECTS_DIR)/eco_kept_rules.txt]
 set restored 0
 foreach line [split [string trim [read $handle]] \n] {

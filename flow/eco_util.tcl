@@ -129,3 +129,31 @@ proc eco_moved_insts {base_file} {
   odb::dbDatabase_destroy $base_db
   return $moved
 }
+
+# ------------------------------------------------------------------------------
+# Nets for the incremental global route
+# ------------------------------------------------------------------------------
+
+# The incremental global route takes the nets that it saw change in its
+# session. A net changed in an earlier session is therefore made again under
+# its own name, with its type, its rule and its terminals, which marks it for
+# the router.
+proc eco_renew_net {block net} {
+  set name   [$net getName]
+  set type   [$net getSigType]
+  set rule   [$net getNonDefaultRule]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  foreach terminal [concat $iterms $bterms] {
+    $terminal disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType $type
+  if {$rule ne "NULL"} {
+    $net setNonDefaultRule $rule
+  }
+  foreach terminal [concat $iterms $bterms] {
+    $terminal connect $net
+  }
+}

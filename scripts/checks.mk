@@ -148,6 +148,7 @@ signoff: finish eco
 # ------------------------------------------------------------------------------
 
 HANDOFF          ?= build/handoff
+HANDOFF_COMMITTED ?= handoff
 HANDOFF_SELF     ?= build/checks/handoff_self
 SCANDEF          ?= $(dir $(CHAINS))regen.scandef
 HANDOFF_FROM      = $(FINAL_ODB) $(FINAL_GDS) $(CHAINS) $(SCANDEF)
@@ -226,15 +227,15 @@ handoff-check-chains:
 	mkdir -p $(HANDOFF)/check
 	$(call handoff_run,openroad,HANDOFF_CHAINS=$(HANDOFF)/regen.chains,scripts/handoff_chains.tcl)
 	for view in regen.chains regen.scandef; do \
-	  grep -v '^#' handoff/$$view > $(HANDOFF)/check/committed_$$view; \
+	  grep -v '^#' $(HANDOFF_COMMITTED)/$$view > $(HANDOFF)/check/committed_$$view; \
 	  grep -v '^#' $(HANDOFF)/$$view > $(HANDOFF)/check/built_$$view; \
 	  cmp -s $(HANDOFF)/check/committed_$$view $(HANDOFF)/check/built_$$view || \
-	    { echo "handoff: $$view differs from handoff/$$view" | tee -a $(HANDOFF)/check/handoff.log; exit 1; }; \
+	    { echo "handoff: $$view differs from $(HANDOFF_COMMITTED)/$$view" | tee -a $(HANDOFF)/check/handoff.log; exit 1; }; \
 	done
-	cmp -s handoff/regen.scan $(HANDOFF)/regen.scan || \
-	  { echo "handoff: regen.scan differs from handoff/regen.scan, commit the new one if the chains changed" \
+	cmp -s $(HANDOFF_COMMITTED)/regen.scan $(HANDOFF)/regen.scan || \
+	  { echo "handoff: regen.scan differs from $(HANDOFF_COMMITTED)/regen.scan, commit the new one if the chains changed" \
 	    | tee -a $(HANDOFF)/check/handoff.log; exit 1; }
-	echo "handoff: regen.scan equals handoff/regen.scan, regen.chains and regen.scandef equal handoff/" \
+	echo "handoff: regen.scan equals $(HANDOFF_COMMITTED)/regen.scan, regen.chains and regen.scandef equal $(HANDOFF_COMMITTED)/" \
 	  | tee -a $(HANDOFF)/check/handoff.log
 
 handoff-check-arcs:

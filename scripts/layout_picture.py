@@ -37,6 +37,8 @@ UNITS = [
 OTHER_COLOUR = 0xC8C8C8
 MACRO_COLOUR = 0x606060
 OUTLINE_COLOUR = 0x000000
+MARK_COLOUR = 0x000000
+MARK_MARGIN_UM = 6.0
 BACKGROUND = "#ffffff"
 
 PHYSICAL_PREFIXES = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
@@ -141,7 +143,15 @@ def net_units(components, nets):
     return unit
 
 
-def read_placement(def_file):
+def read_names(def_file):
+    names = set()
+    for section, words in def_statements(def_file):
+        if section == "COMPONENTS" and words and words[0] == "-" and len(words) > 2:
+            names.add(words[1])
+    return names
+
+
+def read_placement(def_file, marked_out=None):
     dbu = None
     die = None
     components = []
@@ -187,6 +197,9 @@ def read_placement(def_file):
         box = db.Box(x, y, x + width, y + height)
         if master.startswith("RM_"):
             macros.append(box)
+        elif marked_out is not None and name not in marked_out:
+            margin = int(MARK_MARGIN_UM * dbu)
+            cells.append((box.enlarged(margin, margin), MARK_COLOUR))
         else:
             cells.append((box, unit_colour(units.get(name, "") + ".")))
     if not cells:
@@ -207,7 +220,8 @@ def draw(dbu, die, macros, cells, out_file, width, height):
     for box, colour in cells:
         groups.setdefault(colour, []).append(box)
     layers = []
-    for number, (colour, boxes) in enumerate(sorted(groups.items()), start=10):
+    ordered = sorted(groups.items(), key=lambda item: (item[0] == MARK_COLOUR, item[0]))
+    for number, (colour, boxes) in enumerate(ordered, start=10):
         layer = picture.layer(number, 0)
         region = db.Region(boxes)
         region.merge()
@@ -255,6 +269,7 @@ def main():
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--height", type=int, default=600)
     parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--against", help="a start database: cells that it lacks are drawn in black, enlarged")
     arguments = parser.parse_args()
     if not os.path.isfile(arguments.db):
         sys.exit(f"layout_picture.py: cannot read {arguments.db}")
@@ -262,7 +277,14 @@ def main():
     with tempfile.TemporaryDirectory(prefix="layout_picture.") as work:
         def_file = os.path.join(work, "regen.def")
         write_def(os.path.abspath(arguments.db), def_file, arguments.threads)
-        dbu, die, macros, cells = read_placement(def_file)
+        start_names = None
+        if arguments.against:
+            if not os.path.isfile(arguments.against):
+                sys.exit(f"layout_picture.py: cannot read {arguments.against}")
+            start_def = os.path.join(work, "start.def")
+            write_def(os.path.abspath(arguments.against), start_def, arguments.threads)
+            start_names = read_names(start_def)
+        dbu, die, macros, cells = read_placement(def_file, start_names)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     draw(dbu, die, macros, cells, arguments.out, arguments.width, arguments.height)
     size = os.path.getsize(arguments.out)

@@ -99,7 +99,7 @@ mute-patch:
 	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_capture
 	ECO_MODE=shift ECO_INPUT=$(MUTE_OBJECTS)/eco_capture.odb ECO_OUTPUT=$(MUTE_OBJECTS)/eco_shift.odb \
 	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
-	ECO_INPUT=$(MUTE_OBJECTS)/eco_shift.odb ECO_CROSSING=pins \
+	ECO_INPUT=$(MUTE_OBJECTS)/eco_shift.odb ECO_CROSSING=metal1 \
 	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_place
 
 mute-route:
@@ -153,3 +153,8 @@ mute-signoff: finish eco mute-eco
 mute-handoff:
 	$(MAKE) --no-print-directory handoff RESULTS=$(MUTE_RESULT) CHAINS=$(MUTE_RESULT)/regen.chains \
 	  HANDOFF=build/handoff-mute HANDOFF_COMMITTED=handoff/mute
+
+# The frozen table lists the cells that the patch removes, from its report
+.PHONY: mute-frozen
+mute-frozen:
+	$(PYTHON) scripts/mute_frozen.py $(MUTE_REPORTS)/eco_patch.rpt signoff/regen_mute_frozen.toml

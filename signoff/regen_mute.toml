@@ -2,7 +2,7 @@
 # regen_mute.toml : sign-off configuration of the reference mute ECO
 # ==============================================================================
 
-include  = "signoff/regen.limits.toml"
+include  = ["signoff/regen.limits.toml", "signoff/regen_mute_frozen.toml"]
 name     = "regen-mute"
 design   = "$copy/design.json"
 patience = 4
@@ -14,7 +14,6 @@ related_clocks = [["clk_core", "clk_cfg"]]
 # and the ECO on release 1.1's routed database are the flow's mute variant.
 [vars]
 copy          = "build/mute"
-start         = "build/flow/results/ihp-sg13g2/regen/eco"
 results       = "build/flow/results/ihp-sg13g2/regen/mute"
 
 [files]
@@ -26,11 +25,8 @@ gds   = "$results/6_final.gds"
 # Release 1.1 as the start
 # ------------------------------------------------------------------------------
 
-# The ECO starts from release 1.1's final database and keeps its ports, pins,
-# outline and the place of every cell that it does not remove.
-[frozen]
-start = "$start/6_final.odb"
-keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+# The [frozen] table, with the cells that the patch removes, is written by
+# make mute-frozen into signoff/regen_mute_frozen.toml.
 
 [[goal]]
 figure = "cells_moved"
@@ -141,3 +137,17 @@ what   = "unread_input"
 names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every register is one 32-bit word, so address bits 1:0 are ignored"
 
+
+# ------------------------------------------------------------------------------
+# Hand-off views kept in the repository
+# ------------------------------------------------------------------------------
+
+# The ECO writes the chain views of release 1.2 with its new registers in the
+# chains, and handoff/mute keeps them as the chip team's view.
+[[rebuilt]]
+committed = "handoff/mute/regen.chains"
+built     = "$results/regen.chains"
+
+[[rebuilt]]
+committed = "handoff/mute/regen.scandef"
+built     = "$results/regen.scandef"

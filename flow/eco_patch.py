@@ -1,0 +1,809 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco_patch.py : functional patch from a new netlist to a routed one
+# ==============================================================================
+"""Work out the gates that turn a routed netlist into a resynthesized one.
+
+Both netlists are read as Yosys JSON. Every net gets a signature, its value
+under a few thousand random assignments of the registers, ports and macro
+outputs, which both netlists share by name. A register whose next-state
+signature differs between them has changed. The fan-in of each changed or
+new register is copied from the new netlist gate by gate, and the copy stops
+at any net whose function the routed netlist already has (or has inverted).
+Routed gates that then drive nothing are removed.
+
+The result is a Tcl script of odb edits and a short report.
+"""
+
+import argparse
+import hashlib
+import json
+import re
+import sys
+
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+
+# ------------------------------------------------------------------------------
+# Liberty
+# ------------------------------------------------------------------------------
+
+
+def read_liberty(paths):
+    """Cell name -> {"pins": {pin: direction}, "functions": {pin: text}, "state": bool}."""
+    cells = {}
+    for path in paths:
+        text = open(path).read()
+        for match in re.finditer(r'\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{', text):
+            name = match.group(1)
+            start = match.end()
+            depth = 1
+            index = start
+            while depth and index < len(text):
+                if text[index] == "{":
+                    depth += 1
+                elif text[index] == "}":
+                    depth -= 1
+                index += 1
+            body = text[start:index]
+            cell = {"pins": {}, "functions": {}, "state": False}
+            if re.search(r"\b(ff|latch|statetable|memory)\s*\(|clock_gating_integrated_cell", body):
+                cell["state"] = True
+            for pin in re.finditer(r'\n\s*pin\s*\(\s*"?([A-Za-z0-9_\[\]]+)"?\s*\)\s*\{', body):
+                pin_start = pin.end()
+                pin_depth = 1
+                pin_index = pin_start
+                while pin_depth and pin_index < len(body):
+                    if body[pin_index] == "{":
+                        pin_depth += 1
+                    elif body[pin_index] == "}":
+                        pin_depth -= 1
+                    pin_index += 1
+                pin_body = body[pin_start:pin_index]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
+                function = re.search(r'\n\s*function\s*:\s*"([^"]*)"', pin_body)
+                if direction:
+                    cell["pins"][pin.group(1)] = direction.group(1)
+                if function:
+                    cell["functions"][pin.group(1)] = function.group(1)
+            for bus in re.finditer(r'\n\s*bus\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?(\w+)', body):
+                cell["pins"][bus.group(1)] = bus.group(2)
+            cells[name] = cell
+    return cells
+
+
+def compile_function(text):
+    """Liberty function text -> Python expression over pin values."""
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b([A-Za-z_][A-Za-z0-9_]*)\b", r"v['\1']", expression)
+    expression = re.sub(r"\b1\b", "MASK", expression)
+    expression = re.sub(r"\b0\b", "0", expression)
+    return compile(f"({expression}) & MASK", text, "eval")
+
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+
+
+class Netlist:
+    def __init__(self, path, library):
+        module = next(iter(m for m in json.load(open(path))["modules"].values()
+                           if m.get("attributes", {}).get("top")))
+        self.library = library
+        self.names = {}
+        for name, entry in module["netnames"].items():
+            bits = entry["bits"]
+            for offset, bit in enumerate(bits):
+                if isinstance(bit, str):
+                    continue
+                if len(bits) == 1:
+                    full = name.replace("[", "\\[").replace("]", "\\]")
+                else:
+                    index = entry.get("offset", 0) + offset
+                    if entry.get("upto"):
+                        index = entry.get("offset", 0) + len(bits) - 1 - offset
+                    full = f"{name}[{index}]"
+                previous = self.names.get(bit)
+                if previous is None or (entry.get("hide_name") == 0 and previous[1]):
+                    self.names[bit] = (full, entry.get("hide_name", 0))
+        self.ports = {}
+        for name, port in module["ports"].items():
+            for offset, bit in enumerate(port["bits"]):
+                label = name if len(port["bits"]) == 1 else f"{name}[{offset}]"
+                self.ports[label] = (port["direction"], bit)
+        self.cells = {}
+        self.driver = {}
+        self.loads = {}
+        self.directions = {}
+        for name, cell in module["cells"].items():
+            kind = cell["type"]
+            pins = {}
+            directions = self.directions.setdefault(kind, {})
+            for pin, bits in cell["connections"].items():
+                direction = cell.get("port_directions", {}).get(pin) \
+                    or library.get(kind, {}).get("pins", {}).get(pin)
+                if len(bits) == 1:
+                    pins[pin] = bits[0]
+                    directions[pin] = direction
+                else:
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{index}]"] = bit
+                        directions[f"{pin}[{index}]"] = direction
+            self.cells[name] = (kind, pins)
+            for pin, bit in pins.items():
+                if isinstance(bit, str):
+                    continue
+                if directions[pin] == "output":
+                    self.driver[bit] = (name, pin)
+                elif directions[pin] == "input":
+                    self.loads.setdefault(bit, []).append((name, pin))
+
+    def net_name(self, bit):
+        return self.names.get(bit, (f"bit{bit}", 1))[0]
+
+    def is_state(self, name):
+        kind = self.cells[name][0]
+        cell = self.library.get(kind)
+        return cell is None or cell["state"]
+
+
+DIRECTIONS = {}
+
+
+def netlist_direction(kind, pin):
+    return DIRECTIONS.get(kind, {}).get(pin)
+
+
+def source_value(key):
+    digest = b""
+    counter = 0
+    while len(digest) * 8 < WIDTH:
+        digest += hashlib.blake2b(f"{key}/{counter}".encode(), digest_size=64).digest()
+        counter += 1
+    return int.from_bytes(digest[: WIDTH // 8], "little")
+
+
+def simulate(netlist, library, alias=None):
+    """Signature of every bit. alias maps a register to the register whose
+    output it is taken to equal."""
+    alias = alias or {}
+    value = {"0": 0, "1": MASK, "x": 0, "z": 0}
+    for label, (direction, bit) in netlist.ports.items():
+        if direction == "input" and not isinstance(bit, str):
+            value[bit] = source_value(f"port:{label}")
+    programs = {}
+    pending = {}
+    ready = []
+    for name, (kind, pins) in netlist.cells.items():
+        if netlist.is_state(name):
+            for pin, bit in pins.items():
+                if isinstance(bit, str):
+                    continue
+                if netlist.driver.get(bit) == (name, pin):
+                    key = alias.get(name, name)
+                    if pin in ("Q_N", "QN"):
+                        value[bit] = ~source_value(f"state:{key}") & MASK
+                    else:
+                        value[bit] = source_value(f"state:{key}:{pin}" if pin not in ("Q",) else f"state:{key}")
+            continue
+        inputs = [bit for pin, bit in pins.items()
+                  if netlist_direction(kind, pin) == "input" and not isinstance(bit, str)]
+        pending[name] = len(inputs)
+        if not inputs:
+            ready.append(name)
+    waiting = {}
+    for name in pending:
+        kind, pins = netlist.cells[name]
+        for pin, bit in pins.items():
+            if netlist_direction(kind, pin) == "input" and not isinstance(bit, str):
+                waiting.setdefault(bit, []).append(name)
+    # undriven inputs are sources too
+    for bit in list(waiting):
+        if bit not in netlist.driver and bit not in value:
+            value[bit] = source_value(f"undriven:{netlist.net_name(bit)}")
+    for bit in list(waiting):
+        if bit in value:
+            for name in waiting[bit]:
+                pending[name] -= 1
+                if pending[name] == 0:
+                    ready.append(name)
+    done = 0
+    while ready:
+        name = ready.pop()
+        done += 1
+        kind, pins = netlist.cells[name]
+        cell = library[kind]
+        v = {pin: value[bit] for pin, bit in pins.items()
+             if netlist_direction(kind, pin) == "input"}
+        for pin, function in cell["functions"].items():
+            bit = pins.get(pin)
+            if bit is None or isinstance(bit, str):
+                continue
+            program = programs.get((kind, pin))
+            if program is None:
+                program = programs[(kind, pin)] = compile_function(function)
+            value[bit] = eval(program, {"MASK": MASK}, {"v": v})
+            for load in waiting.get(bit, []):
+                pending[load] -= 1
+                if pending[load] == 0:
+                    ready.append(load)
+    stuck = [name for name, count in pending.items() if count > 0]
+    if stuck:
+        raise SystemExit(f"eco_patch.py: {len(stuck)} gates never evaluated (a loop?), first {stuck[:5]}")
+    return value
+
+
+def supports(netlist, alias, index_of):
+    """Sources that each bit depends on, as a bit set over index_of."""
+    def source_bit(key):
+        if key not in index_of:
+            index_of[key] = len(index_of)
+        return 1 << index_of[key]
+
+    result = {}
+    port_bits = {bit: label for label, (direction, bit) in netlist.ports.items()
+                 if direction == "input" and not isinstance(bit, str)}
+    for start in list(netlist.driver) + list(port_bits):
+        if start in result:
+            continue
+        stack = [start]
+        while stack:
+            bit = stack[-1]
+            if bit in result:
+                stack.pop()
+                continue
+            if bit in port_bits:
+                result[bit] = source_bit(f"port:{port_bits[bit]}")
+                stack.pop()
+                continue
+            driver = netlist.driver.get(bit)
+            if driver is None:
+                result[bit] = source_bit(f"undriven:{netlist.net_name(bit)}")
+                stack.pop()
+                continue
+            name, pin = driver
+            if netlist.is_state(name):
+                result[bit] = source_bit(f"state:{alias.get(name, name)}")
+                stack.pop()
+                continue
+            kind, pins = netlist.cells[name]
+            inputs = [b for p, b in pins.items()
+                      if netlist_direction(kind, p) == "input" and not isinstance(b, str)]
+            missing = [b for b in inputs if b not in result]
+            if missing:
+                stack.extend(missing)
+                continue
+            value = 0
+            for b in inputs:
+                value |= result[b]
+            result[bit] = value
+            stack.pop()
+    return result
+
+
+# ------------------------------------------------------------------------------
+# Patch
+# ------------------------------------------------------------------------------
+
+BUFFERS = re.compile(r"sg13g2_(buf|dlygate)")
+DATA_PINS = ("D",)
+
+
+def registers(netlist):
+    result = {}
+    for name, (kind, pins) in netlist.cells.items():
+        if netlist.is_state(name) and "D" in pins and "CLK" in pins:
+            result[name] = (kind, pins)
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="routed netlist, Yosys JSON")
+    parser.add_argument("--new", required=True, help="resynthesized netlist, Yosys JSON")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco_mute")
+    parser.add_argument("--scan-cell", default="sg13g2_sdfrbpq_1")
+    arguments = parser.parse_args()
+
+    library = read_liberty(arguments.liberty)
+    old = Netlist(arguments.old, library)
+    new = Netlist(arguments.new, library)
+    for netlist in (old, new):
+        for kind, directions in netlist.directions.items():
+            DIRECTIONS.setdefault(kind, {}).update(directions)
+    # Synthesis keeps one of several registers with the same next state
+    # (reset synchronizers of the same resets, say), and not always the same
+    # one. Such registers are taken as one source, found in rounds: equal
+    # data, reset and clock under the sources of the round before.
+    old_registers = registers(old)
+    new_registers = registers(new)
+    alias = {}
+    for round_index in range(12):
+        old_value = simulate(old, library, alias)
+        new_value = simulate(new, library, alias)
+        parent = {}
+
+        def find(name):
+            while parent.get(name, name) != name:
+                name = parent[name]
+            return name
+
+        def state_key(values, pins):
+            return tuple(values.get(pins.get(pin), pins.get(pin)) if not isinstance(pins.get(pin), str)
+                         else pins.get(pin) for pin in ("D", "RESET_B", "CLK"))
+
+        def union(first, second):
+            first, second = find(first), find(second)
+            if first != second:
+                parent[max(first, second)] = min(first, second)
+
+        # within one netlist
+        for values, regs in ((old_value, old_registers), (new_value, new_registers)):
+            groups = {}
+            for name, (kind, pins) in regs.items():
+                groups.setdefault(state_key(values, pins), []).append(name)
+            for members in groups.values():
+                for member in members[1:]:
+                    union(members[0], member)
+
+        # a register that only one netlist keeps, against one that only the other keeps
+        only_old = {}
+        for name in set(old_registers) - set(new_registers):
+            only_old.setdefault(state_key(old_value, old_registers[name][1]), []).append(name)
+        for name in set(new_registers) - set(old_registers):
+            for match in only_old.get(state_key(new_value, new_registers[name][1]), []):
+                union(match, name)
+        names = set(old_registers) | set(new_registers)
+        updated = {name: find(name) for name in names if find(name) != name}
+        if updated == alias:
+            break
+        alias = updated
+    print(f"eco_patch.py: {len(alias)} registers taken as copies of another after {round_index + 1} rounds")
+
+    # nets of the routed netlist by function, original drivers first
+    by_value = {}
+    for bit, signature in old_value.items():
+        if isinstance(bit, str) or bit not in old.driver:
+            continue
+        by_value.setdefault(signature, []).append(bit)
+
+    def rank(bit):
+        cell, _ = old.driver[bit]
+        kind = old.cells[cell][0]
+        return (1 if BUFFERS.match(kind) else 0, old.net_name(bit))
+
+    for bits in by_value.values():
+        bits.sort(key=rank)
+
+    changed = []
+    added = []
+
+    def root(name):
+        return alias.get(name, name)
+
+    old_roots = {root(name) for name in old_registers}
+    new_roots = {root(name) for name in new_registers}
+    for name, (kind, pins) in new_registers.items():
+        if name in old_registers:
+            old_pins = old_registers[name][1]
+            differs = [pin for pin in ("D", "RESET_B")
+                       if pin in pins and new_value.get(pins[pin]) != old_value.get(old_pins.get(pin))]
+            if differs:
+                changed.append((name, differs))
+        elif root(name) not in old_roots:
+            added.append(name)
+    removed = sorted(name for name in set(old_registers) - set(new_registers) if root(name) not in new_roots)
+    removed_registers = [name for name in removed if old.cells[name][0] not in ("sg13g2_dllrq_1",)
+                         and not name.startswith("scan_lockup")]
+
+    # copy of the new netlist's gates where no routed net has the function
+    lines = []
+    new_cells = []
+    new_nets = []
+    inverters = 0
+    ties = 0
+    memo = {}
+    counter = [0]
+
+    def fresh(kind):
+        counter[0] += 1
+        return f"{arguments.prefix}_{kind}_{counter[0]}"
+
+    index_of = {}
+    old_support = supports(old, alias, index_of)
+    new_support = supports(new, alias, index_of)
+    routed_nets = [(bit, old_value[bit], old_support.get(bit, 0)) for bit in old.driver
+                   if not isinstance(bit, str) and bit in old_value and not old.is_state(old.driver[bit][0])]
+
+    def resubstitute(bit, target):
+        support = new_support.get(bit, 0)
+        outside = ~support
+        candidates = []
+        for routed_bit, value, routed_support in routed_nets:
+            if routed_support & outside == 0 and value not in (0, MASK):
+                candidates.append((value, ("old", [old.net_name(b) for b in by_value[value]])))
+        for copied_bit, connection in memo.items():
+            if isinstance(copied_bit, str) or connection[0] != "new":
+                continue
+            if new_support.get(copied_bit, 0) & outside == 0:
+                candidates.append((new_value[copied_bit], connection))
+        if len(candidates) > 20000:
+            return None
+        inverse = ~target & MASK
+        above = [c for c in candidates if target & ~c[0] == 0]
+        below = [c for c in candidates if c[0] & ~target == 0]
+        apart = [c for c in candidates if c[0] & target == 0]
+        cover = [c for c in candidates if (c[0] | target) == MASK]
+        tries = [
+            ("sg13g2_and2_1", "A", "B", "X", above, above, lambda x, y: x & y),
+            ("sg13g2_or2_1", "A", "B", "X", below, below, lambda x, y: x | y),
+            ("sg13g2_nor2b_1", "B_N", "A", "Y", above, apart, lambda x, y: x & ~y & MASK),
+            ("sg13g2_nand2b_1", "A_N", "B", "Y", below, cover, lambda x, y: (x | ~y) & MASK),
+            ("sg13g2_nand2_1", "A", "B", "Y", cover, cover, lambda x, y: ~(x & y) & MASK),
+            ("sg13g2_nor2_1", "A", "B", "Y", apart, apart, lambda x, y: ~(x | y) & MASK),
+        ]
+        for cell, pin_x, pin_y, out_pin, firsts, seconds, function in tries:
+            if len(firsts) * len(seconds) > 250000:
+                continue
+            for first_value, first in firsts:
+                for second_value, second in seconds:
+                    if function(first_value, second_value) == target:
+                        return cell, {pin_x: first, pin_y: second}, out_pin
+        by_candidate = {value: connection for value, connection in candidates}
+        for value, connection in candidates:
+            if (value ^ target) in by_candidate:
+                return "sg13g2_xor2_1", {"A": connection, "B": by_candidate[value ^ target]}, "X"
+            if (value ^ inverse) in by_candidate:
+                return "sg13g2_xnor2_1", {"A": connection, "B": by_candidate[value ^ inverse]}, "Y"
+        return None
+
+    def implement(bit):
+        """A routed net name (existing) or a new net name with the function of new bit."""
+        if bit in memo:
+            return memo[bit]
+        signature = new_value[bit] if not isinstance(bit, str) else (MASK if bit == "1" else 0)
+        if signature in (0, MASK):
+            net = fresh("net")
+            tie = fresh("tie")
+            master = "sg13g2_tiehi" if signature == MASK else "sg13g2_tielo"
+            pin = "L_HI" if signature == MASK else "L_LO"
+            new_cells.append((tie, master, {pin: ("new", net)}))
+            new_nets.append(net)
+            nonlocal_ties[0] += 1
+            memo[bit] = ("new", net)
+            return memo[bit]
+        if signature in by_value:
+            memo[bit] = ("old", [old.net_name(b) for b in by_value[signature]])
+            return memo[bit]
+        inverse = ~signature & MASK
+        if inverse in by_value:
+            net = fresh("net")
+            cell = fresh("inv")
+            new_cells.append((cell, "sg13g2_inv_1",
+                              {"A": ("old", [old.net_name(b) for b in by_value[inverse]]), "Y": ("new", net)}))
+            new_nets.append(net)
+            nonlocal_inverters[0] += 1
+            memo[bit] = ("new", net)
+            return memo[bit]
+        driver = new.driver.get(bit)
+        if driver is None:
+            raise SystemExit(f"eco_patch.py: new net {new.net_name(bit)} has no driver and no routed match")
+        # One gate on two nets that the routed netlist already has, or that
+        # the patch has copied, where synthesis built the function
+        # differently around the change. Only nets whose sources are among
+        # the target's own are tried.
+        if not (BUFFERS.match(new.cells[driver[0]][0]) or new.is_state(driver[0])) and cost(bit) > 1:
+            found = resubstitute(bit, signature)
+            if found:
+                cell, inputs, out_pin = found
+                net = fresh("net")
+                memo[bit] = ("new", net)
+                new_nets.append(net)
+                connections = {out_pin: ("new", net)}
+                for pin, value in inputs.items():
+                    connections[pin] = value
+                new_cells.append((fresh("resub"), cell, connections))
+                resubstituted[0] += 1
+                return memo[bit]
+        name, out_pin = driver
+        kind, pins = new.cells[name]
+        # synthesis buffers, which the flow removes anyway, are not copied
+        if BUFFERS.match(kind) and not new.is_state(name):
+            memo[bit] = implement(pins["A"])
+            return memo[bit]
+        if new.is_state(name):
+            if name in new_registers and name not in old_registers:
+                memo[bit] = ("register", name, out_pin)
+                return memo[bit]
+            raise SystemExit(f"eco_patch.py: state element {name} ({kind}) is neither routed nor new")
+        net = fresh("net")
+        memo[bit] = ("new", net)
+        new_nets.append(net)
+        connections = {out_pin: ("new", net)}
+        for pin, input_bit in pins.items():
+            if netlist_direction(kind, pin) == "input":
+                connections[pin] = implement(input_bit)
+        new_cells.append((fresh("cell"), kind, connections))
+        return memo[bit]
+
+    nonlocal_ties = [0]
+    nonlocal_inverters = [0]
+    resubstituted = [0]
+
+    # Gates that a copy of a net would need, counted as a tree
+    cost_memo = {}
+
+    def cost(bit):
+        if bit in cost_memo:
+            return cost_memo[bit]
+        cost_memo[bit] = 10 ** 6
+        signature = new_value[bit] if not isinstance(bit, str) else 0
+        if isinstance(bit, str) or signature in (0, MASK) or signature in by_value:
+            result = 0
+        elif (~signature & MASK) in by_value:
+            result = 1
+        elif bit not in new.driver or new.is_state(new.driver[bit][0]):
+            result = 0
+        else:
+            name, _ = new.driver[bit]
+            kind, pins = new.cells[name]
+            result = 1 + sum(cost(b) for p, b in pins.items() if netlist_direction(kind, p) == "input")
+            if BUFFERS.match(kind):
+                result -= 1
+        cost_memo[bit] = min(result, 10 ** 6)
+        return cost_memo[bit]
+
+    def cone(bit, limit=4000):
+        seen = []
+        stack = [bit]
+        visited = set()
+        while stack and len(seen) < limit:
+            current = stack.pop()
+            if current in visited or isinstance(current, str):
+                continue
+            visited.add(current)
+            seen.append(current)
+            driver = new.driver.get(current)
+            if driver is None or new.is_state(driver[0]):
+                continue
+            kind, pins = new.cells[driver[0]]
+            stack.extend(b for p, b in pins.items() if netlist_direction(kind, p) == "input")
+        return seen
+
+    # Two-input patches at a data pin: the new next state as a gate of the
+    # routed one and one net of the new netlist, written as
+    # (cell, pin of the routed net, pin of the new net, output pin, function).
+    patch_gates = [
+        ("sg13g2_and2_1", "A", "B", "X", lambda a, b: a & b),
+        ("sg13g2_or2_1", "A", "B", "X", lambda a, b: a | b),
+        ("sg13g2_xor2_1", "A", "B", "X", lambda a, b: a ^ b),
+        ("sg13g2_nor2b_1", "B_N", "A", "Y", lambda a, b: a & ~b & MASK),
+        ("sg13g2_nand2b_1", "A_N", "B", "Y", lambda a, b: (a | ~b) & MASK),
+    ]
+
+    def data_patch(name, pin):
+        """A gate on the routed data net and one new net, or None."""
+        new_bit = new_registers[name][1][pin]
+        old_bit = old_registers[name][1][pin]
+        target = new_value[new_bit]
+        routed = old_value[old_bit]
+        best = None
+        for bit in cone(new_bit):
+            signature = new_value[bit]
+            for cell, routed_pin, new_pin, out_pin, function in patch_gates:
+                if function(routed, signature) == target:
+                    candidate = (1 + cost(bit), bit, cell, routed_pin, new_pin, out_pin)
+                    if best is None or candidate[0] < best[0]:
+                        best = candidate
+        if best is None or best[0] >= cost(new_bit):
+            return None
+        return best
+
+    # registers whose next state changed, then new ones
+    reconnect = []
+    patched_pins = 0
+    for name, differs in changed:
+        pins = new_registers[name][1]
+        for pin in differs:
+            patch = data_patch(name, pin) if pin == "D" else None
+            if patch is None:
+                before = len(new_cells)
+                reconnect.append((name, pin, implement(pins[pin])))
+                print(f"eco_patch.py: {name} {pin} copied with {len(new_cells) - before} gates")
+                continue
+            _, bit, cell, routed_pin, new_pin, out_pin = patch
+            net = fresh("net")
+            new_nets.append(net)
+            routed_net = old.net_name(old_registers[name][1][pin])
+            new_cells.append((fresh("patch"), cell, {routed_pin: ("old", [routed_net]), new_pin: implement(bit),
+                                                      out_pin: ("new", net)}))
+            reconnect.append((name, pin, ("new", net)))
+            patched_pins += 1
+    print(f"eco_patch.py: {patched_pins} data pins patched by one gate on their routed net, "
+          f"{len(new_cells)} gates for the changed registers")
+    new_register_cells = []
+    cone_sizes = []
+    for name in added:
+        kind, pins = new_registers[name]
+        connections = {}
+        before = len(new_cells)
+        for pin, bit in pins.items():
+            direction = netlist_direction(kind, pin)
+            if pin == "CLK":
+                connections[pin] = ("clock", new.net_name(bit))
+            elif direction == "input":
+                connections[pin] = implement(bit)
+        cone_sizes.append((len(new_cells) - before, name))
+        new_register_cells.append((name, kind, connections))
+    for name in added:
+        kind, pins = new_registers[name]
+        for pin, bit in pins.items():
+            if netlist_direction(kind, pin) == "output":
+                if bit in new.loads or any(d == "output" and b == bit for d, b in new.ports.values()):
+                    memo.setdefault(bit, ("register", name, pin))
+
+    # routed gates left without a load, where the copy's own loads count
+    reused = set()
+    bit_of = {}
+    for bit in old.driver:
+        bit_of[old.net_name(bit)] = bit
+
+    def note_reused(value):
+        if value[0] == "old":
+            reused.add(bit_of[value[1][0]])
+
+    for _, _, connections in new_register_cells + new_cells:
+        for value in connections.values():
+            note_reused(value)
+    for _, _, value in reconnect:
+        note_reused(value)
+    dropped_loads = {}
+    for name, pin, _ in reconnect:
+        bit = old_registers[name][1][pin]
+        dropped_loads.setdefault(bit, set()).add((name, pin))
+    live_loads = {}
+    for bit, loads in old.loads.items():
+        live_loads[bit] = {(cell, pin) for cell, pin in loads
+                           if old.cells[cell][0] != "sg13g2_antennanp"}
+    output_bits = {bit for direction, bit in old.ports.values() if direction == "output"}
+    for bit, loads in dropped_loads.items():
+        live_loads[bit] -= loads
+    dead = set()
+    for name in removed_registers:
+        dead.add(name)
+    for bit in reused:
+        live_loads.setdefault(bit, set()).add(("eco", "copy"))
+    work = [bit for bit in dropped_loads]
+    for name in removed_registers:
+        kind, pins = old.cells[name]
+        for pin, bit in pins.items():
+            if netlist_direction(kind, pin) == "input" and not isinstance(bit, str):
+                live_loads.get(bit, set()).discard((name, pin))
+                work.append(bit)
+    while work:
+        bit = work.pop()
+        if live_loads.get(bit) or bit in output_bits or bit not in old.driver:
+            continue
+        cell, _ = old.driver[bit]
+        if cell in dead or old.is_state(cell):
+            continue
+        kind, pins = old.cells[cell]
+        outputs = [b for p, b in pins.items() if netlist_direction(kind, p) == "output"]
+        if any(live_loads.get(b) or b in output_bits for b in outputs):
+            continue
+        dead.add(cell)
+        for pin, input_bit in pins.items():
+            if netlist_direction(kind, pin) == "input" and not isinstance(input_bit, str):
+                live_loads.get(input_bit, set()).discard((cell, pin))
+                work.append(input_bit)
+    # diodes on nets that lost every other load
+    dead_bits = set()
+    for cell in dead:
+        kind, pins = old.cells[cell]
+        for pin, bit in pins.items():
+            if netlist_direction(kind, pin) == "output":
+                dead_bits.add(bit)
+    for bit in dropped_loads:
+        if not live_loads.get(bit) and bit not in output_bits:
+            dead_bits.add(bit)
+    for bit in dead_bits:
+        for cell, pin in old.loads.get(bit, []):
+            if old.cells[cell][0] == "sg13g2_antennanp":
+                dead.add(cell)
+
+    # alternatives whose driver was swept are dropped
+    def alive(value):
+        if value[0] != "old":
+            return value
+        names = [name for name in value[1] if old.driver[bit_of[name]][0] not in dead]
+        return ("old", names)
+
+    new_register_cells = [(n, k, {p: alive(v) for p, v in c.items()}) for n, k, c in new_register_cells]
+    new_cells = [(n, k, {p: alive(v) for p, v in c.items()}) for n, k, c in new_cells]
+    reconnect = [(n, p, alive(v)) for n, p, v in reconnect]
+
+    # clock leaves and scan enables of each domain, from the registers that
+    # both netlists hold
+    leaves = {}
+    scan_enables = {}
+    for name, (kind, pins) in new_registers.items():
+        if name not in old_registers:
+            continue
+        clock = new.net_name(pins["CLK"])
+        old_pins = old_registers[name][1]
+        leaves.setdefault(clock, set()).add(old.net_name(old_pins["CLK"]))
+        if "SCE" in old_pins and not isinstance(old_pins["SCE"], str):
+            scan_enables.setdefault(clock, set()).add(old.net_name(old_pins["SCE"]))
+
+    # ------------------------------------------------------------------------
+    # Tcl
+    # ------------------------------------------------------------------------
+
+    def esc(name):
+        return name.replace("[", "\\[").replace("]", "\\]")
+
+    def tcl_list(items):
+        return "{" + " ".join("{" + item + "}" for item in items) + "}"
+
+    def connection(value):
+        if value[0] == "old":
+            return f"old {tcl_list(value[1])}"
+        if value[0] == "new":
+            return f"new {{{value[1]}}}"
+        if value[0] == "register":
+            return f"register {{{esc(value[1])}}} {value[2]}"
+        return f"clock {{{value[1]}}}"
+
+    out = []
+    out.append("# generated by flow/eco_patch.py")
+    for net in new_nets:
+        out.append(f"eco_net {{{net}}}")
+    for name, kind, connections in new_register_cells:
+        out.append(f"eco_register {{{esc(name)}}} {arguments.scan_cell} {kind}")
+    for name, kind, connections in new_cells:
+        out.append(f"eco_cell {{{name}}} {kind}")
+    for name, kind, connections in new_register_cells + new_cells:
+        for pin, value in sorted(connections.items()):
+            out.append(f"eco_connect {{{esc(name)}}} {pin} {connection(value)}")
+    for name, pin, value in reconnect:
+        out.append(f"eco_reconnect {{{esc(name)}}} {pin} {connection(value)}")
+    for name, kind, connections in new_register_cells:
+        clock = connections["CLK"][1]
+        out.append(f"eco_clock {{{esc(name)}}} {{{clock}}} {tcl_list(sorted(leaves.get(clock, [])))} "
+                   f"{tcl_list(sorted(scan_enables.get(clock, [])))}")
+    for cell in sorted(dead):
+        out.append(f"eco_remove {{{esc(cell)}}}")
+    open(arguments.tcl, "w").write("\n".join(out) + "\n")
+
+    report = []
+    report.append(f"routed netlist      {len(old.cells)} cells, {len(old_registers)} registers")
+    report.append(f"new netlist         {len(new.cells)} cells, {len(new_registers)} registers")
+    report.append(f"changed registers   {len(changed)}")
+    for name, differs in changed:
+        report.append(f"  {name} {','.join(differs)}")
+    report.append(f"new registers       {len(added)}")
+    for name in added:
+        report.append(f"  {name}")
+    report.append(f"removed registers   {len(removed_registers)}")
+    for name in removed_registers:
+        report.append(f"  {name}")
+    report.append(f"gates copied        {len(new_cells) - nonlocal_inverters[0] - nonlocal_ties[0]}")
+    for size, name in sorted(cone_sizes, reverse=True)[:12]:
+        report.append(f"  {size:5d} gates first copied for {name}")
+    report.append(f"of them resubstituted {resubstituted[0]}")
+    report.append(f"inverters added     {nonlocal_inverters[0]}")
+    report.append(f"tie cells added     {nonlocal_ties[0]}")
+    report.append(f"routed cells swept  {len(dead)}")
+    for cell in sorted(dead):
+        report.append(f"  {cell} {old.cells[cell][0]}")
+    open(arguments.report, "w").write("\n".join(report) + "\n")
+    print("\n".join(report[:12]))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

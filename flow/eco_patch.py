@@ -29,37 +29,31 @@ MASK = (1 << WIDTH) - 1
 # ------------------------------------------------------------------------------
 
 
+def group_body(text, start):
+    """Text of a Liberty group from just after its opening brace."""
+    depth = 1
+    index = start
+    while depth and index < len(text):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+        index += 1
+    return text[start:index]
+
+
 def read_liberty(paths):
     """Cell name -> {"pins": {pin: direction}, "functions": {pin: text}, "state": bool}."""
     cells = {}
     for path in paths:
         text = open(path).read()
         for match in re.finditer(r'\n\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{', text):
-            name = match.group(1)
-            start = match.end()
-            depth = 1
-            index = start
-            while depth and index < len(text):
-                if text[index] == "{":
-                    depth += 1
-                elif text[index] == "}":
-                    depth -= 1
-                index += 1
-            body = text[start:index]
+            body = group_body(text, match.end())
             cell = {"pins": {}, "functions": {}, "state": False}
             if re.search(r"\b(ff|latch|statetable|memory)\s*\(|clock_gating_integrated_cell", body):
                 cell["state"] = True
             for pin in re.finditer(r'\n\s*pin\s*\(\s*"?([A-Za-z0-9_\[\]]+)"?\s*\)\s*\{', body):
-                pin_start = pin.end()
-                pin_depth = 1
-                pin_index = pin_start
-                while pin_depth and pin_index < len(body):
-                    if body[pin_index] == "{":
-                        pin_depth += 1
-                    elif body[pin_index] == "}":
-                        pin_depth -= 1
-                    pin_index += 1
-                pin_body = body[pin_start:pin_index]
+                pin_body = group_body(body, pin.end())
                 direction = re.search(r"direction\s*:\s*\"?(\w+)", pin_body)
                 function = re.search(r'\n\s*function\s*:\s*"([^"]*)"', pin_body)
                 if direction:
@@ -68,7 +62,7 @@ def read_liberty(paths):
                     cell["functions"][pin.group(1)] = function.group(1)
             for bus in re.finditer(r'\n\s*bus\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*"?(\w+)', body):
                 cell["pins"][bus.group(1)] = bus.group(2)
-            cells[name] = cell
+            cells[match.group(1)] = cell
     return cells
 
 

@@ -78,7 +78,8 @@ ECO_RESULT     = $(FLOW_WORK)/results/ihp-sg13g2/regen/$(ECO_VARIANT)
 ECO_OBJECTS    = $(FLOW_WORK)/objects/ihp-sg13g2/regen/$(ECO_VARIANT)
 ECO_REPORTS    = $(FLOW_WORK)/reports/ihp-sg13g2/regen/$(ECO_VARIANT)
 ECO_MAKE       = $(FLOW_MAKE) NUM_CORES=4 FLOW_VARIANT=$(ECO_VARIANT)
-ECO_RUN        = ECO_BASE=$(FLOW_RESULT)/6_final.odb $(ECO_MAKE) run
+ECO_BASE_ODB  ?= $(FLOW_RESULT)/6_final.odb
+ECO_RUN        = ECO_BASE=$(ECO_BASE_ODB) $(ECO_MAKE) run
 ECO_STAMP_ARGS = --root $(CURDIR) --results $(ECO_RESULT) --base $(FLOW_RESULT) \
                  --stamps $(FLOW_WORK)/stamps/eco
 

@@ -102,20 +102,10 @@ mute-patch:
 	ECO_INPUT=$(MUTE_OBJECTS)/eco_shift.odb ECO_CROSSING=metal1 \
 	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_place
 
+# The route, fill and finish are the ECO stage's own, with release 1.1's
+# final database as the base.
 mute-route:
-	cp $(FLOW_RESULT)/5_route.sdc $(MUTE_RESULT)/5_1_grt.sdc
-	$(MUTE_MAKE) NUM_CORES=6 RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route run
-	$(MUTE_MAKE) NUM_CORES=6 do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc
-	for mode in func capture shift; do \
-	  ECO_MODE=$$mode $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \
-	    RUN_LOG_NAME_STEM=6_0_eco_report_$$mode || exit 1; \
-	done
-	$(PYTHON) flow/eco_compare.py $(MUTE_OBJECTS)/func/nominal.spef $(MUTE_OBJECTS)/report_func/nominal.spef \
-	  $(MUTE_OBJECTS)/eco_rerouted_nets.txt >> $(MUTE_REPORTS)/eco_timing.rpt
-	cat $(MUTE_REPORTS)/eco_timing.rpt
-	$(MUTE_MAKE) do-6_report
-	cp $(MUTE_RESULT)/6_1_fill.sdc $(MUTE_RESULT)/6_final.sdc
-	$(MUTE_MAKE) do-gds
+	$(MAKE) --no-print-directory eco_route ECO_VARIANT=$(MUTE_VARIANT) ECO_BASE_ODB=$(MUTE_START)
 
 # ------------------------------------------------------------------------------
 # Sign-off of the ECO

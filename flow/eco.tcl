@@ -99,12 +99,13 @@ foreach name $moved_insts {
 # short (r07 eco-demo: two shorts on Metal2 that no iteration removed). Such
 # nets are routed again too. A segment counts when its box, widened by 1 um,
 # meets the cell.
-# With ECO_CROSSING set to pins, only the places that the router cannot
-# share are counted: a Metal1 segment over a changed cell, and a Metal2
-# segment within 0.3 um of one of its signal pins, where the pin's access via
-# lands. With metal1, which a functional ECO with hundreds of new cells uses,
-# only the first counts, and eco_route.tcl routes again the nets of any
-# violation that remains.
+# With ECO_CROSSING set to pins, which a functional ECO with hundreds of new
+# cells uses, only the places that the router cannot share are counted: a
+# Metal1 segment over a changed cell, and a Metal2 segment within 0.3 um of
+# one of its signal pins, where the pin's access via lands. With the Metal1
+# segments alone the router was left with 448 violations after five
+# iterations of three minutes each (r09, first route), because kept Metal2
+# wires sat on the new pins.
 set crossing_rule [expr {[info exists ::env(ECO_CROSSING)] ? $::env(ECO_CROSSING) : "cells"}]
 set ::cell_boxes [dict create Metal1 {} Metal2 {} Metal3 {}]
 proc eco_add_box {layer box margin} {
@@ -116,11 +117,8 @@ foreach name [concat [dict keys $changed_insts] $moved_insts] {
   if {$inst eq "NULL"} {
     continue
   }
-  if {$crossing_rule in {pins metal1}} {
+  if {$crossing_rule eq "pins"} {
     eco_add_box Metal1 [$inst getBBox] 0
-    if {$crossing_rule eq "metal1"} {
-      continue
-    }
     set margin [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {

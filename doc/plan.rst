@@ -534,3 +534,58 @@ finish then complete the ``eco`` variant, which sign-off reads. The ECO
 reports how many nets it routed again and the largest change of extracted
 capacitance on a net that it did not route (``make eco-demo`` repairs setup
 on a database that meets it, in a variant of its own, to show the stage).
+
+9 Functional ECO
+================
+
+Release 1.2 adds the reference mute to release 1.1 as a functional ECO on
+its final routed database, so that the frozen RTL and scripts still build
+release 1.1. The RTL, model, cases and testbench changes are patches in
+``eco/mute``, which ``make mute-copy`` applies to a copy in ``build/mute``.
+The flow's own synthesis step synthesizes that copy in the ``mute``
+variant, and ``flow/eco_patch.py`` works out the edits that turn the routed
+netlist into the new one.
+
+Both netlists are simulated with the same 4,096 random values on every
+register output, input port and macro output, which gives each net a
+signature. Registers that synthesis merged differently in the two runs (the
+two core-side reset synchronizers of the crossing FIFOs, for example) are
+taken as one source, found in rounds from equal data, reset and clock
+signatures. A register whose data signature differs has changed. For each
+changed or new register the script copies the new netlist's fan-in gate by
+gate and stops at every net whose function, or its inverse, the routed
+netlist already has. Before a gate is copied it tries one gate on two nets
+that are already available, and a changed data pin first tries one gate on
+its routed net and one new net, because synthesis builds the logic around
+a change differently from the first run. Synthesis buffers are not copied.
+Routed gates that then drive nothing are removed.
+
+``flow/eco_functional.tcl`` applies the edits to the routed database with
+fill taken out. Each new cell is placed at the mean of the placed cells on
+its nets and legalized with every routed cell locked, and the script fails
+if a routed cell has moved. A pin that may take any of several buffered
+copies of one signal (a reset, a select) takes the nearest copy with fewer
+than eight loads. A new register hangs on the nearest clock leaf of its
+domain with fewer than eight sinks, takes the nearest scan enable net with
+room, and is inserted in the scan chain after the nearest register of its
+own domain, so that no chain gains a change of domain. The chain views are
+written again with the new positions. A net of the patch over the fanout
+limit of 8 drives its loads through buffers, and a routed net that the
+patch took over the limit hands only its new loads to a buffer.
+
+The ECO stage of section 8 then completes the change with release 1.1's
+final database as its base. Its repair sessions repair only what misses a
+limit, and its route keeps the wire of every net that the change does not
+touch. With hundreds of new cells, a kept wire is routed again only where it
+runs on Metal1 over a new or moved cell or on Metal2 within 0.3 um of one of
+its signal pins, since the router can route around a kept wire elsewhere. A
+kept net whose wire the detailed router has taken up around the new routes
+gets a global route of its own and is routed alone afterwards, with every
+other wire kept.
+
+``signoff/regen_mute.toml`` signs the change off with the locked limits.
+It reads the patched copy's design and its synthesized netlist, and its
+``[frozen]`` table holds the ports, pins, pin order, outline and the place
+of every cell of release 1.1 that the change does not remove. The removed
+cells are listed with their reason. The goals of the ECO are no moved cell
+and fewer than 1% of the nets routed again.

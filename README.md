@@ -107,6 +107,8 @@ KLayout, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), GNU make and Python 3.
 The test command is `make ci`, which `.ci/run` calls after installing make
 and Python. It checks that the model regenerates the committed cases, runs
 `signoff run signoff/regen.toml --only lock,design,bench,coverage,mutants`,
+checks the release 1.2 copy's cases and runs `--only lock,design,bench` on
+`signoff/regen_mute.toml`,
 the controller and four-state simulations on RTL, the flow through
 placement, the placed-database check (unconstrained endpoints, names that
 match nothing, macro legality, supply connections), `signoff run --early`
@@ -125,6 +127,12 @@ on the placed database, and the floorplan and chain checks.
 | `make own-checks` | the own post-layout checks on the final database |
 | `make signoff` | rebuilds the level to GDS with the ECO stage, runs `signoff run` and the own checks |
 | `make handoff` | GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode, scan chains, manifest |
+| `make mute-copy` | the release 1.2 sources: eco/mute patches applied to a copy in build/mute |
+| `make mute-cases-check` | the patched model writes every case of the copy again |
+| `make mute-eco` | release 1.2 as a functional ECO on release 1.1's final database, the `mute` variant |
+| `make mute-own-checks` | the own post-layout checks on the ECO database |
+| `make mute-signoff` | rebuilds release 1.1 and the ECO, runs `signoff run` on `signoff/regen_mute.toml` and the own checks |
+| `make mute-handoff` | the hand-off views of the ECO database, read back against `handoff/mute` |
 
 `build/` holds every result and is never committed. `handoff/` keeps the
 scan-chain description of the frozen design as the chip team's view:

@@ -359,9 +359,11 @@ def main():
     print(f"eco_patch.py: {len(alias)} registers taken as copies of another after {round_index + 1} rounds")
 
     # nets of the routed netlist by function, original drivers first
+    # port nets are left out, so that no port meets new logic directly
+    port_nets = {bit for direction, bit in old.ports.values()}
     by_value = {}
     for bit, signature in old_value.items():
-        if isinstance(bit, str) or bit not in old.driver:
+        if isinstance(bit, str) or bit not in old.driver or bit in port_nets:
             continue
         by_value.setdefault(signature, []).append(bit)
 
@@ -411,7 +413,8 @@ def main():
     old_support = supports(old, alias, index_of)
     new_support = supports(new, alias, index_of)
     routed_nets = [(bit, old_value[bit], old_support.get(bit, 0)) for bit in old.driver
-                   if not isinstance(bit, str) and bit in old_value and not old.is_state(old.driver[bit][0])]
+                   if not isinstance(bit, str) and bit in old_value and bit not in port_nets
+                   and not old.is_state(old.driver[bit][0])]
 
     def resubstitute(bit, target):
         support = new_support.get(bit, 0)

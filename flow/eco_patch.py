@@ -403,6 +403,7 @@ def main():
     inverters = 0
     ties = 0
     memo = {}
+    building = set()
     counter = [0]
 
     def fresh(kind):
@@ -424,7 +425,8 @@ def main():
             if routed_support & outside == 0 and value not in (0, MASK):
                 candidates.append((value, ("old", [old.net_name(b) for b in by_value[value]])))
         for copied_bit, connection in memo.items():
-            if isinstance(copied_bit, str) or connection[0] != "new":
+            # a net still being built lies on the path to this one
+            if isinstance(copied_bit, str) or connection[0] != "new" or copied_bit in building:
                 continue
             if new_support.get(copied_bit, 0) & outside == 0:
                 candidates.append((new_value[copied_bit], connection))
@@ -521,9 +523,11 @@ def main():
         memo[bit] = ("new", net)
         new_nets.append(net)
         connections = {out_pin: ("new", net)}
+        building.add(bit)
         for pin, input_bit in pins.items():
             if netlist_direction(kind, pin) == "input":
                 connections[pin] = implement(input_bit)
+        building.discard(bit)
         new_cells.append((fresh("cell"), kind, connections))
         return memo[bit]
 
@@ -735,6 +739,31 @@ def main():
         leaves.setdefault(clock, set()).add(old.net_name(old_pins["CLK"]))
         if "SCE" in old_pins and not isinstance(old_pins["SCE"], str):
             scan_enables.setdefault(clock, set()).add(old.net_name(old_pins["SCE"]))
+
+    # The copy must be free of combinational loops among its own gates
+    drives = {}
+    for name, kind, connections in new_cells:
+        outputs = [value[1] for pin, value in connections.items()
+                   if value[0] == "new" and netlist_direction(kind, pin) == "output"]
+        inputs = [value[1] for pin, value in connections.items()
+                  if value[0] == "new" and netlist_direction(kind, pin) == "input"]
+        for output in outputs:
+            drives[output] = inputs
+    state = {}
+    for start in drives:
+        stack = [(start, iter(drives.get(start, [])))]
+        state[start] = 1
+        while stack:
+            net, children = stack[-1]
+            child = next(children, None)
+            if child is None:
+                state[net] = 2
+                stack.pop()
+            elif state.get(child) == 1:
+                raise SystemExit(f"eco_patch.py: the copy has a combinational loop through {child}")
+            elif child not in state:
+                state[child] = 1
+                stack.append((child, iter(drives.get(child, []))))
 
     # ------------------------------------------------------------------------
     # Tcl

@@ -25,7 +25,10 @@ r06e1 its first ECO pass, through the complete sign-off run, and r06e3 its third
 flow with the shift clock balance, in which the ECO handed the base database over unchanged
 (complete sign-off runs), and r07d the ECO stage on r07's base with a setup repair (slack from
 the ECO's own extraction). The DRC column counts the router's violations and, from r03 on,
-the kit's deck in the sign-off run.
+the kit's deck in the sign-off run. r09t is a trial of the functional ECO
+with a made-up patch (the router's count after its route), and r09 the
+reference mute of release 1.2 as a functional ECO on r08's final database,
+through a complete sign-off run of ``signoff/regen_mute.toml``.
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -43,4 +46,6 @@ r06e3  6           ECO          +0.336    0         +0.093   0         0      \-
 r07    6           final        +0.120    0         +0.026   0         0      914,857       r07_clock_balance.rst
 r07d   6           ECO          +0.256    0         +0.008   \-        0      \-            r07_clock_balance.rst
 r08    6           final        +0.120    0         +0.026   0         0      914,857       r07_clock_balance.rst
+r09t   6           ECO trial    \-        \-        \-       \-        8      \-            r09_reference_mute.rst
+r09    6           ECO (mute)   +0.021    0         +0.024   \-        0      919,567       r09_reference_mute.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

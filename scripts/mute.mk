@@ -127,7 +127,7 @@ mute-own-checks:
 mute-signoff: finish eco mute-eco
 	mkdir -p build/checks
 	failed=0; \
-	(set -o pipefail; $(SIGNOFF) run $(MUTE_CONFIG) -j 6 --out $(BUILD)/signoff/mute-full 2>&1 \
+	(set -o pipefail; $(SIGNOFF) run $(MUTE_CONFIG) -j 6 --record --out $(BUILD)/signoff/mute-full 2>&1 \
 	  | tee build/checks/signoff_mute.log); \
 	verdict=$$(tail -n 1 build/checks/signoff_mute.log); \
 	case "$$verdict" in \

@@ -26,6 +26,22 @@ hand-off views in [doc/integration.rst](doc/integration.rst) and the runs in
 
 ## Status
 
+Release 1.2 adds a per-pair reference mute (`REF_MUTE`, specification
+section 3.10) as a functional ECO on release 1.1's final database, and is
+**not signed off and not yet declared**. Its sources are patches in
+`eco/mute`, and `signoff/regen_mute.toml` signs it off with the locked
+limits. The patched bench passes with 100% of lines, 99.5% of branches and
+29 of 30 and 18 of 20 mutants caught. The ECO on r08's database (run r09,
+record in [runs/r09_reference_mute.rst](runs/r09_reference_mute.rst))
+moved no routed cell and passed timing, DRC and LVS in its sign-off run,
+but two faults of the patch script (combinational loops from
+resubstitution, and a port net taken as a copy of its register) failed the
+netlist simulation and equivalence. Both are fixed, and run r10 repeats the
+ECO with the fixes. The ECO routes again 997 nets where the goal is 541
+(1% of the nets), which stands in `signoff/pending`. No clean run of
+`make mute-signoff` has been made yet, so release 1.2 has no released
+database, hand-off views or release verdict.
+
 Release 1.1 is declared at commit `7487097` and is **signed off**.
 `make signoff` from a fresh clone (run r08, record in
 [runs/r07_clock_balance.rst](runs/r07_clock_balance.rst)) ended in

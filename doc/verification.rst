@@ -449,7 +449,7 @@ Check                  Scope                           Result
                        database handed over by the     them ``gatesim`` (24 of 24), ``rtl``,
                        ECO), from ``make signoff`` in  ``equiv``, ``crossings``, ``slack``,
                        a clean checkout                ``electrical``, ``drc`` and ``lvs``
-``signoff --release``  the same database             SIGNOFF PASS, 31 checks pass
+``signoff --release``  the same database               SIGNOFF PASS, 31 checks pass
 model                  ``--self-test`` and             ``SELF-TEST PASS`` (17 checks, each of the
                        ``--write``                     five faulty variants caught), cases
                                                        written again identical to
@@ -630,3 +630,10 @@ converter running freely after an open-loop fetch, a later stop released
 the converter after each residual, where the RTL follows the specification
 exactly. The difference lies in the open-loop rule of section 3.6, not in
 the mute, and is not yet explained.
+
+The bench also runs on the netlists in the sign-off run of the ECO
+database. On r09 the final netlist failed every run (``ID`` read as
+0x5247_4E33, for example), because the ECO script had closed combinational
+loops and given ``s_axi_rdata[0]`` two drivers, and the synthesized netlist
+of the patched copy passed. The script is corrected, and the netlist runs
+on the corrected ECO are recorded in ``runs/r09_reference_mute.rst``.

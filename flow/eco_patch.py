@@ -21,7 +21,7 @@ import json
 import re
 import sys
 
-WIDTH = 4096
+WIDTH = 8192
 MASK = (1 << WIDTH) - 1
 
 # ------------------------------------------------------------------------------
@@ -149,13 +149,30 @@ def netlist_direction(kind, pin):
     return DIRECTIONS.get(kind, {}).get(pin)
 
 
-def source_value(key):
+def random_word(key):
     digest = b""
     counter = 0
     while len(digest) * 8 < WIDTH:
         digest += hashlib.blake2b(f"{key}/{counter}".encode(), digest_size=64).digest()
         counter += 1
     return int.from_bytes(digest[: WIDTH // 8], "little")
+
+
+# Uniform patterns rarely meet a register compared with a constant (an
+# address decode of ten bits matches one pattern in 1,024), so three of the
+# four quarters of the patterns hold a source at 1 with a probability of
+# 1/8, 1/32 and 7/8, which such decodes meet far more often.
+QUARTER = WIDTH // 4
+QUARTERS = [((1 << QUARTER) - 1) << (QUARTER * index) for index in range(4)]
+
+
+def source_value(key):
+    words = [random_word(f"{key}#{index}") for index in range(5)]
+    sparse = words[0] & words[1] & words[2]
+    sparser = sparse & words[3] & words[4]
+    dense = words[0] | words[1] | words[2]
+    return ((words[0] & QUARTERS[0]) | (sparse & QUARTERS[1]) | (sparser & QUARTERS[2])
+            | (dense & QUARTERS[3]))
 
 
 def simulate(netlist, library, alias=None):

@@ -91,26 +91,31 @@ commit.
 ## Targets
 
 The targets of the specification are listed below against the measured
-results, each with the run that gave it.
+results of each release, each with the run that gave it. Release 1.2's
+figures come from run r09, the reference mute ECO on release 1.1's
+database, which is not signed off (see Status).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Egress (bench_egress_msps) | at least 99.5 MS/s | 100 | r08 sign-off, workload run |
-| Bench, coverage | every run, 90% lines and branches | 18 of 18 items, 100% lines, 99.4% branches | r08 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r08 sign-off |
-| Placed cells | about 32,000 | 54,761 at 8 pairs; 55,500 at 6 pairs, final | r01, r08 |
-| Starting utilization of the L core | 52% | 51.9% (cells and macros over the L core at the floorplan) | r08 (`check-utilization`) |
-| Placed setup slack, slow corner | at least -0.42 ns | +0.089 ns | r08 (`check-placed`) |
-| Setup slack, every mode, slow corner | at least 0 ns | +0.120 ns | r08 sign-off |
-| Hold slack, every mode and corner | at least 0 ns | +0.026 ns (shift, fast corner, output `ref_q[13]`) | r08 sign-off |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM input 0.200 ns against 0.595 ns | r08 sign-off |
-| Skew per domain, every mode and corner | at most 0.6 ns | 0.560 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) |
-| cfg to core sinks under scan_clk in shift | at most 0.6 ns | 0.486 ns (slow corner) | r08 (`check-clocks`) |
-| Insertion delay from the block pin, every mode | at most 2.7 ns | 2.424 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) |
-| Static IR drop per rail | at most 3% | 0.065% VDD, 0.069% VSS, supplies ideal at the TopMetal1 pins | r08 sign-off `ir` |
-| DRC and LVS with the kit's decks | no violation | pass, pass | r08 sign-off |
-| Die area (goal) | 3,168,000 to 3,233,000 um2 | 3,200,602 um2 | r08 sign-off |
-| TopMetal2 | unused; TM2.bR spacing | no shape | r08 (`check-topmetal2`) |
+| Target | Limit | Release 1.1 | Run | Release 1.2 (r09) |
+|---|---|---|---|---|
+| Egress (bench_egress_msps) | at least 99.5 MS/s | 100 | r08 sign-off, workload run | 100 |
+| Bench, coverage | every run, 90% lines and branches | 18 of 18 items, 100% lines, 99.4% branches | r08 sign-off | 18 of 18, 100% lines, 99.5% branches |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r08 sign-off | 29 of 30, 18 of 20 |
+| Placed cells | about 32,000 | 54,761 at 8 pairs; 55,500 at 6 pairs, final | r01, r08 | 55,743 |
+| Starting utilization of the L core | 52% | 51.9% (cells and macros over the L core at the floorplan) | r08 (`check-utilization`) | unchanged floorplan, 51.9% |
+| Placed setup slack, slow corner | at least -0.42 ns | +0.089 ns | r08 (`check-placed`) | not placed again |
+| Setup slack, every mode, slow corner | at least 0 ns | +0.120 ns | r08 sign-off | +0.021 ns |
+| Hold slack, every mode and corner | at least 0 ns | +0.026 ns (shift, fast corner, output `ref_q[13]`) | r08 sign-off | +0.024 ns (the same output) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM input 0.200 ns against 0.595 ns | r08 sign-off | met |
+| Skew per domain, every mode and corner | at most 0.6 ns | 0.560 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 0.552 ns |
+| cfg to core sinks under scan_clk in shift | at most 0.6 ns | 0.486 ns (slow corner) | r08 (`check-clocks`) | 0.506 ns |
+| Insertion delay from the block pin, every mode | at most 2.7 ns | 2.424 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 2.429 ns |
+| Static IR drop per rail | at most 3% | 0.065% VDD, 0.069% VSS, supplies ideal at the TopMetal1 pins | r08 sign-off `ir` | not measured (no netlist activity) |
+| DRC and LVS with the kit's decks | no violation | pass, pass | r08 sign-off | pass, pass |
+| Netlist simulation and equivalence | every run, proved | pass | r08 sign-off | fail (patch loops, fixed for r10) |
+| Die area (goal) | 3,168,000 to 3,233,000 um2 | 3,200,602 um2 | r08 sign-off | 3,200,602 um2 |
+| TopMetal2 | unused; TM2.bR spacing | no shape | r08 (`check-topmetal2`) | no shape |
+| Cells moved by the ECO (goal) | 0 | \- | \- | 0 |
+| Nets routed again by the ECO (goal) | under 1% (541) | \- | \- | 997 (pending) |
 
 ## Use
 

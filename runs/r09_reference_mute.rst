@@ -24,8 +24,8 @@ detailed route and the finish. Neither is a release run.
 - r09 is the first complete ECO of the reference mute, at commit
   ``f5d3645`` with the crossing rule of ``ECO_CROSSING=pins``, followed by a
   complete ``signoff run signoff/regen_mute.toml -j 6``.
-- r10 is the same after the two faults that r09 showed were fixed
-  (``flow/eco_patch.py``, commits after ``9109cef``).
+- r10 is the same after the two faults that r09 showed were fixed, with
+  the scripts of ``7561b09``.
 
 2 The patch
 ===========
@@ -42,16 +42,16 @@ Figure                                     r09         r10
 changed registers                          38          38
 new registers (scan flip-flops)            48          48
 data pins patched by one gate              4           4
-gates copied from the new netlist          240         TBD
-of them by resubstitution                  54          TBD
+gates copied from the new netlist          240         336
+of them by resubstitution                  54          58
 routed cells removed                       85          85
 buffers for fanout over 8                  11          18
 pins moved to a nearer copy of a signal    94          102
 new or resized cells after repair          318         419
 changed nets                               571         678
-kept nets crossing a new cell              280         TBD
-nets routed again in detail                851         TBD
-kept nets routed again in rescue rounds    18          TBD
+kept nets crossing a new cell              280         311
+nets routed again in detail                851         989
+kept nets routed again in rescue rounds    18          109 (round 1)
 =========================================  ==========  ==========
 
 The changed registers are the 32 filter output registers, which take the
@@ -145,12 +145,35 @@ picture, with every cell that release 1.1 lacks drawn as a black square
 (enlarged by 6 um). The new cells sit by the register file, the loop and
 the scheduler at the hub, with the filter output gates at the filter.
 
-5 Not run
+5 Results of r10
+================
+
+r10's patch has no combinational loop, so the patch grew to 393 new cells
+with 85 removed, and 989 nets were routed again before the rescue rounds,
+which took up 109 kept nets. A sign-off run with ``--only
+structure,equiv,gatesim,constrained`` on r10's database after its global
+route (the netlist is the final one less fill and antenna diodes) gave
+``structure`` 7 of 7, but ``equiv`` found 8 of 6,708 registers different
+from the resynthesized netlist (``s_axi_bresp[1]``, ``s_axi_rdata[3:0]``
+and three more), and the netlist runs of ``gatesim`` failed in the register
+read path (``STATUS lock 3e, expected 3f``, a read of 0x068 answered
+``SLVERR``), while the synthesized netlist passed every run.
+
+The cause is the signatures. With uniform random patterns a change that
+shows only when the ten-bit read or write address equals ``REF_MUTE``'s
+word meets about one pattern in a thousand, so ``s_axi_bresp[1]`` was taken
+as unchanged and nets of the read path were matched to routed nets that
+differ from them on those rare patterns. Three quarters of the patterns now
+hold the sources at 1 with a probability of 1/8, 1/32 or 7/8, which shows
+``s_axi_bresp[1]`` as changed, but the read data bits still come out
+unevenly. Each match must be proved before it is used, which the script
+does not do yet.
+
+6 Not run
 =========
 
-r10's sign-off run, the own checks on r10, ``make mute-handoff`` and
-``signoff run --release`` were not run on a database that passes, and no
-clean run of ``make mute-signoff`` has been made, so release 1.2 has no
-released database. The nets routed again stay above the goal on r10 as
-well, since the patch grows without the resubstitution through nets still
-being built.
+A complete sign-off run and the own checks on r10's final database,
+``make mute-handoff`` and ``signoff run --release`` were not run, because
+the read path of the ECO netlist is known to be wrong. No clean run of
+``make mute-signoff`` has been made, so release 1.2 has no released
+database. The nets routed again stay above the goal.

@@ -36,10 +36,14 @@ record in [runs/r09_reference_mute.rst](runs/r09_reference_mute.rst))
 moved no routed cell and passed timing, DRC and LVS in its sign-off run,
 but two faults of the patch script (combinational loops from
 resubstitution, and a port net taken as a copy of its register) failed the
-netlist simulation and equivalence. Both are fixed, and run r10 repeats the
-ECO with the fixes. The ECO routes again 997 nets where the goal is 541
-(1% of the nets), which stands in `signoff/pending`. No clean run of
-`make mute-signoff` has been made yet, so release 1.2 has no released
+netlist simulation and equivalence. Both are fixed. Run r10 repeated the
+ECO with the fixes and showed a third fault: the random-pattern signatures
+that match the two netlists miss changes that show only when the ten-bit
+register address decodes `REF_MUTE`, so the ECO netlist's register read
+path differs from the resynthesized netlist in 8 registers. The ECO also
+routes again 997 nets where the goal is 541 (1% of the nets). Both stand
+in `signoff/pending` with the other items of r09. No clean run of
+`make mute-signoff` has been made, so release 1.2 has no released
 database, hand-off views or release verdict.
 
 Release 1.1 is declared at commit `7487097` and is **signed off**.

@@ -546,9 +546,12 @@ The flow's own synthesis step synthesizes that copy in the ``mute``
 variant, and ``flow/eco_patch.py`` works out the edits that turn the routed
 netlist into the new one.
 
-Both netlists are simulated with the same 4,096 random values on every
+Both netlists are simulated with the same 8,192 random values on every
 register output, input port and macro output, which gives each net a
-signature. Registers that synthesis merged differently in the two runs (the
+signature. Three quarters of the values are biased towards 0 or 1, so that
+a register compared with a constant (an address decode) meets a match now
+and then. The signatures are not proved, and run r10 showed that they can
+still take a changed function behind a ten-bit decode as unchanged. Registers that synthesis merged differently in the two runs (the
 two core-side reset synchronizers of the crossing FIFOs, for example) are
 taken as one source, found in rounds from equal data, reset and clock
 signatures. A register whose data signature differs has changed. For each

@@ -154,8 +154,8 @@ which took up 109 kept nets. A sign-off run with ``--only
 structure,equiv,gatesim,constrained`` on r10's database after its global
 route (the netlist is the final one less fill and antenna diodes) gave
 ``structure`` 7 of 7, but ``equiv`` found 8 of 6,708 registers different
-from the resynthesized netlist (``s_axi_bresp[1]``, ``s_axi_rdata[3:0]``
-and three more), and the netlist runs of ``gatesim`` failed in the register
+from the resynthesized netlist (``s_axi_bresp[1]``, ``s_axi_rdata[5:0]``
+and ``s_axi_rresp[1]``), and the netlist runs of ``gatesim`` failed in the register
 read path (``STATUS lock 3e, expected 3f``, a read of 0x068 answered
 ``SLVERR``), while the synthesized netlist passed every run.
 

@@ -550,18 +550,33 @@ Both netlists are simulated with the same 8,192 random values on every
 register output, input port and macro output, which gives each net a
 signature. Three quarters of the values are biased towards 0 or 1, so that
 a register compared with a constant (an address decode) meets a match now
-and then. The signatures are not proved, and run r10 showed that they can
-still take a changed function behind a ten-bit decode as unchanged. Registers that synthesis merged differently in the two runs (the
-two core-side reset synchronizers of the crossing FIFOs, for example) are
-taken as one source, found in rounds from equal data, reset and clock
-signatures. A register whose data signature differs has changed. For each
+and then. Registers that synthesis merged differently in the two runs are
+taken as one source where their data, reset and clock signatures are
+equal. A register whose data signature differs has changed. For each
 changed or new register the script copies the new netlist's fan-in gate by
 gate and stops at every net whose function, or its inverse, the routed
-netlist already has. Before a gate is copied it tries one gate on two nets
-that are already available, and a changed data pin first tries one gate on
-its routed net and one new net, because synthesis builds the logic around
-a change differently from the first run. Synthesis buffers are not copied.
-Routed gates that then drive nothing are removed.
+netlist already has with the same sources. Before a gate is copied it tries
+one gate on two nets that are already available, and a changed data pin
+first tries one gate on its routed net and one new net, because synthesis
+builds the logic around a change differently from the first run.
+Synthesis buffers are not copied. Routed gates that then drive nothing are
+removed. Only buffered copies of one routed net are offered to the
+placement as equivalents.
+
+Signatures only propose the patch, and run r10 showed that they can take a
+changed function behind a ten-bit decode as unchanged. Each proposal is
+therefore proved before it is used. The patched routed netlist and the new
+netlist are written as two combinational networks over the same sources,
+and ABC compares every register's data and reset pin, every input of a
+macro or clock gate and every output port other than scan in one miter
+(``fraig``, then a SAT call on each point left). Registers taken as one
+source, and the equivalents offered for one routed net, are compared with
+each other in the same miter. Each counterexample takes one of the lowest
+pattern positions, and a point that differs a second time adds the
+assignments one input away from its counterexample, since a decode that
+is met once has look-alikes that synthesis may have merged with it. The
+patch is then worked out again. The script fails if a point is left
+undecided or no proved patch is found in 12 rounds.
 
 ``flow/eco_functional.tcl`` applies the edits to the routed database with
 fill taken out. Each new cell is placed at the mean of the placed cells on

@@ -18,7 +18,9 @@ The result is a Tcl script of odb edits and a short report.
 import argparse
 import hashlib
 import json
+import os
 import re
+import subprocess
 import sys
 
 WIDTH = 8192
@@ -166,13 +168,25 @@ QUARTER = WIDTH // 4
 QUARTERS = [((1 << QUARTER) - 1) << (QUARTER * index) for index in range(4)]
 
 
+# Counterexamples of the proof take the lowest pattern positions, one each.
+COUNTEREXAMPLES = []
+BASE_VALUES = {}
+
+
 def source_value(key):
-    words = [random_word(f"{key}#{index}") for index in range(5)]
-    sparse = words[0] & words[1] & words[2]
-    sparser = sparse & words[3] & words[4]
-    dense = words[0] | words[1] | words[2]
-    return ((words[0] & QUARTERS[0]) | (sparse & QUARTERS[1]) | (sparser & QUARTERS[2])
-            | (dense & QUARTERS[3]))
+    value = BASE_VALUES.get(key)
+    if value is None:
+        words = [random_word(f"{key}#{index}") for index in range(5)]
+        sparse = words[0] & words[1] & words[2]
+        sparser = sparse & words[3] & words[4]
+        dense = words[0] | words[1] | words[2]
+        value = ((words[0] & QUARTERS[0]) | (sparse & QUARTERS[1]) | (sparser & QUARTERS[2])
+                 | (dense & QUARTERS[3]))
+        BASE_VALUES[key] = value
+    for position, assignment in enumerate(COUNTEREXAMPLES):
+        if key in assignment:
+            value = (value & ~(1 << position)) | (assignment[key] << position)
+    return value
 
 
 def simulate(netlist, library, alias=None):
@@ -294,6 +308,262 @@ def supports(netlist, alias, index_of):
 
 
 # ------------------------------------------------------------------------------
+# Proof
+# ------------------------------------------------------------------------------
+
+PROOF_ROUNDS = 12
+DIFFERED = set()
+TRUTH_TABLES = {}
+
+
+def truth_table(function):
+    """Variables and on-set rows of a Liberty function."""
+    if function not in TRUTH_TABLES:
+        variables = sorted(set(re.findall(r"[A-Za-z_][A-Za-z0-9_]*", function)))
+        count = 1 << len(variables)
+        v = {name: sum(1 << row for row in range(count) if row >> index & 1)
+             for index, name in enumerate(variables)}
+        value = eval(compile_function(function), {"MASK": (1 << count) - 1}, {"v": v})
+        rows = []
+        for row in range(count):
+            if value >> row & 1:
+                bits = "".join("1" if row >> index & 1 else "0" for index in range(len(variables)))
+                rows.append(f"{bits} 1" if variables else "1")
+        TRUTH_TABLES[function] = (variables, rows)
+    return TRUTH_TABLES[function]
+
+
+class Blif:
+    """One side of the proof as a BLIF network. Sources and compared points
+    carry the same names on both sides."""
+
+    def __init__(self, inputs, tag):
+        self.inputs = inputs
+        self.tag = tag
+        self.lines = [".names k0", ".names k1\n1"]
+        self.outputs = {}
+        self.defined = set()
+        self.used = {}
+        self.count = 0
+
+    def source(self, key, inverted=False):
+        name = self.inputs.setdefault(key, f"i{len(self.inputs)}")
+        if not inverted:
+            return name
+        node = self.node()
+        self.lines.append(f".names {name} {node}\n0 1")
+        return node
+
+    def node(self):
+        self.count += 1
+        return f"{self.tag}t{self.count}"
+
+    def bit(self, bit):
+        if isinstance(bit, str):
+            return "k1" if bit == "1" else "k0"
+        node = f"{self.tag}{bit}"
+        self.used[node] = bit
+        return node
+
+    def gate(self, inputs, output, rows):
+        self.defined.add(output)
+        self.lines.append(f".names {' '.join(inputs + [output])}" + "".join("\n" + row for row in rows))
+
+    def buffer(self, source, output):
+        self.gate([source], output, ["1 1"])
+
+    def difference(self, first, second):
+        node = self.node()
+        self.gate([first, second], node, ["10 1", "01 1"])
+        return node
+
+    def netlist(self, netlist, library, alias, skip=()):
+        for label, (direction, bit) in netlist.ports.items():
+            if direction == "input" and not isinstance(bit, str):
+                self.buffer(self.source(f"port:{label}"), self.bit(bit))
+        for name, (kind, pins) in netlist.cells.items():
+            if name in skip:
+                continue
+            if netlist.is_state(name):
+                key = alias.get(name, name)
+                for pin, bit in pins.items():
+                    if isinstance(bit, str) or netlist.driver.get(bit) != (name, pin):
+                        continue
+                    if pin in ("Q_N", "QN"):
+                        source = self.source(f"state:{key}", inverted=True)
+                    else:
+                        source = self.source(f"state:{key}:{pin}" if pin != "Q" else f"state:{key}")
+                    self.buffer(source, self.bit(bit))
+                continue
+            for pin, function in library[kind]["functions"].items():
+                bit = pins.get(pin)
+                if bit is None or isinstance(bit, str):
+                    continue
+                variables, rows = truth_table(function)
+                self.gate([self.bit(pins[v]) if v in pins else "k0" for v in variables], self.bit(bit), rows)
+
+    def close(self, netlist):
+        """Nets that nothing drives are sources, as in the simulation."""
+        for node, bit in list(self.used.items()):
+            if node not in self.defined:
+                self.buffer(self.source(f"undriven:{netlist.net_name(bit)}"), node)
+
+    def write(self, path, outputs):
+        with open(path, "w") as handle:
+            handle.write(f".model {self.tag}\n")
+            handle.write(".inputs " + " ".join(sorted(self.inputs.values())) + "\n")
+            handle.write(".outputs " + " ".join(f"o{index:06d}" for index in range(len(outputs))) + "\n")
+            for index, point in enumerate(outputs):
+                handle.write(f".names {self.outputs[point]} o{index:06d}\n1 1\n")
+            handle.write("\n".join(self.lines) + "\n.end\n")
+
+
+def prove(patch, old, new, library, work):
+    """Counterexamples where the patched netlist and the new one differ, as
+    source assignments; an empty list when they are proved equal."""
+    alias = patch["alias"]
+    bit_of = patch["bit_of"]
+    dead = patch["dead"]
+    inputs = {}
+    left = Blif(inputs, "a")
+    right = Blif(inputs, "b")
+    left.netlist(old, library, alias, skip=dead)
+    right.netlist(new, library, alias)
+
+    # the patch's own gates; alternatives for one routed net must be equal
+    alternatives = set()
+
+    def resolve(value):
+        if value[0] == "old":
+            if not value[1]:
+                raise SystemExit("eco_patch.py: a routed net of the patch lost every driver")
+            for other in value[1][1:]:
+                alternatives.add((value[1][0], other))
+            return left.bit(bit_of[value[1][0]])
+        if value[0] == "new":
+            return f"an_{value[1]}"
+        if value[0] == "register":
+            key = alias.get(value[1], value[1])
+            return left.source(f"state:{key}", inverted=value[2] in ("Q_N", "QN"))
+        raise SystemExit(f"eco_patch.py: {value} cannot be a data input")
+
+    for name, kind, connections in patch["new_cells"]:
+        for pin, function in library[kind]["functions"].items():
+            variables, rows = truth_table(function)
+            left.gate([resolve(connections[v]) for v in variables], resolve(connections[pin]), rows)
+
+    # register data and reset pins on both sides
+    compared = ("D", "RESET_B")
+    left_registers = {}
+    for name, (kind, pins) in patch["old_registers"].items():
+        if name not in dead:
+            left_registers[name] = {pin: left.bit(pins[pin]) for pin in compared if pin in pins}
+    for name, pin, value in patch["reconnect"]:
+        left_registers[name][pin] = resolve(value)
+    for name, kind, connections in patch["new_register_cells"]:
+        left_registers[name] = {pin: resolve(connections[pin]) for pin in compared if pin in connections}
+    right_registers = {name: {pin: right.bit(pins[pin]) for pin in compared if pin in pins}
+                       for name, (kind, pins) in patch["new_registers"].items()}
+    left.close(old)
+    right.close(new)
+
+    # One point per group of registers taken as copies, and the difference of
+    # every other member to it, which must be 0.
+    zero = []
+    for side, registers in ((left, left_registers), (right, right_registers)):
+        groups = {}
+        for name in registers:
+            groups.setdefault(alias.get(name, name), []).append(name)
+        for root, members in groups.items():
+            first = root if root in registers else sorted(members)[0]
+            for pin, node in registers[first].items():
+                side.outputs[f"register:{root}:{pin}"] = node
+            for member in members:
+                if member == first:
+                    continue
+                for pin, node in registers[member].items():
+                    if pin in registers[first]:
+                        point = f"copy:{side.tag}:{member}:{pin}"
+                        side.outputs[point] = side.difference(node, registers[first][pin])
+                        zero.append(point)
+    for first, other in sorted(alternatives):
+        point = f"alternative:{first}:{other}"
+        left.outputs[point] = left.difference(left.bit(bit_of[first]), left.bit(bit_of[other]))
+        zero.append(point)
+    for point in zero:
+        for side in (left, right):
+            side.outputs.setdefault(point, "k0")
+
+    # pins of macros and clock gates, and output ports other than scan
+    for name, (kind, pins) in new.cells.items():
+        if not new.is_state(name) or name in patch["new_registers"] or name not in old.cells:
+            continue
+        old_pins = old.cells[name][1]
+        for pin, bit in pins.items():
+            if netlist_direction(kind, pin) == "input" and pin in old_pins:
+                left.outputs[f"pin:{name}:{pin}"] = left.bit(old_pins[pin])
+                right.outputs[f"pin:{name}:{pin}"] = right.bit(bit)
+    for side, netlist in ((left, old), (right, new)):
+        for label, (direction, bit) in netlist.ports.items():
+            if direction == "output" and not label.startswith("scan_"):
+                side.outputs[f"port:{label}"] = side.bit(bit)
+    left.close(old)
+    right.close(new)
+
+    one_sided = sorted(set(left.outputs) ^ set(right.outputs))
+    if one_sided:
+        raise SystemExit(f"eco_patch.py: {len(one_sided)} compared points on one side only, first {one_sided[:5]}")
+    print(f"eco_patch.py: proof over {len(left.outputs)} points and {len(inputs)} sources")
+
+    # Every point is compared in one miter. Sweeping proves most of them,
+    # and a SAT call on each point left gives its counterexample, reduced to
+    # the inputs that it needs.
+    points = sorted(left.outputs)
+    left.write(f"{work}/proof_patched.blif", points)
+    right.write(f"{work}/proof_new.blif", points)
+    cex_path = f"{work}/proof_counterexamples.txt"
+    if os.path.exists(cex_path):
+        os.remove(cex_path)
+    script = (f"miter -m {work}/proof_patched.blif {work}/proof_new.blif; fraig -C 100000; "
+              f"&get; &sat -a -v -C 1000000; write_cex -n -m {cex_path}")
+    result = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True)
+    output = result.stdout + result.stderr
+    open(f"{work}/proof.log", "a").write(output + "\n")
+    calls = dict(re.findall(r"^(Unsat|Sat|Undef) +calls +(\d+)", output, re.M))
+    if result.returncode != 0 or set(calls) != {"Unsat", "Sat", "Undef"}:
+        raise SystemExit(f"eco_patch.py: the proof did not run:\n{output[-2000:]}")
+    if int(calls["Undef"]):
+        raise SystemExit(f"eco_patch.py: {calls['Undef']} points of the proof were not decided")
+    if not int(calls["Sat"]):
+        return []
+    key_of = {name: key for key, name in inputs.items()}
+    failures = []
+    differing = []
+    for block in open(cex_path).read().split("# CEX for output ")[1:]:
+        index = int(block.split()[0])
+        differing.append(points[index])
+        assignment = {}
+        for name, value in re.findall(r"^(\w+)@0=([01])$", block, re.M):
+            assignment[key_of[name]] = int(value)
+        failures.append(assignment)
+        # A point that differs again has look-alikes left among the routed
+        # nets, which assignments one input away from its counterexample
+        # tell apart.
+        if points[index] in DIFFERED:
+            for key in assignment:
+                neighbour = dict(assignment)
+                neighbour[key] = 1 - neighbour[key]
+                failures.append(neighbour)
+        DIFFERED.add(points[index])
+    if len(differing) != int(calls["Sat"]):
+        raise SystemExit(f"eco_patch.py: {calls['Sat']} points differ, {len(differing)} counterexamples read")
+    for point in differing[:12]:
+        print(f"eco_patch.py: differs at {point}")
+    print(f"eco_patch.py: {len(differing)} points differ")
+    return failures
+
+
+# ------------------------------------------------------------------------------
 # Patch
 # ------------------------------------------------------------------------------
 
@@ -309,23 +579,8 @@ def registers(netlist):
     return result
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="routed netlist, Yosys JSON")
-    parser.add_argument("--new", required=True, help="resynthesized netlist, Yosys JSON")
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--tcl", required=True)
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--prefix", default="eco_mute")
-    parser.add_argument("--scan-cell", default="sg13g2_sdfrbpq_1")
-    arguments = parser.parse_args()
-
-    library = read_liberty(arguments.liberty)
-    old = Netlist(arguments.old, library)
-    new = Netlist(arguments.new, library)
-    for netlist in (old, new):
-        for kind, directions in netlist.directions.items():
-            DIRECTIONS.setdefault(kind, {}).update(directions)
+def derive(arguments, library, old, new):
+    """The patch under the current patterns."""
     # Synthesis keeps one of several registers with the same next state
     # (reset synchronizers of the same resets, say), and not always the same
     # one. Such registers are taken as one source, found in rounds: equal
@@ -389,6 +644,23 @@ def main():
         kind = old.cells[cell][0]
         return (1 if BUFFERS.match(kind) else 0, old.net_name(bit))
 
+    # Only buffered copies of one routed net are offered as alternatives,
+    # since equal signatures alone do not make two nets equal.
+    root_memo = {}
+
+    def buffer_root(start):
+        if start in root_memo:
+            return root_memo[start]
+        bit = start
+        while bit in old.driver:
+            cell, _ = old.driver[bit]
+            kind, pins = old.cells[cell]
+            if not BUFFERS.match(kind) or old.is_state(cell):
+                break
+            bit = pins["A"]
+        root_memo[start] = bit
+        return bit
+
     for bits in by_value.values():
         bits.sort(key=rank)
 
@@ -430,6 +702,19 @@ def main():
     index_of = {}
     old_support = supports(old, alias, index_of)
     new_support = supports(new, alias, index_of)
+
+    # A routed net stands for a new one only with the same signature and the
+    # same sources, and with it only its buffered copies, since a register
+    # behind a rare decode (a hold mux, say) has the signature of its output.
+    def routed_match(signature, support):
+        groups = {}
+        for candidate in by_value.get(signature, []):
+            if old_support.get(candidate, 0) == support:
+                groups.setdefault(buffer_root(candidate), []).append(candidate)
+        if not groups:
+            return None
+        first = next(iter(groups.values()))
+        return [old.net_name(candidate) for candidate in first]
     routed_nets = [(bit, old_value[bit], old_support.get(bit, 0)) for bit in old.driver
                    if not isinstance(bit, str) and bit in old_value and bit not in port_nets
                    and not old.is_state(old.driver[bit][0])]
@@ -440,7 +725,9 @@ def main():
         candidates = []
         for routed_bit, value, routed_support in routed_nets:
             if routed_support & outside == 0 and value not in (0, MASK):
-                candidates.append((value, ("old", [old.net_name(b) for b in by_value[value]])))
+                root = buffer_root(routed_bit)
+                candidates.append((value, ("old", [old.net_name(b) for b in by_value[value]
+                                                   if buffer_root(b) == root])))
         for copied_bit, connection in memo.items():
             # a net still being built lies on the path to this one
             if isinstance(copied_bit, str) or connection[0] != "new" or copied_bit in building:
@@ -492,15 +779,16 @@ def main():
             nonlocal_ties[0] += 1
             memo[bit] = ("new", net)
             return memo[bit]
-        if signature in by_value:
-            memo[bit] = ("old", [old.net_name(b) for b in by_value[signature]])
+        found = routed_match(signature, new_support.get(bit, 0))
+        if found:
+            memo[bit] = ("old", found)
             return memo[bit]
         inverse = ~signature & MASK
-        if inverse in by_value:
+        found = routed_match(inverse, new_support.get(bit, 0))
+        if found:
             net = fresh("net")
             cell = fresh("inv")
-            new_cells.append((cell, "sg13g2_inv_1",
-                              {"A": ("old", [old.net_name(b) for b in by_value[inverse]]), "Y": ("new", net)}))
+            new_cells.append((cell, "sg13g2_inv_1", {"A": ("old", found), "Y": ("new", net)}))
             new_nets.append(net)
             nonlocal_inverters[0] += 1
             memo[bit] = ("new", net)
@@ -782,6 +1070,51 @@ def main():
                 state[child] = 1
                 stack.append((child, iter(drives.get(child, []))))
 
+    return {"alias": alias, "old_registers": old_registers, "new_registers": new_registers, "changed": changed, "added": added, "removed_registers": removed_registers, "new_nets": new_nets, "new_register_cells": new_register_cells, "new_cells": new_cells, "reconnect": reconnect, "dead": dead, "bit_of": bit_of, "leaves": leaves, "scan_enables": scan_enables, "cone_sizes": cone_sizes, "nonlocal_inverters": nonlocal_inverters, "nonlocal_ties": nonlocal_ties, "resubstituted": resubstituted}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="routed netlist, Yosys JSON")
+    parser.add_argument("--new", required=True, help="resynthesized netlist, Yosys JSON")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco_mute")
+    parser.add_argument("--scan-cell", default="sg13g2_sdfrbpq_1")
+    parser.add_argument("--work", required=True, help="folder for the proof's netlists")
+    parser.add_argument("--counterexamples", help="patterns of an earlier run, JSON")
+    arguments = parser.parse_args()
+
+    if arguments.counterexamples:
+        COUNTEREXAMPLES.extend(json.load(open(arguments.counterexamples)))
+    library = read_liberty(arguments.liberty)
+    old = Netlist(arguments.old, library)
+    new = Netlist(arguments.new, library)
+    for netlist in (old, new):
+        for kind, directions in netlist.directions.items():
+            DIRECTIONS.setdefault(kind, {}).update(directions)
+
+    # Signatures only suggest a patch. Each round is proved against the new
+    # netlist, and a counterexample joins the patterns of the next round.
+    for round_index in range(PROOF_ROUNDS):
+        patch = derive(arguments, library, old, new)
+        failures = prove(patch, old, new, library, arguments.work)
+        if not failures:
+            print(f"eco_patch.py: patch proved equal to the new netlist in round {round_index + 1}")
+            break
+        print(f"eco_patch.py: round {round_index + 1} differs, {len(failures)} counterexamples added")
+        COUNTEREXAMPLES.extend(failures)
+        if len(COUNTEREXAMPLES) > WIDTH // 2:
+            raise SystemExit(f"eco_patch.py: {len(COUNTEREXAMPLES)} counterexamples, more than the patterns hold")
+        json.dump(COUNTEREXAMPLES, open(f"{arguments.work}/proof_counterexamples.json", "w"), indent=0)
+    else:
+        raise SystemExit(f"eco_patch.py: no proved patch after {PROOF_ROUNDS} rounds")
+    proof_rounds = round_index + 1
+    (alias, old_registers, new_registers, changed, added, removed_registers, new_nets, new_register_cells,
+     new_cells, reconnect, dead, bit_of, leaves, scan_enables, cone_sizes, nonlocal_inverters, nonlocal_ties,
+     resubstituted) = (patch[name] for name in ("alias", "old_registers", "new_registers", "changed", "added", "removed_registers", "new_nets", "new_register_cells", "new_cells", "reconnect", "dead", "bit_of", "leaves", "scan_enables", "cone_sizes", "nonlocal_inverters", "nonlocal_ties", "resubstituted"))
+
     # ------------------------------------------------------------------------
     # Tcl
     # ------------------------------------------------------------------------
@@ -840,6 +1173,8 @@ def main():
     report.append(f"of them resubstituted {resubstituted[0]}")
     report.append(f"inverters added     {nonlocal_inverters[0]}")
     report.append(f"tie cells added     {nonlocal_ties[0]}")
+    report.append(f"proof               equal to the new netlist after {proof_rounds} rounds, "
+                  f"{len(COUNTEREXAMPLES)} counterexamples")
     report.append(f"routed cells swept  {len(dead)}")
     for cell in sorted(dead):
         report.append(f"  {cell} {old.cells[cell][0]}")

@@ -89,7 +89,8 @@ mute-patch:
 	yosys -q -p "$(foreach lib,$(MUTE_LIBERTY),read_liberty -lib $(lib);) \
 	  read_verilog $(MUTE_RESULT)/1_2_yosys.v; hierarchy -top regen; write_json $(MUTE_OBJECTS)/patched.json"
 	$(PYTHON) flow/eco_patch.py --old $(MUTE_OBJECTS)/routed.json --new $(MUTE_OBJECTS)/patched.json \
-	  --liberty $(MUTE_LIBERTY) --tcl $(MUTE_OBJECTS)/eco_patch.tcl --report $(MUTE_REPORTS)/eco_patch.rpt
+	  --liberty $(MUTE_LIBERTY) --tcl $(MUTE_OBJECTS)/eco_patch.tcl --report $(MUTE_REPORTS)/eco_patch.rpt \
+	  --work $(MUTE_OBJECTS)
 	ECO_START=$(MUTE_START) ECO_PATCH=$(MUTE_OBJECTS)/eco_patch.tcl ECO_OUTPUT=$(MUTE_OBJECTS)/eco_patch.odb \
 	  ECO_CHAINS_IN=$(FLOW_RESULT)/regen.chains ECO_CHAINS_OUT=$(MUTE_RESULT)/regen.chains \
 	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_patch

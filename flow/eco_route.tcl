@@ -4,27 +4,36 @@
 
 # The flow's own detailed-route stage refuses this database, because its test
 # for a global route does not count guides that were read back from the
-# routed database. The steps below are that stage's: route, repair antennas
+# routed database. The route step is that stage's: route, repair antennas
 # and route again while any remain, for at most five rounds. Only nets with
 # guides are routed, and eco.tcl left guides on the nets that it changed.
+# ECO_ROUTE_STEP selects the route, one rescue round or the finish.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
-
+set step $::env(ECO_ROUTE_STEP)
 set route_args [list \
   -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
-detailed_route {*}$route_args
 
-set rounds 1
-if {[repair_antennas]} {
+if {$step eq "route"} {
+  load_design 5_1_grt.odb 5_1_grt.sdc
   detailed_route {*}$route_args
+
+  set rounds 1
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  while {[check_antennas] && $rounds < 5} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  close [open $::env(OBJECTS_DIR)/eco_rescued_nets.txt w]
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
 }
-while {[check_antennas] && $rounds < 5} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
+load_design 5_2_route.odb 5_1_grt.sdc
+set block [ord::get_db_block]
 
 # A kept net whose wire met the new routes can be taken up by the router,
 # which then has no guide to route it again (r09t, a trial patch: 18 of
@@ -32,12 +41,12 @@ while {[check_antennas] && $rounds < 5} {
 # kept wire that it may not move (r09t: 8 spacing and short reports after
 # such nets were routed alone). Such nets, and every net named in a
 # remaining violation, get a global route of their own and are routed again
-# with every other wire kept, for at most four rounds.
-set block [ord::get_db_block]
-source [file join [file dirname [info script]] eco_util.tcl]
-source $::env(FASTROUTE_TCL)
-set rescued [dict create]
-for {set round 1} {$round <= 4} {incr round} {
+# with every other wire kept. Each round is a session of its own, because a
+# second detailed route in one session after nets were made anew crashed
+# (r11t, signal 11 in round 2).
+if {$step eq "rescue"} {
+  source [file join [file dirname [info script]] eco_util.tcl]
+  source $::env(FASTROUTE_TCL)
   set again [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
@@ -66,18 +75,22 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   close $handle
   if {[dict size $again] == 0} {
-    break
+    puts "eco_route: round $::env(ECO_ROUTE_ROUND), nothing to route again"
+    close [open $::env(OBJECTS_DIR)/eco_rescue_done w]
+    exit
   }
-  puts "eco_route: round $round, $lost kept nets without a wire and $violations violations,\
+  puts "eco_route: round $::env(ECO_ROUTE_ROUND), $lost kept nets without a wire and $violations violations,\
 [dict size $again] nets routed again"
   global_route -start_incremental
+  set handle [open $::env(OBJECTS_DIR)/eco_rescued_nets.txt a]
   dict for {name net} $again {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     eco_renew_net $block $net
-    dict set rescued $name 1
+    puts $handle $name
   }
+  close $handle
   global_route -end_incremental
   foreach net [$block getNets] {
     if {![dict exists $again [$net getName]]} {
@@ -86,9 +99,15 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   # a round that stalls is cut short, since the next one frees more nets
   detailed_route {*}[lreplace $route_args 5 5 20]
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
 }
+
+set handle [open $::env(OBJECTS_DIR)/eco_rescued_nets.txt]
+set rescued [lsort -unique [split [string trim [read $handle]] \n]]
+close $handle
 set handle [open $::env(OBJECTS_DIR)/eco_rescued_nets.txt w]
-puts $handle [join [lsort [dict keys $rescued]] \n]
+puts $handle [join $rescued \n]
 close $handle
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log

@@ -116,7 +116,19 @@ eco_handover:
 
 eco_route:
 	cp $(FLOW_RESULT)/5_route.sdc $(ECO_RESULT)/5_1_grt.sdc
-	$(ECO_MAKE) NUM_CORES=6 RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route run
+	ECO_ROUTE_STEP=route $(ECO_MAKE) NUM_CORES=6 RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route run
+	rm -f $(ECO_OBJECTS)/eco_rescue_done
+	for round in 1 2 3 4; do \
+	  test -f $(ECO_OBJECTS)/eco_rescue_done && break; \
+	  ECO_ROUTE_STEP=rescue ECO_ROUTE_ROUND=$$round $(ECO_MAKE) NUM_CORES=6 \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_rescue_$$round run || \
+	  { echo "eco_route: round $$round stopped, repeated with 4 threads"; \
+	    ECO_ROUTE_STEP=rescue ECO_ROUTE_ROUND=$$round $(ECO_MAKE) NUM_CORES=4 \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_rescue_$${round}_again run; } || exit 1; \
+	done
+	ECO_ROUTE_STEP=finish $(ECO_MAKE) NUM_CORES=6 RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_finish run
 	$(ECO_MAKE) NUM_CORES=6 do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-6_1_fill do-6_1_fill.sdc
 	for mode in func capture shift; do \

@@ -557,6 +557,8 @@ def prove(patch, old, new, library, work):
         DIFFERED.add(points[index])
     if len(differing) != int(calls["Sat"]):
         raise SystemExit(f"eco_patch.py: {calls['Sat']} points differ, {len(differing)} counterexamples read")
+    with open(f"{work}/proof_differences.txt", "a") as handle:
+        handle.write("".join(f"{point}\n" for point in differing) + "\n")
     for point in differing[:12]:
         print(f"eco_patch.py: differs at {point}")
     print(f"eco_patch.py: {len(differing)} points differ")

@@ -23,6 +23,59 @@ proc eco_read_parasitics {folder} {
   set handle [open $folder/nominal.spef]
   set text [read $handle]
   close $handle
+
+  # A net without a wire (a net of the patch, or one that repair adds) is
+  # left out of the extraction, and read_spef then gives it no wire at all.
+  # On r11t the repair saw +0.115 ns of setup where the routed result had
+  # -1.992 ns. Such nets take their placement estimate into the file, with
+  # names in place of the estimate's own name map.
+  set unrouted [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] eq "NULL" && ![$net isSpecial]} {
+      dict set unrouted [string map {\\ {}} [$net getName]] 1
+    }
+  }
+  set added 0
+  if {[dict size $unrouted] > 0} {
+    estimate_parasitics -placement -spef_file $folder/estimate.spef
+    set estimates [glob -nocomplain $folder/estimate*.spef]
+    if {[llength $estimates] == 0} {
+      error "eco_util.tcl: no estimate written in $folder"
+    }
+    set handle [open [lindex [lsort -decreasing $estimates] 0]]
+    set estimate [read $handle]
+    close $handle
+    set names [dict create]
+    set blocks {}
+    set keep 0
+    foreach line [split $estimate \n] {
+      if {[regexp {^(\*\d+) (\S+)$} $line -> reference name]} {
+        dict set names $reference $name
+        continue
+      }
+      if {[string match "\*D_NET *" $line]} {
+        set reference [lindex [split $line] 1]
+        set name [expr {[dict exists $names $reference] ? [dict get $names $reference] : $reference}]
+        set keep [dict exists $unrouted [string map {\\ {}} $name]]
+        incr added $keep
+      }
+      if {$keep} {
+        foreach {match reference} [lsort -unique -stride 2 [regexp -all -inline {(\*\d+)(?=[: ]|$)} $line]] {
+          if {[dict exists $names $reference]} {
+            set line [regsub -all "\\[string range $reference 0 end](?=\[: \]|\$)" $line [dict get $names $reference]]
+          }
+        }
+        lappend blocks $line
+        if {$line eq "*END"} {
+          set keep 0
+          lappend blocks ""
+        }
+      }
+    }
+    append text \n [join $blocks \n]
+  }
+  puts "eco_util.tcl: $added nets without a wire take their placement estimate"
+
   foreach {corner scale} {slow 1.12 fast 0.88} {
     if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {
       error "eco_util.tcl: no capacitance unit in $folder/nominal.spef"

@@ -594,12 +594,14 @@ patch took over the limit hands only its new loads to a buffer.
 The ECO stage of section 8 then completes the change with release 1.1's
 final database as its base. Its repair sessions repair only what misses a
 limit, and its route keeps the wire of every net that the change does not
-touch. With hundreds of new cells, a kept wire is routed again only where it
+touch. The repair reads the extracted layout, in which the patch's nets
+have no wire yet, so those nets take their placement estimate instead.
+With hundreds of new cells, a kept wire is routed again only where it
 runs on Metal1 over a new or moved cell or on Metal2 within 0.3 um of one of
 its signal pins, since the router can route around a kept wire elsewhere. A
 kept net whose wire the detailed router has taken up around the new routes
 gets a global route of its own and is routed alone afterwards, with every
-other wire kept.
+other wire kept, in a session of its own for each round.
 
 ``signoff/regen_mute.toml`` signs the change off with the locked limits.
 It reads the patched copy's design and its synthesized netlist, and its

@@ -634,6 +634,10 @@ the mute, and is not yet explained.
 The bench also runs on the netlists in the sign-off run of the ECO
 database. On r09 the final netlist failed every run (``ID`` read as
 0x5247_4E33, for example), because the ECO script had closed combinational
-loops and given ``s_axi_rdata[0]`` two drivers, and the synthesized netlist
-of the patched copy passed. The script is corrected, and the netlist runs
-on the corrected ECO are recorded in ``runs/r09_reference_mute.rst``.
+loops and given ``s_axi_rdata[0]`` two drivers, and on r10 it failed in the
+register read path, which the unproved signatures had left wrong. The ECO
+script now proves its patch against the resynthesized netlist before use
+(plan section 9). On r11t's netlist after global route, which is the final
+one less fill and antenna diodes, ``structure``, ``equiv`` and ``gatesim``
+(24 of 24 runs) passed. The netlist runs on a final ECO database that meets
+timing have not been made yet (``runs/r11_proved_patch.rst``).

@@ -28,7 +28,10 @@ the ECO's own extraction). The DRC column counts the router's violations and, fr
 the kit's deck in the sign-off run. r09t is a trial of the functional ECO
 with a made-up patch (the router's count after its route), and r09 the
 reference mute of release 1.2 as a functional ECO on r08's final database,
-through a complete sign-off run of ``signoff/regen_mute.toml``.
+through a complete sign-off run of ``signoff/regen_mute.toml``. r11 is a
+clean run of the reference mute ECO with the proved patch, stopped by a
+router crash in the ECO's detailed route, and r11t the same ECO in the
+working checkout (sign-off's slack check only, DRC the router's count).
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -48,4 +51,6 @@ r07d   6           ECO          +0.256    0         +0.008   \-        0      \-
 r08    6           final        +0.120    0         +0.026   0         0      914,857       r07_clock_balance.rst
 r09t   6           ECO trial    \-        \-        \-       \-        8      \-            r09_reference_mute.rst
 r09    6           ECO (mute)   +0.021    0         +0.024   \-        0      919,567       r09_reference_mute.rst
+r11    6           ECO route    \-        \-        \-       \-        \-     \-            r11_proved_patch.rst
+r11t   6           ECO (mute)   -1.992    n/a       +0.020   \-        0      \-            r11_proved_patch.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

@@ -31,20 +31,21 @@ section 3.10) as a functional ECO on release 1.1's final database, and is
 **not signed off and not yet declared**. Its sources are patches in
 `eco/mute`, and `signoff/regen_mute.toml` signs it off with the locked
 limits. The patched bench passes with 100% of lines, 99.5% of branches and
-29 of 30 and 18 of 20 mutants caught. The ECO on r08's database (run r09,
-record in [runs/r09_reference_mute.rst](runs/r09_reference_mute.rst))
-moved no routed cell and passed timing, DRC and LVS in its sign-off run,
-but two faults of the patch script (combinational loops from
-resubstitution, and a port net taken as a copy of its register) failed the
-netlist simulation and equivalence. Both are fixed. Run r10 repeated the
-ECO with the fixes and showed a third fault: the random-pattern signatures
-that match the two netlists miss changes that show only when the ten-bit
-register address decodes `REF_MUTE`, so the ECO netlist's register read
-path differs from the resynthesized netlist in 8 registers. The ECO also
-routes again 997 nets where the goal is 541 (1% of the nets). Both stand
-in `signoff/pending` with the other items of r09. No clean run of
-`make mute-signoff` has been made, so release 1.2 has no released
-database, hand-off views or release verdict.
+29 of 30 and 18 of 20 mutants caught. The ECO script now proves its patch
+against the resynthesized netlist with ABC before the patch is used (plan
+section 9), which mended the register read path that runs r09 and r10 got
+wrong. On the ECO netlist of run r11t (record in
+[runs/r11_proved_patch.rst](runs/r11_proved_patch.rst)) the sign-off
+checks `structure`, `equiv` and `gatesim` pass. The proved patch adds 502
+cells and removes 225 and moves none. r11t's routed result misses setup by
+1.992 ns at `u_loop.mute_count` in sign-off's slack check, because the
+repair sessions saw the patch's unrouted nets without wire; that is fixed
+and not yet routed. Sign-off counts 2,105 nets routed again where the goal
+is 541 (1% of the nets), which stands in `signoff/pending`. The clean run r11 rebuilt
+release 1.1 identically to r08 and wrote the same patch, then stopped in a
+router crash that the ECO route now avoids. No run of release 1.2 has
+reached a complete sign-off, so it has no released database, hand-off
+views or release verdict.
 
 Release 1.1 is declared at commit `7487097` and is **signed off**.
 `make signoff` from a fresh clone (run r08, record in
@@ -96,10 +97,11 @@ commit.
 
 The targets of the specification are listed below against the measured
 results of each release, each with the run that gave it. Release 1.2's
-figures come from run r09, the reference mute ECO on release 1.1's
-database, which is not signed off (see Status).
+figures come from runs r09 and r11t, the reference mute ECO on release
+1.1's database, which is not signed off (see Status). r11t ran only some
+sign-off checks (record in runs/).
 
-| Target | Limit | Release 1.1 | Run | Release 1.2 (r09) |
+| Target | Limit | Release 1.1 | Run | Release 1.2 (r09, r11t) |
 |---|---|---|---|---|
 | Egress (bench_egress_msps) | at least 99.5 MS/s | 100 | r08 sign-off, workload run | 100 |
 | Bench, coverage | every run, 90% lines and branches | 18 of 18 items, 100% lines, 99.4% branches | r08 sign-off | 18 of 18, 100% lines, 99.5% branches |
@@ -107,25 +109,26 @@ database, which is not signed off (see Status).
 | Placed cells | about 32,000 | 54,761 at 8 pairs; 55,500 at 6 pairs, final | r01, r08 | 55,743 |
 | Starting utilization of the L core | 52% | 51.9% (cells and macros over the L core at the floorplan) | r08 (`check-utilization`) | unchanged floorplan, 51.9% |
 | Placed setup slack, slow corner | at least -0.42 ns | +0.089 ns | r08 (`check-placed`) | not placed again |
-| Setup slack, every mode, slow corner | at least 0 ns | +0.120 ns | r08 sign-off | +0.021 ns |
-| Hold slack, every mode and corner | at least 0 ns | +0.026 ns (shift, fast corner, output `ref_q[13]`) | r08 sign-off | +0.024 ns (the same output) |
+| Setup slack, every mode, slow corner | at least 0 ns | +0.120 ns | r08 sign-off | +0.021 ns (r09); -1.992 ns (r11t, `u_loop.mute_count`) |
+| Hold slack, every mode and corner | at least 0 ns | +0.026 ns (shift, fast corner, output `ref_q[13]`) | r08 sign-off | +0.024 ns (r09), +0.020 ns (r11t), the same output |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM input 0.200 ns against 0.595 ns | r08 sign-off | met |
 | Skew per domain, every mode and corner | at most 0.6 ns | 0.560 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 0.552 ns |
 | cfg to core sinks under scan_clk in shift | at most 0.6 ns | 0.486 ns (slow corner) | r08 (`check-clocks`) | 0.506 ns |
 | Insertion delay from the block pin, every mode | at most 2.7 ns | 2.424 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 2.429 ns |
 | Static IR drop per rail | at most 3% | 0.065% VDD, 0.069% VSS, supplies ideal at the TopMetal1 pins | r08 sign-off `ir` | not measured (no netlist activity) |
 | DRC and LVS with the kit's decks | no violation | pass, pass | r08 sign-off | pass, pass |
-| Netlist simulation and equivalence | every run, proved | pass | r08 sign-off | fail (patch loops, fixed for r10) |
+| Netlist simulation and equivalence | every run, proved | pass | r08 sign-off | pass on r11t after global route (`structure`, `equiv`, `gatesim`) |
 | Die area (goal) | 3,168,000 to 3,233,000 um2 | 3,200,602 um2 | r08 sign-off | 3,200,602 um2 |
 | TopMetal2 | unused; TM2.bR spacing | no shape | r08 (`check-topmetal2`) | no shape |
 | Cells moved by the ECO (goal) | 0 | \- | \- | 0 |
-| Nets routed again by the ECO (goal) | under 1% (541) | \- | \- | 997 (pending) |
+| Nets routed again by the ECO (goal) | under 1% (541) | \- | \- | 997 (r09), 2,105 (r11t), pending |
 
 ## Use
 
 The tools that the project needs are installed on the build machine:
 `signoff` (the sign-off command, which is the project's sign-off; only its
-SIGNOFF PASS is signed off), Yosys with its built-in `read_slang`, OpenROAD
+SIGNOFF PASS is signed off), Yosys with its built-in `read_slang` and its ABC
+(`yosys-abc`, which the ECO patch script runs), OpenROAD
 and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog,
 KLayout, the IHP SG13G2 kit (`$PDK_ROOT/ihp-sg13g2`), GNU make and Python 3.
 

@@ -165,13 +165,29 @@ cells bring about 500 new nets, 271 routed nets take new loads, and the 225 remo
 change the nets that fed them. Meeting the goal would need a patch of
 about half the size, so the item stays open with its cause.
 
-6 Not run
+6 The repair with estimated nets (r12p)
+======================================
+
+r12p repeated r11t's patch and repair sessions and its placement, with
+the scripts of ``a9cb0db``, as far as the global route. The func session
+read -1.744 ns of setup before repair and +0.298 ns after it, and capture
+read -0.281 ns and +0.309 ns, all on the placement estimate of the new
+nets. Capture first stopped (``ODB-0372``, an attempt to disconnect a pin
+of a net held for func), because the func paths were held for the whole
+session. They are now free during setup repair and held for hold repair
+only. Shift needed no repair (hold +0.014 ns at the fast corner on the
+estimate). The placement then counted 555 new or resized cells and 987
+changed nets, and 425 kept nets crossing a new cell, 1,412 nets to route
+again in detail. The design was not routed, so these figures are
+not sign-off's.
+
+7 Not run
 =========
 
 r11 produced no final database, so its sign-off run failed on missing
 files, and ``make mute-handoff`` and the release run had nothing to read.
 On r11t, the complete sign-off run, the own checks (``shift-sim``,
 ``check-clocks``, ``occ-sim-netlist``, ``fourstate-netlist``, utilization
-and TopMetal2), DRC and LVS, power and drop were not run, and the ECO was
-not repeated with the repair's estimate. Release 1.2 has no clean run
+and TopMetal2), DRC and LVS, power and drop were not run. r12p was not
+routed. Release 1.2 has no clean run
 that reached sign-off.

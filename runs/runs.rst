@@ -32,6 +32,7 @@ through a complete sign-off run of ``signoff/regen_mute.toml``. r11 is a
 clean run of the reference mute ECO with the proved patch, stopped by a
 router crash in the ECO's detailed route, and r11t the same ECO in the
 working checkout (sign-off's slack check only, DRC the router's count).
+r12p repeats r11t's repair with the patch's nets estimated, to global route.
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -53,4 +54,5 @@ r09t   6           ECO trial    \-        \-        \-       \-        8      \-
 r09    6           ECO (mute)   +0.021    0         +0.024   \-        0      919,567       r09_reference_mute.rst
 r11    6           ECO route    \-        \-        \-       \-        \-     \-            r11_proved_patch.rst
 r11t   6           ECO (mute)   -1.992    n/a       +0.020   \-        0      \-            r11_proved_patch.rst
+r12p   6           ECO global   \-        \-        \-       \-        \-     \-            r11_proved_patch.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

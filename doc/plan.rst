@@ -558,7 +558,15 @@ gate and stops at every net whose function, or its inverse, the routed
 netlist already has with the same sources. Before a gate is copied it tries
 one gate on two nets that are already available, and a changed data pin
 first tries one gate on its routed net and one new net, because synthesis
-builds the logic around a change differently from the first run.
+builds the logic around a change differently from the first run. The new
+net is sought in the pin's fan-in and, for an XOR, across the netlist among
+nets of the same sources, and the gate is taken unless the new gates that
+it needs, each counted once, outnumber those of a copy. The gate keeps the
+routed fan-in in place, so the patched RTL gives each change to a routed
+register a net of its own (``keep``), such as the read data change and
+``head_muted``. With these, 40 of the 41 changed data pins take one gate,
+and 9 routed cells are removed where the copy of the whole read path had
+removed 225.
 Synthesis buffers are not copied. Routed gates that then drive nothing are
 removed. Only buffered copies of one routed net are offered to the
 placement as equivalents.

@@ -220,7 +220,14 @@ converter that stops returning residuals. Each such open-loop fetch puts
 its pair one sample ahead of its residuals until the next start, so
 ``TIMEOUT`` must exceed the longest pause of ``ref_ready`` in use (a pause
 of 20 us with the reset value of 1000 cycles gives two open-loop
-fetches). A residual that is lost although
+fetches). Note that this holds while the converter is stopped or paced. A
+pair that is one sample ahead holds each grant until the other pairs have
+fetched, so its next residual waits at the head of the residual FIFO and
+holds back the others. The loop then accepts six residuals in about 13
+cycles, and a converter that runs at full rate fills the residual FIFO.
+The residuals lost there bring the pair back in step and leave other
+pairs one sample short, and egress stays near 55 MS/s until the next
+start. This is a known weakness of the design. A residual that is lost although
 the converter goes on (a protocol error, since one residual must follow
 every consumed sample) leaves its pair one sample short until the next
 start. After such a loss the residual FIFO can fill, and a residual that

@@ -625,11 +625,31 @@ Not tested: a fetch and an acceptance of one pair in one cycle, a ring held
 at 63 symbols or run empty while a pair is muted, and the exact S0 edge of
 a write in free traffic (only a window is checked there). With the
 converter running freely after an open-loop fetch, a later stop released
-22 samples of pair 0 where specification 3.6 leads to 25, on the release
-1.1 RTL as on the patched one. The ``mute_open_loop`` test therefore stops
-the converter after each residual, where the RTL follows the specification
-exactly. The difference lies in the open-loop rule of section 3.6, not in
-the mute, and is not yet explained.
+22 samples in egress order, 4 of them of pair 0, where the open-loop rule
+of specification 3.6 leads to 25 and 5. The result is the same on the
+release 1.1 RTL and on the patched one, and the RTL keeps the rules of
+section 3.6. A pair one sample ahead holds each grant until the five other
+pairs have fetched, so its next residual waits at the head of the residual
+FIFO and holds back those of the other pairs. The loop then takes six
+residuals in 13 core cycles (55 MS/s) while the converter drains the
+samples stored during the stop at 100 MS/s. The residual FIFO fills and
+three residuals are lost (residual 23 of pairs 4 and 5 and residual 24 of
+pair 0), which puts pair 0 back in step and leaves pairs 4 and 5 one sample
+short. The sentence of section 3.6 that an open-loop fetch keeps its pair
+one sample ahead until the next start therefore holds only while the
+converter is stopped or paced. Egress stayed near 55 MS/s until the end of
+each such run (1,200 samples at most), against 100 MS/s without the
+open-loop fetch. This is a weakness of release 1.1 that release 1.2 keeps,
+and it is not mended by this ECO. The ``mute_open_loop`` test stops the
+converter after each residual, where neither effect occurs.
+
+These figures come from a directed simulation outside the bench (release
+1.1 RTL, Verilator, ``RES_LATENCY`` 2, ``TIMEOUT`` 300 for the first stop,
+stops after 180 to 1,200 samples, five seeds), which is not in the
+repository. The same state holds two residuals of one pair next to each
+other in the residual FIFO without a protocol error, which is the
+condition that mutant 91 of section 7 needs. No test for it was added,
+because the specification does not yet state the stream in that state.
 
 The bench also runs on the netlists in the sign-off run of the ECO
 database. On r09 the final netlist failed every run (``ID`` read as

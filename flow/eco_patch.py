@@ -865,6 +865,33 @@ def derive(arguments, library, old, new):
         cost_memo[bit] = min(result, 10 ** 6)
         return cost_memo[bit]
 
+    # Gates that a copy of a net would need, each counted once
+    def distinct_cost(bit):
+        seen = set()
+        stack = [bit]
+        gates = 0
+        while stack:
+            current = stack.pop()
+            if current in seen or isinstance(current, str):
+                continue
+            seen.add(current)
+            if current in memo:
+                continue
+            signature = new_value[current]
+            if signature in (0, MASK) or signature in by_value:
+                continue
+            if (~signature & MASK) in by_value:
+                gates += 1
+                continue
+            driver = new.driver.get(current)
+            if driver is None or new.is_state(driver[0]):
+                continue
+            kind, pins = new.cells[driver[0]]
+            if not BUFFERS.match(kind):
+                gates += 1
+            stack.extend(b for p, b in pins.items() if netlist_direction(kind, p) == "input")
+        return gates
+
     def cone(bit, limit=4000):
         seen = []
         stack = [bit]
@@ -893,6 +920,15 @@ def derive(arguments, library, old, new):
         ("sg13g2_nand2b_1", "A_N", "B", "Y", lambda a, b: (a | ~b) & MASK),
     ]
 
+    new_by_value = {}
+    new_port_bits = {bit for direction, bit in new.ports.values()}
+    for bit, signature in new_value.items():
+        if isinstance(bit, str) or bit not in new.driver or bit in new_port_bits:
+            continue
+        if new.is_state(new.driver[bit][0]):
+            continue
+        new_by_value.setdefault(signature, []).append(bit)
+
     def data_patch(name, pin):
         """A gate on the routed data net and one new net, or None."""
         new_bit = new_registers[name][1][pin]
@@ -900,14 +936,25 @@ def derive(arguments, library, old, new):
         target = new_value[new_bit]
         routed = old_value[old_bit]
         best = None
+        # Synthesis can leave a kept net without loads and build its
+        # function again inside the cone, so the exact difference is also
+        # looked up across the netlist, among nets of the same sources.
+        outside = ~new_support.get(new_bit, 0)
+        for bit in new_by_value.get(routed ^ target, []):
+            if new_support.get(bit, 0) & outside == 0:
+                candidate = (1 + distinct_cost(bit), bit, "sg13g2_xor2_1", "A", "B", "X")
+                if best is None or candidate[0] < best[0]:
+                    best = candidate
         for bit in cone(new_bit):
             signature = new_value[bit]
             for cell, routed_pin, new_pin, out_pin, function in patch_gates:
                 if function(routed, signature) == target:
-                    candidate = (1 + cost(bit), bit, cell, routed_pin, new_pin, out_pin)
+                    candidate = (1 + distinct_cost(bit), bit, cell, routed_pin, new_pin, out_pin)
                     if best is None or candidate[0] < best[0]:
                         best = candidate
-        if best is None or best[0] >= cost(new_bit):
+        # The patch keeps the routed cone, so it is taken unless its own new
+        # gates outnumber those of a copy.
+        if best is None or best[0] > distinct_cost(new_bit):
             return None
         return best
 

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/regen.sv b/rtl/regen.sv
---- a/rtl/regen.sv	2026-12-26 03:35:22.621477455 +0000
-+++ b/rtl/regen.sv	2026-12-26 03:35:22.818743408 +0000
+--- a/rtl/regen.sv	2026-12-26 14:38:00.901135627 +0000
++++ b/rtl/regen.sv	2026-12-26 14:38:00.908579388 +0000
 @@ -154,6 +154,7 @@
    logic [5:0]                 ring_delay;
    logic [17:0]                lock_thresh;
@@ -108,8 +108,8 @@ diff -ruN a/rtl/regen.sv b/rtl/regen.sv
      .residual_pair   (residual_pair),
      .update_write    (update_write),
 diff -ruN a/rtl/regen_filter.sv b/rtl/regen_filter.sv
---- a/rtl/regen_filter.sv	2026-12-26 03:35:22.621723827 +0000
-+++ b/rtl/regen_filter.sv	2026-12-26 03:35:22.630114353 +0000
+--- a/rtl/regen_filter.sv	2026-12-26 14:38:00.901571204 +0000
++++ b/rtl/regen_filter.sv	2026-12-26 14:38:00.907461702 +0000
 @@ -7,6 +7,7 @@
    input  logic              rst_n,
    input  logic [11:0][11:0] taps,
@@ -130,8 +130,8 @@ diff -ruN a/rtl/regen_filter.sv b/rtl/regen_filter.sv
    end
  
 diff -ruN a/rtl/regen_loop.sv b/rtl/regen_loop.sv
---- a/rtl/regen_loop.sv	2026-12-26 03:35:22.622051252 +0000
-+++ b/rtl/regen_loop.sv	2026-12-26 03:35:22.818186714 +0000
+--- a/rtl/regen_loop.sv	2026-12-26 14:38:00.901684807 +0000
++++ b/rtl/regen_loop.sv	2026-12-26 14:38:00.907950809 +0000
 @@ -13,6 +13,7 @@
    input  logic [3:0]                 kp,
    input  logic [3:0]                 ki,
@@ -153,7 +153,7 @@ diff -ruN a/rtl/regen_loop.sv b/rtl/regen_loop.sv
    logic [2:0]                  head_pair;
    logic                        head_ready;
 +  logic [NUM_PAIRS-1:0][4:0]   mute_count;
-+  logic                        head_muted;
++  (* keep *) logic             head_muted;
  
    logic                        valid1;
    logic [2:0]                  pair1;
@@ -208,8 +208,8 @@ diff -ruN a/rtl/regen_loop.sv b/rtl/regen_loop.sv
        residual_q1 <= fifo_data[17:2];
        sign_i1     <= fifo_data[1];
 diff -ruN a/rtl/regen_regs.sv b/rtl/regen_regs.sv
---- a/rtl/regen_regs.sv	2026-12-26 03:35:22.622290150 +0000
-+++ b/rtl/regen_regs.sv	2026-12-26 03:35:22.819290014 +0000
+--- a/rtl/regen_regs.sv	2026-12-26 14:38:00.901904960 +0000
++++ b/rtl/regen_regs.sv	2026-12-26 14:38:00.908075403 +0000
 @@ -2,7 +2,9 @@
  //  regen_regs.sv : AXI4-Lite slave and register file
  // ============================================================================
@@ -237,16 +237,15 @@ diff -ruN a/rtl/regen_regs.sv b/rtl/regen_regs.sv
    localparam logic [9:0] ADDR_COEF_ROW    = 10'h010;
    localparam logic [9:0] ADDR_COEF_WDATA0 = 10'h011;
    localparam logic [9:0] ADDR_COEF_WDATA1 = 10'h012;
-@@ -91,7 +95,7 @@
-   localparam logic [9:0] ADDR_OCCUPANCY   = 10'h020;
+@@ -92,6 +96,7 @@
    localparam logic [9:0] ADDR_RATE        = 10'h028;
  
--  localparam logic [31:0] ID_VALUE = 32'h5247_4E31;
-+  localparam logic [31:0] ID_VALUE = 32'h5247_4E32;
+   localparam logic [31:0] ID_VALUE = 32'h5247_4E31;
++  localparam logic [31:0] ID_RELEASE = 32'h5247_4E32;
  
    localparam logic [1:0] RESP_OKAY   = 2'b00;
    localparam logic [1:0] RESP_SLVERR = 2'b10;
-@@ -129,6 +133,7 @@
+@@ -129,6 +134,7 @@
    logic [5:0]     ring_delay_q;
    logic [17:0]    lock_thresh_q;
    logic [15:0]    timeout_q;
@@ -254,7 +253,7 @@ diff -ruN a/rtl/regen_regs.sv b/rtl/regen_regs.sv
    logic [8:0]     coef_row_q;
    logic [143:0]   coef_wdata_q;
  
-@@ -208,6 +213,7 @@
+@@ -208,6 +214,7 @@
        ADDR_RING_DELAY,
        ADDR_LOCK_THRESH,
        ADDR_TIMEOUT,
@@ -262,7 +261,7 @@ diff -ruN a/rtl/regen_regs.sv b/rtl/regen_regs.sv
        ADDR_COEF_ROW,
        ADDR_COEF_WDATA0,
        ADDR_COEF_WDATA1,
-@@ -326,6 +332,7 @@
+@@ -326,6 +333,7 @@
        ring_delay_q  <= 6'd32;
        lock_thresh_q <= 18'd1024;
        timeout_q     <= 16'd1000;
@@ -270,7 +269,7 @@ diff -ruN a/rtl/regen_regs.sv b/rtl/regen_regs.sv
        coef_row_q    <= 9'd0;
        coef_wdata_q  <= 144'd0;
      end else if (write_exec) begin
-@@ -340,6 +347,7 @@
+@@ -340,6 +348,7 @@
          ADDR_RING_DELAY:  ring_delay_q           <= (ring_delay_q & ~write_mask[5:0]) | write_value[5:0];
          ADDR_LOCK_THRESH: lock_thresh_q          <= (lock_thresh_q & ~write_mask[17:0]) | write_value[17:0];
          ADDR_TIMEOUT:     timeout_q              <= (timeout_q & ~write_mask[15:0]) | write_value[15:0];
@@ -278,7 +277,7 @@ diff -ruN a/rtl/regen_regs.sv b/rtl/regen_regs.sv
          ADDR_COEF_ROW:    coef_row_q             <= (coef_row_q & ~write_mask[8:0]) | write_value[8:0];
          ADDR_COEF_WDATA0: coef_wdata_q[31:0]     <= (coef_wdata_q[31:0] & ~write_mask) | write_value;
          ADDR_COEF_WDATA1: coef_wdata_q[63:32]    <= (coef_wdata_q[63:32] & ~write_mask) | write_value;
-@@ -361,6 +369,7 @@
+@@ -361,6 +370,7 @@
    assign ring_delay     = ring_delay_q;
    assign lock_thresh    = lock_thresh_q;
    assign timeout        = timeout_q;
@@ -286,17 +285,44 @@ diff -ruN a/rtl/regen_regs.sv b/rtl/regen_regs.sv
    assign coef_row       = coef_row_q;
    assign coef_wdata     = coef_wdata_q;
  
-@@ -443,6 +452,7 @@
-       ADDR_RING_DELAY:  read_value = {26'd0, ring_delay_q};
-       ADDR_LOCK_THRESH: read_value = {14'd0, lock_thresh_q};
-       ADDR_TIMEOUT:     read_value = {16'd0, timeout_q};
-+      ADDR_REF_MUTE:    read_value = 32'(ref_mute_q);
-       ADDR_COEF_ROW:    read_value = {23'd0, coef_row_q};
-       ADDR_COEF_WDATA0: read_value = coef_wdata_q[31:0];
-       ADDR_COEF_WDATA1: read_value = coef_wdata_q[63:32];
+@@ -471,6 +481,23 @@
+   // Read response
+   // --------------------------------------------------------------------------
+ 
++  // Release 1.2 read changes stand apart from the release 1.1 read mux, so
++  // that each changed read data bit differs from its routed one by one gate.
++  (* keep *) logic                 ref_mute_read;
++  (* keep *) logic [NUM_PAIRS-1:0] read_change;
++
++  assign ref_mute_read = r_load & read_exec & (ar_addr_q == ADDR_REF_MUTE);
++
++  always_comb begin
++    read_change = '0;
++    if (r_load & read_exec & (ar_addr_q == ADDR_ID)) begin
++      read_change = NUM_PAIRS'(ID_VALUE ^ ID_RELEASE);
++    end
++    if (ref_mute_read) begin
++      read_change = ref_mute_q;
++    end
++  end
++
+   // s_axi_rready is the load enable of the R register.
+   assign r_load = s_axi_rready | ~rvalid_q;
+ 
+@@ -482,8 +509,8 @@
+     end else if (r_load) begin
+       rvalid_q <= read_exec;
+       if (read_exec) begin
+-        rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+-        rdata_q <= read_value;
++        rresp_q <= (read_mapped | ref_mute_read) ? RESP_OKAY : RESP_SLVERR;
++        rdata_q <= read_value ^ 32'(read_change);
+       end
+     end
+   end
 diff -ruN a/rtl/regen_sched.sv b/rtl/regen_sched.sv
---- a/rtl/regen_sched.sv	2026-12-26 03:35:22.622390959 +0000
-+++ b/rtl/regen_sched.sv	2026-12-26 03:35:22.630817913 +0000
+--- a/rtl/regen_sched.sv	2026-12-26 14:38:00.902113612 +0000
++++ b/rtl/regen_sched.sv	2026-12-26 14:38:00.908248477 +0000
 @@ -11,6 +11,7 @@
    input  logic                      run,
    input  logic [3:0]                res_latency,

@@ -643,10 +643,23 @@ open-loop fetch. This is a weakness of release 1.1 that release 1.2 keeps,
 and it is not mended by this ECO. The ``mute_open_loop`` test stops the
 converter after each residual, where neither effect occurs.
 
-These figures come from a directed simulation outside the bench (release
+These figures come from directed simulations outside the bench (release
 1.1 RTL, Verilator, ``RES_LATENCY`` 2, ``TIMEOUT`` 300 for the first stop,
-stops after 180 to 1,200 samples, five seeds), which is not in the
-repository. The same state holds two residuals of one pair next to each
+stops after 180 to 1,200 samples, five seeds). ``make probe-open-loop``
+repeats two of them and two control runs without the open-loop fetch from
+the bench and the diff in ``tb/probes``, outside CI and sign-off. It fails
+on this weakness and is kept as a listed miss. Its runs gave these figures.
+
+=================  ========  ======  ======  ======  =====  ==========
+Run                Released  Spec    Pair 0  Spec    Lost   Egress
+=================  ========  ======  ======  ======  =====  ==========
+free, seed 1       22        25      4       5       3      55.3 MS/s
+free, seed 2       22        25      4       5       3      55.1 MS/s
+control, seed 1    24        24      4       4       0      100.0 MS/s
+control, seed 2    24        24      4       4       0      100.0 MS/s
+=================  ========  ======  ======  ======  =====  ==========
+
+The same state holds two residuals of one pair next to each
 other in the residual FIFO without a protocol error, which is the
 condition that mutant 91 of section 7 needs. No test for it was added,
 because the specification does not yet state the stream in that state.

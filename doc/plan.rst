@@ -602,7 +602,9 @@ patch took over the limit hands only its new loads to a buffer.
 The ECO stage of section 8 then completes the change with release 1.1's
 final database as its base. Its repair sessions repair only what misses a
 limit, and its route keeps the wire of every net that the change does not
-touch. The repair reads the extracted layout, in which the patch's nets
+touch. A routed cell that the repair upsized and that no longer fits where
+it stood takes its old master back at its old place, so that no routed
+cell moves, and the new cells are legalized around it. The repair reads the extracted layout, in which the patch's nets
 have no wire yet, so those nets take their placement estimate instead.
 With hundreds of new cells, a kept wire is routed again only where it
 runs on Metal1 over a new or moved cell or on Metal2 within 0.3 um of one of

@@ -33,6 +33,11 @@ clean run of the reference mute ECO with the proved patch, stopped by a
 router crash in the ECO's detailed route, and r11t the same ECO in the
 working checkout (sign-off's slack check only, DRC the router's count).
 r12p repeats r11t's repair with the patch's nets estimated, to global route.
+r13 and r14 are clean runs of the reference mute ECO through a complete
+sign-off run, r13 with r11t's patch and r14 with the ECO-friendly patch,
+r13p that patch in the working checkout as far as the ECO placement, and
+r14k r14's repaired database placed again with the routed cells kept in
+place (sign-off's ``frozen``, ``slack`` and ``goals`` only).
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -55,4 +60,7 @@ r09    6           ECO (mute)   +0.021    0         +0.024   \-        0      91
 r11    6           ECO route    \-        \-        \-       \-        \-     \-            r11_proved_patch.rst
 r11t   6           ECO (mute)   -1.992    n/a       +0.020   \-        0      \-            r11_proved_patch.rst
 r12p   6           ECO global   \-        \-        \-       \-        \-     \-            r11_proved_patch.rst
+r13    6           ECO (mute)   -0.135    -0.234    +0.019   \-        0      920,360       r13_clean_mute_runs.rst
+r13p   6           ECO place    \-        \-        \-       \-        \-     \-            r13_clean_mute_runs.rst
+r14    6           ECO (mute)   -0.362    -0.747    +0.018   \-        0      921,011       r13_clean_mute_runs.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

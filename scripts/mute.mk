@@ -100,7 +100,7 @@ mute-patch:
 	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_capture
 	ECO_MODE=shift ECO_INPUT=$(MUTE_OBJECTS)/eco_capture.odb ECO_OUTPUT=$(MUTE_OBJECTS)/eco_shift.odb \
 	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
-	ECO_INPUT=$(MUTE_OBJECTS)/eco_shift.odb ECO_CROSSING=pins \
+	ECO_INPUT=$(MUTE_OBJECTS)/eco_shift.odb ECO_CROSSING=pins ECO_KEEP_PLACEMENT=1 \
 	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_place
 
 # The route, fill and finish are the ECO stage's own, with release 1.1's

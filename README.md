@@ -31,21 +31,32 @@ section 3.10) as a functional ECO on release 1.1's final database, and is
 **not signed off and not yet declared**. Its sources are patches in
 `eco/mute`, and `signoff/regen_mute.toml` signs it off with the locked
 limits. The patched bench passes with 100% of lines, 99.5% of branches and
-29 of 30 and 18 of 20 mutants caught. The ECO script now proves its patch
-against the resynthesized netlist with ABC before the patch is used (plan
-section 9), which mended the register read path that runs r09 and r10 got
-wrong. On the ECO netlist of run r11t (record in
-[runs/r11_proved_patch.rst](runs/r11_proved_patch.rst)) the sign-off
-checks `structure`, `equiv` and `gatesim` pass. The proved patch adds 502
-cells and removes 225 and moves none. r11t's routed result misses setup by
-1.992 ns at `u_loop.mute_count` in sign-off's slack check, because the
-repair sessions saw the patch's unrouted nets without wire; that is fixed
-and not yet routed. Sign-off counts 2,105 nets routed again where the goal
-is 541 (1% of the nets), which stands in `signoff/pending`. The clean run r11 rebuilt
-release 1.1 identically to r08 and wrote the same patch, then stopped in a
-router crash that the ECO route now avoids. No run of release 1.2 has
-reached a complete sign-off, so it has no released database, hand-off
-views or release verdict.
+29 of 30 and 18 of 20 mutants caught. The ECO script proves its patch
+against the resynthesized netlist with ABC before the patch is used, and
+the patched RTL keeps each change to a routed register on a net of its own,
+so that 40 of the 41 changed data pins take one gate (plan section 9).
+
+The clean run r14 (commit `f57a29e`, record in
+[runs/r13_clean_mute_runs.rst](runs/r13_clean_mute_runs.rst)) rebuilt
+release 1.1 identically to r08, added 373 cells, removed 9 and routed
+without violations. Its sign-off run passed 28 checks, among them bench,
+gate simulation, equivalence, crossings, clocks, DRC, LVS, power and drop,
+and every own check passed. Its open items stand in `signoff/pending`:
+
+- setup misses by 0.362 ns at `u_loop.mute_count`, because the repair
+  before the route read the new nets at their placement estimate, and no
+  repair round on the routed ECO database has been run yet;
+- 9 routed cells that the repair upsized were moved by the legalization
+  (`frozen` placement and `cells_moved`), which `flow/eco.tcl` now
+  prevents, not yet in a clean run;
+- 992 nets were routed again where the goal is 541 (1% of the nets). Three
+  patches missed the goal (997, 2,018 and 992), and the item stays open
+  with r14's figure.
+
+The open-loop weakness of specification section 3.6 (egress near 55 MS/s
+after an open-loop fetch with the converter at full rate) is in release
+1.1 and 1.2 alike. `make probe-open-loop` shows it and fails (verification
+section 8).
 
 Release 1.1 is declared at commit `7487097` and is **signed off**.
 `make signoff` from a fresh clone (run r08, record in
@@ -97,31 +108,31 @@ commit.
 
 The targets of the specification are listed below against the measured
 results of each release, each with the run that gave it. Release 1.2's
-figures come from runs r09 and r11t, the reference mute ECO on release
-1.1's database, which is not signed off (see Status). r11t ran only some
-sign-off checks (record in runs/).
+figures come from the clean run r14, the reference mute ECO on release
+1.1's database, with its complete sign-off run and own checks. It is not
+signed off (see Status).
 
-| Target | Limit | Release 1.1 | Run | Release 1.2 (r09, r11t) |
+| Target | Limit | Release 1.1 | Run | Release 1.2 (r14) |
 |---|---|---|---|---|
 | Egress (bench_egress_msps) | at least 99.5 MS/s | 100 | r08 sign-off, workload run | 100 |
 | Bench, coverage | every run, 90% lines and branches | 18 of 18 items, 100% lines, 99.4% branches | r08 sign-off | 18 of 18, 100% lines, 99.5% branches |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r08 sign-off | 29 of 30, 18 of 20 |
-| Placed cells | about 32,000 | 54,761 at 8 pairs; 55,500 at 6 pairs, final | r01, r08 | 55,743 |
+| Placed cells | about 32,000 | 54,761 at 8 pairs; 55,500 at 6 pairs, final | r01, r08 | 55,888 |
 | Starting utilization of the L core | 52% | 51.9% (cells and macros over the L core at the floorplan) | r08 (`check-utilization`) | unchanged floorplan, 51.9% |
 | Placed setup slack, slow corner | at least -0.42 ns | +0.089 ns | r08 (`check-placed`) | not placed again |
-| Setup slack, every mode, slow corner | at least 0 ns | +0.120 ns | r08 sign-off | +0.021 ns (r09); -1.992 ns (r11t, `u_loop.mute_count`) |
-| Hold slack, every mode and corner | at least 0 ns | +0.026 ns (shift, fast corner, output `ref_q[13]`) | r08 sign-off | +0.024 ns (r09), +0.020 ns (r11t), the same output |
+| Setup slack, every mode, slow corner | at least 0 ns | +0.120 ns | r08 sign-off | -0.362 ns (`u_loop.mute_count[13]`, func and capture), pending |
+| Hold slack, every mode and corner | at least 0 ns | +0.026 ns (shift, fast corner, output `ref_q[13]`) | r08 sign-off | +0.018 ns (func, fast corner, `ref_mute_core[3]`); `ref_q[13]` +0.024 ns |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM input 0.200 ns against 0.595 ns | r08 sign-off | met |
-| Skew per domain, every mode and corner | at most 0.6 ns | 0.560 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 0.552 ns |
-| cfg to core sinks under scan_clk in shift | at most 0.6 ns | 0.486 ns (slow corner) | r08 (`check-clocks`) | 0.506 ns |
-| Insertion delay from the block pin, every mode | at most 2.7 ns | 2.424 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 2.429 ns |
-| Static IR drop per rail | at most 3% | 0.065% VDD, 0.069% VSS, supplies ideal at the TopMetal1 pins | r08 sign-off `ir` | not measured (no netlist activity) |
+| Skew per domain, every mode and corner | at most 0.6 ns | 0.560 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 0.554 ns |
+| cfg to core sinks under scan_clk in shift | at most 0.6 ns | 0.486 ns (slow corner) | r08 (`check-clocks`) | 0.494 ns |
+| Insertion delay from the block pin, every mode | at most 2.7 ns | 2.424 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 2.431 ns |
+| Static IR drop per rail | at most 3% | 0.065% VDD, 0.069% VSS, supplies ideal at the TopMetal1 pins | r08 sign-off `ir` | 0.065% VDD, 0.069% VSS |
 | DRC and LVS with the kit's decks | no violation | pass, pass | r08 sign-off | pass, pass |
-| Netlist simulation and equivalence | every run, proved | pass | r08 sign-off | pass on r11t after global route (`structure`, `equiv`, `gatesim`) |
+| Netlist simulation and equivalence | every run, proved | pass | r08 sign-off | pass |
 | Die area (goal) | 3,168,000 to 3,233,000 um2 | 3,200,602 um2 | r08 sign-off | 3,200,602 um2 |
 | TopMetal2 | unused; TM2.bR spacing | no shape | r08 (`check-topmetal2`) | no shape |
-| Cells moved by the ECO (goal) | 0 | \- | \- | 0 |
-| Nets routed again by the ECO (goal) | under 1% (541) | \- | \- | 997 (r09), 2,105 (r11t), pending |
+| Cells moved by the ECO (goal) | 0 | \- | \- | 9, pending |
+| Nets routed again by the ECO (goal) | under 1% (541) | \- | \- | 992, pending |
 
 ## Use
 

@@ -142,6 +142,16 @@ change on an untouched net was 23.7 fF on ``u_res_fifo.storage[7][14]``
 (64.4 fF before) on r13 and 26.6 fF on ``res_i[7]`` (125.6 fF before) on
 r14, both from coupling to the new routes.
 
+``make mute-handoff`` built and read back every view on both databases.
+On r14 (``runs/r14_handoff.txt``) the Liberty views agree with flat timing
+within 1.3 ps, the SDC views give the database's setup and hold at the slow
+corner to 0.1 ps, and the chains equal those in ``handoff/mute``. These
+views are of a database that is not signed off.
+
+``signoff run --release`` on r14's database ended in ``SIGNOFF FAIL``
+with 29 checks passed and ``frozen``, ``slack`` and ``goals`` failed, since
+the release bars admit no open item (``runs/r14_release.txt``).
+
 5 Causes and fixes
 ==================
 

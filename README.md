@@ -41,7 +41,10 @@ The clean run r14 (commit `f57a29e`, record in
 release 1.1 identically to r08, added 373 cells, removed 9 and routed
 without violations. Its sign-off run passed 28 checks, among them bench,
 gate simulation, equivalence, crossings, clocks, DRC, LVS, power and drop,
-and every own check passed. Its open items stand in `signoff/pending`:
+and every own check passed. `make mute-handoff` built and read back every
+view ([runs/r14_handoff.txt](runs/r14_handoff.txt)), and `signoff run
+--release` gave SIGNOFF FAIL ([runs/r14_release.txt](runs/r14_release.txt)).
+Its open items stand in `signoff/pending`:
 
 - setup misses by 0.362 ns at `u_loop.mute_count`, because the repair
   before the route read the new nets at their placement estimate, and no

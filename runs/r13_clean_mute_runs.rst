@@ -26,13 +26,13 @@ r13p   working     the ECO-friendly patch (section 2), from synthesis to
                    the ECO placement, on r08's database
 r14    ``f57a29e`` clean run with the ECO-friendly patch
 r14k   working     r14's repaired database placed again with the routed
-                   cells kept in place (section 5), routed, and judged by
-                   ``--only frozen,slack,goals``
+                   cells kept in place (section 5) and routed, stopped in
+                   its first rescue round
 =====  ==========  =====================================================
 
-Both clean runs rebuilt release 1.1 with a final netlist identical to
-r08's (MD5 ``980ce5e4``), in 107 and 103 minutes with the two runs
-sharing the machine.
+Both clean runs rebuilt release 1.1 with a final DEF and netlist
+identical to r08's (MD5 ``806e31dd`` and ``980ce5e4``), in 107 and 103
+minutes with the two runs sharing the machine.
 
 2 The ECO-friendly patch
 ========================
@@ -173,7 +173,13 @@ checks accept. From
 this commit ``flow/eco.tcl`` gives such a cell its old master back at its
 old place when ``ECO_KEEP_PLACEMENT`` is set, which ``make mute-eco``
 does, and legalizes the new cells around it again. On r14k the 9 cells
-of r14 kept their place and their old master through the legalization.
+of r14 kept their place and their old master through the legalization,
+and 900 nets were routed again in detail. The first route left 81 kept
+nets without a wire and 9 violations (r14: 45 and 0), and the first rescue
+round stayed at 76 violations (53 shorts and 14 spacing errors on Metal2)
+through five iterations of about 10 minutes each. It was stopped as not
+converging, and its cause was not traced. The fix is therefore not yet
+shown on a routed database.
 
 Nets routed again. The goal is 541 (1% of 54,132 nets). Three attempts
 missed it: r09 (997, with a patch that the proof later showed wrong),
@@ -187,6 +193,7 @@ gates at the filter output. The item stays open with r14's figure.
 6 Not run
 =========
 
-r13p and r14k are working-checkout runs. r14k was judged only by
-``frozen``, ``slack`` and ``goals``. No run has repaired setup on the
+r13p and r14k are working-checkout runs, and neither reached a routed
+database. r13's release run was stopped, since r13 is not a release
+candidate. No run has repaired setup on the
 routed ECO database, so release 1.2 is neither signed off nor declared.

@@ -37,7 +37,7 @@ r13 and r14 are clean runs of the reference mute ECO through a complete
 sign-off run, r13 with r11t's patch and r14 with the ECO-friendly patch,
 r13p that patch in the working checkout as far as the ECO placement, and
 r14k r14's repaired database placed again with the routed cells kept in
-place (sign-off's ``frozen``, ``slack`` and ``goals`` only).
+place, stopped in the route's first rescue round at 76 violations.
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -63,4 +63,5 @@ r12p   6           ECO global   \-        \-        \-       \-        \-     \-
 r13    6           ECO (mute)   -0.135    -0.234    +0.019   \-        0      920,360       r13_clean_mute_runs.rst
 r13p   6           ECO place    \-        \-        \-       \-        \-     \-            r13_clean_mute_runs.rst
 r14    6           ECO (mute)   -0.362    -0.747    +0.018   \-        0      921,011       r13_clean_mute_runs.rst
+r14k   6           ECO route    \-        \-        \-       \-        76     \-            r13_clean_mute_runs.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

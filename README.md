@@ -50,8 +50,8 @@ Its open items stand in `signoff/pending`:
   before the route read the new nets at their placement estimate, and no
   repair round on the routed ECO database has been run yet;
 - 9 routed cells that the repair upsized were moved by the legalization
-  (`frozen` placement and `cells_moved`), which `flow/eco.tcl` now
-  prevents, not yet in a clean run;
+  (`frozen` placement and `cells_moved`). `flow/eco.tcl` now keeps them
+  in place, but the one route with that fix (r14k) did not converge;
 - 992 nets were routed again where the goal is 541 (1% of the nets). Three
   patches missed the goal (997, 2,018 and 992), and the item stays open
   with r14's figure.

@@ -602,16 +602,32 @@ patch took over the limit hands only its new loads to a buffer.
 The ECO stage of section 8 then completes the change with release 1.1's
 final database as its base. Its repair sessions repair only what misses a
 limit, and its route keeps the wire of every net that the change does not
-touch. A routed cell that the repair upsized and that no longer fits where
-it stood takes its old master back at its old place, so that no routed
-cell moves, and the new cells are legalized around it. The repair reads the extracted layout, in which the patch's nets
-have no wire yet, so those nets take their placement estimate instead.
+touch. A cell of release 1.1 that a repair resized is put back at its
+place. Where its new master does not fit there beside the other cells of
+release 1.1, it takes its old master back and is held, and setup is
+repaired again without it. The legalization then keeps every cell of
+release 1.1 locked and moves only new cells, so that no routed cell moves.
+Buffers of release 1.1 are never removed. The repair reads the extracted
+layout, in which the patch's nets have no wire yet, so those nets take
+their placement estimate instead.
 With hundreds of new cells, a kept wire is routed again only where it
 runs on Metal1 over a new or moved cell or on Metal2 within 0.3 um of one of
 its signal pins, since the router can route around a kept wire elsewhere. A
 kept net whose wire the detailed router has taken up around the new routes
 gets a global route of its own and is routed alone afterwards, with every
 other wire kept, in a session of its own for each round.
+
+The placement estimate of the new nets misses their routed delay (r14:
+setup +0.239 ns before the route and -0.362 ns after it), so a second pass
+of the same stage, the ``mute_post`` variant, repairs the routed result on
+its extracted wires and routes only what that repair changes, with the
+first pass's result as its base. The cells of release 1.1 are kept in
+place as in the first pass, while cells of the first pass may move. The
+first pass's route leaves guides only on the nets of its last round, so
+each net takes back its guides from the first pass's global route or from
+release 1.1, where it has the same terminals there. Buffering builds its
+trees from those guides and can stop at a net whose guides miss a load
+(RSZ-0074). Such a net is held and the repair starts again.
 
 ``signoff/regen_mute.toml`` signs the change off with the locked limits.
 It reads the patched copy's design and its synthesized netlist, and its

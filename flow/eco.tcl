@@ -43,10 +43,23 @@ global_route -start_incremental
 remove_fillers
 
 # Only new and resized cells may move. Cells that the flow fixed or made firm
-# stay as they were.
+# stay as they were. In a functional ECO, ECO_FROZEN names the frozen
+# release's database, and its cells stay where they are even when a repair
+# resized them, since the repair sessions gave them a new master only where
+# it fits there.
+set frozen_names [dict create]
+if {[info exists ::env(ECO_FROZEN)]} {
+  set frozen_db [odb::dbDatabase_create]
+  odb::read_db $frozen_db $::env(ECO_FROZEN)
+  foreach frozen_inst [[[$frozen_db getChip] getBlock] getInsts] {
+    dict set frozen_names [$frozen_inst getName] 1
+  }
+  odb::dbDatabase_destroy $frozen_db
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_insts [$inst getName]]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && (![dict exists $changed_insts [$inst getName]]
+                                                 || [dict exists $frozen_names [$inst getName]])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

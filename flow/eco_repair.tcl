@@ -101,6 +101,131 @@ puts "eco_repair: $port_buffers buffers at ports"
 
 eco_read_parasitics $folder
 
+# ------------------------------------------------------------------------------
+# Frozen cells
+# ------------------------------------------------------------------------------
+
+# A functional ECO keeps every cell of the frozen release where it stands.
+# A routed cell that a repair upsized could not always stay there (r14: 9
+# cells moved by the legalization up to 72 um, and giving them their old
+# master back at their old place after the legalization left a route that
+# did not converge, r14k). With ECO_FROZEN naming the frozen release's
+# database, each of its cells that a repair resized goes back to its place,
+# and one whose new master does not fit there beside the other cells of the
+# release gets its old master back and is held. Setup is then repaired
+# again without it. Buffers of the release are never removed.
+set frozen_cells [dict create]
+set frozen_held {}
+if {[info exists ::env(ECO_FROZEN)]} {
+  set frozen_db [odb::dbDatabase_create]
+  odb::read_db $frozen_db $::env(ECO_FROZEN)
+  foreach frozen_inst [[[$frozen_db getChip] getBlock] getInsts] {
+    if {[[$frozen_inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set inst [$block findInst [$frozen_inst getName]]
+    if {$inst ne "NULL"} {
+      dict set frozen_cells [$inst getName] [list $inst [[$frozen_inst getMaster] getName] \
+        [$frozen_inst getLocation] [$frozen_inst getOrient]]
+    }
+  }
+  odb::dbDatabase_destroy $frozen_db
+  puts "eco_repair: [dict size $frozen_cells] cells of [file tail $::env(ECO_FROZEN)] kept in place"
+}
+
+# Puts every resized or moved cell of the frozen release back at its place
+# and returns the names of those whose new master does not fit there.
+proc eco_keep_frozen {} {
+  set changed {}
+  dict for {name record} $::frozen_cells {
+    lassign $record inst master location orient
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+      lappend changed $name
+    }
+  }
+  if {[llength $changed] == 0} {
+    return {}
+  }
+
+  # rows and the spans that the release's cells take in them
+  set block [ord::get_db_block]
+  set row_ends [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_ends [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set spans [dict create]
+  dict for {name record} $::frozen_cells {
+    set width [[[lindex $record 0] getMaster] getWidth]
+    lassign [lindex $record 2] x y
+    dict lappend spans $y [list $x [expr {$x + $width}] $name]
+  }
+
+  set misfits {}
+  foreach name $changed {
+    lassign [dict get $::frozen_cells $name] inst master location orient
+    lassign $location x y
+    set right [expr {$x + [[$inst getMaster] getWidth]}]
+    set fits 0
+    foreach row_span [expr {[dict exists $row_ends $y] ? [dict get $row_ends $y] : {}}] {
+      if {[lindex $row_span 0] <= $x && $right <= [lindex $row_span 1]} {
+        set fits 1
+      }
+    }
+    foreach span [dict get $spans $y] {
+      lassign $span left_other right_other other
+      if {$other ne $name && $left_other < $right && $right_other > $x} {
+        set fits 0
+        break
+      }
+    }
+    if {!$fits} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend ::frozen_held $inst
+      }
+      lappend misfits $name
+    }
+    if {[$inst getOrient] ne $orient} {
+      $inst setOrient $orient
+    }
+    if {[$inst getLocation] ne $location} {
+      $inst setLocation $x $y
+    }
+  }
+  puts "eco_repair: [llength $changed] resized or moved cells of the release put back in place,\
+[llength $misfits] with their old master: $misfits"
+  return $misfits
+}
+
+# Buffering on a routed database builds its trees from the guides, and it
+# stops with RSZ-0074 at a net whose guides miss one of its loads (net8819
+# in the first repair of the mute ECO's routed result, with the guides of
+# release 1.1). Such a net is held and the repair starts again, at most
+# twenty times.
+proc eco_repair_timing {arguments} {
+  set held {}
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {repair_timing {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {RSZ-0074[^\n]* and net '([^']+)'} $output -> name] || [llength $held] >= 20
+        || $name in $held} {
+      error $message
+    }
+    set_dont_touch [get_nets $name]
+    lappend held $name
+    puts "eco_repair: net $name held after RSZ-0074, repair started again"
+  }
+  if {[llength $held] > 0} {
+    unset_dont_touch [get_nets $held]
+  }
+}
+
 proc eco_summary {step} {
   foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
@@ -177,12 +302,23 @@ set hold_slack [expr {min([sta::format_time [sta::worst_slack_scene [sta::find_s
 # their load limit after the route on r05.
 # The repairs run inside an incremental global route, which loads the
 # routed database's guides. Without it, the first resize crashed in the
-# global router's net callback (signal 11 in addDirtyNet, r07 eco-demo).
+# global router's net callback (signal 11 in addDirtyNet, r07 eco-demo, and
+# again on the mute ECO's routed result).
+# The result of an earlier ECO keeps guides only on the nets that its last
+# route round took, and the incremental route reads the congestion from the
+# guides of every net. The global router leaves a net with wires alone, so
+# ECO_GUIDES names the databases whose guides such a result takes back,
+# each net from the first one where it has the same terminals.
+if {[info exists ::env(ECO_GUIDES)]} {
+  set unguided [eco_copy_guides $::env(ECO_GUIDES)]
+  puts "eco_repair: [llength $unguided] nets left without guides"
+}
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 if {$limit_violations > 0} {
   repair_design -slew_margin 25 -cap_margin 25
+  eco_keep_frozen
 }
 
 # repair_design leaves an SRAM's read data over the macro's 64 fF limit where
@@ -247,14 +383,23 @@ if {$setup_slack < $setup_trigger} {
   if {$mode ne "func"} {
     unset_dont_touch [get_nets -quiet $critical_nets]
   }
-  repair_timing -setup -setup_margin 0.30
+  set setup_args [list -setup -setup_margin 0.30]
+  if {[dict size $frozen_cells] > 0} {
+    lappend setup_args -skip_buffer_removal
+  }
+  eco_repair_timing $setup_args
+  for {set round 1} {$round <= 3 && [llength [eco_keep_frozen]] > 0} {incr round} {
+    eco_repair_timing $setup_args
+  }
+  eco_keep_frozen
   eco_summary setup
   if {$mode ne "func"} {
     set_dont_touch [get_nets -quiet $critical_nets]
   }
 }
 if {$hold_slack < 0.0} {
-  repair_timing -hold -hold_margin 0.10 -setup_margin 0.20
+  eco_repair_timing [list -hold -hold_margin 0.10 -setup_margin 0.20]
+  eco_keep_frozen
   eco_summary hold
 }
 global_route -end_incremental
@@ -298,4 +443,8 @@ dict for {name net} $changed_nets {
 puts "eco_repair: [dict size $changed_nets] nets changed since the routed database"
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+eco_keep_frozen
+foreach inst $frozen_held {
+  $inst setDoNotTouch 0
+}
 write_db $::env(ECO_OUTPUT)

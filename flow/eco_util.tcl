@@ -184,6 +184,50 @@ proc eco_moved_insts {base_file} {
 }
 
 # ------------------------------------------------------------------------------
+# Guides of a routed ECO result
+# ------------------------------------------------------------------------------
+
+# Gives each signal net without guides the guides of the same net in the
+# first of the files where that net has guides and the same terminals.
+# Returns the nets that are left without guides.
+proc eco_copy_guides {files} {
+  set block  [ord::get_db_block]
+  set tech   [[ord::get_db] getTech]
+  set wanted [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set wanted [$net getName] $net
+    }
+  }
+  foreach file $files {
+    set source_db    [odb::dbDatabase_create]
+    odb::read_db $source_db $file
+    set source_block [[$source_db getChip] getBlock]
+    set copied 0
+    dict for {name net} $wanted {
+      set source_net [$source_block findNet $name]
+      if {$source_net eq "NULL" || [llength [$source_net getGuides]] == 0
+          || [eco_terminals $source_net] ne [eco_terminals $net]} {
+        continue
+      }
+      foreach guide [$source_net getGuides] {
+        set via_layer [$tech findLayer [[$guide getViaLayer] getName]]
+        set copy [odb::dbGuide_create $net [$tech findLayer [[$guide getLayer] getName]] \
+                    $via_layer [$guide getBox] [$guide isCongested]]
+        $copy setIsJumper [$guide isJumper]
+        $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+      }
+      dict unset wanted $name
+      incr copied
+    }
+    odb::dbDatabase_destroy $source_db
+    puts "eco_util.tcl: $copied nets take their guides from [file tail $file]"
+  }
+  return [dict values $wanted]
+}
+
+# ------------------------------------------------------------------------------
 # Nets for the incremental global route
 # ------------------------------------------------------------------------------
 

@@ -45,6 +45,7 @@ mute-bench: mute-copy
 MUTE_VARIANT  = mute
 MUTE_START   ?= $(FLOW_WORK)/results/ihp-sg13g2/regen/eco/6_final.odb
 MUTE_RESULT   = $(FLOW_WORK)/results/ihp-sg13g2/regen/$(MUTE_VARIANT)
+MUTE_FINAL    = $(FLOW_WORK)/results/ihp-sg13g2/regen/$(MUTE_VARIANT)_post
 MUTE_OBJECTS  = $(FLOW_WORK)/objects/ihp-sg13g2/regen/$(MUTE_VARIANT)
 MUTE_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/regen/$(MUTE_VARIANT)
 MUTE_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/regen/$(MUTE_VARIANT)
@@ -72,15 +73,16 @@ mute-eco:
 	test -f $(MUTE_START) || { echo "mute-eco: release 1.1's database $(MUTE_START) is missing, run make eco"; exit 1; }
 	$(MAKE) --no-print-directory mute-copy
 	digest=$$(cat $(MUTE_INPUTS) | sha256sum | cut -c1-64); \
-	if test -f $(MUTE_RESULT)/6_final.gds && test "$$(cat $(FLOW_WORK)/stamps/mute.sha256 2>/dev/null)" = "$$digest"; then \
+	if test -f $(MUTE_FINAL)/6_final.gds && test "$$(cat $(FLOW_WORK)/stamps/mute.sha256 2>/dev/null)" = "$$digest"; then \
 	  echo "mute-eco: inputs unchanged, kept"; \
 	else \
-	  rm -rf $(MUTE_RESULT) $(MUTE_OBJECTS) $(MUTE_REPORTS) $(MUTE_LOGS) $(FLOW_WORK)/stamps/mute.sha256; \
+	  rm -rf $(MUTE_RESULT) $(MUTE_OBJECTS) $(MUTE_REPORTS) $(MUTE_LOGS) $(FLOW_WORK)/stamps/mute.sha256 \
+	    $(MUTE_FINAL) $(MUTE_POST_OBJECTS) $(MUTE_POST_REPORTS) $(MUTE_POST_LOGS); \
 	  $(MAKE) --no-print-directory mute-build || exit 1; \
 	  mkdir -p $(FLOW_WORK)/stamps; echo $$digest > $(FLOW_WORK)/stamps/mute.sha256; \
 	fi
 
-mute-build: mute-synth mute-patch mute-route
+mute-build: mute-synth mute-patch mute-route mute-post
 
 mute-patch:
 	mkdir -p $(MUTE_RESULT) $(MUTE_OBJECTS) $(MUTE_REPORTS)
@@ -95,18 +97,54 @@ mute-patch:
 	  ECO_CHAINS_IN=$(FLOW_RESULT)/regen.chains ECO_CHAINS_OUT=$(MUTE_RESULT)/regen.chains \
 	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_patch
 	ECO_MODE=func ECO_INPUT=$(MUTE_OBJECTS)/eco_patch.odb ECO_OUTPUT=$(MUTE_OBJECTS)/eco_func.odb \
-	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_func
+	  ECO_FROZEN=$(MUTE_START) $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_func
 	ECO_MODE=capture ECO_INPUT=$(MUTE_OBJECTS)/eco_func.odb ECO_OUTPUT=$(MUTE_OBJECTS)/eco_capture.odb \
-	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_capture
+	  ECO_FROZEN=$(MUTE_START) $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_capture
 	ECO_MODE=shift ECO_INPUT=$(MUTE_OBJECTS)/eco_capture.odb ECO_OUTPUT=$(MUTE_OBJECTS)/eco_shift.odb \
-	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
+	  ECO_FROZEN=$(MUTE_START) $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
 	ECO_INPUT=$(MUTE_OBJECTS)/eco_shift.odb ECO_CROSSING=pins ECO_KEEP_PLACEMENT=1 \
-	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_place
+	  ECO_FROZEN=$(MUTE_START) $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_place
 
 # The route, fill and finish are the ECO stage's own, with release 1.1's
 # final database as the base.
 mute-route:
 	$(MAKE) --no-print-directory eco_route ECO_VARIANT=$(MUTE_VARIANT) ECO_BASE_ODB=$(MUTE_START)
+
+# The repair before the route reads the new nets at their placement
+# estimate, which gave setup 0.60 ns better than the route on r14. A second
+# pass repairs the routed result on its extracted wires, with the cells of
+# release 1.1 kept in place as in the first pass, legalizes what it adds and
+# routes only that, with the first pass's result as the base. Cells of the
+# first pass may move here, since they are new to release 1.1. The nets
+# take back their guides for the repair, from the first pass's global route
+# or from release 1.1.
+MUTE_POST_VARIANT = $(MUTE_VARIANT)_post
+MUTE_POST_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/regen/$(MUTE_POST_VARIANT)
+MUTE_POST_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/regen/$(MUTE_POST_VARIANT)
+MUTE_POST_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/regen/$(MUTE_POST_VARIANT)
+MUTE_POST_RUN     = ECO_BASE=$(MUTE_RESULT)/6_final.odb ECO_FROZEN=$(MUTE_START) \
+                    $(FLOW_MAKE) NUM_CORES=4 FLOW_VARIANT=$(MUTE_POST_VARIANT) run
+MUTE_FINAL_VIEWS  = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds
+
+.PHONY: mute-post
+mute-post:
+	mkdir -p $(MUTE_FINAL) $(MUTE_POST_OBJECTS)
+	ECO_MODE=func ECO_INPUT=$(MUTE_RESULT)/6_final.odb ECO_OUTPUT=$(MUTE_POST_OBJECTS)/eco_func.odb \
+	  ECO_GUIDES="$(MUTE_RESULT)/5_1_grt.odb $(MUTE_START)" \
+	  $(MUTE_POST_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_func
+	ECO_MODE=capture ECO_INPUT=$(MUTE_POST_OBJECTS)/eco_func.odb ECO_OUTPUT=$(MUTE_POST_OBJECTS)/eco_capture.odb \
+	  $(MUTE_POST_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_capture
+	ECO_MODE=shift ECO_INPUT=$(MUTE_POST_OBJECTS)/eco_capture.odb ECO_OUTPUT=$(MUTE_POST_OBJECTS)/eco_shift.odb \
+	  $(MUTE_POST_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
+	rm -f $(MUTE_FINAL)/eco_unchanged
+	ECO_INPUT=$(MUTE_POST_OBJECTS)/eco_shift.odb ECO_CROSSING=pins \
+	  $(MUTE_POST_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_place
+	cp $(MUTE_RESULT)/regen.chains $(MUTE_FINAL)/regen.chains
+	if test -f $(MUTE_FINAL)/eco_unchanged; then \
+	  for file in $(MUTE_FINAL_VIEWS); do cp $(MUTE_RESULT)/$$file $(MUTE_FINAL)/$$file || exit 1; done; \
+	else \
+	  $(MAKE) --no-print-directory eco_route ECO_VARIANT=$(MUTE_POST_VARIANT) ECO_BASE_ODB=$(MUTE_RESULT)/6_final.odb; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Sign-off of the ECO
@@ -120,7 +158,7 @@ MUTE_OWN_CHECKS := occ-sim-netlist shift-sim fourstate-netlist check-clocks chec
 .PHONY: mute-own-checks mute-signoff
 
 mute-own-checks:
-	$(MAKE) --no-print-directory own-checks RESULTS=$(MUTE_RESULT) CHAINS=$(MUTE_RESULT)/regen.chains \
+	$(MAKE) --no-print-directory own-checks RESULTS=$(MUTE_FINAL) CHAINS=$(MUTE_FINAL)/regen.chains \
 	  OWN_LOGS=build/checks/mute-own OWN_CHECKS="$(MUTE_OWN_CHECKS)"
 
 .NOTPARALLEL: mute-signoff
@@ -142,7 +180,7 @@ mute-signoff: finish eco mute-eco
 # handoff/mute
 .PHONY: mute-handoff
 mute-handoff:
-	$(MAKE) --no-print-directory handoff RESULTS=$(MUTE_RESULT) CHAINS=$(MUTE_RESULT)/regen.chains \
+	$(MAKE) --no-print-directory handoff RESULTS=$(MUTE_FINAL) CHAINS=$(MUTE_FINAL)/regen.chains \
 	  HANDOFF=build/handoff-mute HANDOFF_COMMITTED=handoff/mute
 
 # The frozen table lists the cells that the patch removes, from its report

@@ -11,15 +11,17 @@ patience = 4
 related_clocks = [["clk_core", "clk_cfg"]]
 
 # The patched copy of the sources is built by make mute-copy. Its synthesis
-# and the ECO on release 1.1's routed database are the flow's mute variant.
+# and the ECO on release 1.1's routed database are the flow's mute variant,
+# and the repair of that routed result is the mute_post variant.
 [vars]
 copy          = "build/mute"
 results       = "build/flow/results/ihp-sg13g2/regen/mute"
+final         = "build/flow/results/ihp-sg13g2/regen/mute_post"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb   = "$results/6_final.odb"
-gds   = "$results/6_final.gds"
+odb   = "$final/6_final.odb"
+gds   = "$final/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Release 1.1 as the start

@@ -171,7 +171,7 @@ on the placed database, and the floorplan and chain checks.
 | `make handoff` | GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode, scan chains, manifest |
 | `make mute-copy` | the release 1.2 sources: eco/mute patches applied to a copy in build/mute |
 | `make mute-cases-check` | the patched model writes every case of the copy again |
-| `make mute-eco` | release 1.2 as a functional ECO on release 1.1's final database, the `mute` variant |
+| `make mute-eco` | release 1.2 as a functional ECO on release 1.1's final database, the `mute` variant, and the repair of its routed result, the `mute_post` variant |
 | `make mute-own-checks` | the own post-layout checks on the ECO database |
 | `make mute-signoff` | rebuilds release 1.1 and the ECO, runs `signoff run` on `signoff/regen_mute.toml` and the own checks |
 | `make mute-handoff` | the hand-off views of the ECO database, read back against `handoff/mute` |

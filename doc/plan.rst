@@ -602,14 +602,8 @@ patch took over the limit hands only its new loads to a buffer.
 The ECO stage of section 8 then completes the change with release 1.1's
 final database as its base. Its repair sessions repair only what misses a
 limit, and its route keeps the wire of every net that the change does not
-touch. A cell of release 1.1 that a repair resized is put back at its
-place. Where its new master does not fit there beside the other cells of
-release 1.1, it takes its old master back and is held, and setup is
-repaired again without it. The legalization then keeps every cell of
-release 1.1 locked and moves only new cells, so that no routed cell moves.
-Buffers of release 1.1 are never removed. The repair reads the extracted
-layout, in which the patch's nets have no wire yet, so those nets take
-their placement estimate instead.
+touch. The repair reads the extracted layout, in which the patch's nets
+have no wire yet, so those nets take their placement estimate instead.
 With hundreds of new cells, a kept wire is routed again only where it
 runs on Metal1 over a new or moved cell or on Metal2 within 0.3 um of one of
 its signal pins, since the router can route around a kept wire elsewhere. A
@@ -618,11 +612,18 @@ gets a global route of its own and is routed alone afterwards, with every
 other wire kept, in a session of its own for each round.
 
 The placement estimate of the new nets misses their routed delay (r14:
-setup +0.239 ns before the route and -0.362 ns after it), so a second pass
-of the same stage, the ``mute_post`` variant, repairs the routed result on
-its extracted wires and routes only what that repair changes, with the
-first pass's result as its base. The cells of release 1.1 are kept in
-place as in the first pass, while cells of the first pass may move. The
+setup +0.239 ns before the route and -0.362 ns after it), and the
+legalization moves routed cells that the repair upsized where they no
+longer fit (r14: 9 cells, up to 72 um). A second pass of the same stage,
+the ``mute_post`` variant, therefore starts from the first pass's routed
+result. Each cell of release 1.1 that differs from release 1.1 in master or
+place is put back at its place, and where its new master does not fit
+there beside the other cells of release 1.1, it takes its old master back
+and is held. The routed result is then repaired on its extracted wires, and
+setup is repaired again after each such return. The legalization keeps
+every cell of release 1.1 locked and moves only cells of the ECO, buffers
+of release 1.1 are never removed, and only what the pass changes is
+routed, with the first pass's result as its base. The
 first pass's route leaves guides only on the nets of its last round, so
 each net takes back its guides from the first pass's global route or from
 release 1.1, where it has the same terminals there. Buffering builds its

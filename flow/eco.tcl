@@ -68,38 +68,6 @@ set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 
-# In a functional ECO no routed cell may move. A routed cell that a repair
-# resized and that no longer fits where it stood takes its old master back
-# at its old place, and the new cells are legalized around it again.
-if {[info exists ::env(ECO_KEEP_PLACEMENT)] && $::env(ECO_KEEP_PLACEMENT)} {
-  set base_db    [odb::dbDatabase_create]
-  odb::read_db $base_db $::env(ECO_BASE)
-  set base_block [[$base_db getChip] getBlock]
-  set reverted {}
-  foreach name [dict keys $changed_insts] {
-    set inst      [$block findInst $name]
-    set base_inst [$base_block findInst $name]
-    if {$inst eq "NULL" || $base_inst eq "NULL"} {
-      continue
-    }
-    if {[$inst getLocation] eq [$base_inst getLocation] && [$inst getOrient] eq [$base_inst getOrient]} {
-      continue
-    }
-    set master [[ord::get_db] findMaster [[$base_inst getMaster] getName]]
-    $inst swapMaster $master
-    $inst setOrient [$base_inst getOrient]
-    $inst setLocation {*}[$base_inst getLocation]
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-    lappend reverted $name
-  }
-  odb::dbDatabase_destroy $base_db
-  puts "eco: [llength $reverted] resized routed cells kept at their place with their old master: $reverted"
-  if {[llength $reverted] > 0} {
-    detailed_placement
-  }
-}
-
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

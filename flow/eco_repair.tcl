@@ -99,6 +99,27 @@ foreach bterm $port_candidates {
 }
 puts "eco_repair: $port_buffers buffers at ports"
 
+# The repairs run inside an incremental global route, which loads the
+# routed database's guides. Without it, the first resize crashed in the
+# global router's net callback (signal 11 in addDirtyNet, r07 eco-demo, and
+# again on the mute ECO's routed result). ECO_ROUTED set to 1 marks the
+# routed result of an earlier ECO, which keeps guides only on the nets that
+# its last route round took, while the incremental route reads the
+# congestion from the guides of every net. The global router leaves a net
+# with wires alone, so ECO_GUIDES names the databases whose guides such a
+# result takes back, each net from the first one where it has the same
+# terminals, and on such a result the incremental route starts ahead of
+# the extraction, the order in which the second pass of the mute ECO was
+# first run and signed off (r14p).
+set routed_result [expr {[info exists ::env(ECO_ROUTED)] && $::env(ECO_ROUTED)}]
+if {$routed_result} {
+  if {[info exists ::env(ECO_GUIDES)]} {
+    set unguided [eco_copy_guides $::env(ECO_GUIDES)]
+    puts "eco_repair: [llength $unguided] nets left without guides"
+  }
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
 eco_read_parasitics $folder
 
 # ------------------------------------------------------------------------------
@@ -300,21 +321,12 @@ set hold_slack [expr {min([sta::format_time [sta::worst_slack_scene [sta::find_s
 # placement until the layout is extracted again, and the new detailed route.
 # At 15% the SRAM pins came back 2.5% over their slew limit and 0.9% over
 # their load limit after the route on r05.
-# The repairs run inside an incremental global route, which loads the
-# routed database's guides. Without it, the first resize crashed in the
-# global router's net callback (signal 11 in addDirtyNet, r07 eco-demo, and
-# again on the mute ECO's routed result).
-# The result of an earlier ECO keeps guides only on the nets that its last
-# route round took, and the incremental route reads the congestion from the
-# guides of every net. The global router leaves a net with wires alone, so
-# ECO_GUIDES names the databases whose guides such a result takes back,
-# each net from the first one where it has the same terminals.
-if {[info exists ::env(ECO_GUIDES)]} {
-  set unguided [eco_copy_guides $::env(ECO_GUIDES)]
-  puts "eco_repair: [llength $unguided] nets left without guides"
+# The repairs run inside an incremental global route, started here unless
+# it was started ahead of the extraction.
+if {!$routed_result} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
 }
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 if {$limit_violations > 0} {
   repair_design -slew_margin 25 -cap_margin 25

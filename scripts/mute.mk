@@ -97,13 +97,13 @@ mute-patch:
 	  ECO_CHAINS_IN=$(FLOW_RESULT)/regen.chains ECO_CHAINS_OUT=$(MUTE_RESULT)/regen.chains \
 	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_patch
 	ECO_MODE=func ECO_INPUT=$(MUTE_OBJECTS)/eco_patch.odb ECO_OUTPUT=$(MUTE_OBJECTS)/eco_func.odb \
-	  ECO_FROZEN=$(MUTE_START) $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_func
+	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_func
 	ECO_MODE=capture ECO_INPUT=$(MUTE_OBJECTS)/eco_func.odb ECO_OUTPUT=$(MUTE_OBJECTS)/eco_capture.odb \
-	  ECO_FROZEN=$(MUTE_START) $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_capture
+	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_capture
 	ECO_MODE=shift ECO_INPUT=$(MUTE_OBJECTS)/eco_capture.odb ECO_OUTPUT=$(MUTE_OBJECTS)/eco_shift.odb \
-	  ECO_FROZEN=$(MUTE_START) $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
-	ECO_INPUT=$(MUTE_OBJECTS)/eco_shift.odb ECO_CROSSING=pins ECO_KEEP_PLACEMENT=1 \
-	  ECO_FROZEN=$(MUTE_START) $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_place
+	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_shift
+	ECO_INPUT=$(MUTE_OBJECTS)/eco_shift.odb ECO_CROSSING=pins \
+	  $(MUTE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_place
 
 # The route, fill and finish are the ECO stage's own, with release 1.1's
 # final database as the base.
@@ -111,18 +111,18 @@ mute-route:
 	$(MAKE) --no-print-directory eco_route ECO_VARIANT=$(MUTE_VARIANT) ECO_BASE_ODB=$(MUTE_START)
 
 # The repair before the route reads the new nets at their placement
-# estimate, which gave setup 0.60 ns better than the route on r14. A second
-# pass repairs the routed result on its extracted wires, with the cells of
-# release 1.1 kept in place as in the first pass, legalizes what it adds and
-# routes only that, with the first pass's result as the base. Cells of the
-# first pass may move here, since they are new to release 1.1. The nets
-# take back their guides for the repair, from the first pass's global route
-# or from release 1.1.
+# estimate, which gave setup 0.60 ns better than the route on r14, and the
+# legalization moved routed cells that it had upsized. A second pass puts
+# every cell of release 1.1 back at its place, repairs the routed result on
+# its extracted wires, legalizes what it adds and routes only that, with
+# the first pass's result as the base. Cells of the first pass may move
+# here, since they are new to release 1.1. The nets take back their guides
+# for the repair, from the first pass's global route or from release 1.1.
 MUTE_POST_VARIANT = $(MUTE_VARIANT)_post
 MUTE_POST_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/regen/$(MUTE_POST_VARIANT)
 MUTE_POST_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/regen/$(MUTE_POST_VARIANT)
 MUTE_POST_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/regen/$(MUTE_POST_VARIANT)
-MUTE_POST_RUN     = ECO_BASE=$(MUTE_RESULT)/6_final.odb ECO_FROZEN=$(MUTE_START) \
+MUTE_POST_RUN     = ECO_BASE=$(MUTE_RESULT)/6_final.odb ECO_FROZEN=$(MUTE_START) ECO_ROUTED=1 \
                     $(FLOW_MAKE) NUM_CORES=4 FLOW_VARIANT=$(MUTE_POST_VARIANT) run
 MUTE_FINAL_VIEWS  = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds
 

@@ -37,7 +37,11 @@ r13 and r14 are clean runs of the reference mute ECO through a complete
 sign-off run, r13 with r11t's patch and r14 with the ECO-friendly patch,
 r13p that patch in the working checkout as far as the ECO placement, and
 r14k r14's repaired database placed again with the routed cells kept in
-place, stopped in the route's first rescue round at 76 violations.
+place, stopped in the route's first rescue round at 76 violations. r14p is
+the second pass of the reference mute ECO on r14's database in the working
+checkout (complete sign-off run), r15a the first pass with the cells of
+release 1.1 kept in place in the working checkout, stopped in its route at
+2 to 6 violations, and r15 the clean run of both passes.
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -64,4 +68,7 @@ r13    6           ECO (mute)   -0.135    -0.234    +0.019   \-        0      92
 r13p   6           ECO place    \-        \-        \-       \-        \-     \-            r13_clean_mute_runs.rst
 r14    6           ECO (mute)   -0.362    -0.747    +0.018   \-        0      921,011       r13_clean_mute_runs.rst
 r14k   6           ECO route    \-        \-        \-       \-        76     \-            r13_clean_mute_runs.rst
+r14p   6           ECO (mute)   +0.143    0         +0.015   \-        0      \-            r15_second_pass.rst
+r15a   6           ECO route    \-        \-        \-       \-        6      \-            r15_second_pass.rst
+r15    6           ECO (mute)   +0.143    0         +0.015   \-        0      \-            r15_second_pass.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

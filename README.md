@@ -27,34 +27,34 @@ hand-off views in [doc/integration.rst](doc/integration.rst) and the runs in
 ## Status
 
 Release 1.2 adds a per-pair reference mute (`REF_MUTE`, specification
-section 3.10) as a functional ECO on release 1.1's final database, and is
-**not signed off and not yet declared**. Its sources are patches in
-`eco/mute`, and `signoff/regen_mute.toml` signs it off with the locked
-limits. The patched bench passes with 100% of lines, 99.5% of branches and
-29 of 30 and 18 of 20 mutants caught. The ECO script proves its patch
-against the resynthesized netlist with ABC before the patch is used, and
-the patched RTL keeps each change to a routed register on a net of its own,
-so that 40 of the 41 changed data pins take one gate (plan section 9).
+section 3.10) as a functional ECO on release 1.1's final database. It is
+declared at commit `b524b3f` and is **not signed off**, because the ECO
+routes 1,056 nets again where its goal is 541 (1% of the nets). Its
+sources are patches in `eco/mute`, and `signoff/regen_mute.toml` signs it
+off with the locked limits. The patched bench passes with 100% of lines,
+99.5% of branches and 29 of 30 and 18 of 20 mutants caught. The ECO script
+proves its patch against the resynthesized netlist with ABC before the
+patch is used, and the patched RTL keeps each change to a routed register
+on a net of its own, so that 40 of the 41 changed data pins take one gate
+(plan section 9).
 
-The clean run r14 (commit `f57a29e`, record in
-[runs/r13_clean_mute_runs.rst](runs/r13_clean_mute_runs.rst)) rebuilt
-release 1.1 identically to r08, added 373 cells, removed 9 and routed
-without violations. Its sign-off run passed 28 checks, among them bench,
-gate simulation, equivalence, crossings, clocks, DRC, LVS, power and drop,
-and every own check passed. `make mute-handoff` built and read back every
-view ([runs/r14_handoff.txt](runs/r14_handoff.txt)), and `signoff run
---release` gave SIGNOFF FAIL ([runs/r14_release.txt](runs/r14_release.txt)).
-Its open items stand in `signoff/pending`:
-
-- setup misses by 0.362 ns at `u_loop.mute_count`, because the repair
-  before the route read the new nets at their placement estimate, and no
-  repair round on the routed ECO database has been run yet;
-- 9 routed cells that the repair upsized were moved by the legalization
-  (`frozen` placement and `cells_moved`). `flow/eco.tcl` now keeps them
-  in place, but the one route with that fix (r14k) did not converge;
-- 992 nets were routed again where the goal is 541 (1% of the nets). Three
-  patches missed the goal (997, 2,018 and 992), and the item stays open
-  with r14's figure.
+The ECO runs in two passes (plan section 9). The first adds the patch's
+373 cells, removes 9, repairs and routes. The second puts every cell of
+release 1.1 back at its place, repairs the routed result on its extracted
+wires and routes only what it changes. The clean run r15 (commit
+`b524b3f`, record in [runs/r15_second_pass.rst](runs/r15_second_pass.rst))
+rebuilt release 1.1 identically to r08 and both passes from a fresh clone.
+Its sign-off run passed every check but the goals. Setup is +0.143 ns,
+hold +0.015 ns, no cell of release 1.1 moved, and every own check passed.
+`make mute-handoff` built and read back every view, and `signoff run
+--release` gave SIGNOFF FAIL on the open goal
+([runs/r15_release.txt](runs/r15_release.txt)). One item stays open in
+`signoff/pending`. Three patches missed the goal of routing fewer than 1%
+of the nets again (997, 2,018 and 992), and the second pass adds 64 nets
+to the last. The patch is close to the function's own size (48 new
+registers, the 30-bit hold counts, 32 gates at the filter output), and its
+new nets, the routed nets that take their loads and the kept wires that
+cross the new cells add up to about 1,000.
 
 The open-loop weakness of specification section 3.6 (egress near 55 MS/s
 after an open-loop fetch with the converter at full rate) is in release
@@ -111,20 +111,20 @@ commit.
 
 The targets of the specification are listed below against the measured
 results of each release, each with the run that gave it. Release 1.2's
-figures come from the clean run r14, the reference mute ECO on release
-1.1's database, with its complete sign-off run and own checks. It is not
-signed off (see Status).
+figures come from the clean run r15, the reference mute ECO on release
+1.1's database in two passes, and from the complete sign-off run r14p on
+a database identical to r15's. It is not signed off (see Status).
 
-| Target | Limit | Release 1.1 | Run | Release 1.2 (r14) |
+| Target | Limit | Release 1.1 | Run | Release 1.2 (r15) |
 |---|---|---|---|---|
 | Egress (bench_egress_msps) | at least 99.5 MS/s | 100 | r08 sign-off, workload run | 100 |
 | Bench, coverage | every run, 90% lines and branches | 18 of 18 items, 100% lines, 99.4% branches | r08 sign-off | 18 of 18, 100% lines, 99.5% branches |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r08 sign-off | 29 of 30, 18 of 20 |
-| Placed cells | about 32,000 | 54,761 at 8 pairs; 55,500 at 6 pairs, final | r01, r08 | 55,888 |
+| Placed cells | about 32,000 | 54,761 at 8 pairs; 55,500 at 6 pairs, final | r01, r08 | 55,901 (flow report, cells other than fill) |
 | Starting utilization of the L core | 52% | 51.9% (cells and macros over the L core at the floorplan) | r08 (`check-utilization`) | unchanged floorplan, 51.9% |
 | Placed setup slack, slow corner | at least -0.42 ns | +0.089 ns | r08 (`check-placed`) | not placed again |
-| Setup slack, every mode, slow corner | at least 0 ns | +0.120 ns | r08 sign-off | -0.362 ns (`u_loop.mute_count[13]`, func and capture), pending |
-| Hold slack, every mode and corner | at least 0 ns | +0.026 ns (shift, fast corner, output `ref_q[13]`) | r08 sign-off | +0.018 ns (func, fast corner, `ref_mute_core[3]`); `ref_q[13]` +0.024 ns |
+| Setup slack, every mode, slow corner | at least 0 ns | +0.120 ns | r08 sign-off | +0.143 ns (func and capture) |
+| Hold slack, every mode and corner | at least 0 ns | +0.026 ns (shift, fast corner, output `ref_q[13]`) | r08 sign-off | +0.015 ns (func, fast corner, `ref_mute_core[3]`); `ref_q[13]` +0.023 ns |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM input 0.200 ns against 0.595 ns | r08 sign-off | met |
 | Skew per domain, every mode and corner | at most 0.6 ns | 0.560 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 0.554 ns |
 | cfg to core sinks under scan_clk in shift | at most 0.6 ns | 0.486 ns (slow corner) | r08 (`check-clocks`) | 0.494 ns |
@@ -134,8 +134,8 @@ signed off (see Status).
 | Netlist simulation and equivalence | every run, proved | pass | r08 sign-off | pass |
 | Die area (goal) | 3,168,000 to 3,233,000 um2 | 3,200,602 um2 | r08 sign-off | 3,200,602 um2 |
 | TopMetal2 | unused; TM2.bR spacing | no shape | r08 (`check-topmetal2`) | no shape |
-| Cells moved by the ECO (goal) | 0 | \- | \- | 9, pending |
-| Nets routed again by the ECO (goal) | under 1% (541) | \- | \- | 992, pending |
+| Cells moved by the ECO (goal) | 0 | \- | \- | 0 |
+| Nets routed again by the ECO (goal) | under 1% (541) | \- | \- | 1,056, pending |
 
 ## Use
 

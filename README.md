@@ -43,13 +43,15 @@ The ECO runs in two passes (plan section 9). The first adds the patch's
 release 1.1 back at its place, repairs the routed result on its extracted
 wires and routes only what it changes. The clean run r15 (commit
 `b524b3f`, record in [runs/r15_second_pass.rst](runs/r15_second_pass.rst))
-rebuilt release 1.1 identically to r08 and both passes from a fresh clone.
-Its sign-off run passed every check but the goals. Setup is +0.143 ns,
-hold +0.015 ns, no cell of release 1.1 moved, and every own check passed.
-`make mute-handoff` built and read back every view, and `signoff run
---release` gave SIGNOFF FAIL on the open goal
-([runs/r15_release.txt](runs/r15_release.txt)). One item stays open in
-`signoff/pending`. Three patches missed the goal of routing fewer than 1%
+rebuilt release 1.1 identically to r08 and both passes from a fresh clone,
+to a database identical to that of the working-checkout run r14p. The
+complete sign-off run on r14p passed 28 checks, among them bench, gate
+simulation, equivalence, crossings, clocks, DRC, LVS, power and drop.
+Setup is +0.143 ns, hold +0.015 ns and no cell of release 1.1 moved, and
+every own check passed on r15's database.
+`slack`, `frozen` and `goals` failed there only on pending rows that had
+nothing left to cover, which have left the list, and on the open goal.
+One item stays open in `signoff/pending`. Three patches missed the goal of routing fewer than 1%
 of the nets again (997, 2,018 and 992), and the second pass adds 64 nets
 to the last. The patch is close to the function's own size (48 new
 registers, the 30-bit hold counts, 32 gates at the filter output), and its
@@ -126,9 +128,9 @@ a database identical to r15's. It is not signed off (see Status).
 | Setup slack, every mode, slow corner | at least 0 ns | +0.120 ns | r08 sign-off | +0.143 ns (func and capture) |
 | Hold slack, every mode and corner | at least 0 ns | +0.026 ns (shift, fast corner, output `ref_q[13]`) | r08 sign-off | +0.015 ns (func, fast corner, `ref_mute_core[3]`); `ref_q[13]` +0.023 ns |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | met; worst SRAM input 0.200 ns against 0.595 ns | r08 sign-off | met |
-| Skew per domain, every mode and corner | at most 0.6 ns | 0.560 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 0.554 ns |
-| cfg to core sinks under scan_clk in shift | at most 0.6 ns | 0.486 ns (slow corner) | r08 (`check-clocks`) | 0.494 ns |
-| Insertion delay from the block pin, every mode | at most 2.7 ns | 2.424 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 2.431 ns |
+| Skew per domain, every mode and corner | at most 0.6 ns | 0.560 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 0.550 ns |
+| cfg to core sinks under scan_clk in shift | at most 0.6 ns | 0.486 ns (slow corner) | r08 (`check-clocks`) | 0.490 ns |
+| Insertion delay from the block pin, every mode | at most 2.7 ns | 2.424 ns (clk_core, func and capture, slow corner) | r08 (`check-clocks`) | 2.432 ns |
 | Static IR drop per rail | at most 3% | 0.065% VDD, 0.069% VSS, supplies ideal at the TopMetal1 pins | r08 sign-off `ir` | 0.065% VDD, 0.069% VSS |
 | DRC and LVS with the kit's decks | no violation | pass, pass | r08 sign-off | pass, pass |
 | Netlist simulation and equivalence | every run, proved | pass | r08 sign-off | pass |

@@ -139,7 +139,7 @@ mute-post:
 	rm -f $(MUTE_FINAL)/eco_unchanged
 	ECO_INPUT=$(MUTE_POST_OBJECTS)/eco_shift.odb ECO_CROSSING=pins \
 	  $(MUTE_POST_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco_place
-	cp $(MUTE_RESULT)/regen.chains $(MUTE_FINAL)/regen.chains
+	cp $(MUTE_RESULT)/regen.chains $(MUTE_RESULT)/regen.scandef $(MUTE_FINAL)/
 	if test -f $(MUTE_FINAL)/eco_unchanged; then \
 	  for file in $(MUTE_FINAL_VIEWS); do cp $(MUTE_RESULT)/$$file $(MUTE_FINAL)/$$file || exit 1; done; \
 	else \

@@ -178,4 +178,11 @@ largest insertion delay 2.432 ns and the cfg-to-core offset in shift
 
 r14p and r15a are working-checkout runs. r14p's second pass started the
 incremental route ahead of the extraction under another variable name than
-``b524b3f``, which otherwise runs the same commands.
+``b524b3f``, which otherwise runs the same commands, and r15 repeated its
+database to the bit. r15a's first pass was stopped and not signed off.
+The hand-off of r15 stopped at ``b524b3f`` because the second pass did
+not copy the chains' scan DEF, and it was run again on r15's database at
+``dae870a``, which adds that copy. ``make mute-signoff`` at ``b524b3f``
+reads the pending list of that commit, which still held the rows of
+slack, frozen placement and cells moved, and ``signoff run --release`` was
+run on r15's database at ``0d92add`` with the list of this record.

@@ -166,6 +166,14 @@ layout in the colours of the README's picture, with the cells that release
 1.1 lacks drawn in black and enlarged. They sit by the loop, the register
 file and the window, next to the logic that they change.
 
+``make mute-handoff`` built and read back every view of r15's database
+(``runs/r15_handoff.txt``). ``signoff run --release`` on it gave
+``SIGNOFF FAIL`` with 30 checks passed, and ``goals`` (nets_rerouted,
+open) and ``record`` failed. ``record`` compares with
+``runs/signoff.csv``, which still holds r14's figures, since a release run
+may not write it (``runs/r15_release.txt``). The sign-off run of ``make
+mute-signoff`` itself had not ended when this record was written.
+
 Every own check passed on r15's database (``make mute-own-checks``):
 ``occ-sim-netlist``, ``shift-sim``, ``fourstate-netlist``,
 ``check-clocks``, ``check-utilization`` and ``check-topmetal2``. The

@@ -51,7 +51,12 @@ Setup is +0.143 ns, hold +0.015 ns and no cell of release 1.1 moved, and
 every own check passed on r15's database.
 `slack`, `frozen` and `goals` failed there only on pending rows that had
 nothing left to cover, which have left the list, and on the open goal.
-One item stays open in `signoff/pending`. Three patches missed the goal of routing fewer than 1%
+`make mute-handoff` built and read back every view of r15's database
+([runs/r15_handoff.txt](runs/r15_handoff.txt)), and `signoff run
+--release` on it gave SIGNOFF FAIL with 30 checks passed, failing on the
+open goal and on `record`, whose figures in `runs/signoff.csv` are still
+r14's ([runs/r15_release.txt](runs/r15_release.txt)). One item stays open
+in `signoff/pending`. Three patches missed the goal of routing fewer than 1%
 of the nets again (997, 2,018 and 992), and the second pass adds 64 nets
 to the last. The patch is close to the function's own size (48 new
 registers, the 30-bit hold counts, 32 gates at the filter output), and its

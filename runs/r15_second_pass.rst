@@ -181,6 +181,13 @@ worst skew is 0.550 ns (``clk_core``, func and capture, slow corner), the
 largest insertion delay 2.432 ns and the cfg-to-core offset in shift
 0.490 ns (slow corner).
 
+The complete sign-off run on r15's database was made again at
+``4a3418d`` with ``--record`` (``runs/r15_record.txt``). It ended in
+``SIGNOFF OPEN`` with 30 checks passed and only ``goals`` open on
+nets_rerouted (1,056 against 541). Setup is +0.143 ns, hold +0.015 ns,
+power 75.66 mW, and the regen-mute rows of ``runs/signoff.csv`` now hold
+these figures in place of r14's.
+
 6 Not run
 =========
 

@@ -14,16 +14,16 @@ regen,synth_cells,53182
 regen,timed_endpoints,45563
 regen,wire_length_um,2.82723e+06
 regen-mute,bench_egress_msps,100
-regen-mute,cell_area_um2,921011
+regen-mute,cell_area_um2,921077
 regen-mute,core_area_um2,3.12257e+06
 regen-mute,die_area_um2,3.2006e+06
 regen-mute,excepted_endpoints,1380
 regen-mute,exceptions,36
-regen-mute,hold_slack_ns,0.017537
+regen-mute,hold_slack_ns,0.015095
 regen-mute,max_delays_ns,8
 regen-mute,period_ns,8.333
-regen-mute,power_mw,75.6448
-regen-mute,setup_slack_ns,-0.361863
+regen-mute,power_mw,75.6559
+regen-mute,setup_slack_ns,0.143219
 regen-mute,synth_cells,53353
 regen-mute,timed_endpoints,45899
-regen-mute,wire_length_um,2.87673e+06
+regen-mute,wire_length_um,2.87693e+06

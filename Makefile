@@ -56,11 +56,10 @@ mutants:
 -include scripts/checks.mk
 
 # ------------------------------------------------------------------------------
-# Reference mute ECO
+# Functional ECO of a released database
 # ------------------------------------------------------------------------------
 
--include scripts/mute.mk
--include scripts/probes.mk
+-include scripts/change.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -71,18 +71,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload",
-      "+test=pauses +case=workload +seed=2 +samples=300",
-      "+test=coef +case=hold",
-      "+test=underrun +case=underrun",
-      "+test=reset_core +case=workload +seed=3 +samples=120",
-      "+test=reset_cfg +case=clamp +seed=4 +samples=120",
-      "+test=reset_smp +case=rowedge +seed=5 +samples=120 +loop_case=latency4",
-      "+test=reset_all +case=saturate +seed=6 +samples=120",
+      "+test=workload +case=workload +then=resume_free +then_case=hold",
+      "+test=pauses +case=workload +seed=2 +samples=300 +then=resume_free +then_case=hold",
+      "+test=coef +case=hold +then=mute_traffic",
+      "+test=underrun +case=underrun +then=resume_steps +then_case=hold",
+      "+test=reset_core +case=workload +seed=3 +samples=120 +then=mute_resets",
+      "+test=reset_cfg +case=clamp +seed=4 +samples=120 +then=resume_resets +then_case=hold",
+      "+test=reset_smp +case=rowedge +seed=5 +samples=120 +loop_case=latency4 +then=mute_smp_reset",
+      "+test=reset_all +case=saturate +seed=6 +samples=120 +then=resume_mute +then_case=hold",
       "+test=axi +seed=7",
-      "+test=latency +case=latency14 +seed=8 +smp_drift_ppm=2000",
-      "+test=scan +case=workload +seed=9 +samples=120",
-      "+test=backlog +case=rolloff1 +seed=10 +samples=200"
+      "+test=latency +case=latency14 +seed=8 +smp_drift_ppm=2000 +then=resume_paced +then_case=hold",
+      "+test=scan +case=workload +seed=9 +samples=120 +then=resume_race +then_case=hold",
+      "+test=backlog +case=rolloff1 +seed=10 +samples=200 +then=mute +then_case=mute"
     ]
   },
   "spec": "doc/specification.rst",

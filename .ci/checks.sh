@@ -43,9 +43,6 @@ mkdir -p build/ci
 step cases        make --no-print-directory cases-check
 step function     signoff_partial build/ci/function.log signoff/regen.toml \
                     --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
-step mute-cases   make --no-print-directory mute-cases-check
-step mute-function signoff_partial build/ci/mute.log signoff/regen_mute.toml \
-                    --only lock,design,bench -j 6 --out build/signoff/ci-mute
 step occ-rtl      make --no-print-directory occ-sim-rtl
 step fourstate    make --no-print-directory fourstate-rtl
 

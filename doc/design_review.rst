@@ -248,3 +248,81 @@ normal operation and in the credit window, the order of a fetch and an
 acceptance in one cycle, ``LOOP_HOLD`` and the mute together, the grants of
 held residuals, the clk_smp side, which sees ordinary samples, and the
 unchanged reset lengths.
+
+5 Review of release 2.0
+=======================
+
+Release 2.0's changes were reviewed from the specification and the RTL
+change alone, as the plan was: the new resume rule of specification
+section 3.6, the reference mute in the RTL (section 3.10) and the spare-cell
+plan (plan section 10). The first round reviewed an owed count per pair,
+raised by an open-loop fetch while the reference FIFO's credit in use was
+at least 24. Its findings R1 to R3 showed that no count taken at the fetch
+can tell a pause from a lost or late residual, so the rule was replaced by
+the released fetch that each residual carries, and a second round reviewed
+that rule. Cases S1 to S3 come from the second round. Both rounds ran
+their cases in reduced simulations of the scheduler, the loop and the
+crossings, outside the bench.
+
+=====  ========  ====================================  ====================================  ====================================
+Case   Severity  Failing case                          Fix                                   Test or run
+=====  ========  ====================================  ====================================  ====================================
+R1     high      The owed count left out the sample    The owed count was replaced by the    ``resume_free``, ``resume_steps``
+                 held in the ``ref_`` output           fetch that each residual releases,    (one, two, three and seven
+                 register, so the first open-loop      counted modulo 16 on both sides       open-loop fetches, each stepped to
+                 fetch of a pause saw 23 and was not   (specification 3.6). It is exact      the sample), second review round
+                 owed. The pair stayed ahead and       whatever the FIFO level.
+                 egress stayed near 55 MS/s.
+R2     medium    A converter resuming 7 to 11 cycles   The released fetch decides at the     ``resume_race`` (``TIMEOUT`` swept
+                 before a timeout left a residual in   residual's update, after the          98 to 118 around the update),
+                 flight, and the fetch was not owed.   fetch.                                second review round
+R3     medium    No minimum ``TIMEOUT`` was given,     The released-fetch rule matches       second review round (``TIMEOUT``
+                 and 12 to 16 failed after every       open-loop fetches at any              0 to 24 after a pause)
+                 resume.                               ``TIMEOUT``. Section 3.6 gives the
+                                                       value that avoids open-loop fetches
+                                                       in normal operation (S3).
+R4     medium    A lost residual (protocol error)      None in the RTL. The outcome is that  not tested in the bench
+                 leaves egress near 55 MS/s until      of releases 1.1 and 1.2, and section
+                 the next start.                       3.6 now states it in full. A second
+                                                       grant per pair was tried, the
+                                                       ``backlog`` run then failed on a
+                                                       sample that differed from the
+                                                       model, and it was not taken.
+R5     low       Section 3.6 gave 8 fetches beyond     Both statements are corrected.        ``resume_steps`` (seven open-loop
+                 the grants (9 with the output                                               fetches in one pause)
+                 register) and said that a short
+                 pair stays short until the next
+                 start, though its next open-loop
+                 fetch restores it.
+R6     medium    No spare cells near the scheduler,    Scheduler and ingress regions         ``spare_cells.tcl`` report of the
+                 ingress, coefficient bank or the      added. The coefficient bank's         flow run (12 regions)
+                 top-level register copies.            capture registers lie at the macro
+                                                       pin edges and have none.
+R7     low       The regs spares' margin inside the    None. The count of spares outside     not checked
+                 register-file fence rests on one      their fence is not measured (plan
+                 trial.                                10.3).
+R8     low       A spare flip-flop put to use is       Plan 10.4 states its treatment as a   ``check-chains`` accepts only
+                 clocked in shift with its scan        non-scan register and the renaming    ``spare_`` names off the chains
+                 enable low, which test generation     that a change must make.
+                 must know.
+S1     medium    ``RUN`` cleared and set with samples  Section 3.6 requires the converter    not tested in the bench
+                 left in the reference FIFO shifts     to drain the reference FIFO, or a
+                 the clk_smp sample count against the  FIFO reset, before ``RUN`` is set
+                 fetch count, so residuals release     again, as the integration notes
+                 the wrong fetches.                    already asked.
+S2     medium    After a lost residual the other       Section 6.4 limits the 12-cycle       not tested in the bench
+                 pairs exceed the 12-cycle loop        bound to pairs in step.
+                 latency, and the RTL's check does
+                 not follow them.
+S3     low       The advice on ``TIMEOUT`` held only   Section 3.6 gives it in sample        none
+                 near the full converter rate.         periods of the slowest rate in use.
+=====  ========  ====================================  ====================================  ====================================
+
+The second round found the released-fetch rule to resolve R1, R2 and R5,
+and R3 for the resume. It reviewed a form of the rule with up to two
+grants per pair, which was then dropped (R4). Its remaining case, a gated
+fetch and an acceptance of one pair in one cycle, needs the second grant
+and does not arise in the rule as built. Points found sound include the
+mute's hold count with a pair ahead or short, the mute tag through the
+pipeline, the ``REF_MUTE`` register, the spare count, area and tie fanout,
+and the removal of dead logic only before the spares are inserted.

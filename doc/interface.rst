@@ -164,8 +164,8 @@ The map is listed below.
 =======  =================  ====  ==============================================
 Offset   Name               Type  Contents
 =======  =================  ====  ==============================================
-0x000    ``ID``             RO    0x5247_4E32 from release 1.2 (0x5247_4E31
-                                  in release 1.1)
+0x000    ``ID``             RO    0x5247_4E33 in release 2.0 (0x5247_4E32
+                                  in 1.2, 0x5247_4E31 in 1.1)
 0x004    ``CTRL``           RW    bit 0 ``RUN``, bit 1 ``ROLLOFF``,
                                   bit 2 ``LOOP_HOLD``; reset 0
 0x008    ``STATUS``         RO    bits 7:0 lock per pair, bits 15:8 consuming
@@ -217,10 +217,13 @@ of the ``REF_MUTE`` copy is set at S0 (specification section 3.10), so
 the write that sets or clears a bit acts on each pair's first fetch whose
 S0 falls at or after that third edge.
 
-``REF_MUTE`` exists from release 1.2, whose ``ID`` ends in 0x32. In release
-1.1 ``ID`` ends in 0x31 and offset 0x028 is not in the map and answers
-``SLVERR``, so software reads ``ID`` before it uses the mute. Bits 7:6 of ``REF_MUTE`` belong to pairs
-that the build does not have, so they read 0 and ignore writes.
+``REF_MUTE`` exists from release 1.2 (``ID`` ending in 0x32 or above). In
+release 1.1 ``ID`` ends in 0x31 and offset 0x028 is not in the map and
+answers ``SLVERR``, so software reads ``ID`` before it uses the mute. Bits
+7:6 of ``REF_MUTE`` belong to pairs that the build does not have, so they
+read 0 and ignore writes. Release 2.0 has the same register map as 1.2,
+and its ``ID`` ends in 0x33 because the open-loop rule of specification
+section 3.6 changed.
 
 A W1C write to ``FLAGS`` acts at the same third clk_core edge. The bits
 written with 1 are cleared there unless their event occurs at that edge.

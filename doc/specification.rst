@@ -194,8 +194,12 @@ order 0 to ``NUM_PAIRS - 1``. While ``CTRL.RUN`` is 0 no fetch is issued and
 every pair's state is held at its start value: phase 0, rate ``RATE_NOM``,
 integrator 0, window all zeros, waiting state, deficit 0, lock count 0,
 grant count 0, sample history ``y(-1) = y(-2) = 0``. The issue count is also
-0. Clearing ``RUN`` does not flush the FIFOs, so it is meant to be done with
-the converter stopped, or followed by a reset.
+0. Clearing ``RUN`` does not flush the FIFOs. Before ``RUN`` is set again,
+the converter must therefore pull until ``ref_valid`` stays low, or a reset
+of either crossing FIFO (``rst_smp_n`` or ``rst_core_n``) must clear them.
+Samples left in the reference FIFO would otherwise reach the converter
+after the start, and the clk_smp side, which counts a pair's samples from
+the start, would match their residuals with the wrong fetches (below).
 
 The reference FIFO's credit is 32 less the number of samples written to it
 or in the pipeline and not yet read by the clk_smp side. A fetch needs one
@@ -206,32 +210,72 @@ per pair) and four more per pair for the crossings and the pipeline.
 
 From then on the fetch of pair ``p`` also needs a grant. Each residual of
 pair ``p`` gives one grant once its loop update has been written (section
-3.7), also while ``LOOP_HOLD`` is set. A gated fetch takes the grant. The
-loop accepts a residual of pair ``p`` only when pair ``p`` holds no grant
-and its last fetch of the credit window has issued, so that no fetch of the
-window sees an update and the fetch that a residual releases always uses
-exactly that residual's update. Residuals that arrive while ``RUN`` is 0 are
-read and dropped.
+3.7), also while ``LOOP_HOLD`` is set, unless its fetch has already issued
+(below). A gated fetch takes the grant. The loop accepts a residual of pair
+``p`` only when pair ``p`` holds no grant and its last fetch of the credit
+window has issued, so that no fetch of the window sees an update and the
+fetch that a residual releases always uses exactly that residual's update.
+Residuals that arrive while ``RUN`` is 0 are read and dropped.
 
 Once the credit window has closed, the scheduler counts the cycles in which
 the next pair holds no grant. When the count reaches ``TIMEOUT`` the pair is
 issued without a grant and its open-loop flag is set. This covers a
-converter that stops returning residuals. Each such open-loop fetch puts
-its pair one sample ahead of its residuals until the next start, so
-``TIMEOUT`` must exceed the longest pause of ``ref_ready`` in use (a pause
-of 20 us with the reset value of 1000 cycles gives two open-loop
-fetches). Note that this holds while the converter is stopped or paced. A
-pair that is one sample ahead holds each grant until the other pairs have
-fetched, so its next residual waits at the head of the residual FIFO and
-holds back the others. The loop then accepts six residuals in about 13
-cycles, and a converter that runs at full rate fills the residual FIFO.
-The residuals lost there bring the pair back in step and leave other
-pairs one sample short, and egress stays near 55 MS/s until the next
-start. This is a known weakness of the design. A residual that is lost although
-the converter goes on (a protocol error, since one residual must follow
-every consumed sample) leaves its pair one sample short until the next
-start. After such a loss the residual FIFO can fill, and a residual that
-finds it full is lost in the same way.
+converter that pauses or stops returning residuals.
+
+An open-loop fetch takes in advance the grant of the residual that it did
+not wait for, so that residual must give none. Each residual therefore
+carries the fetch that it releases. The clk_smp side counts each pair's
+samples delivered since the sign history was last cleared, and a residual
+of pair ``p`` captured after ``n`` of them belongs to sample
+``n - RES_LATENCY - 1`` and releases fetch ``n + 3``. The scheduler counts
+each pair's fetches since the start of the stream, including an open-loop
+fetch of the pair in the cycle in which the residual's update is written,
+and both counts are kept modulo 16. With ``d = (n + 3 - f) mod 16``, where
+``f`` is that fetch count, a residual with ``d`` from 0 to 7 gives its
+grant (``d`` is 0 in normal operation and above 0 after lost residuals). A
+residual with ``d`` from 8 to 15 finds its fetch already issued open loop,
+so it is accepted and updates the loop as usual but gives no grant.
+
+The rule for a pair that is ahead follows from this. If fetch ``j`` of pair
+``p`` is an open-loop fetch, it uses the updates up to residual
+``j - RES_LATENCY - 5``. Residual ``j - RES_LATENCY - 4`` then gives no
+grant, and fetch ``j + 1`` is released by residual ``j - RES_LATENCY - 3``
+and uses every update up to it, as in normal operation. After ``k``
+open-loop fetches ``j`` to ``j + k - 1`` of a pair, its next ``k``
+residuals give no grant and fetch ``j + k`` is released by residual
+``j + k - RES_LATENCY - 4``. The pair is therefore back in step at the
+first residual whose fetch has not issued. No residual waits at the head of the
+residual FIFO for a grant that a pair ahead holds, so once residuals return
+at any rate up to one per clk_smp cycle none is lost, and egress returns to
+the converter's rate. The reference FIFO's credit allows 9 fetches beyond
+the four per pair that the grants allow (8, and one for the sample held in
+the ``ref_`` output register), so a pause gives each pair two open-loop
+fetches at most (a pause of 20 us with the reset ``TIMEOUT`` of
+1000 cycles gives two in all). The counts modulo 16 tell a pair up to 8
+samples ahead from one up to 7 samples short. ``TIMEOUT`` should exceed the
+time between two samples of one pair at the converter's slowest rate in
+use, plus about 20 core cycles from a read to the grant of its residual
+(``NUM_PAIRS`` sample periods and 20 cycles, 27 cycles at 100 MS/s and 164
+cycles at 5 MS/s). A shorter one issues fetches open loop in normal
+operation, which are matched as above but lack their updates.
+
+In release 1.1 and 1.2 an open-loop fetch put its pair one sample ahead
+until the next start, and with the converter at full rate the pair's held
+grants blocked the residual FIFO's head, which lost residuals and held
+egress near 55 MS/s. Release 2.0 removes that behaviour.
+
+A residual that is lost although the converter goes on (a protocol error,
+since one residual must follow every consumed sample) leaves its pair one
+sample short, as in releases 1.1 and 1.2, and release 2.0 does not change
+this outcome. The pair's next residual has ``d`` of 1 and releases the
+fetch that the lost one would have released, so the pair's fetch ``j`` is
+then released by residual ``j - RES_LATENCY - 3``. While the scheduler
+waits at the short pair, the pairs behind it hold their grants, their next
+residuals wait at the residual FIFO's head as described above, and egress
+can stay well below the converter's rate. A residual that finds the
+residual FIFO full is lost in the same way. The pair is back in step at
+the next start, or after its next open-loop fetch, since its next residual
+then has ``d`` of 0 again.
 
 A reset of either crossing FIFO empties the stream, so the scheduler starts
 a new credit window from pair 0 with no grants and a cleared wait count,
@@ -344,16 +388,17 @@ A muted pair's loop acts as under ``LOOP_HOLD`` for that pair alone. Each
 pair has a hold count. Every muted fetch of pair ``p`` sets it to
 ``RES_LATENCY + 8``. Every residual of pair ``p`` that the loop accepts
 while the count is above 0 lowers it by one and is held: its error is
-formed, the lock detector counts it and it gives a grant, but the
-integrator and the rate are left as they are. In normal operation fetch
+formed, the lock detector counts it and it gives a grant unless its fetch
+has already issued open loop (section 3.6), but the integrator and the
+rate are left as they are. In normal operation fetch
 ``j`` is released by residual ``j - RES_LATENCY - 4``, so a muted fetch
 ``j`` holds residuals ``j - RES_LATENCY - 3`` to ``j + 4``. These include
 the residual of the muted sample itself, which carries the whole received
 signal, and those of samples ``j - 1`` and ``j + 1``, whose carried signs
 were formed against the muted 0. The three further residuals cover a pair
-that open-loop fetches have put up to three samples ahead of its
-residuals (section 3.6), where fetch ``j`` is released by an earlier
-residual and the window ends that many samples sooner. Holding a few good
+that open-loop fetches have put up to three samples ahead (section 3.6), where
+fetch ``j`` is released by an earlier residual and the window ends that
+many samples sooner. Holding a few good
 residuals more costs only their updates. In the credit window, where
 residuals are not yet accepted, a muted fetch holds the first
 ``RES_LATENCY + 8`` residuals. A fetch and an acceptance of one pair fall in
@@ -379,11 +424,6 @@ below the threshold. A muted pair still consumes symbols, so its underrun
 and open-loop flags follow the usual rules. The other pairs' samples are
 bit for bit those of a run without the mute as long as no ring reaches 63
 symbols, because ``sym_ready`` is shared by all pairs (section 3.1).
-
-The new registers of release 1.2 are scan flip-flops on the existing eight
-chains, each placed beside a register of its own clock domain. The chain
-view delivered with the release gives their positions and the chain
-lengths.
 
 ``rst_cfg_n`` clears ``REF_MUTE``, and the copy follows at the next
 clk_core edge, so later fetches are not muted. A core reset clears the copy
@@ -477,8 +517,9 @@ The crossings are listed below.
 ======================  ================  ===================================
 From                    To                Scheme
 ======================  ================  ===================================
-residual and matched    clk_core loop     Gray-pointer FIFO of 16 entries
-signs (clk_smp)
+residual, matched       clk_core loop     Gray-pointer FIFO of 16 entries
+signs and released
+fetch (clk_smp)
 samples and carried     clk_smp egress    Gray-pointer FIFO of 32 entries
 signs (clk_core)
 any raw reset           each clock        two-stage reset synchronizer
@@ -559,7 +600,9 @@ in section 5.
 The loop latency counts from the clk_smp edge at which a residual is
 captured in the ``res_`` port register to the clk_core edge that starts S0
 of the fetch that uses its correction, including the wait for the pair's
-turn. It is at most 12 clk_core cycles.
+turn. It is at most 12 clk_core cycles while every pair is in step. After a
+lost residual (a protocol error, section 3.6) the other pairs wait for the
+short pair, and the limit does not hold until that pair is back in step.
 
 7 Pipeline
 ==========

@@ -387,7 +387,8 @@ Specification                          Checked by
 3.6 Scheduling and credit window       ``workload``, ``latency``, ``reset_smp``,
                                        ``pauses`` (timeout, a pause below it,
                                        end of the credit window), ``backlog``
-                                       (lost residual)
+                                       (lost residual), the resume tests of
+                                       section 9 (released fetch count)
 3.7 Timing loop                        every closed-loop run, ``reset_cfg``
                                        (saturation and clamp), ``coef`` and
                                        ``underrun`` (``LOOP_HOLD``), the lock
@@ -623,32 +624,42 @@ judged on the default draw only.
 
 Not tested: a fetch and an acceptance of one pair in one cycle, a ring held
 at 63 symbols or run empty while a pair is muted, and the exact S0 edge of
-a write in free traffic (only a window is checked there). With the
+a write in free traffic (only a window is checked there).
+
+Releases 1.1 and 1.2 also missed the open-loop resume. With the
 converter running freely after an open-loop fetch, a later stop released
 22 samples in egress order, 4 of them of pair 0, where the open-loop rule
-of specification 3.6 leads to 25 and 5. The result is the same on the
-release 1.1 RTL and on the patched one, and the RTL keeps the rules of
-section 3.6. A pair one sample ahead holds each grant until the five other
-pairs have fetched, so its next residual waits at the head of the residual
-FIFO and holds back those of the other pairs. The loop then takes six
+of the specification of those releases leads to 25 and 5. The result is
+the same on the release 1.1 RTL and on the release 1.2 RTL, and both keep
+the scheduling rules of their specification. A pair one sample ahead
+holds each grant until the five other pairs have fetched, so its next
+residual waits at the head of the residual FIFO and holds back those of
+the other pairs. The loop then takes six
 residuals in 13 core cycles (55 MS/s) while the converter drains the
 samples stored during the stop at 100 MS/s. The residual FIFO fills and
 three residuals are lost (residual 23 of pairs 4 and 5 and residual 24 of
 pair 0), which puts pair 0 back in step and leaves pairs 4 and 5 one sample
-short. The sentence of section 3.6 that an open-loop fetch keeps its pair
-one sample ahead until the next start therefore holds only while the
-converter is stopped or paced. Egress stayed near 55 MS/s until the end of
+short. The rule of releases 1.1 and 1.2 that an open-loop fetch keeps its
+pair one sample ahead until the next start therefore held only while the
+converter was stopped or paced. Egress stayed near 55 MS/s until the end of
 each such run (1,200 samples at most), against 100 MS/s without the
 open-loop fetch. This is a weakness of release 1.1 that release 1.2 keeps,
-and it is not mended by this ECO. The ``mute_open_loop`` test stops the
-converter after each residual, where neither effect occurs.
+and the mute ECO does not mend it. The release 1.2 ``mute_open_loop`` test
+stopped the converter after each residual, where neither effect occurs.
+Release 2.0 changes the rule (section 9).
 
 These figures come from directed simulations outside the bench (release
 1.1 RTL, Verilator, ``RES_LATENCY`` 2, ``TIMEOUT`` 300 for the first stop,
 stops after 180 to 1,200 samples, five seeds). ``make probe-open-loop``
+at commit ``4a3418d`` (the last commit with the sources of release 1.2)
 repeats two of them and two control runs without the open-loop fetch from
-the bench and the diff in ``tb/probes``, outside CI and sign-off. It fails
-on this weakness and is kept as a listed miss. Its runs gave these figures.
+the bench and the diff in ``tb/probes``, outside CI and sign-off. Its
+files left the sources with release 2.0, whose bench items of section 9
+replace it. On the
+RTL of releases 1.1 and 1.2 it fails on this weakness, which is kept as
+the listed miss of those releases. Its pass rule (a pair one sample ahead
+for each open-loop fetch) is the rule of those releases. Its runs on
+release 1.1 gave these figures.
 
 =================  ========  ======  ======  ======  =====  ==========
 Run                Released  Spec    Pair 0  Spec    Lost   Egress
@@ -659,10 +670,11 @@ control, seed 1    24        24      4       4       0      100.0 MS/s
 control, seed 2    24        24      4       4       0      100.0 MS/s
 =================  ========  ======  ======  ======  =====  ==========
 
-The same state holds two residuals of one pair next to each
-other in the residual FIFO without a protocol error, which is the
-condition that mutant 91 of section 7 needs. No test for it was added,
-because the specification does not yet state the stream in that state.
+In releases 1.1 and 1.2 the same state holds two residuals of one pair
+next to each other in the residual FIFO without a protocol error, which is
+the condition that mutant 91 of section 7 needs. No test for it was added,
+because the specification of those releases does not state the stream in
+that state.
 
 The bench also runs on the netlists in the sign-off run of the ECO
 database. On r09 the final netlist failed every run (``ID`` read as
@@ -674,3 +686,242 @@ script now proves its patch against the resynthesized netlist before use
 one less fill and antenna diodes, ``structure``, ``equiv`` and ``gatesim``
 (24 of 24 runs) passed. The netlist runs on a final ECO database that meets
 timing have not been made yet (``runs/r11_proved_patch.rst``).
+
+9 Release 2.0 open-loop resume
+==============================
+
+Release 2.0 carries with each residual the fetch that it releases
+(specification section 3.6). An open-loop fetch takes the grant of the
+residual that it did not wait for, that residual then gives no grant, and
+the pair is back in step at its next residual. The bench items below replace the
+probe of section 8 and hold the new rule to the sample. They are folded
+into seven runs by ``+then``, so the bench keeps 12 runs.
+
+9.1 Method
+----------
+
+Every resume test runs the ``hold`` case with ``LOOP_HOLD`` cleared and
+every residual zero. The rates then stay at ``RATE_NOM`` and each sample
+is the case's own however its fetch is timed, so the stream is compared
+exactly throughout, muted samples included. Only the rows that the first
+96 fetches read are loaded. The bench judges from the ports and its own
+records, as listed below.
+
+=================  ===========================================================
+Quantity           Measurement
+=================  ===========================================================
+open-loop fetches  The converter stops at sample 120 (20 per pair). Once the
+                   scheduler stands, ``REF_MUTE`` is set for every pair until
+                   the pause ends, so exactly the open-loop fetches come out
+                   muted. With ``TIMEOUT`` T a pause of n (T + 1) + T / 2 + 20
+                   core cycles gives n in all, in pair order from pair 0, and
+                   ``FLAGS`` must show those pairs.
+release order      Each residual r of pair p is sent alone, after bit p of
+                   ``REF_MUTE`` has been set to r mod 2, and each step waits
+                   out the loop latency. Every fetch then shows the parity of
+                   its pair's last residual before it issued. Residual r must
+                   release fetch r + ``RES_LATENCY`` + 4, or nothing when that
+                   fetch was issued open loop.
+lost residuals     With every residual zero, the lock count is the number of
+                   residuals that the loop has taken since the start. The
+                   lock bits must be clear at the standstill after 63
+                   residuals per pair and set at the one after 64. Each lost
+                   residual delays a pair's bit by one further stop.
+released           At a standstill on a pair boundary ``RUN`` is cleared and
+                   the converter drains the reference FIFO. The samples of
+                   each pair are its fetches beyond its samples taken, which
+                   must be 4 (``GRANT_LEAD``).
+egress             From 72 samples after the resume to the standstill after
+                   63 residuals per pair (sample 390). At full rate it must
+                   be at least 99.5 MS/s, and each run prints its lowest as
+                   ``FIGURE resume_egress_msps`` with one decimal. A paced
+                   converter must never find ``ref_valid`` low.
+=================  ===========================================================
+
+The specification lets one pause give a pair at most two open-loop
+fetches, because the reference FIFO's credit runs out. One, two and three
+open-loop fetches are therefore counted in all over the pairs (pair 0,
+pairs 0 and 1, pairs 0 to 2), and a pause of seven in all gives pair 0 its
+two.
+
+9.2 Tests
+---------
+
+The tests and the runs that hold them are listed below.
+
+===================  ================  ==========================================
+Test                 Run               Checks
+===================  ================  ==========================================
+``resume_free``      ``workload``      the probe's free case (a pause of 400
+                     (seed 1),         cycles at ``TIMEOUT`` 300, pair 0 open
+                     ``pauses``        loop at fetch 24, then full rate):
+                     (seed 2)          released 4 per pair, no residual lost,
+                                       egress, and a pause of 100 cycles with
+                                       no open-loop fetch as the control
+``resume_steps``     ``underrun``      one, two, three and seven open-loop
+                                       fetches in all, each followed by 24
+                                       residuals sent one at a time with the
+                                       release order checked to the sample,
+                                       then full rate with released, lost and
+                                       egress
+``resume_mute``      ``reset_all``     three open-loop fetches with pair 2
+                                       muted from before the pause to the
+                                       standstill after 63 residuals, its last
+                                       muted sample exactly 4 fetches beyond
+                                       those taken, then three open-loop fetches
+                                       stepped with ``LOOP_HOLD`` set
+``resume_resets``    ``reset_cfg``     seven open-loop fetches and one round of
+                                       residuals, then a core reset with ``RUN``
+                                       left set, or a register reset after which
+                                       the drain holds 5 samples of pair 0 and
+                                       4 of every other pair; the next stream
+                                       in step with no residual lost and full
+                                       egress
+``resume_paced``     ``latency``       two open-loop fetches, the converter
+                                       paced at 99 of 100 ``clk_smp`` cycles
+                                       with no empty cycle, then at full rate
+``resume_race``      ``scan``          ``TIMEOUT`` 98 to 118 against pair 0's
+                                       first residual 108 cycles after the stop,
+                                       so that its open-loop fetch falls before,
+                                       in and after the cycle of that residual's
+                                       update; pair 0's next fetch released by
+                                       its second residual, and every pair 4
+                                       fetches ahead after two rounds
+``mute_open_loop``   ``coef``          rewritten for the new rule (below)
+``axi``              ``axi``           ``ID`` 0x5247_4E33 (also read by
+                                       ``pauses``, ``reset_core``,
+                                       ``reset_cfg`` and ``scan``)
+===================  ================  ==========================================
+
+The release 1.2 ``mute_open_loop`` test expected pair 0 to stay one sample
+ahead after its open-loop fetch at fetch j = 24, so that fetch j + 1 was
+released by residual j - ``RES_LATENCY`` - 5. Under the new rule that
+residual updates the loop but releases nothing, and fetch j + 1 follows
+residual j - ``RES_LATENCY`` - 3. The test now runs twice. In the first
+trial fetch j + 1 is muted by a write made after the open-loop fetch's residual has been
+taken, so it comes out muted only if that residual released nothing,
+and residuals 20 to 29 (j - ``RES_LATENCY`` - 3 to j + 4) must be held. In
+the second trial the open-loop fetch itself is muted. No residual released
+it, so its count holds the next ``RES_LATENCY`` + 8 residuals, 18 to 27.
+In both trials the residuals of pair 0 from that residual on are sent as
+(700, 0) one at a time, and ``RATE0`` must follow the bench's own loop after
+each, that residual included.
+
+9.3 Results
+-----------
+
+The bench was built against two RTL trees in copies under the build
+folder: the release 1.2 RTL (``rtl/`` of the last commit with the mute
+patch ``eco/mute/10_rtl.patch``) and the release 2.0 RTL of the working
+tree. In a second copy of the release 1.2 RTL the ``ID`` value was set to
+0x5247_4E33, so that only the resume items could fail. The main figures
+are listed below.
+
+===================================  ===============================  ============
+Trial                                Release 1.2                      Release 2.0
+===================================  ===============================  ============
+free after one open-loop fetch,      released 4 4 4 4 3 3, 3 lost,    4 per pair,
+seeds 1 and 2                        55.2 MS/s                        0 lost,
+                                                                      100.0 MS/s
+control, pause below ``TIMEOUT``     4 per pair, 0 lost, 100.0 MS/s   the same
+stepped after 1 open-loop fetch      first wrong release at pair 0's  passes
+                                     fetch 25, 54.4 MS/s
+stepped after 3 open-loop fetches    released 4 3 3 3 3 3, 9 lost,    passes
+                                     9.8 MS/s
+register reset in the resume,        6 5 5 5 5 5                      5 4 4 4 4 4
+drained per pair
+paced at 99 of 100 cycles            156 empty cycles                 none
+``mute_open_loop``, fetch 25 muted   residual 19 held (``RATE0``      passes
+                                     0x80F0_E0B7, expected
+                                     0x7F92_8937)
+===================================  ===============================  ============
+
+With the ``ID`` of release 2.0 the release 1.2 RTL failed the 8 runs that
+hold the resume tests or ``mute_open_loop`` and passed the other 4. With its
+own ``ID`` it also failed ``axi``, ``reset_core`` and the ``ID`` reads of
+the other runs, and a run whose first test fails does not reach its second.
+
+Each check was also shown to fail on a planted fault in a copy of the
+release 2.0 scheduler, as listed below.
+
+======================================================  ============================
+Fault in ``regen_sched.sv``                             Runs that fail
+======================================================  ============================
+a residual whose fetch has issued open loop still       the 8 runs that hold the
+grants (the rule of release 1.2)                        resume tests or
+                                                        ``mute_open_loop``
+an open-loop fetch in the cycle of its pair's update    ``scan`` (``resume_race``,
+not counted, so the update grants as well               fetch 25 of pair 0 released
+                                                        one round early at
+                                                        ``TIMEOUT`` 107)
+fetch counts kept while ``RUN`` is 0 or the reference   ``reset_cfg``
+FIFO is in reset                                        (``resume_resets``),
+                                                        ``reset_core``
+                                                        (``mute_resets``),
+                                                        ``reset_smp``
+======================================================  ============================
+
+The RTL changed while the bench was written. An earlier form of the fix,
+with a 2-bit owed count per pair, was checked in the same way, and six
+faults planted in it (count never raised, an owed residual granting as
+well, count stopping at 1, count kept while ``RUN`` is 0, count raised or a
+grant given by an update meeting its open-loop fetch) each failed at least
+one run. Three changes to ``resume_race`` came from these checks. It first
+took one round of residuals after the stop, which hides a count left one
+too high, and its trials were not aligned to the clocks (below). The
+second fault of the table above still passed after both changes, because
+the pair is back in step one residual later, and it is caught since pair
+0's next fetch is marked.
+
+The command ``signoff run signoff/regen.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the working tree's release 2.0
+RTL gave the figures below, against those of release 1.2 (section 8). The
+12 runs simulate 2.65 ms together in 5.4 s (2.0 ms in 4.5 s before,
+``rtl_simulation_s`` 5.4 against 4.0), and the command takes 6 min 4 s.
+
+=============================  ==================  ==========================
+Figure                         Release 1.2         Release 2.0
+=============================  ==================  ==========================
+bench items                    18 of 18            18 of 18
+lines covered                  908 of 908          946 of 946
+branches covered               375 of 377          386 of 388 (``regen_nco.sv``
+                                                   line 87 and
+                                                   ``regen_sched.sv`` line
+                                                   301, both of release 1.1)
+mutants caught, all modules    29 of 30            29 of 30 (one more proved
+                                                   equivalent)
+mutants caught, control logic  18 of 20            18 of 20
+``bench_egress_msps``          100                 100
+lowest resume egress           none                99.8 MS/s (``latency``,
+                                                   whose ``clk_smp`` runs
+                                                   2000 ppm slow), 100.0
+                                                   elsewhere
+=============================  ==================  ==========================
+
+The three survivors are those of section 7: ``product_q`` without reset
+(draw 11), ``busy`` without the L1 term (draw 92) and the coefficient read
+enable held on (draw 106), for the reasons given there. Under the release
+2.0 rule no residual waits at the head of the residual FIFO for a grant
+that a pair ahead holds (specification section 3.6), so the state that
+mutant 91 of section 7 needs again arises only after lost residuals. No
+mutant of this draw fell in the grant rule of the scheduler, and one in
+the loop's count of the fetch that each residual releases (draw 0) is
+caught by ``resume_resets``.
+
+The ``resume_race`` sweep needs its trials to differ by ``TIMEOUT`` alone.
+Successive ``clk_smp`` edges fall 1.667 ns later against ``clk_core``, so
+one edge in five lies less than 1.667 ns after a ``clk_core`` edge, and the
+last sample before each stop is taken at such an edge. Both clocks are then
+seen in one order in every trial. Without this the meeting point moved by
+up to two cycles between trials, and a scratch probe saw the distances 8,
+5 and 2 stepped over. With it the probe showed the update falling 9 to 0
+cycles after the open-loop fetch in the first ten trials, one cycle less
+in each, on the working tree's RTL with seeds 1, 2, 5 and 9. The bench
+cannot see that cycle from the ports, so the sweep is judged by its
+outcome in every trial.
+
+Not tested: a pair issued open loop more than twice before its residuals
+return (one pause cannot give more, and each round of open-loop fetches in
+a later pause costs every pair a residual), an open-loop fetch of a pair
+that is one sample short after a lost residual, and a resume at another
+``RES_LATENCY`` than 2.

@@ -1129,7 +1129,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
-    parser.add_argument("--prefix", default="eco_mute")
+    parser.add_argument("--prefix", default="eco_change")
     parser.add_argument("--scan-cell", default="sg13g2_sdfrbpq_1")
     parser.add_argument("--work", required=True, help="folder for the proof's netlists")
     parser.add_argument("--counterexamples", help="patterns of an earlier run, JSON")

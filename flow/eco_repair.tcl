@@ -102,14 +102,14 @@ puts "eco_repair: $port_buffers buffers at ports"
 # The repairs run inside an incremental global route, which loads the
 # routed database's guides. Without it, the first resize crashed in the
 # global router's net callback (signal 11 in addDirtyNet, r07 eco-demo, and
-# again on the mute ECO's routed result). ECO_ROUTED set to 1 marks the
+# again on release 1.2's ECO result). ECO_ROUTED set to 1 marks the
 # routed result of an earlier ECO, which keeps guides only on the nets that
 # its last route round took, while the incremental route reads the
 # congestion from the guides of every net. The global router leaves a net
 # with wires alone, so ECO_GUIDES names the databases whose guides such a
 # result takes back, each net from the first one where it has the same
 # terminals, and on such a result the incremental route starts ahead of
-# the extraction, the order in which the second pass of the mute ECO was
+# the extraction, the order in which the second pass of release 1.2's ECO was
 # first run and signed off (r14p).
 set routed_result [expr {[info exists ::env(ECO_ROUTED)] && $::env(ECO_ROUTED)}]
 if {$routed_result} {
@@ -222,7 +222,7 @@ proc eco_keep_frozen {} {
 
 # Buffering on a routed database builds its trees from the guides, and it
 # stops with RSZ-0074 at a net whose guides miss one of its loads (net8819
-# in the first repair of the mute ECO's routed result, with the guides of
+# in the first repair of release 1.2's ECO result, with the guides of
 # release 1.1). Such a net is held and the repair starts again, at most
 # twenty times.
 proc eco_repair_timing {arguments} {

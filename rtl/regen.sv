@@ -154,6 +154,7 @@ module regen #(
   logic [5:0]                 ring_delay;
   logic [17:0]                lock_thresh;
   logic [15:0]                timeout;
+  logic [NUM_PAIRS-1:0]       ref_mute;
   logic [8:0]                 coef_row;
   logic [143:0]               coef_wdata;
   logic [143:0]               coef_rdata;
@@ -179,7 +180,7 @@ module regen #(
   logic [3:0]                 lat_value;
   logic                       lat_ack;
 
-  regen_regs u_regs (
+  regen_regs #(.NUM_PAIRS(NUM_PAIRS)) u_regs (
     .clk            (clk_cfg_g),
     .rst_n          (rst_cfg_sync_n),
     .hs_rst_n       (rst_hs_cfg_n),
@@ -211,6 +212,7 @@ module regen #(
     .ring_delay     (ring_delay),
     .lock_thresh    (lock_thresh),
     .timeout        (timeout),
+    .ref_mute       (ref_mute),
     .coef_row       (coef_row),
     .coef_wdata     (coef_wdata),
     .cmd_req        (cmd_req),
@@ -254,6 +256,7 @@ module regen #(
   logic [5:0]  ring_delay_core;
   logic [17:0] lock_thresh_core;
   logic [15:0] timeout_core;
+  logic [NUM_PAIRS-1:0] ref_mute_core;
   logic        copies_loaded;
 
   // The copies hold their reset values in the first cycle after a core
@@ -273,6 +276,7 @@ module regen #(
       ring_delay_core  <= 6'd32;
       lock_thresh_core <= 18'd1024;
       timeout_core     <= 16'd1000;
+      ref_mute_core    <= '0;
     end else begin
       copies_loaded    <= 1'b1;
       run_core         <= ctrl_run && copies_loaded;
@@ -285,6 +289,7 @@ module regen #(
       ring_delay_core  <= ring_delay;
       lock_thresh_core <= lock_thresh;
       timeout_core     <= timeout;
+      ref_mute_core    <= ref_mute;
     end
   end
 
@@ -337,6 +342,8 @@ module regen #(
   logic [NUM_PAIRS-1:0]      issue_select;
   logic [STAGES:1]           stage_valid;
   logic [STAGES:1][2:0]      stage_pair;
+  logic [STAGES-1:1]         stage_mute;
+  logic [NUM_PAIRS-1:0]      mute_fetch;
   logic [NUM_PAIRS-1:0]      advance;
   logic [8:0]                fetch_row;
   logic                      fetch_mirror;
@@ -346,6 +353,7 @@ module regen #(
   logic [2:0]                residual_pair;
   logic                      update_write;
   logic [2:0]                update_pair;
+  logic [3:0]                update_fetch;
   logic                      rate_write;
   logic [31:0]               rate_value;
   logic [NUM_PAIRS-1:0]      grant_held;
@@ -357,18 +365,21 @@ module regen #(
     .run             (run_core),
     .res_latency     (res_latency_core),
     .timeout         (timeout_core),
+    .mute            (ref_mute_core),
     .fifo_ready      (ref_fifo_wr_rst_n),
     .fifo_level      (ref_fifo_level),
     .residual_accept (residual_accept),
     .residual_pair   (residual_pair),
     .grant_write     (update_write),
     .grant_pair      (update_pair),
+    .grant_fetch     (update_fetch),
     .grant_held      (grant_held),
     .window_done     (window_done),
     .issue           (issue),
     .issue_select    (issue_select),
     .stage_valid     (stage_valid),
     .stage_pair      (stage_pair),
+    .stage_mute      (stage_mute),
     .open_loop_clear (flags_clear[8 +: NUM_PAIRS]),
     .open_loop_flag  (open_loop_flag)
   );
@@ -443,6 +454,7 @@ module regen #(
     .rst_n    (rst_core_sync_n),
     .taps     (taps),
     .symbols  (symbols),
+    .mute     (stage_mute[STAGES-1]),
     .sample_i (sample_i),
     .sample_q (sample_q)
   );
@@ -459,6 +471,7 @@ module regen #(
   logic        ref_fifo_empty;
   logic [1:0]  res_signs;
   logic        res_keep;
+  logic [3:0]  res_fetch;
 
   regen_slope #(.NUM_PAIRS(NUM_PAIRS)) u_slope (
     .clk_core       (clk_core_g),
@@ -488,7 +501,8 @@ module regen #(
     .ref_q          (ref_q),
     .res_pair       (res_pair),
     .res_signs      (res_signs),
-    .res_keep       (res_keep)
+    .res_keep       (res_keep),
+    .res_fetch      (res_fetch)
   );
 
   regen_cdc_fifo #(.WIDTH(37), .DEPTH(32)) u_ref_fifo (
@@ -512,19 +526,20 @@ module regen #(
   // Residual FIFO and loop
   // ---------------------------------------------------------------------------
 
-  // The FIFO word is the residual port register. The matched signs are looked
-  // up from the port pins so that they come from the history as it stands
-  // before this edge's consumption. A residual of an unused pair, or one
+  // The FIFO word is the residual port register. The matched signs and the
+  // fetch that the residual releases are looked up from the port pins, so
+  // that they come from the history and sample count as they stand before
+  // this edge's consumption. A residual of an unused pair, or one
   // still owed for a sample sent before the sign history was cleared, is not
   // written.
   logic        res_fifo_write;
   logic        res_fifo_read;
-  logic [36:0] res_fifo_read_data;
+  logic [40:0] res_fifo_read_data;
   logic        res_fifo_empty;
 
   assign res_fifo_write = res_valid && res_keep;
 
-  regen_cdc_fifo #(.WIDTH(37), .DEPTH(16)) u_res_fifo (
+  regen_cdc_fifo #(.WIDTH(41), .DEPTH(16)) u_res_fifo (
     .wr_clk    (clk_smp_g),
     .rd_clk    (clk_core_g),
     .rst_a_n   (rst_smp_n),
@@ -532,7 +547,7 @@ module regen #(
     .scan_mode (scan_mode),
     .wr_rst_n  (),
     .wr_en     (res_fifo_write),
-    .wr_data   ({res_pair, res_i, res_q, res_signs}),
+    .wr_data   ({res_fetch, res_pair, res_i, res_q, res_signs}),
     .wr_full   (),
     .wr_level  (),
     .rd_rst_n  (),
@@ -540,6 +555,9 @@ module regen #(
     .rd_data   (res_fifo_read_data),
     .rd_empty  (res_fifo_empty)
   );
+
+  // A muted fetch at S0 reloads its pair's hold count in the loop
+  assign mute_fetch = issue ? (ref_mute_core & issue_select) : '0;
 
   regen_loop #(.NUM_PAIRS(NUM_PAIRS)) u_loop (
     .clk             (clk_core_g),
@@ -550,15 +568,18 @@ module regen #(
     .kp              (kp_core),
     .ki              (ki_core),
     .lock_thresh     (lock_thresh_core),
+    .res_latency     (res_latency_core),
     .fifo_empty      (res_fifo_empty),
     .fifo_data       (res_fifo_read_data),
     .fifo_read       (res_fifo_read),
     .grant_held      (grant_held),
     .window_done     (window_done),
+    .mute_fetch      (mute_fetch),
     .residual_accept (residual_accept),
     .residual_pair   (residual_pair),
     .update_write    (update_write),
     .update_pair     (update_pair),
+    .update_fetch    (update_fetch),
     .rate_write      (rate_write),
     .rate_value      (rate_value),
     .lock            (lock)

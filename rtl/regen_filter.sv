@@ -7,6 +7,7 @@ module regen_filter (
   input  logic              rst_n,
   input  logic [11:0][11:0] taps,
   input  logic [11:0][11:0] symbols,
+  input  logic              mute,
   output logic [15:0]       sample_i,
   output logic [15:0]       sample_q
 );
@@ -65,8 +66,8 @@ module regen_filter (
       sample_i <= '0;
       sample_q <= '0;
     end else begin
-      sample_i <= round_saturate(total_i);
-      sample_q <= round_saturate(total_q);
+      sample_i <= mute ? '0 : round_saturate(total_i);
+      sample_q <= mute ? '0 : round_saturate(total_q);
     end
   end
 

@@ -13,19 +13,22 @@ module regen_loop #(
   input  logic [3:0]                 kp,
   input  logic [3:0]                 ki,
   input  logic [17:0]                lock_thresh,
+  input  logic [3:0]                 res_latency,
 
   // Residual FIFO read side
   input  logic                       fifo_empty,
-  input  logic [36:0]                fifo_data,
+  input  logic [40:0]                fifo_data,
   output logic                       fifo_read,
 
   // Scheduler and NCO
   input  logic [NUM_PAIRS-1:0]       grant_held,
   input  logic [NUM_PAIRS-1:0]       window_done,
+  input  logic [NUM_PAIRS-1:0]       mute_fetch,
   output logic                       residual_accept,
   output logic [2:0]                 residual_pair,
   output logic                       update_write,
   output logic [2:0]                 update_pair,
+  output logic [3:0]                 update_fetch,
   output logic                       rate_write,
   output logic [31:0]                rate_value,
 
@@ -39,9 +42,12 @@ module regen_loop #(
   logic [NUM_PAIRS-1:0]        ready;
   logic [2:0]                  head_pair;
   logic                        head_ready;
+  logic [NUM_PAIRS-1:0][4:0]   mute_count;
+  logic                        head_muted;
 
   logic                        valid1;
   logic [2:0]                  pair1;
+  logic [3:0]                  fetch1;
   logic                        hold1;
   logic [15:0]                 residual_i1;
   logic [15:0]                 residual_q1;
@@ -53,6 +59,7 @@ module regen_loop #(
 
   logic                        valid2;
   logic [2:0]                  pair2;
+  logic [3:0]                  fetch2;
   logic                        hold2;
   logic signed [17:0]          error2;
   logic [17:0]                 magnitude;
@@ -60,6 +67,7 @@ module regen_loop #(
 
   logic                        valid3;
   logic [2:0]                  pair3;
+  logic [3:0]                  fetch3;
   logic                        hold3;
   logic signed [32:0]          error_ki3;
   logic signed [32:0]          error_kp3;
@@ -70,6 +78,7 @@ module regen_loop #(
 
   logic                        valid4;
   logic [2:0]                  pair4;
+  logic [3:0]                  fetch4;
   logic                        hold4;
   logic signed [31:0]          integ4;
   logic signed [32:0]          error_kp4;
@@ -83,6 +92,7 @@ module regen_loop #(
 
   logic                        valid5;
   logic [2:0]                  pair5;
+  logic [3:0]                  fetch5;
   logic                        hold5;
   logic [31:0]                 rate5;
 
@@ -124,11 +134,46 @@ module regen_loop #(
   assign residual_accept = fifo_read && run;
   assign residual_pair   = head_pair;
 
+  // ---------------------------------------------------------------------------
+  // Mute hold counts
+  // ---------------------------------------------------------------------------
+
+  // A muted fetch reloads its pair's count, and every residual accepted while
+  // the count is above 0 lowers it and is held. An acceptance in the same
+  // cycle as the fetch (open loop) sees the count before the reload. A FIFO
+  // reset keeps the counts, because the sample history keeps the muted
+  // samples that the first residuals after it are matched against.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mute_count <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PAIRS; p++) begin
+        if (!run) begin
+          mute_count[p] <= '0;
+        end else if (mute_fetch[p]) begin
+          mute_count[p] <= 5'(res_latency) + 5'd8;
+        end else if (residual_accept && head_pair == 3'(p) && mute_count[p] != 5'd0) begin
+          mute_count[p] <= mute_count[p] - 5'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    head_muted = 1'b0;
+    for (int p = 0; p < NUM_PAIRS; p++) begin
+      if (head_pair == 3'(p)) begin
+        head_muted = mute_count[p] != 5'd0;
+      end
+    end
+  end
+
   // The head word is taken in every cycle and used only with valid1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid1      <= 1'b0;
       pair1       <= '0;
+      fetch1       <= '0;
       hold1       <= 1'b0;
       residual_i1 <= '0;
       residual_q1 <= '0;
@@ -137,7 +182,8 @@ module regen_loop #(
     end else begin
       valid1      <= residual_accept;
       pair1       <= head_pair;
-      hold1       <= loop_hold;
+      fetch1       <= fifo_data[40:37];
+      hold1       <= loop_hold || head_muted;
       residual_i1 <= fifo_data[33:18];
       residual_q1 <= fifo_data[17:2];
       sign_i1     <= fifo_data[1];
@@ -159,11 +205,13 @@ module regen_loop #(
     if (!rst_n) begin
       valid2 <= 1'b0;
       pair2  <= '0;
+      fetch2  <= '0;
       hold2  <= 1'b0;
       error2 <= '0;
     end else begin
       valid2 <= valid1 && run;
       pair2  <= pair1;
+      fetch2  <= fetch1;
       hold2  <= hold1;
       error2 <= error;
     end
@@ -214,6 +262,7 @@ module regen_loop #(
     if (!rst_n) begin
       valid3    <= 1'b0;
       pair3     <= '0;
+      fetch3     <= '0;
       hold3     <= 1'b0;
       error_ki3 <= '0;
       error_kp3 <= '0;
@@ -221,6 +270,7 @@ module regen_loop #(
     end else begin
       valid3    <= valid2 && run;
       pair3     <= pair2;
+      fetch3     <= fetch2;
       hold3     <= hold2;
       error_ki3 <= 33'(error2) <<< ki;
       error_kp3 <= 33'(error2) <<< kp;
@@ -240,6 +290,7 @@ module regen_loop #(
     if (!rst_n) begin
       valid4      <= 1'b0;
       pair4       <= '0;
+      fetch4       <= '0;
       hold4       <= 1'b0;
       integ4      <= '0;
       error_kp4   <= '0;
@@ -248,6 +299,7 @@ module regen_loop #(
     end else begin
       valid4      <= valid3 && run;
       pair4       <= pair3;
+      fetch4       <= fetch3;
       hold4       <= hold3;
       integ4      <= integ_next;
       error_kp4   <= error_kp3;
@@ -311,11 +363,13 @@ module regen_loop #(
     if (!rst_n) begin
       valid5 <= 1'b0;
       pair5  <= '0;
+      fetch5  <= '0;
       hold5  <= 1'b0;
       rate5  <= '0;
     end else begin
       valid5 <= valid4 && run;
       pair5  <= pair4;
+      fetch5  <= fetch4;
       hold5  <= hold4;
       rate5  <= rate_next;
     end
@@ -328,6 +382,7 @@ module regen_loop #(
   // The NCO takes the rate and the scheduler the grant at the end of L5.
   assign update_write = valid5 && run;
   assign update_pair  = pair5;
+  assign update_fetch = fetch5;
   assign rate_write   = update_write && !hold5;
   assign rate_value   = rate5;
 

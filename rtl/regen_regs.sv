@@ -2,7 +2,9 @@
 //  regen_regs.sv : AXI4-Lite slave and register file
 // ============================================================================
 
-module regen_regs (
+module regen_regs #(
+  parameter int NUM_PAIRS = 6
+) (
   input  logic           clk,
   input  logic           rst_n,
   input  logic           hs_rst_n,
@@ -40,6 +42,7 @@ module regen_regs (
   output logic [5:0]     ring_delay,
   output logic [17:0]    lock_thresh,
   output logic [15:0]    timeout,
+  output logic [NUM_PAIRS-1:0] ref_mute,
   output logic [8:0]     coef_row,
   output logic [143:0]   coef_wdata,
 
@@ -76,6 +79,7 @@ module regen_regs (
   localparam logic [9:0] ADDR_RING_DELAY  = 10'h007;
   localparam logic [9:0] ADDR_LOCK_THRESH = 10'h008;
   localparam logic [9:0] ADDR_TIMEOUT     = 10'h009;
+  localparam logic [9:0] ADDR_REF_MUTE    = 10'h00A;
   localparam logic [9:0] ADDR_COEF_ROW    = 10'h010;
   localparam logic [9:0] ADDR_COEF_WDATA0 = 10'h011;
   localparam logic [9:0] ADDR_COEF_WDATA1 = 10'h012;
@@ -91,7 +95,7 @@ module regen_regs (
   localparam logic [9:0] ADDR_OCCUPANCY   = 10'h020;
   localparam logic [9:0] ADDR_RATE        = 10'h028;
 
-  localparam logic [31:0] ID_VALUE = 32'h5247_4E31;
+  localparam logic [31:0] ID_VALUE = 32'h5247_4E33;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
@@ -129,6 +133,7 @@ module regen_regs (
   logic [5:0]     ring_delay_q;
   logic [17:0]    lock_thresh_q;
   logic [15:0]    timeout_q;
+  logic [NUM_PAIRS-1:0] ref_mute_q;
   logic [8:0]     coef_row_q;
   logic [143:0]   coef_wdata_q;
 
@@ -208,6 +213,7 @@ module regen_regs (
       ADDR_RING_DELAY,
       ADDR_LOCK_THRESH,
       ADDR_TIMEOUT,
+      ADDR_REF_MUTE,
       ADDR_COEF_ROW,
       ADDR_COEF_WDATA0,
       ADDR_COEF_WDATA1,
@@ -326,6 +332,7 @@ module regen_regs (
       ring_delay_q  <= 6'd32;
       lock_thresh_q <= 18'd1024;
       timeout_q     <= 16'd1000;
+      ref_mute_q    <= '0;
       coef_row_q    <= 9'd0;
       coef_wdata_q  <= 144'd0;
     end else if (write_exec) begin
@@ -340,6 +347,7 @@ module regen_regs (
         ADDR_RING_DELAY:  ring_delay_q           <= (ring_delay_q & ~write_mask[5:0]) | write_value[5:0];
         ADDR_LOCK_THRESH: lock_thresh_q          <= (lock_thresh_q & ~write_mask[17:0]) | write_value[17:0];
         ADDR_TIMEOUT:     timeout_q              <= (timeout_q & ~write_mask[15:0]) | write_value[15:0];
+        ADDR_REF_MUTE:    ref_mute_q             <= (ref_mute_q & ~write_mask[NUM_PAIRS-1:0]) | write_value[NUM_PAIRS-1:0];
         ADDR_COEF_ROW:    coef_row_q             <= (coef_row_q & ~write_mask[8:0]) | write_value[8:0];
         ADDR_COEF_WDATA0: coef_wdata_q[31:0]     <= (coef_wdata_q[31:0] & ~write_mask) | write_value;
         ADDR_COEF_WDATA1: coef_wdata_q[63:32]    <= (coef_wdata_q[63:32] & ~write_mask) | write_value;
@@ -361,6 +369,7 @@ module regen_regs (
   assign ring_delay     = ring_delay_q;
   assign lock_thresh    = lock_thresh_q;
   assign timeout        = timeout_q;
+  assign ref_mute       = ref_mute_q;
   assign coef_row       = coef_row_q;
   assign coef_wdata     = coef_wdata_q;
 
@@ -443,6 +452,7 @@ module regen_regs (
       ADDR_RING_DELAY:  read_value = {26'd0, ring_delay_q};
       ADDR_LOCK_THRESH: read_value = {14'd0, lock_thresh_q};
       ADDR_TIMEOUT:     read_value = {16'd0, timeout_q};
+      ADDR_REF_MUTE:    read_value = 32'(ref_mute_q);
       ADDR_COEF_ROW:    read_value = {23'd0, coef_row_q};
       ADDR_COEF_WDATA0: read_value = coef_wdata_q[31:0];
       ADDR_COEF_WDATA1: read_value = coef_wdata_q[63:32];

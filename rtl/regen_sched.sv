@@ -11,6 +11,7 @@ module regen_sched #(
   input  logic                      run,
   input  logic [3:0]                res_latency,
   input  logic [15:0]               timeout,
+  input  logic [NUM_PAIRS-1:0]      mute,
 
   // Reference FIFO write side
   input  logic                      fifo_ready,
@@ -21,6 +22,7 @@ module regen_sched #(
   input  logic [2:0]                residual_pair,
   input  logic                      grant_write,
   input  logic [2:0]                grant_pair,
+  input  logic [3:0]                grant_fetch,
   output logic [NUM_PAIRS-1:0]      grant_held,
   output logic [NUM_PAIRS-1:0]      window_done,
 
@@ -29,6 +31,7 @@ module regen_sched #(
   output logic [NUM_PAIRS-1:0]      issue_select,
   output logic [STAGES:1]           stage_valid,
   output logic [STAGES:1][2:0]      stage_pair,
+  output logic [STAGES-1:1]         stage_mute,
 
   // Flags
   input  logic [NUM_PAIRS-1:0]      open_loop_clear,
@@ -61,6 +64,12 @@ module regen_sched #(
   logic                   gated_issue;
   logic                   open_loop_issue;
   logic [NUM_PAIRS-1:0]   open_loop_clear_last;
+
+  logic [NUM_PAIRS-1:0]      update_written;
+  logic [NUM_PAIRS-1:0][3:0] fetch_count;
+  logic [NUM_PAIRS-1:0][3:0] fetch_after;
+  logic [NUM_PAIRS-1:0][3:0] fetch_ahead;
+  logic [NUM_PAIRS-1:0]      grant_given;
 
   // ---------------------------------------------------------------------------
   // Credit
@@ -134,6 +143,20 @@ module regen_sched #(
   // Grants
   // ---------------------------------------------------------------------------
 
+  // Each residual carries the fetch that it releases, counted modulo 16 like
+  // the pair's fetches since the start of the stream. A residual whose fetch
+  // has already issued open loop, in its write cycle too, gives no grant, so
+  // the pair is back in step at its next residual. One whose fetch is further
+  // on, after lost residuals, gives its grant as usual.
+  always_comb begin
+    for (int p = 0; p < NUM_PAIRS; p++) begin
+      update_written[p] = grant_write && grant_pair == 3'(p);
+      fetch_after[p]    = fetch_count[p] + 4'(open_loop_issue && issue_pair == 3'(p));
+      fetch_ahead[p]    = grant_fetch - fetch_after[p];
+      grant_given[p]    = update_written[p] && !fetch_ahead[p][3];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       grant_held <= '0;
@@ -141,10 +164,25 @@ module regen_sched #(
       for (int p = 0; p < NUM_PAIRS; p++) begin
         if (!run || !fifo_ready) begin
           grant_held[p] <= 1'b0;
-        end else if (grant_write && grant_pair == 3'(p)) begin
+        end else if (grant_given[p]) begin
           grant_held[p] <= 1'b1;
         end else if (gated_issue && issue_pair == 3'(p)) begin
           grant_held[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Fetches since the start of the stream, modulo 16
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_count <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PAIRS; p++) begin
+        if (!run || !fifo_ready) begin
+          fetch_count[p] <= '0;
+        end else if (issue && issue_pair == 3'(p)) begin
+          fetch_count[p] <= fetch_count[p] + 4'd1;
         end
       end
     end
@@ -188,6 +226,18 @@ module regen_sched #(
     end
   end
 
+  // The mute tag is needed only up to the filter's S6 output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_mute <= '0;
+    end else begin
+      stage_mute[1] <= |(mute & issue_select);
+      for (int s = 2; s < STAGES; s++) begin
+        stage_mute[s] <= stage_mute[s - 1];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Open-loop flags
   // ---------------------------------------------------------------------------
@@ -217,7 +267,8 @@ module regen_sched #(
   // Each accepted residual is followed to the first fetch of its pair that
   // issues after the residual's rate update is written. The limit holds for
   // a continuous residual stream, so a residual stops being followed when
-  // issue stalls for credit or for another pair's missing residual.
+  // issue stalls for credit or for another pair's missing residual. A
+  // residual whose update gives no grant releases no fetch and is dropped.
   logic [NUM_PAIRS-1:0]      latency_armed;
   logic [NUM_PAIRS-1:0]      latency_written;
   logic [NUM_PAIRS-1:0][4:0] latency_elapsed;
@@ -236,6 +287,8 @@ module regen_sched #(
           latency_written[p] <= 1'b0;
           latency_elapsed[p] <= '0;
         end else if (latency_armed[p] && (!has_credit || (!issue && !in_window && issue_pair != 3'(p)))) begin
+          latency_armed[p] <= 1'b0;
+        end else if (latency_armed[p] && update_written[p] && !grant_given[p]) begin
           latency_armed[p] <= 1'b0;
         end else if (latency_armed[p]) begin
           if (issue && issue_pair == 3'(p) && latency_written[p]) begin

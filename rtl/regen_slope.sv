@@ -35,7 +35,8 @@ module regen_slope #(
   output logic [15:0]                ref_q,
   input  logic [2:0]                 res_pair,
   output logic [1:0]                 res_signs,
-  output logic                       res_keep
+  output logic                       res_keep,
+  output logic [3:0]                 res_fetch
 );
 
   logic [NUM_PAIRS-1:0][31:0] previous;
@@ -61,6 +62,7 @@ module regen_slope #(
   logic [15:0]                latency_reached;
   logic [NUM_PAIRS-1:0][3:0]  delivered;
   logic [NUM_PAIRS-1:0]       beyond_latency;
+  logic [NUM_PAIRS-1:0][3:0]  taken;
 
   // ---------------------------------------------------------------------------
   // S7 slope sign
@@ -244,6 +246,23 @@ module regen_slope #(
     end
   end
 
+  // Samples taken since the clear, modulo 16. A residual captured after n
+  // samples of its pair belongs to sample n - RES_LATENCY - 1 and releases
+  // fetch n + 3, which it carries to the scheduler.
+  always_ff @(posedge clk_smp or negedge history_rst_n) begin
+    if (!history_rst_n) begin
+      taken <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PAIRS; p++) begin
+        if (!run_smp) begin
+          taken[p] <= '0;
+        end else if (consumed[p]) begin
+          taken[p] <= taken[p] + 4'd1;
+        end
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Residual match
   // ---------------------------------------------------------------------------
@@ -261,10 +280,12 @@ module regen_slope #(
   always_comb begin
     res_signs = 2'b00;
     res_keep  = 1'b0;
+    res_fetch = 4'd0;
     for (int p = 0; p < NUM_PAIRS; p++) begin
       if (res_pair == 3'(p)) begin
         res_signs = matched[p];
         res_keep  = beyond_latency[p];
+        res_fetch = taken[p] + 4'd3;
       end
     end
   end

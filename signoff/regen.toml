@@ -21,6 +21,16 @@ odb   = "$results/6_final.odb"
 gds   = "$results/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# Egress after the resume from open-loop fetches, from every run that prints
+# FIGURE resume_egress_msps, held to the egress limit of the specification.
+[[goal]]
+figure = "bench_min_resume_egress_msps"
+min    = 99.5
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

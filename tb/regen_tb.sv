@@ -15,6 +15,8 @@ module regen_tb;
   localparam int GRANT_LEAD   = 4;
   localparam int MAX_LINES    = 16384;
   localparam int MAX_PER_PAIR = 2048;
+  localparam int MAX_EVENTS   = 64;
+  localparam int HOLD_MARGIN  = 8;
   localparam int CARRY_DEPTH  = 256;
   localparam int NEVER        = 32'h7fff_ffff;
 
@@ -28,6 +30,7 @@ module regen_tb;
   localparam logic [11:0] REG_RING_DELAY  = 12'h01C;
   localparam logic [11:0] REG_LOCK_THRESH = 12'h020;
   localparam logic [11:0] REG_TIMEOUT     = 12'h024;
+  localparam logic [11:0] REG_REF_MUTE    = 12'h028;
   localparam logic [11:0] REG_COEF_ROW    = 12'h040;
   localparam logic [11:0] REG_COEF_WDATA  = 12'h044;
   localparam logic [11:0] REG_COEF_CMD    = 12'h058;
@@ -35,7 +38,7 @@ module regen_tb;
   localparam logic [11:0] REG_OCCUPANCY   = 12'h080;
   localparam logic [11:0] REG_RATE        = 12'h0A0;
 
-  localparam logic [31:0] ID_VALUE   = 32'h5247_4E31;
+  localparam logic [31:0] ID_VALUE   = 32'h5247_4E33;
   localparam logic [31:0] CTRL_RUN   = 32'h1;
   localparam logic [31:0] CTRL_ROLL  = 32'h2;
   localparam logic [31:0] CTRL_HOLD  = 32'h4;
@@ -47,11 +50,14 @@ module regen_tb;
   localparam int READY_LOW    = 0;
   localparam int READY_HIGH   = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_PACED  = 3;
 
   localparam int CMP_NONE     = 0;
   localparam int CMP_EXACT    = 1;
   localparam int CMP_SWITCH   = 2;
   localparam int CMP_ROWS     = 3;
+  localparam int CMP_MUTE     = 4;
+  localparam int CMP_MARK     = 5;
 
   // ==========================================================================
   // Design under test
@@ -114,6 +120,9 @@ module regen_tb;
 
   string       test_name;
   string       case_name;
+  string       case_root;
+  string       then_test;
+  string       then_case;
   int          seed;
   int          sample_limit;
   int          watchdog_us;
@@ -228,11 +237,14 @@ module regen_tb;
     end
   end
 
-  // rising clk_core edges since time 0
-  int core_edges;
+  // rising clk_core edges since time 0, and the time of the last one
+  int      core_edges;
+  realtime core_rise;
 
-  always @(posedge clk_core)
+  always @(posedge clk_core) begin
     core_edges++;
+    core_rise = $realtime;
+  end
 
   task automatic core_cycles(input int count);
     repeat (count) @(negedge clk_core);
@@ -266,6 +278,7 @@ module regen_tb;
   logic [31:0]  rel_mem   [0:MAX_LINES-1];
   logic [11:0]  row_mem   [0:1023];
   logic [31:0]  final_mem [0:1];
+  logic [39:0]  mute_mem  [0:MAX_EVENTS-1];
 
   logic [31:0]  case_ctrl;
   logic [31:0]  rate_nom;
@@ -282,6 +295,13 @@ module regen_tb;
   bit           has_alt;
   bit           has_release;
   bit           has_final;
+  bit           has_mute;
+
+  // REF_MUTE and CTRL without RUN from a global fetch index on
+  int           num_events;
+  int           event_index [MAX_EVENTS];
+  logic [7:0]   event_ctrl  [MAX_EVENTS];
+  logic [7:0]   event_mute  [MAX_EVENTS];
 
   logic [11:0]  pair_symbol  [NUM_PAIRS][MAX_PER_PAIR];
   int           pair_release [NUM_PAIRS][MAX_PER_PAIR];
@@ -298,7 +318,7 @@ module regen_tb;
 
   task automatic read_case_file(input string name, input bit required, output bit found);
     string path;
-    path  = {"tests/cases/", case_name, "/", name};
+    path  = {case_root, "/", case_name, "/", name};
     found = file_exists(path);
     if (!found && required) begin
       fail({"missing case file ", path});
@@ -312,7 +332,7 @@ module regen_tb;
     int    count[NUM_PAIRS];
     int    pair;
 
-    base = {"tests/cases/", case_name, "/"};
+    base = {case_root, "/", case_name, "/"};
 
     // sentinels mark lines that the files leave out
     for (int index = 0; index < 16; index++)
@@ -326,6 +346,8 @@ module regen_tb;
     end
     for (int index = 0; index < 1024; index++)
       row_mem[index] = 12'hfff;
+    for (int index = 0; index < MAX_EVENTS; index++)
+      mute_mem[index] = {40{1'b1}};
 
     read_case_file("regs.hex", 1'b1, found);
     $readmemh({base, "regs.hex"}, regs_mem);
@@ -350,6 +372,9 @@ module regen_tb;
     read_case_file("rows.hex", 1'b0, found);
     if (found)
       $readmemh({base, "rows.hex"}, row_mem);
+    read_case_file("mute.hex", 1'b0, has_mute);
+    if (has_mute)
+      $readmemh({base, "mute.hex"}, mute_mem);
 
     // register words
     case_ctrl      = regs_mem[0];
@@ -402,6 +427,20 @@ module regen_tb;
     end
     for (int index = 0; index < NUM_PAIRS; index++)
       pair_total[index] = count[index];
+
+    // mute events in fetch order, changing only LOOP_HOLD and REF_MUTE
+    num_events = 0;
+    while (has_mute && num_events < MAX_EVENTS && mute_mem[num_events][39:36] != 4'hf) begin
+      event_index[num_events] = int'(mute_mem[num_events][39:16]);
+      event_ctrl[num_events]  = mute_mem[num_events][15:8];
+      event_mute[num_events]  = mute_mem[num_events][7:0];
+      if ((event_ctrl[num_events] ^ case_ctrl[7:0]) & ~CTRL_HOLD[7:0] || (event_mute[num_events] & ~PAIR_MASK)
+          || (num_events > 0 && event_index[num_events] <= event_index[num_events - 1]))
+        fail($sformatf("mute.hex line %0d out of order or out of range", num_events));
+      num_events++;
+    end
+    if (has_mute && num_events == 0)
+      fail("mute.hex holds no event");
 
     // rows the run loads before RUN
     row_count = 0;
@@ -487,6 +526,7 @@ module regen_tb;
   int          either_count;
   int          alt_count;
   int          res_zero_base;
+  logic [31:0] res_craft [int];
   bit          res_stray;
   int          res_last_pair;
   int          res_strays;
@@ -500,6 +540,22 @@ module regen_tb;
   bit          inject_pending;
   logic [35:0] inject_line;
 
+  // Mute written in free traffic: each pair turns from mute_now to
+  // mute_next once, at a sample from mute_low to mute_high.
+  bit          mute_now     [NUM_PAIRS];
+  bit          mute_next    [NUM_PAIRS];
+  bit          mute_pending [NUM_PAIRS];
+  int          mute_low;
+  int          mute_high;
+  int          mute_switches;
+  int          mute_single  [NUM_PAIRS];
+
+  // Resume tests: egress indices whose samples must come out muted, and a
+  // converter that skips one clk_smp cycle in every pace_period
+  bit          mark_expect  [int];
+  int          pace_period;
+  int          pace_phase;
+
   // Converter carried through a reset of one domain. Residuals follow each
   // pair's own count of consumed samples, which runs on across the reset.
   bit          carry_on;
@@ -508,6 +564,7 @@ module regen_tb;
   int          carry_count  [NUM_PAIRS];
   int          carry_base   [NUM_PAIRS];
   int          carry_loud   [NUM_PAIRS];
+  int          carry_held   [NUM_PAIRS];
   logic [31:0] carry_value  [NUM_PAIRS][CARRY_DEPTH];
   logic [31:0] carry_sample [NUM_PAIRS][CARRY_DEPTH];
 
@@ -596,6 +653,60 @@ module regen_tb;
         if (is_new && !is_old)
           either_count++;
       end
+
+      // muted pairs send 0, the others the unmuted case
+      CMP_MUTE: begin
+        pair   = index % NUM_PAIRS;
+        other  = {1'b0, 3'(pair), 32'h0};
+        is_old = (sample == (mute_now[pair] ? other : expected));
+        is_new = (sample == (mute_next[pair] ? other : expected));
+        if (index / NUM_PAIRS >= exact_until[pair] && index != mute_single[pair]) begin
+          if (sample[34:32] != 3'(pair)) begin
+            mismatches++;
+            fail($sformatf("sample %0d from pair %0d out of pair order", index, sample[34:32]));
+          end
+        end else if (index == mute_single[pair]) begin
+          if (sample != other) begin
+            mismatches++;
+            fail($sformatf("sample %0d (pair %0d) not muted: got %h", index, pair, sample));
+          end
+          mute_single[pair] = NEVER;
+        end else if (!mute_pending[pair] && !is_old) begin
+          mismatches++;
+          fail($sformatf("sample %0d (pair %0d, mute %0d): got %h expected %h", index, pair, mute_now[pair],
+                         sample, mute_now[pair] ? other : expected));
+        end else if (mute_pending[pair] && !is_old && !is_new) begin
+          mismatches++;
+          fail($sformatf("sample %0d (pair %0d) is neither muted nor the case: got %h expected %h", index, pair,
+                         sample, expected));
+        end else if (mute_pending[pair] && !is_old) begin
+          if (index < mute_low || index > mute_high) begin
+            mismatches++;
+            fail($sformatf("pair %0d switches to mute %0d at sample %0d, outside %0d to %0d", pair,
+                           mute_next[pair], index, mute_low, mute_high));
+          end
+          mute_now[pair]     = mute_next[pair];
+          mute_pending[pair] = 1'b0;
+          mute_switches++;
+        end else if (mute_pending[pair] && !is_new && index > mute_high) begin
+          mismatches++;
+          fail($sformatf("pair %0d still at mute %0d at sample %0d, after %0d", pair, mute_now[pair], index,
+                         mute_high));
+          mute_pending[pair] = 1'b0;
+        end
+      end
+
+      // muted exactly where the resume test expects, the case elsewhere
+      CMP_MARK: begin
+        pair  = index % NUM_PAIRS;
+        other = {1'b0, 3'(pair), 32'h0};
+        is_new = mark_expect.exists(index);
+        if (is_new ? sample != other : sample != expected) begin
+          mismatches++;
+          fail($sformatf("sample %0d (pair %0d, fetch %0d) %s: got %h, case %h", index, pair, index / NUM_PAIRS,
+                         is_new ? "not muted" : (sample == other ? "muted" : "differs"), sample, expected));
+        end
+      end
       default: ;
     endcase
   endtask
@@ -635,6 +746,8 @@ module regen_tb;
         res_pair  = take_pair_q;
         res_i     = 16'h0;
         res_q     = 16'h0;
+        if (res_craft.exists(take_index_q - NUM_PAIRS * res_latency))
+          {res_i, res_q} = res_craft[take_index_q - NUM_PAIRS * res_latency];
       end else if (take_index_q >= NUM_PAIRS * res_latency
                    && take_index_q - NUM_PAIRS * res_latency < NUM_PAIRS * num_residuals) begin
         line      = res_mem[take_index_q - NUM_PAIRS * res_latency];
@@ -674,6 +787,10 @@ module regen_tb;
     // ready for the coming edge
     case (ready_mode)
       READY_HIGH: ready = 1'b1;
+      READY_PACED: begin
+        pace_phase = (pace_phase + 1) % pace_period;
+        ready      = (pace_phase != 0);
+      end
       READY_RANDOM: begin
         if (pause_left > 0) begin
           ready = 1'b0;
@@ -1414,6 +1531,28 @@ module regen_tb;
     return sum < 0 ? 32'h0 : (sum > 64'sh0_ffff_ffff ? 32'hffff_ffff : sum[31:0]);
   endfunction
 
+  // REF_MUTE bit and LOOP_HOLD of one pair's fetch, from the mute events
+  function automatic bit muted_at(input int pair, input int fetch);
+    bit muted;
+    muted = 1'b0;
+    for (int number = 0; number < num_events; number++)
+      if (event_index[number] <= NUM_PAIRS * fetch + pair)
+        muted = event_mute[number][pair];
+    return muted;
+  endfunction
+
+  function automatic bit held_at(input int pair, input int fetch);
+    bit held;
+    held = case_ctrl[2];
+    for (int number = 0; number < num_events; number++)
+      if (event_index[number] <= NUM_PAIRS * fetch + pair)
+        held = event_ctrl[number][2];
+    return held;
+  endfunction
+
+  // lock count after each residual of the last loop_expect call
+  int lock_trace [MAX_PER_PAIR];
+
   function automatic void loop_expect(input int pair, input int count, output logic [31:0] rate,
                                       output int lock, output longint integ);
     longint error;
@@ -1423,11 +1562,24 @@ module regen_tb;
     int     now_q;
     int     old_i;
     int     old_q;
+    int     fetch;
+    int     hold_count;
+    bit     held;
 
-    integ = 0;
-    rate  = rate_nom;
-    lock  = 0;
+    integ      = 0;
+    rate       = rate_nom;
+    lock       = 0;
+    fetch      = 0;
+    hold_count = 0;
     for (int index = 0; index < count; index++) begin
+      // Residual r is taken just before the fetch r + RES_LATENCY + 4 that
+      // it releases, so it sees the hold count of the fetches before that.
+      for (; fetch < index + res_latency + GRANT_LEAD; fetch++)
+        if (num_events > 0 && muted_at(pair, fetch))
+          hold_count = res_latency + HOLD_MARGIN;
+      held = (num_events > 0 ? held_at(pair, fetch) : case_ctrl[2]) || hold_count > 0;
+      if (hold_count > 0)
+        hold_count--;
       now_i  = int'($signed(exp_mem[NUM_PAIRS * (index + 1) + pair][31:16]));
       now_q  = int'($signed(exp_mem[NUM_PAIRS * (index + 1) + pair][15:0]));
       old_i  = index >= 1 ? int'($signed(exp_mem[NUM_PAIRS * (index - 1) + pair][31:16])) : 0;
@@ -1438,12 +1590,14 @@ module regen_tb;
                        : longint'($signed(res_mem[NUM_PAIRS * index + pair][31:16])))
              + (sign_q ? -longint'($signed(res_mem[NUM_PAIRS * index + pair][15:0]))
                        : longint'($signed(res_mem[NUM_PAIRS * index + pair][15:0])));
-      if (!case_ctrl[2])
+      if (!held)
         rate = loop_update(integ, error);
       if ((error < 0 ? -error : error) < longint'(lock_thresh))
         lock = lock < 64 ? lock + 1 : 64;
       else
         lock = 0;
+      if (index < MAX_PER_PAIR)
+        lock_trace[index] = lock;
     end
   endfunction
 
@@ -1615,7 +1769,8 @@ module regen_tb;
       residual = carry_value[pair][carry_base[pair] + index];
       error    = (sign_i ? -longint'($signed(residual[31:16])) : longint'($signed(residual[31:16])))
                + (sign_q ? -longint'($signed(residual[15:0])) : longint'($signed(residual[15:0])));
-      rate     = loop_update(integ, error);
+      if (index >= carry_held[pair])
+        rate = loop_update(integ, error);
       if ((error < 0 ? -error : error) < longint'(lock_thresh))
         lock = lock < 64 ? lock + 1 : 64;
       else
@@ -1628,6 +1783,21 @@ module regen_tb;
   // The converter still returns the residuals of the last RES_LATENCY samples
   // of each pair taken before the reset, one after each of its first
   // RES_LATENCY new samples, and the block must drop them.
+  //
+  // Domains 3 to 5 repeat the three resets with pairs muted in the last
+  // rounds before the reset, so that their hold counts are full. A cfg
+  // reset clears REF_MUTE and the start clears the counts. Before the
+  // converter-side reset every pair is muted, late enough that no residual
+  // of the case is held, until the converter stops. The mute is cleared
+  // while the scheduler stands, so each pair's last fetch was muted and no
+  // residual has been taken since. The counts are then exactly
+  // RES_LATENCY + 8 and survive the reset of the crossing FIFOs, so the
+  // first RES_LATENCY + 8 residuals of the new stream are held. Through the
+  // core reset pairs 0 and 1 stay muted and pair 2 is cleared. Pair 0 is
+  // cleared again by a write whose copy changes at core edge 7 after the
+  // release, between its first fetch (edge 4 if the copy reloads at edge 3
+  // and RUN at edge 4) and its second (edge 10), so only its first fetch is
+  // muted and only its first RES_LATENCY + 8 residuals are held.
   task automatic reset_with_converter(input int domain);
     logic [31:0] data;
     logic [31:0] rate;
@@ -1640,13 +1810,24 @@ module regen_tb;
     int          idle;
     int          fetched;
     int          magnitude;
+    int          kind;
+    int          release_edge;
+    int          nonzero;
+    bit          muted;
     string       label;
 
+    muted = domain >= 3;
+    kind  = muted ? domain - 3 : domain;
     case (domain)
       0:       label = "core reset with the converter running";
       1:       label = "cfg reset with the converter running";
-      default: label = "smp reset with the converter running";
+      2:       label = "smp reset with the converter running";
+      3:       label = "core reset with pairs 0 to 2 muted";
+      4:       label = "cfg reset with every pair muted";
+      default: label = "smp reset after every pair was muted";
     endcase
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      carry_held[pair] = 0;
     note(label);
     if (case_ctrl[2]) begin
       fail($sformatf("%s: needs a closed-loop case", label));
@@ -1676,16 +1857,29 @@ module regen_tb;
     // however many of these the reset cuts off.
     wait_taken(quiet, 100);
     compare_mode = CMP_NONE;
+    if (muted && kind == 2) begin
+      wait_taken(quiet + NUM_PAIRS * (res_latency + GRANT_LEAD), 100);
+      reg_write(REG_REF_MUTE, 32'h3f);
+      stop_at = taken + NUM_PAIRS * GRANT_LEAD;
+      wait_taken(stop_at, 100);
+      core_cycles(80);
+      reg_write(REG_REF_MUTE, 32'h0);
+      core_cycles(4);
+      for (int pair = 0; pair < NUM_PAIRS; pair++)
+        carry_held[pair] = res_latency + HOLD_MARGIN;
+    end else if (muted) begin
+      reg_write(REG_REF_MUTE, kind == 0 ? 32'h07 : 32'h3f);
+    end
     wait_taken(quiet + NUM_PAIRS * 4, 100);
 
-    case (domain)
+    case (kind)
       0, 2: begin
-        if (domain == 0)
+        if (kind == 0)
           rst_core_n = 1'b0;
         else
           rst_smp_n = 1'b0;
         smp_cycles(4);
-        if (domain == 0)
+        if (kind == 0)
           dec_restart = 1'b1;
         last_pair = NUM_PAIRS - 1;
         for (int pair = 0; pair < NUM_PAIRS; pair++)
@@ -1696,18 +1890,32 @@ module regen_tb;
         // The sample history survives a converter-side reset, so the sign
         // matched with new residual 0 depends on a sample that was flushed.
         // That residual is sent as zero.
-        if (domain == 2)
+        if (kind == 2)
           for (int pair = 0; pair < NUM_PAIRS; pair++)
             carry_value[pair][carry_base[pair]] = 32'h0;
-        #(110.0 + random_range(0, 16));
-        rst_core_n = 1'b1;
-        rst_smp_n  = 1'b1;
+        if (muted && kind == 0) begin
+          reg_write(REG_REF_MUTE, 32'h03);
+          #(110.0);
+          @(posedge clk_cfg);
+          #1.0;
+          release_edge = cfg_edges;
+          rst_core_n   = 1'b1;
+          write_at_edge(REG_REF_MUTE, 32'h02, release_edge + 2);
+          carry_held[0] = res_latency + HOLD_MARGIN;
+          carry_held[1] = NEVER;
+        end else begin
+          #(110.0 + random_range(0, 16));
+          rst_core_n = 1'b1;
+          rst_smp_n  = 1'b1;
+        end
       end
       default: begin
         rst_cfg_n = 1'b0;
         #(110.0 + random_range(0, 16));
         rst_cfg_n = 1'b1;
         core_cycles(4);
+        if (muted)
+          reg_expect(REG_REF_MUTE, 32'h0, label);
         program_case(1'b0);
 
         // old samples drained with RUN clear before the start
@@ -1729,12 +1937,12 @@ module regen_tb;
     // integrator at the restart
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       integ[pair] = 0;
-      if (domain == 2)
+      if (kind == 2)
         loop_expect(pair, carry_loud[pair], rate, lock, integ[pair]);
     end
 
     // new stream to a known residual count, egress measured over it
-    fetched        = res_latency + 36;
+    fetched        = res_latency + (muted ? 60 : 36);
     window_low     = base + NUM_PAIRS * (res_latency + 12);
     window_high    = base + NUM_PAIRS * fetched;
     window_first   = 0.0;
@@ -1759,7 +1967,7 @@ module regen_tb;
 
     // Lock counts restart with the core or with RUN. They run on through a
     // converter-side reset from a count that the bench does not know.
-    if (domain != 2) begin
+    if (kind != 2) begin
       reg_read(REG_STATUS, data);
       if (data[7:0] != lock_bits)
         fail($sformatf("%s: STATUS lock %h after %0d new residuals, expected %h", label, data[7:0],
@@ -1768,6 +1976,21 @@ module regen_tb;
     note($sformatf("%s: FLAGS %h, RATE%0d %h after %0d new residuals", label, data, NUM_PAIRS - 1, rate,
                    fetched - res_latency));
     measure_egress(label, 1'b0);
+
+    // pair 1 muted throughout, every other pair heard
+    if (muted) begin
+      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+        nonzero = 0;
+        for (int index = 0; index < fetched && index < CARRY_DEPTH; index++)
+          if (carry_sample[pair][index] != 32'h0)
+            nonzero++;
+        if (kind == 0 && pair == 1 && nonzero != 0)
+          fail($sformatf("%s: pair 1 sent %0d nonzero samples while muted", label, nonzero));
+        if (!(kind == 0 && pair == 1) && nonzero == 0)
+          fail($sformatf("%s: pair %0d sent only zeros after the reset", label, pair));
+      end
+      reg_write(REG_REF_MUTE, 32'h0);
+    end
 
     conv_on  = 1'b0;
     res_on   = 1'b0;
@@ -2963,6 +3186,7 @@ module regen_tb;
     reg_expect(REG_RING_DELAY, 32'd32, "RING_DELAY reset");
     reg_expect(REG_LOCK_THRESH, 32'd1024, "LOCK_THRESH reset");
     reg_expect(REG_TIMEOUT, 32'd1000, "TIMEOUT reset");
+    reg_expect(REG_REF_MUTE, 32'h0, "REF_MUTE reset");
     reg_expect(REG_COEF_ROW, 32'h0, "COEF_ROW reset");
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       reg_expect(REG_OCCUPANCY + 12'(4 * pair), 32'h0, "OCCUPANCY reset");
@@ -2984,6 +3208,10 @@ module regen_tb;
     reg_expect(REG_LOCK_THRESH, 32'h0003_ffff, "LOCK_THRESH fields");
     reg_write(REG_TIMEOUT, 32'hffff_ffff);
     reg_expect(REG_TIMEOUT, 32'h0000_ffff, "TIMEOUT fields");
+    reg_write(REG_REF_MUTE, 32'hffff_ffff);
+    reg_expect(REG_REF_MUTE, 32'h0000_003f, "REF_MUTE fields");
+    reg_write(REG_REF_MUTE, 32'h0000_00c0);
+    reg_expect(REG_REF_MUTE, 32'h0000_0000, "REF_MUTE bits of absent pairs");
     reg_write(REG_COEF_ROW, 32'hffff_ffff);
     reg_expect(REG_COEF_ROW, 32'h0000_01ff, "COEF_ROW fields");
     for (int word = 0; word < 4; word++) begin
@@ -3020,6 +3248,11 @@ module regen_tb;
     reg_expect(REG_RATE_NOM, 32'haa22_ccdd, "RATE_NOM without strobes");
     axi_write(REG_LOOP_GAIN, 32'h0000_0505, 4'b0010, response);
     reg_expect(REG_LOOP_GAIN, 32'h0000_050f, "LOOP_GAIN byte 1");
+    axi_write(REG_REF_MUTE, 32'hffff_ff2a, 4'b0001, response);
+    reg_expect(REG_REF_MUTE, 32'h0000_002a, "REF_MUTE byte 0");
+    axi_write(REG_REF_MUTE, 32'h0000_0000, 4'b1110, response);
+    reg_expect(REG_REF_MUTE, 32'h0000_002a, "REF_MUTE without byte 0");
+    reg_write(REG_REF_MUTE, 32'h0);
 
     // channel order, and address bits 1:0 ignored
     axi_write(REG_TIMEOUT, 32'd111, 4'hf, response, 1);
@@ -3031,7 +3264,7 @@ module regen_tb;
     reg_expect(REG_ID | 12'd1, ID_VALUE, "ID at byte 1");
 
     // unmapped addresses
-    unmapped = '{12'h028, 12'h03c, 12'h05c, 12'h074, 12'h0c0, 12'hffc};
+    unmapped = '{12'h02c, 12'h03c, 12'h05c, 12'h074, 12'h0c0, 12'hffc};
     foreach (unmapped[index]) begin
       axi_write(unmapped[index], 32'hffff_ffff, 4'hf, response);
       if (response != SLVERR)
@@ -3388,6 +3621,866 @@ module regen_tb;
   endtask
 
   // ==========================================================================
+  // Reference mute
+  // ==========================================================================
+
+  // Samples per pair taken and residuals per pair taken by the loop once the
+  // scheduler has used every grant with the converter stopped at count.
+  function automatic int taken_by_pair(input int count, input int pair);
+    return count > pair ? (count - 1 - pair) / NUM_PAIRS + 1 : 0;
+  endfunction
+
+  // STATUS lock bits and every RATE against the case's loop with the mute.
+  task automatic expect_loop_frozen(input string label);
+    logic [31:0] status;
+    logic [31:0] rate;
+    logic [31:0] rates [NUM_PAIRS];
+    logic [7:0]  lock_bits;
+    longint      integ;
+    int          lock;
+    int          count;
+
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      count = taken_by_pair(taken, pair) - res_latency;
+      loop_expect(pair, count > 0 ? count : 0, rates[pair], lock, integ);
+      lock_bits[pair] = (lock == 64);
+    end
+    reg_read(REG_STATUS, status);
+    if (status[7:0] != {2'b00, lock_bits[5:0]})
+      fail($sformatf("%s: STATUS lock %h, expected %h", label, status[7:0], lock_bits[5:0]));
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      reg_read(REG_RATE + 12'(4 * pair), rate);
+      if (rate != rates[pair])
+        fail($sformatf("%s: RATE%0d %h, expected %h", label, pair, rate, rates[pair]));
+    end
+  endtask
+
+  // Mute case. Each event is written with the scheduler stopped at exactly
+  // its fetch index: the converter stops 24 samples below it, or for index
+  // 33 at the start, and every grant is used before the write. Between the
+  // events the converter also stops one residual before and at each change
+  // of a lock bit, where STATUS and the rates are judged.
+  int lock_after [NUM_PAIRS][MAX_PER_PAIR];
+
+  task automatic run_mute();
+    int          plan [int];
+    int          stop;
+    int          number;
+    int          last;
+    int          lock;
+    logic [7:0]  lock_bits;
+    logic [7:0]  earlier;
+    logic [31:0] rate;
+    logic [31:0] written;
+    logic [31:0] ctrl;
+    longint      integ;
+    string       label;
+
+    if (num_events == 0 || event_index[0] != 0) begin
+      fail("mute run needs mute.hex starting at fetch 0");
+      finish_run();
+    end
+
+    // stop points of the events
+    for (number = 1; number < num_events; number++) begin
+      if (event_index[number] == 33)
+        stop = 0;
+      else if (event_index[number] >= NUM_PAIRS * (res_latency + GRANT_LEAD) + NUM_PAIRS * GRANT_LEAD)
+        stop = event_index[number] - NUM_PAIRS * GRANT_LEAD;
+      else begin
+        fail($sformatf("mute event at fetch %0d cannot be placed", event_index[number]));
+        finish_run();
+      end
+      plan[stop] = number;
+    end
+
+    // stop points around every change of a lock bit
+    last = sample_limit - GRANT_LEAD - res_latency;
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      loop_expect(pair, last, rate, lock, integ);
+      for (int count = 1; count <= last; count++)
+        lock_after[pair][count] = lock_trace[count - 1];
+    end
+    earlier = 8'h00;
+    for (int count = 1; count <= last; count++) begin
+      lock_bits = 8'h00;
+      for (int pair = 0; pair < NUM_PAIRS; pair++)
+        lock_bits[pair] = (lock_after[pair][count] == 64);
+      if (lock_bits != earlier && count > 1)
+        for (int back = 1; back >= 0; back--) begin
+          stop = NUM_PAIRS * (count - back + res_latency);
+          if (stop < freeze_point() - NUM_PAIRS && !plan.exists(stop))
+            plan[stop] = -1;
+        end
+      earlier = lock_bits;
+    end
+    note($sformatf("mute case: %0d events, %0d stops", num_events, plan.num()));
+
+    // stream from the first event on, converter held for index 33
+    conv_on      = 1'b0;
+    ready_mode   = READY_LOW;
+    res_on       = 1'b0;
+    compare_mode = CMP_NONE;
+    smp_cycles(4);
+    reg_write(REG_CTRL, 32'h0);
+    program_case(1'b0);
+    load_rows(1'b0);
+    reg_write(REG_REF_MUTE, {24'h0, event_mute[0]});
+    reg_expect(REG_REF_MUTE, {24'h0, event_mute[0]}, "REF_MUTE earlier RUN");
+    restart_case(READY_LOW, CMP_EXACT);
+    stop_at    = 0;
+    ready_mode = READY_HIGH;
+
+    ctrl = {24'h0, event_ctrl[0]};
+    foreach (plan[point]) begin
+      number  = plan[point];
+      stop_at = point;
+      wait_taken(point, 200);
+      core_cycles(80);
+      label = number >= 0 ? $sformatf("mute event %0d at fetch %0d", number, event_index[number])
+                          : $sformatf("stop at sample %0d", point);
+      expect_loop_frozen(label);
+      if (number >= 0) begin
+        // odd events also write the bits of the absent pairs
+        written = {24'h0, event_mute[number]} | (number % 2 == 1 ? 32'hc0 : 32'h0);
+        reg_write(REG_REF_MUTE, written);
+        if ({24'h0, event_ctrl[number]} != ctrl) begin
+          ctrl = {24'h0, event_ctrl[number]};
+          reg_write(REG_CTRL, ctrl | CTRL_RUN);
+        end
+        reg_expect(REG_REF_MUTE, {24'h0, event_mute[number]}, label);
+        core_cycles(4);
+      end
+      stop_at = NEVER;
+    end
+    finish_case(1'b1);
+    note($sformatf("mute case compared through %0d events", num_events));
+  endtask
+
+  // Mute written in free traffic on a case with LOOP_HOLD, where a muted
+  // pair sends 0 and every other sample is the unmuted case. Each write is
+  // taken at or after the sample count earlier it, and by the time its
+  // response is back the copy has changed, while at most 33 samples are
+  // fetched beyond those taken. Each pair must switch once, at a sample
+  // from the count earlier the write to 38 beyond the count after it.
+  task automatic mute_write_traffic(input logic [31:0] value);
+    int earlier;
+    int pairs;
+
+    earlier    = taken;
+    mute_low  = earlier;
+    mute_high = NEVER;
+    pairs     = 0;
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      mute_next[pair]    = value[pair];
+      mute_pending[pair] = (value[pair] != mute_now[pair]);
+      pairs += int'(mute_pending[pair]);
+    end
+    reg_write(REG_REF_MUTE, value);
+    mute_high = taken + 33 + NUM_PAIRS - 1;
+    reg_expect(REG_REF_MUTE, value & {24'h0, PAIR_MASK}, "REF_MUTE in traffic");
+    wait_taken(mute_high + NUM_PAIRS * random_range(4, 12), 100);
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      if (mute_pending[pair])
+        fail($sformatf("pair %0d never switched after REF_MUTE %h", pair, value));
+    note($sformatf("REF_MUTE %h written at sample %0d, %0d pairs switched by %0d", value, earlier, pairs, mute_high));
+  endtask
+
+  task automatic run_mute_traffic();
+    int pair;
+
+    if (!case_ctrl[2]) begin
+      fail("mute traffic run needs a LOOP_HOLD case");
+      finish_run();
+    end
+    reg_write(REG_CTRL, case_ctrl & (CTRL_ROLL | CTRL_HOLD));
+    program_case(1'b0);
+    for (pair = 0; pair < NUM_PAIRS; pair++) begin
+      mute_now[pair]     = 1'b0;
+      mute_next[pair]    = 1'b0;
+      mute_pending[pair] = 1'b0;
+    end
+    mute_switches = 0;
+    restart_case(READY_HIGH, CMP_MUTE);
+    wait_taken(NUM_PAIRS * 30, 100);
+
+    // one pair, every pair, absent pairs alone, then every pair by halves
+    pair = random_range(0, NUM_PAIRS - 1);
+    mute_write_traffic(32'h1 << pair);
+    mute_write_traffic(32'h0);
+    mute_write_traffic(32'hff);
+    reg_expect(REG_RATE + 12'(4 * pair), rate_nom, "RATE with LOOP_HOLD and the pair muted");
+    mute_write_traffic(32'hc0 | 32'h3f);
+    mute_write_traffic(32'h0);
+    mute_write_traffic(32'hc0);
+    mute_write_traffic(32'h15);
+    mute_write_traffic(32'h2a);
+    mute_write_traffic(32'h0);
+    if (mute_switches != 1 + 1 + 6 + 6 + 3 + 6 + 3)
+      fail($sformatf("%0d pair switches in traffic, expected 26", mute_switches));
+    finish_case(1'b0);
+    mute_sign();
+    mute_open_loop();
+  endtask
+
+  // Residual r is matched with the signs of d(r + 1) = y(r + 1) - y(r - 1).
+  // With fetch j muted, d(j) takes y(j) as 0. Residual j - 1 is sent as
+  // (700, -700), so its error is 0 where the I and Q signs agree and 1400,
+  // above LOCK_THRESH, where they differ. Every other residual is 0 and
+  // every lock count is at 64 before. Returns 1 when the muted 0 makes the
+  // lock bit fall and the unmuted y(j) would not, 0 for the reverse, and -1
+  // when both agree.
+  function automatic int mute_sign_outcome(input int pair, input int fetch);
+    logic [35:0] now;
+    logic [35:0] old;
+    bit          muted_i;
+    bit          muted_q;
+    bit          plain_i;
+    bit          plain_q;
+
+    now     = exp_mem[NUM_PAIRS * fetch + pair];
+    old     = exp_mem[NUM_PAIRS * (fetch - 2) + pair];
+    muted_i = -int'($signed(old[31:16])) < 0;
+    muted_q = -int'($signed(old[15:0])) < 0;
+    plain_i = int'($signed(now[31:16])) - int'($signed(old[31:16])) < 0;
+    plain_q = int'($signed(now[15:0])) - int'($signed(old[15:0])) < 0;
+    if ((muted_i != muted_q) == (plain_i != plain_q))
+      return -1;
+    return int'(muted_i != muted_q);
+  endfunction
+
+  // One fetch muted, placed exactly with the converter stopped, then the
+  // lock bits once the loop has taken residual j - 1.
+  task automatic mute_sign_trial(input int pair, input int fetch, input bit falls);
+    logic [31:0] status;
+    logic [7:0]  expected;
+    int          index;
+
+    index = NUM_PAIRS * fetch + pair;
+    for (int step = 0; step < 2; step++) begin
+      stop_at = index + NUM_PAIRS * (step - GRANT_LEAD);
+      wait_taken(stop_at, 100);
+      core_cycles(80);
+      if (step == 0)
+        mute_single[pair] = index;
+      reg_write(REG_REF_MUTE, step == 0 ? 32'h1 << pair : 32'h0);
+      core_cycles(4);
+      res_craft.delete();
+      res_craft[index - NUM_PAIRS] = {16'd700, -16'sd700};
+      stop_at = NEVER;
+    end
+    stop_at = NUM_PAIRS * (fetch + res_latency + 1);
+    wait_taken(stop_at, 100);
+    core_cycles(80);
+    expected = PAIR_MASK & ~(8'(falls) << pair);
+    reg_read(REG_STATUS, status);
+    note($sformatf("pair %0d muted at fetch %0d alone, STATUS %h", pair, fetch, status));
+    if (status[7:0] != expected)
+      fail($sformatf("pair %0d muted at fetch %0d: STATUS lock %h, expected %h", pair, fetch, status[7:0],
+                     expected));
+    if (mute_single[pair] != NEVER)
+      fail($sformatf("pair %0d muted at fetch %0d: that sample was never taken", pair, fetch));
+    stop_at = NEVER;
+  endtask
+
+  task automatic mute_sign();
+    int found [2];
+    int outcome;
+
+    found = '{NEVER, NEVER};
+    for (int fetch = 100; fetch < sample_limit - 40; fetch++) begin
+      outcome = mute_sign_outcome(1, fetch);
+      if (outcome == 0 && found[0] == NEVER)
+        found[0] = fetch;
+      outcome = mute_sign_outcome(4, fetch);
+      if (outcome == 1 && found[1] == NEVER && found[0] != NEVER && fetch > found[0] + 4)
+        found[1] = fetch;
+    end
+    if (found[1] == NEVER) begin
+      fail("no fetch found for the carried sign of a muted sample");
+      return;
+    end
+
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      mute_now[pair]     = 1'b0;
+      mute_pending[pair] = 1'b0;
+    end
+    restart_case(READY_LOW, CMP_MUTE);
+    res_zero      = 1'b1;
+    res_zero_base = 0;
+    ready_mode    = READY_HIGH;
+    mute_sign_trial(1, found[0], 1'b0);
+    mute_sign_trial(4, found[1], 1'b1);
+    res_craft.delete();
+    res_zero = 1'b0;
+    conv_on  = 1'b0;
+  endtask
+
+  // Pair 0 is issued open loop once, at fetch j = 24, with every residual
+  // zero and the loop running. That fetch takes residual j - RL - 4 in
+  // advance, so the residual updates the loop but releases nothing, and
+  // fetch j + 1 follows residual j - RL - 3. One fetch m of pair 0 is then
+  // muted: the open-loop fetch itself (offset 0) or fetch j + 1 (offset 1).
+  // For fetch j + 1 the mute is written after residual j - RL - 4 has been
+  // taken, so the fetch is muted only if that residual released nothing.
+  // The count set at S0 of fetch m holds the next RL + 8 residuals that the
+  // loop takes: m - RL - 4 to m + 3 for the open-loop fetch, which no
+  // residual released, and m - RL - 3 to m + 4 for fetch j + 1. Residuals
+  // of pair 0 from j - RL - 4 on are sent as (700, 0) one at a time, and
+  // RATE0 is compared with the bench's own loop after each.
+  task automatic mute_owed_trial(input int offset);
+    logic [31:0] flags;
+    logic [31:0] expected;
+    longint      integ;
+    realtime     stopped;
+    int          count;
+    int          open_fetch;
+    int          muted;
+    int          owed;
+    int          first_held;
+    int          last_held;
+    bit          sign_i;
+
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      mute_now[pair]     = 1'b0;
+      mute_pending[pair] = 1'b0;
+    end
+    restart_case(READY_LOW, CMP_MUTE);
+    reg_write(REG_CTRL, (case_ctrl & CTRL_ROLL) | CTRL_RUN);
+    reg_write(REG_TIMEOUT, 32'd300);
+    res_zero      = 1'b1;
+    res_zero_base = 0;
+    res_craft.delete();
+    ready_mode    = READY_HIGH;
+
+    // one open-loop fetch of pair 0 with the converter stopped
+    count      = NUM_PAIRS * 20;
+    open_fetch = count / NUM_PAIRS + GRANT_LEAD;
+    muted      = open_fetch + offset;
+    owed       = open_fetch - res_latency - GRANT_LEAD;
+    first_held = offset == 0 ? owed : muted - res_latency - 3;
+    last_held  = first_held + res_latency + HOLD_MARGIN - 1;
+    stop_at    = count;
+    wait_taken(stop_at, 100);
+    stopped = $realtime;
+    core_cycles(40);
+    if (offset == 0)
+      reg_write(REG_REF_MUTE, 32'h1);
+    #(stopped + 400 * period_core - $realtime);
+    reg_write(REG_TIMEOUT, 32'(timeout_cycles));
+    reg_write(REG_REF_MUTE, 32'h0);
+    reg_read(REG_FLAGS, flags);
+    if (flags[15:8] != 8'h01)
+      fail($sformatf("FLAGS %h after a stop of 400 cycles at TIMEOUT 300, expected pair 0 alone open loop",
+                     flags));
+
+    // Pair 0 is compared up to the first fetch that uses a moved rate.
+    mute_single[0] = NUM_PAIRS * muted;
+    exact_until[0] = offset == 0 ? last_held + 1 + res_latency + GRANT_LEAD : owed + res_latency + GRANT_LEAD + 1;
+
+    // each residual from the owed one to the first after the hold
+    integ    = 0;
+    expected = rate_nom;
+    for (int index = owed; index <= last_held + 1; index++) begin
+      if (offset == 1 && index == owed + 1)
+        reg_write(REG_REF_MUTE, 32'h1);
+      res_craft[NUM_PAIRS * index] = {16'd700, 16'd0};
+      stop_at = NUM_PAIRS * (index + res_latency) + 1;
+      wait_taken(stop_at, 100);
+      core_cycles(80);
+      if (offset == 1 && index == owed + 1)
+        reg_write(REG_REF_MUTE, 32'h0);
+      if (index < first_held || index > last_held) begin
+        sign_i   = int'($signed(exp_mem[NUM_PAIRS * (index + 1)][31:16]))
+                 - int'($signed(exp_mem[NUM_PAIRS * (index - 1)][31:16])) < 0;
+        expected = loop_update(integ, sign_i ? -64'sd700 : 64'sd700);
+      end
+      reg_expect(REG_RATE, expected, $sformatf("RATE0 after residual %0d, open loop at %0d, fetch %0d muted", index,
+                                               open_fetch, muted));
+    end
+    reg_read(REG_FLAGS, flags);
+    if (flags[15:8] != 8'h01)
+      fail($sformatf("FLAGS %h, another open-loop flag during the mute", flags));
+    if (mute_single[0] != NEVER)
+      fail($sformatf("pair 0 fetch %0d was never taken muted", muted));
+    note($sformatf("pair 0 open loop at fetch %0d, fetch %0d muted: residuals %0d to %0d held", open_fetch, muted,
+                   first_held, last_held));
+    res_craft.delete();
+    res_zero       = 1'b0;
+    conv_on        = 1'b0;
+    stop_at        = NEVER;
+    exact_until[0] = NEVER;
+  endtask
+
+  task automatic mute_open_loop();
+    mute_owed_trial(1);
+    mute_owed_trial(0);
+  endtask
+
+  // Resets with pairs muted, on a closed-loop case
+  task automatic run_mute_resets();
+    reset_with_converter(3);
+    reset_with_converter(4);
+  endtask
+
+  task automatic run_mute_smp_reset();
+    reset_with_converter(5);
+  endtask
+
+  // ==========================================================================
+  // Open-loop resume
+  // ==========================================================================
+
+  // Every resume test runs the hold case with the loop running and every
+  // residual zero, so the rates stay at RATE_NOM and each sample is the
+  // case's own, however the fetches are timed. The converter stops at
+  // sample 120 until the scheduler stands, REF_MUTE marks the open-loop
+  // fetches of the pause, and the converter then resumes.
+  logic [31:0] resume_ctrl;
+  int          resume_base;
+  int          open_first [NUM_PAIRS];
+  int          open_count [NUM_PAIRS];
+  real         resume_low;
+  int          resume_windows;
+
+  // Rows of the fetches that the resume tests reach. Every pair steps its
+  // phase from 0 at RATE_NOM, so fetch f reads the same row in each pair.
+  task automatic resume_rows();
+    bit loaded [int];
+    int row;
+    for (int fetch = 0; fetch < 96; fetch++) begin
+      row = int'(row_index(fetch)) | (case_ctrl[1] ? 256 : 0);
+      if (!loaded.exists(row)) begin
+        coef_write(row, coef_mem[row]);
+        loaded[row] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic resume_begin(input bit hold, input int timeout);
+    mark_expect.delete();
+    restart_case(READY_LOW, CMP_MARK);
+    resume_ctrl = (case_ctrl & CTRL_ROLL) | (hold ? CTRL_HOLD : 32'h0);
+    reg_write(REG_CTRL, resume_ctrl | CTRL_RUN);
+    reg_write(REG_TIMEOUT, 32'(timeout));
+    res_zero      = 1'b1;
+    res_zero_base = 0;
+    res_craft.delete();
+    ready_mode    = READY_HIGH;
+  endtask
+
+  // Pause of length core cycles from the last sample taken. With TIMEOUT T
+  // the n-th open-loop fetch issues about n * (T + 1) cycles after the
+  // scheduler stands, which is about 20 cycles after the stop, in pair
+  // order from pair 0, so a pause of n * (T + 1) + T / 2 + 20 gives
+  // exactly n in all. Every fetch of the pause is muted, and mute_after is
+  // written once TIMEOUT is back at the case's value.
+  function automatic int pause_for(input int open_loop, input int timeout);
+    return open_loop * (timeout + 1) + timeout / 2 + 20;
+  endfunction
+
+  task automatic resume_pause(input int open_loop, input int length, input logic [7:0] mute_after);
+    logic [31:0] flags;
+    logic [7:0]  open_bits;
+    realtime     stopped;
+
+    resume_base = NUM_PAIRS * 20;
+    stop_at     = resume_base;
+    wait_taken(stop_at, 100);
+    stopped = $realtime;
+    core_cycles(40);
+    reg_write(REG_REF_MUTE, {24'h0, PAIR_MASK});
+    #(stopped + length * period_core - $realtime);
+    reg_write(REG_TIMEOUT, 32'(timeout_cycles));
+    reg_write(REG_REF_MUTE, {24'h0, mute_after});
+
+    // The scheduler stood with each pair GRANT_LEAD fetches ahead.
+    open_bits = 8'h00;
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      open_first[pair] = resume_base / NUM_PAIRS + GRANT_LEAD;
+      open_count[pair] = open_loop / NUM_PAIRS + (pair < open_loop % NUM_PAIRS ? 1 : 0);
+      open_bits[pair]  = open_count[pair] > 0;
+      for (int fetch = open_first[pair]; fetch < open_first[pair] + open_count[pair]; fetch++)
+        mark_expect[NUM_PAIRS * fetch + pair] = 1'b1;
+    end
+    reg_read(REG_FLAGS, flags);
+    if (flags[15:8] != open_bits)
+      fail($sformatf("FLAGS %h after a pause of %0d cycles, expected open loop %h", flags, length, open_bits));
+    reg_write(REG_FLAGS, 32'h0000_ff00);
+    note($sformatf("pause of %0d cycles at sample %0d: %0d open-loop fetches, FLAGS %h", length, resume_base,
+                   open_loop, flags));
+  endtask
+
+  // One sample at a time after the pause. Before residual r of pair p is
+  // sent, bit p of REF_MUTE is set to r mod 2, and each step waits out the
+  // loop latency, so every fetch shows the parity of its pair's last
+  // residual before it issued. Residual r must release fetch r + RL + 4,
+  // or nothing when that fetch was issued open loop in the pause.
+  task automatic resume_steps(input int rounds);
+    logic [7:0] bits;
+    int         sample;
+    int         pair;
+    int         residual;
+    int         fetch;
+
+    for (pair = 0; pair < NUM_PAIRS; pair++)
+      for (residual = resume_base / NUM_PAIRS - res_latency;
+           residual < resume_base / NUM_PAIRS - res_latency + rounds; residual++) begin
+        fetch = residual + res_latency + GRANT_LEAD;
+        if (residual % 2 == 1 && fetch >= open_first[pair] + open_count[pair])
+          mark_expect[NUM_PAIRS * fetch + pair] = 1'b1;
+      end
+
+    // A fetch that waits for its turn behind another pair shows up in that
+    // pair's step, under the parity of its own pair's previous residual.
+    bits = 8'h00;
+    for (int step = 0; step < NUM_PAIRS * rounds; step++) begin
+      sample   = resume_base + step;
+      pair     = sample % NUM_PAIRS;
+      residual = sample / NUM_PAIRS - res_latency;
+      bits[pair] = residual[0];
+      reg_write(REG_REF_MUTE, {24'h0, bits});
+      stop_at = sample + 1;
+      wait_taken(stop_at, 100);
+      core_cycles(16);
+    end
+    core_cycles(48);
+    reg_write(REG_REF_MUTE, 32'h0);
+    note($sformatf("%0d residuals sent one at a time, each release marked by its parity", NUM_PAIRS * rounds));
+  endtask
+
+  // RUN cleared at a standstill on a pair boundary and the reference FIFO
+  // drained, which gives the fetches of each pair beyond its samples taken.
+  task automatic resume_drain(output int released [NUM_PAIRS]);
+    int start;
+    int idle;
+    int count;
+
+    start = taken;
+    reg_write(REG_CTRL, resume_ctrl);
+    stop_at    = NEVER;
+    ready_mode = READY_HIGH;
+    idle       = 0;
+    while (idle < 40) begin
+      smp_cycles(1);
+      idle = ref_valid ? 0 : idle + 1;
+    end
+    count = taken - start;
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      released[pair] = count / NUM_PAIRS + (pair < count % NUM_PAIRS ? 1 : 0);
+  endtask
+
+  // Egress from 72 samples after base to the stop at 63 residuals per
+  // pair, then the lock bits and the drain. With every residual zero the
+  // lock count is the number of residuals that the loop has taken since the
+  // start, so the lock bits rise at the stop of residual 64 unless one was
+  // lost, and each lost residual moves that by one stop. A pace of 0 is
+  // full rate, which gives the figure.
+  task automatic resume_judge(input string label, input int base, input int pace, input int unmute);
+    logic [31:0] data;
+    logic [7:0]  lock_bits;
+    int          first_lock [NUM_PAIRS];
+    int          released   [NUM_PAIRS];
+    int          lost;
+    int          stop;
+    int          samples;
+    bit          all_locked;
+    real         msps;
+    string       text;
+
+    if (unmute >= 0)
+      for (int fetch = open_first[unmute]; fetch < 63 + res_latency + GRANT_LEAD; fetch++)
+        mark_expect[NUM_PAIRS * fetch + unmute] = 1'b1;
+    window_low     = base + NUM_PAIRS * 12;
+    window_high    = NUM_PAIRS * (63 + res_latency);
+    window_first   = 0.0;
+    window_last    = 0.0;
+    window_bubbles = 0;
+    if (pace > 0) begin
+      pace_period = pace;
+      ready_mode  = READY_PACED;
+    end else begin
+      ready_mode = READY_HIGH;
+    end
+    stop_at = window_high;
+    wait_taken(stop_at, 200);
+
+    samples = window_high - window_low - 1;
+    msps    = 1000.0 * samples / (window_last - window_first);
+    note($sformatf("%s: egress %0.3f MS/s over %0d samples, %0d empty cycles", label, msps, samples + 1,
+                   window_bubbles));
+    if (pace > 0 && window_bubbles != 0)
+      fail($sformatf("%s: %0d empty cycles with the converter paced at %0d of %0d cycles", label, window_bubbles,
+                     pace - 1, pace));
+    if (pace == 0) begin
+      if (msps < 99.5)
+        fail($sformatf("%s: egress %0.3f MS/s after the resume is below 99.5", label, msps));
+      if (resume_windows == 0 || msps < resume_low)
+        resume_low = msps;
+      resume_windows++;
+    end
+
+    // lock bits from 63 residuals per pair on
+    lock_bits = 8'h00;
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      first_lock[pair] = NEVER;
+    for (int residuals = 63; residuals < 68; residuals++) begin
+      stop = NUM_PAIRS * (residuals + res_latency);
+      if (stop > taken) begin
+        stop_at = stop;
+        wait_taken(stop_at, 100);
+      end
+      core_cycles(64);
+      if (residuals == 63 && unmute >= 0)
+        reg_write(REG_REF_MUTE, 32'h0);
+      reg_read(REG_STATUS, data);
+      if (residuals == 63 && data[7:0] != 8'h00)
+        fail($sformatf("%s: STATUS lock %h after 63 residuals per pair", label, data[7:0]));
+      if (residuals == 64)
+        lock_bits = data[7:0];
+      all_locked = 1'b1;
+      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+        if (data[pair] && first_lock[pair] == NEVER)
+          first_lock[pair] = residuals;
+        all_locked &= (first_lock[pair] != NEVER);
+      end
+      if (all_locked)
+        break;
+    end
+    lost = 0;
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      lost += first_lock[pair] == NEVER ? 4 : first_lock[pair] - 64;
+
+    reg_read(REG_FLAGS, data);
+    if (data[15:8] != 8'h00)
+      fail($sformatf("%s: FLAGS %h, open loop after the resume", label, data));
+
+    resume_drain(released);
+    text = "";
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      text = {text, $sformatf(" %0d", released[pair])};
+      if (released[pair] != GRANT_LEAD)
+        fail($sformatf("%s: pair %0d had fetched %0d samples beyond those taken, expected %0d", label, pair,
+                       released[pair], GRANT_LEAD));
+    end
+    note($sformatf("%s: released per pair%s, %0d residuals lost", label, text, lost));
+    if (lost != 0)
+      fail($sformatf("%s: %0d residuals lost after the resume (lock bits %h at 64 residuals)", label, lost,
+                     lock_bits));
+    conv_on = 1'b0;
+    res_on  = 1'b0;
+    smp_cycles(4);
+  endtask
+
+  // Pauses of 400 cycles at TIMEOUT 300, which gives pair 0 one open-loop
+  // fetch, and of 100 cycles, which gives none, each followed by a
+  // converter at full rate.
+  task automatic run_resume_free();
+    program_case(1'b0);
+    resume_rows();
+    for (int trial = 0; trial < 2; trial++) begin
+      resume_begin(1'b0, 300);
+      resume_pause(trial == 0 ? 1 : 0, trial == 0 ? 400 : 100, 8'h00);
+      resume_judge(trial == 0 ? "free after one open-loop fetch" : "free after a pause below TIMEOUT",
+                   resume_base, 0, -1);
+    end
+  endtask
+
+  // One, two, three and seven open-loop fetches in all, the last giving
+  // pair 0 two. Four rounds of residuals are sent one at a time, then the
+  // converter runs at full rate.
+  task automatic run_resume_steps();
+    int counts [4];
+    int timeout;
+
+    counts = '{1, 2, 3, 7};
+    program_case(1'b0);
+    resume_rows();
+    foreach (counts[index]) begin
+      timeout = counts[index] > 3 ? 100 : 300;
+      resume_begin(1'b0, timeout);
+      resume_pause(counts[index], pause_for(counts[index], timeout), 8'h00);
+      resume_steps(4);
+      resume_judge($sformatf("stepped after %0d open-loop fetches", counts[index]), resume_base, 0, -1);
+    end
+  endtask
+
+  // Pair 2 muted through a pause of three open-loop fetches and the resume
+  // at full rate, cleared at the stop of 63 residuals. The pair's samples
+  // stay muted up to its fetch GRANT_LEAD beyond those taken. Then a
+  // stepped resume with LOOP_HOLD set, whose grants follow the same rule.
+  task automatic run_resume_mute();
+    program_case(1'b0);
+    resume_rows();
+    resume_begin(1'b0, 300);
+    resume_pause(3, pause_for(3, 300), 8'h04);
+    resume_judge("free with pair 2 muted", resume_base, 0, 2);
+
+    resume_begin(1'b1, 300);
+    resume_pause(3, pause_for(3, 300), 8'h00);
+    resume_steps(4);
+    resume_judge("stepped with LOOP_HOLD", resume_base, 0, -1);
+    reg_expect(REG_RATE, rate_nom, "RATE0 after a resume with LOOP_HOLD");
+  endtask
+
+  // A core reset and a register reset while pair 0 still owes one residual
+  // of a pause of seven open-loop fetches and the others owe none. After
+  // the core reset with RUN left set the scheduler starts from its start
+  // values, so no pair owes a residual. The register reset clears RUN,
+  // which clears the grants and owed counts and stops issue. The reference
+  // FIFO keeps its samples, which the converter drains (5 of pair 0, 4 of
+  // every other pair), and the next start begins with no pair ahead.
+  task automatic run_resume_resets();
+    logic [31:0] data;
+    int          released [NUM_PAIRS];
+    string       text;
+
+    program_case(1'b0);
+    resume_rows();
+    for (int kind = 0; kind < 2; kind++) begin
+      resume_begin(1'b0, 100);
+      resume_pause(7, pause_for(7, 100), 8'h00);
+      stop_at = resume_base + NUM_PAIRS;
+      wait_taken(stop_at, 100);
+      core_cycles(64);
+
+      if (kind == 0) begin
+        conv_on    = 1'b0;
+        rst_core_n = 1'b0;
+        core_cycles(4);
+        dec_restart = 1'b1;
+        #(110.0);
+        rst_core_n = 1'b1;
+        core_cycles(4);
+        reg_expect(REG_FLAGS, 32'h0, "FLAGS after a core reset in the resume");
+        reg_expect(REG_CTRL, resume_ctrl | CTRL_RUN, "CTRL after a core reset in the resume");
+      end else begin
+        rst_cfg_n = 1'b0;
+        #(110.0 + random_range(0, 16));
+        rst_cfg_n = 1'b1;
+        core_cycles(4);
+        reg_expect(REG_CTRL, 32'h0, "CTRL after a register reset in the resume");
+        reg_expect(REG_TIMEOUT, 32'd1000, "TIMEOUT after a register reset in the resume");
+        resume_ctrl = 32'h0;
+        resume_drain(released);
+        text = "";
+        for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+          text = {text, $sformatf(" %0d", released[pair])};
+          if (released[pair] != GRANT_LEAD + (pair == 0 ? 1 : 0))
+            fail($sformatf("register reset in the resume: pair %0d drained %0d samples, expected %0d", pair,
+                           released[pair], GRANT_LEAD + (pair == 0 ? 1 : 0)));
+        end
+        note($sformatf("register reset in the resume: drained per pair%s", text));
+        program_case(1'b0);
+        reg_write(REG_CTRL, (case_ctrl & CTRL_ROLL) | CTRL_RUN);
+        resume_ctrl = case_ctrl & CTRL_ROLL;
+      end
+
+      // new stream from sample 0, compared by pair order only
+      conv_on = 1'b0;
+      converter_restart();
+      compare_mode  = CMP_NONE;
+      res_zero      = 1'b1;
+      res_zero_base = 0;
+      res_on        = 1'b1;
+      ready_mode    = READY_HIGH;
+      conv_on       = 1'b1;
+      resume_judge(kind == 0 ? "after a core reset in the resume" : "after a register reset in the resume", 0, 0,
+                   -1);
+    end
+  endtask
+
+  // Converter paced at 99 of 100 cycles, then at full rate
+  task automatic run_resume_paced();
+    program_case(1'b0);
+    resume_rows();
+    for (int trial = 0; trial < 2; trial++) begin
+      resume_begin(1'b0, 300);
+      resume_pause(2, pause_for(2, 300), 8'h00);
+      resume_judge(trial == 0 ? "paced at 99 of 100 cycles" : "full rate after two open-loop fetches", resume_base,
+                   trial == 0 ? 100 : 0, -1);
+    end
+  endtask
+
+  // An update written in the cycle of its pair's open-loop fetch matches
+  // that fetch. Pair 0's first residual after the stop is sent 108 cycles
+  // after it, and TIMEOUT is swept one cycle at a time from 98 to 118,
+  // across the point at which pair 0's open-loop fetch and that residual's
+  // update meet (near 108). Each trial takes two rounds, so that every pair
+  // sends the residual that its open-loop fetch may have taken and the one
+  // after it, and then drains. Before, at and after the meeting, pair 0's
+  // next fetch must follow its second residual, which is marked by
+  // REF_MUTE, and pair 0 must end GRANT_LEAD fetches ahead like every
+  // other pair.
+  //
+  // Successive clk_smp edges fall 10 - 8.333 ns later against clk_core,
+  // so exactly one edge in five lies less than 1.667 ns after a clk_core
+  // edge. The last sample before the stop is taken at such an edge, so
+  // that every trial sees both clocks in one order from there on and the
+  // trials differ by TIMEOUT alone. Without it the meeting point moved by
+  // up to two cycles from trial to trial and could be stepped over.
+  task automatic run_resume_race();
+    logic [31:0] flags;
+    int          released [NUM_PAIRS];
+    int          opened;
+    int          closed;
+    realtime     stopped;
+    realtime     offset;
+
+    program_case(1'b0);
+    resume_rows();
+    opened = 0;
+    closed = 0;
+    for (int timeout = 98; timeout <= 118; timeout++) begin
+      resume_begin(1'b0, timeout);
+      resume_base = NUM_PAIRS * 20;
+      stop_at     = resume_base - 1;
+      wait_taken(stop_at, 100);
+      core_cycles(40);
+      do begin
+        @(posedge clk_smp);
+        #1.0;
+        offset = $realtime - 1.0 + 10.0 * (1.0 + smp_drift_ppm * 1.0e-6) - core_rise;
+        while (offset >= period_core)
+          offset -= period_core;
+      end while (offset <= 0.0 || offset >= 10.0 * (1.0 + smp_drift_ppm * 1.0e-6) - period_core);
+      stop_at = resume_base;
+      wait_taken(stop_at, 100);
+      stopped = $realtime;
+      #(stopped + 108 * period_core - $realtime);
+      stop_at = resume_base + NUM_PAIRS;
+      wait_taken(stop_at, 100);
+      core_cycles(32);
+
+      // pair 0's next fetch must wait for the second round
+      reg_write(REG_REF_MUTE, 32'h1);
+      mark_expect[resume_base + NUM_PAIRS * (GRANT_LEAD + 1)] = 1'b1;
+      stop_at = resume_base + 2 * NUM_PAIRS;
+      wait_taken(stop_at, 100);
+      core_cycles(32);
+      reg_write(REG_REF_MUTE, 32'h0);
+      reg_read(REG_FLAGS, flags);
+      if (flags[15:8] & 8'hfe)
+        fail($sformatf("TIMEOUT %0d: FLAGS %h, open loop beyond pair 0", timeout, flags));
+      if (flags[8])
+        opened++;
+      else
+        closed++;
+      resume_drain(released);
+      for (int pair = 0; pair < NUM_PAIRS; pair++)
+        if (released[pair] != GRANT_LEAD)
+          fail($sformatf("TIMEOUT %0d, pair 0 open loop %0d: pair %0d had fetched %0d samples beyond those taken",
+                         timeout, flags[8], pair, released[pair]));
+      conv_on = 1'b0;
+      res_on  = 1'b0;
+    end
+    note($sformatf("TIMEOUT 98 to 118, residual 108 cycles after the stop: pair 0 open loop in %0d trials, not in %0d",
+                   opened, closed));
+    if (opened == 0 || closed == 0)
+      fail("the TIMEOUT sweep did not cross pair 0's first residual");
+  endtask
+
+  // ==========================================================================
   // Run dispatch
   // ==========================================================================
 
@@ -3409,6 +4502,20 @@ module regen_tb;
   initial begin wait (run_go); if (test_name == "scan")       begin run_scan();       run_done = 1'b1; end end
   initial begin wait (run_go); if (test_name == "backlog")    begin run_backlog();    run_done = 1'b1; end end
 
+  // second test of a run, from +then
+  bit then_go;
+
+  initial begin wait (then_go); if (test_name == "mute")         begin run_mute();         run_done = 1'b1; end end
+  initial begin wait (then_go); if (test_name == "mute_traffic") begin run_mute_traffic(); run_done = 1'b1; end end
+  initial begin wait (then_go); if (test_name == "mute_resets")  begin run_mute_resets();  run_done = 1'b1; end end
+  initial begin wait (then_go); if (test_name == "mute_smp_reset") begin run_mute_smp_reset(); run_done = 1'b1; end end
+  initial begin wait (then_go); if (test_name == "resume_free")  begin run_resume_free();  run_done = 1'b1; end end
+  initial begin wait (then_go); if (test_name == "resume_steps") begin run_resume_steps(); run_done = 1'b1; end end
+  initial begin wait (then_go); if (test_name == "resume_mute")  begin run_resume_mute();  run_done = 1'b1; end end
+  initial begin wait (then_go); if (test_name == "resume_resets") begin run_resume_resets(); run_done = 1'b1; end end
+  initial begin wait (then_go); if (test_name == "resume_paced") begin run_resume_paced(); run_done = 1'b1; end end
+  initial begin wait (then_go); if (test_name == "resume_race")  begin run_resume_race();  run_done = 1'b1; end end
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -3422,6 +4529,12 @@ module regen_tb;
       test_name = "workload";
     if (!$value$plusargs("case=%s", case_name))
       case_name = "workload";
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
+    if (!$value$plusargs("then=%s", then_test))
+      then_test = "";
+    if (!$value$plusargs("then_case=%s", then_case))
+      then_case = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("samples=%d", sample_limit))
@@ -3510,6 +4623,7 @@ module regen_tb;
     carry_new      = 1'b0;
     carry_quiet_from = NEVER;
     res_zero_base  = 0;
+    res_craft.delete();
     res_dropped    = 0;
     for (int pair = 0; pair < NUM_PAIRS; pair++) begin
       res_drop[pair]    = NEVER;
@@ -3528,6 +4642,21 @@ module regen_tb;
     read_request       = 1'b0;
     run_go             = 1'b0;
     run_done           = 1'b0;
+    then_go            = 1'b0;
+    num_events         = 0;
+    mute_switches      = 0;
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      mute_now[pair]     = 1'b0;
+      mute_next[pair]    = 1'b0;
+      mute_pending[pair] = 1'b0;
+      mute_single[pair]  = NEVER;
+      carry_held[pair]   = 0;
+    end
+    mark_expect.delete();
+    pace_period        = 1;
+    pace_phase         = 0;
+    resume_windows     = 0;
+    resume_low         = 0.0;
 
     if (test_name != "axi")
       load_case();
@@ -3560,14 +4689,44 @@ module regen_tb;
     core_cycles(6);
 
     if (!(test_name inside {"workload", "pauses", "coef", "underrun", "reset_core", "reset_cfg", "reset_smp",
-                            "reset_all", "axi", "latency", "scan", "backlog"})) begin
-      fail({"unknown test ", test_name});
+                            "reset_all", "axi", "latency", "scan", "backlog"})
+        || !(then_test inside {"", "mute", "mute_traffic", "mute_resets", "mute_smp_reset", "resume_free",
+                               "resume_steps", "resume_mute", "resume_resets", "resume_paced", "resume_race"})) begin
+      fail({"unknown test ", test_name, " ", then_test});
       finish_run();
     end
     run_go = 1'b1;
     wait (run_done);
 
+    // The second test starts with the converter stopped and the first
+    // test's residual drops and compare limits cleared.
+    if (then_test != "") begin
+      note($sformatf("%s done, %0d samples compared, %0d mismatches", test_name, taken, mismatches));
+      conv_on      = 1'b0;
+      ready_mode   = READY_LOW;
+      res_on       = 1'b0;
+      compare_mode = CMP_NONE;
+      dec_stray    = 1'b0;
+      res_stray    = 1'b0;
+      smp_cycles(4);
+      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+        res_drop[pair]    = NEVER;
+        exact_until[pair] = NEVER;
+      end
+      test_name = then_test;
+      if (then_case != "") begin
+        case_name    = then_case;
+        sample_limit = 0;
+        load_case();
+      end
+      run_done = 1'b0;
+      then_go  = 1'b1;
+      wait (run_done);
+    end
+
     note($sformatf("%0d samples compared, %0d mismatches", taken, mismatches));
+    if (resume_windows > 0)
+      $display("FIGURE resume_egress_msps %0.1f", resume_low);
     finish_run();
   end
 

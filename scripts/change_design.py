@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# mute_design.py : design description of the patched copy
+# change_design.py : design description of the patched copy
 # ==============================================================================
 """Rewrite the patched copy's design.json so that its paths name the copy.
 
@@ -15,7 +15,7 @@ import sys
 
 def main() -> int:
     if len(sys.argv) != 2:
-        print("usage: mute_design.py COPY", file=sys.stderr)
+        print("usage: change_design.py COPY", file=sys.stderr)
         return 2
     copy = sys.argv[1].rstrip("/")
     path = f"{copy}/design.json"
@@ -35,9 +35,9 @@ def main() -> int:
     bench["plusargs"] = [f"{line} +cases={copy}/tests/cases" for line in bench["plusargs"]]
     design["model"] = inside(design["model"])
 
-    # the specification of both releases stays in doc/
+    # the specification stays in doc/
     if not design["spec"].startswith("doc/"):
-        print(f"mute_design.py: unexpected spec path {design['spec']}", file=sys.stderr)
+        print(f"change_design.py: unexpected spec path {design['spec']}", file=sys.stderr)
         return 1
 
     with open(path, "w") as handle:

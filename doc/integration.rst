@@ -382,6 +382,9 @@ Scan chains  ``regen.chains``,       copies of the stitcher's files in the flow'
              ``regen.scandef``       (section 7.4)
 Scan test    ``regen.scan``          chains traced in the database, with the test
                                      protocol (section 7.4)
+Spare cells  ``regen.spares``        ``scripts/spare_list.tcl``, every ``spare_`` cell with
+                                     master, origin, orientation and region, read back
+                                     against the database
 ===========  ======================  =====================================================
 
 The kit characterizes its SRAMs for the fast corner at -55 C rather than
@@ -608,3 +611,85 @@ number of that pair's samples consumed between a sample and its residual,
 which must be 1 to 15. A residual that arrives at another depth is matched
 with the wrong slope sign and steers the loop the wrong way. Residuals for
 pair index 6 or 7 are ignored.
+
+9 Release notes
+===============
+
+The releases are listed below, oldest first, each with the commit that
+declares it and the run whose database it is. A release is rebuilt by
+``make signoff`` (release 1.2: ``make mute-signoff``) in a clean checkout
+of its commit.
+
+=======  ===========  =========================================  ===============  =============================
+Release  Commit       Change                                     Run              Sign-off
+=======  ===========  =========================================  ===============  =============================
+1.0      ``98df6a2``  first release, six pairs, database built   r06, first ECO   not signed off, SRAM input
+                      from ``9ea692a``                           pass             slew 0.661 ns (0.595 ns)
+1.1      ``7487097``  flow only: shift clock balanced, SRAM      r08              SIGNOFF PASS, every own check
+                      input buffers, SRAM track phase, ECO
+                      route of crossing nets
+1.2      ``b524b3f``  reference mute (``REF_MUTE``) as a         r15, sign-off    not signed off, 1,056 nets
+                      functional ECO on release 1.1's database   figures of r14p  routed again (goal 541)
+2.0      see README   respin: mute in the RTL, open-loop         see README       see README
+                      resume fixed, spare cells
+=======  ===========  =========================================  ===============  =============================
+
+9.1 Release 1.0
+---------------
+
+Release 1.0 was declared on the database of run r06, the ECO variant's
+first pass built from commit ``9ea692a``, and was released without
+sign-off. Its one open item was the slew at an SRAM write-data pin
+(``u_coef0`` ``A_DIN[15]``, 0.661 ns against the macro's 0.595 ns at the
+slow corner), driven by a hold delay cell over a long wire
+(``runs/r06_release.txt``).
+
+9.2 Release 1.1
+---------------
+
+Release 1.1 differs from 1.0 in the flow alone. The shift clock is balanced
+between the cfg and core trees, each SRAM input that hold repair left
+behind a far driver gets a buffer at the pin, the SRAMs sit at the track
+phase that puts the most pins on Metal2 tracks, and the ECO stage routes
+again only the nets that it changes and those whose wires cross a cell that
+it changes or moves.
+
+``make signoff`` from a fresh clone (run r08, ``runs/r07_clock_balance.rst``)
+ended in SIGNOFF PASS in func, shift and capture, with every project check
+passing and nothing pending. The run started at ``6548b6b``, whose flow
+stages read the same files as ``7487097``, and its ECO scripts were brought
+to ``02433be`` before its ECO stage. ``7487097`` changes only the ECO's
+route of changed nets, which a database with nothing to repair never
+reaches. The ECO stage found nothing over a limit and handed the routed
+base database over unchanged. ``signoff run --release`` on that database
+gave SIGNOFF PASS (``runs/r08_release.txt``), and ``make handoff`` built
+and read back every view (``runs/r08_handoff.txt``).
+
+9.3 Release 1.2
+---------------
+
+Release 1.2 adds the per-pair reference mute (``REF_MUTE``, specification
+section 3.10) as a functional ECO on release 1.1's final database, in two
+passes. The first adds the patch's 373 cells, removes 9, repairs and
+routes. The second puts every cell of release 1.1 back at its place,
+repairs the routed result on its extracted wires and routes only what it
+changes. Its sources were patches in ``eco/mute``, signed off by
+``signoff/regen_mute.toml`` with the locked limits, a ``[frozen]`` table
+and two goals (no cell of release 1.1 moved, under 1% of its nets routed
+again).
+
+The clean run r15 (``runs/r15_second_pass.rst``) rebuilt release 1.1
+identically to r08 and both passes from a fresh clone of ``b524b3f``. The
+complete sign-off run on r15's database (``runs/r16_mute_record.rst``)
+gave setup +0.143 ns, hold +0.015 ns and no moved cell, with every check
+but one goal passing. The goal of routing under 1% of the nets again (541)
+was missed by three patches (997, 2,018 and 992 nets), and the second
+pass adds 64 to the last, 1,056 in all. The patch is close to the
+function's own size (48 new registers, the 30-bit hold counts, 32 gates at
+the filter output), and its new nets, the routed nets that take their
+loads and the kept wires that cross the new cells add up to about 1,000.
+Release 1.2 is therefore not signed off. ``make mute-handoff`` built and
+read back every view (``runs/r15_handoff.txt``).
+
+Releases 1.1 and 1.2 share the open-loop weakness of specification section
+3.6 (verification section 8), which release 2.0 removes.

@@ -447,6 +447,18 @@ second stage one edge later. Residuals arrive in pair order at 100 MS/s and
 the scheduler can issue at 120 MS/s, so in steady state the scheduler is
 already waiting at pair ``p`` when ``p``'s grant is written.
 
+Release 2.0 keeps this allocation. The fetch that a residual releases
+(specification section 3.6) travels with the residual through the FIFO and
+the loop stages, and the comparison with the pair's fetch count sits in the
+grant's next-state logic at the end of L5, where the grant was written
+before, so no cycle is added. A scratch simulation outside the bench, on
+an earlier form of the release 2.0 scheduler with the same loop stages,
+measured 7 cycles from the first core edge after the capture, 2 for the
+crossing, 5 for L1 to L5 and none of waiting, the same as on release 1.2.
+The scheduler's latency assertion holds the limit in every bench run, in
+which a failed assertion fails the run. The limit holds while every pair
+is in step (specification section 6.4).
+
 7 FIFO depths
 =============
 
@@ -538,13 +550,18 @@ on a database that meets it, in a variant of its own, to show the stage).
 9 Functional ECO
 ================
 
-Release 1.2 adds the reference mute to release 1.1 as a functional ECO on
-its final routed database, so that the frozen RTL and scripts still build
-release 1.1. The RTL, model, cases and testbench changes are patches in
-``eco/mute``, which ``make mute-copy`` applies to a copy in ``build/mute``.
-The flow's own synthesis step synthesizes that copy in the ``mute``
-variant, and ``flow/eco_patch.py`` works out the edits that turn the routed
-netlist into the new one.
+A change to a released block whose layout must stay is made as a
+functional ECO on the released final routed database, so that the released
+RTL and scripts still build the release. The change's RTL, model, cases and
+testbench edits are patches in ``eco/CHANGE``, which ``make change-copy
+CHANGE=name`` applies to a copy in ``build/``. The flow's own synthesis
+step synthesizes that copy in the change's variant, and
+``flow/eco_patch.py`` works out the edits that turn the routed netlist into
+the new one. The start database is ``CHANGE_START``, by default the final
+database of the ECO stage (section 8). Release 1.2 added the reference mute
+to release 1.1 this way (``eco/mute`` at ``b524b3f``), and the figures below
+are that change's. Release 2.0 carries spare cells (section 10), which a
+later change can use.
 
 Both netlists are simulated with the same 8,192 random values on every
 register output, input port and macro output, which gives each net a
@@ -615,7 +632,7 @@ The placement estimate of the new nets misses their routed delay (r14:
 setup +0.239 ns before the route and -0.362 ns after it), and the
 legalization moves routed cells that the repair upsized where they no
 longer fit (r14: 9 cells, up to 72 um). A second pass of the same stage,
-the ``mute_post`` variant, therefore starts from the first pass's routed
+the ``CHANGE_post`` variant, therefore starts from the first pass's routed
 result. Each cell of release 1.1 that differs from release 1.1 in master or
 place is put back at its place, and where its new master does not fit
 there beside the other cells of release 1.1, it takes its old master back
@@ -630,9 +647,170 @@ release 1.1, where it has the same terminals there. Buffering builds its
 trees from those guides and can stop at a net whose guides miss a load
 (RSZ-0074). Such a net is held and the repair starts again.
 
-``signoff/regen_mute.toml`` signs the change off with the locked limits.
-It reads the patched copy's design and its synthesized netlist, and its
-``[frozen]`` table holds the ports, pins, pin order, outline and the place
-of every cell of release 1.1 that the change does not remove. The removed
-cells are listed with their reason. The goals of the ECO are no moved cell
-and fewer than 1% of the nets routed again.
+A change is signed off by its own configuration,
+``signoff/regen_CHANGE.toml``, with the locked limits. It reads the patched
+copy's design and its synthesized netlist, and its ``[frozen]`` table,
+written by ``make change-frozen``, holds the ports, pins, pin order, outline
+and the place of every cell of the start database that the change does not
+remove. The removed cells are listed with their reason. The goals of the
+ECO are no moved cell and fewer than 1% of the nets routed again. Release
+1.2 met the first and missed the second with 1,056 nets against 541
+(release notes in the integration notes, section 9.3).
+
+10 Spare cells
+==============
+
+Release 2.0 carries spare gates and flip-flops, so that a later fix can be
+made in the metal layers alone. ``flow/spare_cells.tcl`` inserts them after
+the scan chains are stitched and before detailed placement, from
+``flow/detail_place.tcl``. Each region below gets the same set of cells
+next to its own logic, and ``make handoff`` lists every spare cell with its
+place in ``regen.spares``.
+
+10.1 Mix
+--------
+
+The mix follows release 1.2's functional ECO. Its final database holds 404
+cells that release 1.1 lacks: the 373 cells of the proved patch, 23 buffers
+added by repair and 8 antenna diodes. The patch's cells are counted by
+function below, next to the spares of one region.
+
+==============  ==========  ========  ==========  =========================================
+Function        Release     Share of  Spares per  Masters
+                1.2 patch   gates     region
+==============  ==========  ========  ==========  =========================================
+Flip-flops      48                    4           ``sg13g2_sdfrbpq_1``
+NAND, NOR       162         50%       6           ``nand2_1`` (2), ``nand3_1``,
+                                                  ``nor2_1`` (2), ``nor2b_1``
+AOI, OAI        85          26%       4           ``a21oi_1`` (2), ``o21ai_1`` (2)
+Inverters       41          13%       2           ``inv_1`` (2)
+AND, OR         23          7%        1           ``or2_1``
+XOR, XNOR       14          4%        1           ``xor2_1``
+MUX             0           0%        1           ``mux2_1``
+Buffers         0                     1           ``buf_2``
+Total           373                   20
+==============  ==========  ========  ==========  =========================================
+
+The gates keep the patch's proportions at drive strength 1. The
+multiplexer is added for the data flow, because a fix in a datapath unit
+most often selects between two operands, which takes one ``mux2_1`` where
+gates would take three. The buffer is added because release 1.2 needed 23
+buffers from repair beyond its patch, and a metal-only change cannot add
+one. Each region also holds six ``sg13g2_tielo`` and one ``sg13g2_tiehi``
+for the spares' inputs.
+
+10.2 Count and area
+-------------------
+
+Twelve regions of 20 spares and 7 tie cells give 240 spare cells, 48 of
+them flip-flops, and 324 cells in all. The figures are derived below. The
+utilization figures come from a trial of the first ten regions on a copy
+of release 1.1's placement, and the scheduler and ingress regions were
+added after the design review (``doc/design_review.rst``), each with 0.02
+points more.
+
+==================================  ============  ===========================
+Quantity                            Value         Basis
+==================================  ============  ===========================
+Area of one region's cells          450.0 um2     LEF sizes
+Area of all spare cells             5,399.6 um2   twelve regions
+Starting utilization without them   51.89%        release 1.1, floorplan
+Starting utilization with them      52.08%        ten regions, trial
+Placed utilization without them     55.15%        release 1.1, placed
+Placed utilization with them        55.34%        ten regions, trial
+==================================  ============  ===========================
+
+Area does not bound the count, since each region adds only 0.02 points.
+The count is set by what a metal-only change is for. It repairs a small
+fault in one unit, a few gates and up to four bits of state in a region.
+A change of release 1.2's size (373 cells, 30 new flip-flops in the loop
+alone) cannot be made from spares and needs a respin, and a set large
+enough for it would stay unused in every other unit.
+
+10.3 Regions
+------------
+
+A unit's region is its registers, found by instance name, because synthesis
+keeps the unit's name on registers only. The clk_smp logic on the notch
+edges is every clk_smp register that lies nearer to that edge than to the
+other one, which on the horizontal edge includes the residual FIFO's
+storage and the slope's sign history. The spares are placed around the
+centroid of the region's registers, in rows of 40 um, and detailed
+placement legalizes them. The regions and the figures of a trial on a copy
+of release 1.1's placement are listed below (distance of each spare from
+its starting centre after detailed placement).
+
+=========  ================  =========  =========  ===========  ============
+Region     Registers         Clock      Count      Centre (um)  Distance,
+                                                                mean / max
+=========  ================  =========  =========  ===========  ============
+window     ``u_window.*``    clk_core   1,281      509, 902     13.5 / 29.4
+filter     ``u_filter.*``    clk_core   584        566, 904     14.1 / 26.4
+loop       ``u_loop.*``      clk_core   577        1642, 1077   15.4 / 28.6
+nco        ``u_nco.*``       clk_core   501        1170, 1075   13.8 / 27.1
+slope      ``u_slope.*``     clk_core   434        733, 654     17.5 / 29.6
+regs       ``u_regs.*``      clk_cfg    361        1049, 1219   14.8 / 33.4
+sched      ``u_sched.*``     clk_core   \-         not in the   \-
+                                                    trial
+ingress    ``u_ingress.*``   clk_core   \-         not in the   \-
+                                                    trial
+res_fifo   ``u_res_fifo.*``  clk_core   21         1482, 810    13.1 / 24.6
+ref_fifo   ``u_ref_fifo.*``  clk_core   1,213      739, 425     15.6 / 35.1
+res_edge   horizontal edge   clk_smp    863        1644, 877    15.8 / 26.4
+ref_edge   vertical edge     clk_smp    61         1025, 589    17.2 / 32.4
+=========  ================  =========  =========  ===========  ============
+
+The fences of section 3.2 are exclusive. A region whose registers lie
+most often in a fence puts its spares in that fence if it has room, and
+any other region keeps them outside every fence. Only the regs region is
+fenced, since its clk_cfg registers lie most often in the register file
+fence. Its spares start five rows inside that fence's north edge, 65 um
+from the centroid of all of its registers (1051, 1284), which lies in the
+AXI port fence. Detailed placement does not hold a cell to its fence, and
+the margin keeps the spares inside it. The other regions keep their
+spares outside every fence. The trial did not count the spares that lie
+outside their fence after detailed placement.
+
+10.4 Connections
+----------------
+
+The spare flip-flop is the scan flip-flop that the design uses. Its pins
+are connected as listed below.
+
+=========  ==============================  ===================================================
+Pin        Connection                      Reason
+=========  ==============================  ===================================================
+CLK        the region's clock net before   the tree balances the spares with the region's
+           the tree (``clk_core_g``,       registers, and a change needs no new clock branch
+           ``clk_cfg_g``, ``clk_smp_g``)
+RESET_B    ``sg13g2_tiehi``                held inactive; a change can move it to the region's
+                                           synchronized reset
+D          ``sg13g2_tielo``                the spare holds 0 after its first clock edge
+SCE, SCD   ``sg13g2_tielo``                the spare stays off the scan chains
+Q          open
+=========  ==============================  ===================================================
+
+Every input of a spare gate is tied low and its output is open. Each tie
+cell drives at most 8 pins, the fanout limit. The spare flip-flops are kept
+off the scan chains, so using one leaves the chains, ``regen.chains``,
+``regen.scandef`` and ``regen.scan`` unchanged. The cost is test coverage.
+The 48 spare flip-flops are never scan-tested, and a flip-flop that a change puts to
+use can be observed only through the functional registers that it feeds.
+The chain check accepts a scan flip-flop off the chains only by its
+``spare_`` name.
+
+The spare gates, the tie cells and the tie nets are dont_touch, so that no
+repair, buffer removal or clock tree step resizes or removes them. The
+spare flip-flops become dont_touch at the end of the clock tree stage
+(``flow/cts.tcl``), because clock tree synthesis and the balancing must
+move their clock pins to a leaf, and OpenROAD refuses to reconnect a pin
+of a dont_touch instance (ODB-0369). Their other inputs are on dont_touch
+nets. A change unsets dont_touch on the cells and nets that it uses.
+
+A spare flip-flop that a change puts to use is clocked by ``scan_clk`` in
+shift with its scan enable tied low, so it captures functional data on
+every shift edge. Test generation must then treat it as a non-scan
+register, whose state is unknown during shift. A change that uses one
+therefore renames it out of the ``spare_`` names, so that the chain check
+no longer accepts it by name, lists it there as a register off the chains
+with its reason, and states the lost coverage in its record.

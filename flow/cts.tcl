@@ -216,3 +216,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 source [file join $flow_dir clock_report.tcl]
+
+# ------------------------------------------------------------------------------
+# Spare flip-flops
+# ------------------------------------------------------------------------------
+
+# The spare flip-flops are held from here on. They stay free until the tree
+# is built and balanced, because both reconnect clock pins.
+set spare_flops [get_cells -quiet spare_*]
+foreach spare $spare_flops {
+  if {[string match sg13g2_sdf* [get_property [get_lib_cells -of_objects $spare] name]]} {
+    set_dont_touch $spare
+  }
+}

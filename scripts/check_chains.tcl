@@ -433,13 +433,22 @@ proc check_chains {block chains_file} {
   set excluded_on  {}
   set scan_off     {}
   set plain_flops  {}
+  set spare_on     {}
   set excluded     0
+  set spares       0
   foreach inst [$block getInsts] {
     if {![chain_is_flop $inst]} {
       continue
     }
     set name [$inst getName]
-    if {[chain_is_controller $inst] || [chain_is_reset_sync $inst]} {
+    # Spare flip-flops stay off the chains, so that a metal-only change that
+    # uses one leaves the chains and their delivered description unchanged.
+    if {[string match spare_* $name]} {
+      incr spares
+      if {[dict exists $on_chain $name]} {
+        lappend spare_on "$name (chain [dict get $on_chain $name])"
+      }
+    } elseif {[chain_is_controller $inst] || [chain_is_reset_sync $inst]} {
       incr excluded
       if {[dict exists $on_chain $name]} {
         lappend excluded_on "$name (chain [dict get $on_chain $name])"
@@ -458,6 +467,8 @@ proc check_chains {block chains_file} {
     "[llength $plain_flops] plain: [check_list $plain_flops]"
   check_result "every scan flop is on a chain ([dict size $on_chain] on chains)" [expr {[llength $scan_off] == 0}] \
     "[llength $scan_off] on none: [check_list $scan_off]"
+  check_result "spare flops stay off the chains ($spares spares)" [expr {[llength $spare_on] == 0}] \
+    "[llength $spare_on] on a chain: [check_list $spare_on]"
 
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest  [tcl::mathfunc::max {*}$lengths]
@@ -612,18 +623,49 @@ proc fault_apply {block fault} {
       fault_splice $block [lindex $elements end] $inst
     }
     unbalanced {
-      set inst [fault_chain_flop $block 2 20]
+      # A flop moves from a shortest chain to a longest one, since a move
+      # between chains of 830 and 829 flops keeps them within one.
+      set lengths {}
+      for {set index 0} {$index < $::check_chain_count} {incr index} {
+        lappend lengths [llength [lindex [chain_trace $block $index] 0]]
+      }
+      set from [lsearch -exact $lengths [tcl::mathfunc::min {*}$lengths]]
+      set to   [lsearch -exact $lengths [tcl::mathfunc::max {*}$lengths]]
+      if {$from == $to} {
+        set to [expr {($from + 1) % $::check_chain_count}]
+      }
+      set inst [fault_chain_flop $block $from 20]
       fault_bridge $block $inst
-      set elements [lindex [chain_trace $block 3] 0]
+      set elements [lindex [chain_trace $block $to] 0]
       fault_splice $block [lindex $elements 30] $inst
     }
     orphan {
       fault_bridge $block [fault_chain_flop $block 4 40]
     }
+    spare_on_chain {
+      set after [fault_chain_flop $block 5 10]
+      set inst [fault_find_spare $block]
+      if {$inst eq "NULL"} {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbpq_1] spare_fault]
+        [$inst findITerm CLK] connect [[$after findITerm CLK] getNet]
+      } elseif {[[$inst findITerm SCD] getNet] ne "NULL"} {
+        [[$inst findITerm SCD] getNet] setDoNotTouch 0
+      }
+      fault_splice $block $after $inst
+    }
     default {
       error "unknown fault $fault"
     }
   }
+}
+
+proc fault_find_spare {block} {
+  foreach inst [$block getInsts] {
+    if {[chain_is_scan_flop $inst] && [string match spare_* [$inst getName]]} {
+      return $inst
+    }
+  }
+  return NULL
 }
 
 proc fault_find_latch {block} {
@@ -671,12 +713,13 @@ if {$chains_file eq ""} {
 if {$self_test} {
   set script [info script]
   set expected {
-    controller  "no controller or reset synchronizer flop on a chain"
-    reset_sync  "no controller or reset synchronizer flop on a chain"
-    lockup      "lockup latch at every domain change"
-    first_stage "no chain or lockup fed from a first synchronizer stage"
-    unbalanced  "chain lengths within one flop"
-    orphan      "every scan flop is on a chain"
+    controller     "no controller or reset synchronizer flop on a chain"
+    reset_sync     "no controller or reset synchronizer flop on a chain"
+    lockup         "lockup latch at every domain change"
+    first_stage    "no chain or lockup fed from a first synchronizer stage"
+    unbalanced     "chain lengths within one flop"
+    orphan         "every scan flop is on a chain"
+    spare_on_chain "spare flops stay off the chains"
   }
   foreach {fault label} $expected {
     set status [catch {exec sh $script --db $db_file --chains $chains_file --fault $fault 2>@1} output]

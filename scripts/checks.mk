@@ -154,7 +154,7 @@ SCANDEF          ?= $(dir $(CHAINS))regen.scandef
 HANDOFF_FROM      = $(FINAL_ODB) $(FINAL_GDS) $(CHAINS) $(SCANDEF)
 HANDOFF_CORNERS  := slow typ fast
 HANDOFF_MODES    := func shift capture
-HANDOFF_VIEWS     = regen.gds regen.lef regen.v regen_pg.v regen.chains regen.scandef regen.scan \
+HANDOFF_VIEWS     = regen.gds regen.lef regen.v regen_pg.v regen.chains regen.scandef regen.scan regen.spares \
                     $(foreach c,$(HANDOFF_CORNERS),regen_$(c).spef) \
                     $(foreach c,$(HANDOFF_CORNERS),regen_$(c).lib) \
                     $(foreach m,$(HANDOFF_MODES),regen_$(m).sdc)
@@ -174,7 +174,8 @@ handoff_run = (set -o pipefail; $(2) HANDOFF_DB=$(FINAL_ODB) HANDOFF_OUT=$(HANDO
 handoff_py  = (set -o pipefail; $(PYTHON_EXE) scripts/handoff_compare.py $(1) 2>&1 | tee -a $(HANDOFF)/check/handoff.log)
 
 .PHONY: handoff handoff-check-lib handoff-check-lef handoff-check-sdc handoff-check-chains \
-        handoff-check-arcs handoff-check-slack handoff-manifest handoff-record handoff-self-test
+        handoff-check-arcs handoff-check-slack handoff-spares handoff-check-spares handoff-manifest \
+        handoff-record handoff-self-test
 
 handoff:
 	for input in $(HANDOFF_FROM); do \
@@ -200,9 +201,10 @@ handoff:
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(call handoff_run,openroad,HANDOFF_VIEW=lib HANDOFF_CORNER=$$corner) || exit 1; \
 	done
+	$(MAKE) --no-print-directory handoff-spares
 
 	$(MAKE) --no-print-directory handoff-check-sdc handoff-check-chains handoff-check-arcs \
-	  handoff-check-slack handoff-check-lib handoff-check-lef
+	  handoff-check-slack handoff-check-lib handoff-check-lef handoff-check-spares
 	grep '^handoff: regen' $(HANDOFF)/check/handoff.log > $(HANDOFF)/check/summary.txt
 	$(MAKE) --no-print-directory handoff-manifest handoff-record
 
@@ -269,6 +271,17 @@ handoff-check-slack:
 	    $(HANDOFF)/check/slack_views_$(m)_$$corner.txt)) || exit 1; \
 	done
 
+# The spare cells for a later metal-only change, and their read-back: every
+# spare_ instance of the database is listed with its master, place and
+# orientation, and nothing else is.
+handoff-spares:
+	mkdir -p $(HANDOFF)/check
+	$(call handoff_run,openroad,,scripts/spare_list.tcl)
+
+handoff-check-spares:
+	mkdir -p $(HANDOFF)/check
+	$(call handoff_run,openroad,SPARE_LIST=$(HANDOFF)/regen.spares,scripts/spare_list.tcl)
+
 # Every view must be there and not empty, and the GDS must end in ENDLIB,
 # since it is copied while the flow may still be writing it.
 handoff-manifest:
@@ -298,12 +311,12 @@ handoff-record:
 # Each planted fault must stop the hand-off: a missing database, an empty
 # view, an obstruction in the notch, a fast view slower than the slow one, a
 # Liberty arc that is missing, shifted or unreadable, an SDC view that
-# sources a file, a slack 2 ps off and two chain positions swapped. All but
-# the first two are planted in copies of the views in $(HANDOFF). A gated
-# chain end, on the other hand, must pass.
+# sources a file, a slack 2 ps off, two chain positions swapped and a spare
+# cell moved by a site. All but the first two are planted in copies of the
+# views in $(HANDOFF). A gated chain end, on the other hand, must pass.
 handoff-self-test:
 	rm -rf $(HANDOFF_SELF)
-	mkdir -p $(addprefix $(HANDOFF_SELF)/,empty notch order arcs sdc slack chains/check)
+	mkdir -p $(addprefix $(HANDOFF_SELF)/,empty notch order arcs sdc slack chains/check spares/check)
 	if $(MAKE) --no-print-directory handoff FINAL_ODB=$(HANDOFF_SELF)/missing.odb HANDOFF=$(HANDOFF_SELF)/views \
 	  > $(HANDOFF_SELF)/missing.log 2>&1; then echo "handoff passed without a database"; exit 1; fi
 	grep -q 'missing.odb is missing or empty' $(HANDOFF_SELF)/missing.log
@@ -363,6 +376,13 @@ handoff-self-test:
 	if $(MAKE) --no-print-directory handoff-check-chains HANDOFF=$(HANDOFF_SELF)/chains \
 	  > $(HANDOFF_SELF)/chains.log 2>&1; then echo "the chain check passed two swapped positions"; exit 1; fi
 	grep -q "element 2 is" $(HANDOFF_SELF)/chains.log
+
+	# Spare list
+	awk '!/^#/ && NF && !done {$$3 = sprintf("%.3f", $$3 + 0.48); done = 1} 1' $(HANDOFF)/regen.spares \
+	  > $(HANDOFF_SELF)/spares/regen.spares
+	if $(MAKE) --no-print-directory handoff-check-spares HANDOFF=$(HANDOFF_SELF)/spares \
+	  > $(HANDOFF_SELF)/spares.log 2>&1; then echo "the spare check passed a moved cell"; exit 1; fi
+	grep -q 'regen.spares FAILED' $(HANDOFF_SELF)/spares.log
 
 	# An AND with scan_mode ahead of every scan output must change nothing
 	mkdir -p $(HANDOFF_SELF)/gate

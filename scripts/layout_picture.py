@@ -39,6 +39,8 @@ MACRO_COLOUR = 0x606060
 OUTLINE_COLOUR = 0x000000
 MARK_COLOUR = 0x000000
 MARK_MARGIN_UM = 6.0
+SPARE_COLOUR = 0xFF00FF
+SPARE_PREFIX = "spare_"
 BACKGROUND = "#ffffff"
 
 PHYSICAL_PREFIXES = ("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")
@@ -195,10 +197,12 @@ def read_placement(def_file, marked_out=None):
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(x, y, x + width, y + height)
+        margin = int(MARK_MARGIN_UM * dbu)
         if master.startswith("RM_"):
             macros.append(box)
+        elif name.startswith(SPARE_PREFIX):
+            cells.append((box.enlarged(margin, margin), SPARE_COLOUR))
         elif marked_out is not None and name not in marked_out:
-            margin = int(MARK_MARGIN_UM * dbu)
             cells.append((box.enlarged(margin, margin), MARK_COLOUR))
         else:
             cells.append((box, unit_colour(units.get(name, "") + ".")))
@@ -220,7 +224,7 @@ def draw(dbu, die, macros, cells, out_file, width, height):
     for box, colour in cells:
         groups.setdefault(colour, []).append(box)
     layers = []
-    ordered = sorted(groups.items(), key=lambda item: (item[0] == MARK_COLOUR, item[0]))
+    ordered = sorted(groups.items(), key=lambda item: (item[0] in (MARK_COLOUR, SPARE_COLOUR), item[0]))
     for number, (colour, boxes) in enumerate(ordered, start=10):
         layer = picture.layer(number, 0)
         region = db.Region(boxes)
@@ -263,7 +267,7 @@ def draw(dbu, die, macros, cells, out_file, width, height):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="placement picture coloured by unit")
+    parser = argparse.ArgumentParser(description="placement picture coloured by unit, spare cells in magenta")
     parser.add_argument("--db", default="build/flow/results/ihp-sg13g2/regen/base/6_final.odb")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=800)
@@ -288,7 +292,10 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     draw(dbu, die, macros, cells, arguments.out, arguments.width, arguments.height)
     size = os.path.getsize(arguments.out)
+    spares = sum(1 for box, colour in cells if colour == SPARE_COLOUR)
     print(f"{arguments.out}: {len(cells)} cells, {len(macros)} macros, {size // 1024} kB")
+    if spares:
+        print(f"{arguments.out}: {spares} spare cells in magenta, drawn {MARK_MARGIN_UM:g} um larger")
 
 
 if __name__ == "__main__":

@@ -616,6 +616,31 @@ written again with the new positions. A net of the patch over the fanout
 limit of 8 drives its loads through buffers, and a routed net that the
 patch took over the limit hands only its new loads to a buffer.
 
+A change that must stay in the metal layers is made with ``make change-eco
+CHANGE=name ECO_SPARES=1`` from the spare cells of section 10. After the
+new cells have their starting places, each of them, fanout buffers
+included, takes the place of the nearest unused spare of its master, which
+is a spare whose output is open and whose inputs other than the clock are
+on the spares' tie nets. The spare keeps its place and takes the new cell's
+name, so that a flip-flop in use leaves the ``spare_`` names by which the
+chain check accepts it off the chains (section 10.4). A new register takes
+only a spare flip-flop whose clock comes from the same net ahead of the
+tree as the leaves of its domain, and it keeps that clock pin and stays off
+the chains. A new tie cell hands its loads to a spare tie net with room. A
+cell that the patch leaves without loads stays in place, and fill is not
+taken out. The step fails and writes no database when a new cell has no
+spare of its master within 150 um of its starting place, when a cell is
+added, or when a cell of the start database is removed, moved or given
+another master.
+That distance adds 26 fF of wire, with which the weakest spare
+(``o21ai_1``, three loads) switches in 0.55 ns at the slow corner, inside
+the flow's 0.75 ns slew limit less its 20% margin. The spares used are
+listed with their distance in ``eco_spares.rpt``, and they and the tie
+nets that they left are dont_touch when the step ends. Only this step is
+held to the spares, and the repair sessions that follow may still add or
+size cells, which the ``base_layers`` check of the ``[frozen]`` table
+reports.
+
 The ECO stage of section 8 then completes the change with release 1.1's
 final database as its base. Its repair sessions repair only what misses a
 limit, and its route keeps the wire of every net that the change does not

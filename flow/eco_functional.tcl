@@ -9,13 +9,30 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Fill goes in again after the detailed route.
-remove_fillers
+# A metal-only change (ECO_SPARES=1) takes its cells from the spares.
+set spares_only 0
+if {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""} {
+  if {$::env(ECO_SPARES) ni {0 1}} {
+    error "eco_functional: ECO_SPARES is '$::env(ECO_SPARES)', not 0 or 1"
+  }
+  set spares_only $::env(ECO_SPARES)
+}
+if {$spares_only && ![info exists ::env(REPORTS_DIR)]} {
+  error "eco_functional: ECO_SPARES needs REPORTS_DIR for its report"
+}
+
+# Fill goes in again after the detailed route. A metal-only change keeps
+# it, because fill is part of the base layers.
+if {!$spares_only} {
+  remove_fillers
+}
 
 # Locations of the routed cells, to show afterwards that none moved
 set start_locations [dict create]
+set start_masters   [dict create]
 foreach inst [$block getInsts] {
   dict set start_locations [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # ------------------------------------------------------------------------------
@@ -104,8 +121,16 @@ proc eco_reconnect {name pin kind args} {
   }
 }
 
+# A metal-only change cannot remove a cell, so a cell that the patch
+# leaves without loads stays in place, connected, and drives nothing.
+set ::kept_cells {}
 proc eco_remove {name} {
-  odb::dbInst_destroy [eco_find_inst $name]
+  set inst [eco_find_inst $name]
+  if {$::spares_only} {
+    lappend ::kept_cells $name
+    return
+  }
+  odb::dbInst_destroy $inst
   incr ::removed
 }
 
@@ -124,6 +149,9 @@ foreach net [$block getNets] {
   }
 }
 puts "eco_functional: [llength $::new_insts] new cells, $::removed removed, $empty_nets empty nets removed"
+if {$spares_only} {
+  puts "eco_functional: [llength $::kept_cells] cells without loads kept in place"
+}
 
 # Supplies of the new cells
 global_connect
@@ -202,10 +230,323 @@ proc eco_legalize {insts} {
   check_placement -verbose
 }
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# In a metal-only change each new cell takes the place of the nearest unused
+# spare of its master within 150 um of its starting place. That much signal
+# wire adds 26 fF at the flow's 0.173 fF/um, and with three loads the
+# weakest spare (o21ai_1) then switches in 0.55 ns at the slow corner, inside
+# the flow's 0.75 ns slew limit less its 20% margin.
+set ::spare_limit     [expr {150 * $dbu}]
+set ::spare_used      {}
+set ::spare_renamed   [dict create]
+set ::spare_failed    {}
+set ::spare_held      {}
+set ::spare_off_chain {}
+
+# The net ahead of a clock net's tree buffers and delay cells
+proc eco_clock_root {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      break
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net $input
+  }
+  return [$net getName]
+}
+
+# A spare is unused while its output is open and its inputs other than the
+# clock are on the spares' tie nets.
+proc eco_spare_unused {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      return 0
+    }
+    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match spare_* [[$driver getInst] getName]]
+        || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc eco_distance {inst other} {
+  lassign [eco_center $inst] x y
+  lassign [eco_center $other] other_x other_y
+  return [expr {abs($other_x - $x) + abs($other_y - $y)}]
+}
+
+proc eco_microns {distance} {
+  return [format %.1f [expr {double($distance) / $::dbu}]]
+}
+
+# The new cell's pins go to the spare, whose own inputs leave their tie
+# nets, and the spare takes the new cell's name. OpenROAD reconnects no pin
+# of a dont_touch cell or net (ODB-0369), so the flag is cleared here and
+# set again before the database is written.
+proc eco_take_spare {inst spare distance} {
+  set name        [$inst getName]
+  set master      [[$inst getMaster] getName]
+  set spare_name  [$spare getName]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] $net
+    }
+  }
+  set ::choices [lmap choice $::choices {
+    lassign $choice iterm names
+    if {[$iterm getInst] eq $inst} {
+      list [$spare findITerm [[$iterm getMTerm] getName]] $names
+    } else {
+      set choice
+    }
+  }]
+  set ::clock_pins [lmap entry $::clock_pins {
+    expr {[lindex $entry 0] eq $inst ? [lreplace $entry 0 0 $spare] : $entry}
+  }]
+  odb::dbInst_destroy $inst
+
+  $spare setDoNotTouch 0
+  lappend ::spare_held $spare
+  foreach {pin net} $connections {
+    set iterm [$spare findITerm $pin]
+    set tie [$iterm getNet]
+    if {$tie ne "NULL"} {
+      if {[$tie isDoNotTouch]} {
+        $tie setDoNotTouch 0
+        lappend ::spare_held $tie
+      }
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  $spare rename $name
+  dict set ::spare_renamed $name $spare_name
+  lappend ::spare_used [list $name $spare_name $master [eco_microns $distance]]
+  return $spare
+}
+
+# A new tie cell hands its loads to the nearest spare tie net that has room
+# for them, and is removed with its net.
+proc eco_take_tie {inst} {
+  set master [[$inst getMaster] getName]
+  set output [eco_output_net $inst]
+  set loads  {}
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+  }
+  set best ""
+  foreach spare [$::block getInsts] {
+    if {![string match spare_* [$spare getName]] || [[$spare getMaster] getName] ne $master} {
+      continue
+    }
+    set net [eco_output_net $spare]
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 + [llength $loads] > $::max_fanout} {
+      continue
+    }
+    set distance [eco_distance $inst $spare]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $spare $net]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] > $::spare_limit} {
+    set reason "no spare $master with room for [llength $loads] loads within [eco_microns $::spare_limit] um"
+    if {$best ne ""} {
+      append reason ", the nearest is [[lindex $best 1] getName] at [eco_microns [lindex $best 0]] um"
+    }
+    lappend ::spare_failed [list [$inst getName] $master $reason]
+    return
+  }
+  lassign $best distance spare net
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend ::spare_held $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend ::spare_used [list [$inst getName] [$spare getName] $master [eco_microns $distance]]
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+}
+
+# Pairs of new cell and spare are taken nearest first. A new register takes
+# only a spare flip-flop whose clock comes from the same net ahead of the
+# tree as one of its domain's leaves, and keeps that spare's clock pin.
+proc eco_use_spares {insts} {
+  set free [dict create]
+  foreach inst [$::block getInsts] {
+    if {[string match spare_* [$inst getName]] && [eco_spare_unused $inst]} {
+      dict lappend free [[$inst getMaster] getName] $inst
+    }
+  }
+  set roots [dict create]
+  foreach entry $::clock_pins {
+    lassign $entry inst clock leaves
+    dict set roots $inst [lsort -unique [lmap leaf $leaves {eco_clock_root [eco_find_net $leaf]}]]
+  }
+
+  set gates {}
+  set ties  {}
+  foreach inst $insts {
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      lappend ties $inst
+    } else {
+      lappend gates $inst
+    }
+  }
+
+  set pairs {}
+  foreach inst $gates {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $free $master]} {
+      continue
+    }
+    foreach spare [dict get $free $master] {
+      if {[dict exists $roots $inst]} {
+        set clock [[$spare findITerm CLK] getNet]
+        if {$clock eq "NULL" || [eco_clock_root $clock] ni [dict get $roots $inst]} {
+          continue
+        }
+      }
+      lappend pairs [list [eco_distance $inst $spare] $inst $spare]
+    }
+  }
+  set chosen [dict create]
+  set taken  [dict create]
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance inst spare
+    if {$distance <= $::spare_limit && ![dict exists $chosen $inst] && ![dict exists $taken $spare]} {
+      dict set chosen $inst [list $spare $distance]
+      dict set taken $spare 1
+    }
+  }
+
+  # reasons for the cells left over
+  foreach inst $gates {
+    if {[dict exists $chosen $inst]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set near [lsort -integer -index 0 [lsearch -all -inline -index 1 -exact $pairs $inst]]
+    if {![dict exists $free $master]} {
+      set reason "no unused spare $master in the design"
+    } elseif {[dict exists $roots $inst] && $near eq {}} {
+      set reason "no unused spare flip-flop on [join [dict get $roots $inst] {, }], the clock of its domain"
+    } elseif {[lindex $near 0 0] > $::spare_limit} {
+      set reason "the nearest unused spare $master, [[lindex $near 0 2] getName], is [eco_microns [lindex $near 0 0]] um away"
+    } else {
+      set reason "the unused spares $master within [eco_microns $::spare_limit] um are taken by other new cells"
+    }
+    lappend ::spare_failed [list [$inst getName] $master $reason]
+  }
+
+  set spares {}
+  if {[llength $::spare_failed] == 0} {
+    foreach inst $gates {
+      lappend spares [eco_take_spare $inst {*}[dict get $chosen $inst]]
+    }
+  } else {
+    dict for {inst choice} $chosen {
+      lassign $choice spare distance
+      lappend ::spare_used [list [$inst getName] [$spare getName] [[$inst getMaster] getName] [eco_microns $distance]]
+    }
+  }
+  foreach inst $ties {
+    eco_take_tie $inst
+  }
+  if {[llength $::spare_failed] > 0} {
+    eco_spare_report "FAILED, [llength $::spare_failed] new cells have no spare, and no database is written"
+    foreach failure $::spare_failed {
+      lassign $failure name master reason
+      puts "eco_functional: $name ($master): $reason"
+    }
+    error "eco_functional: [llength $::spare_failed] new cells have no spare, so the change\
+      cannot be made in the metal layers alone"
+  }
+  return $spares
+}
+
+proc eco_spare_report {result} {
+  set report [open $::env(REPORTS_DIR)/eco_spares.rpt w]
+  puts $report "Metal-only patch on [file tail $::env(ECO_START)]: $result"
+  puts $report "spares taken within [eco_microns $::spare_limit] um of the new cell's starting place"
+  puts $report ""
+  puts $report [format "%-50s %-22s %-18s %12s" "new cell" spare master distance_um]
+  foreach entry $::spare_used {
+    puts $report [format "%-50s %-22s %-18s %12s" {*}$entry]
+  }
+  if {[llength $::spare_failed] > 0} {
+    puts $report ""
+    puts $report "New cells without a spare"
+    foreach failure $::spare_failed {
+      lassign $failure name master reason
+      puts $report [format "  %-48s %-18s %s" $name $master $reason]
+    }
+  }
+  if {[llength $::spare_off_chain] > 0} {
+    puts $report ""
+    puts $report "Registers on spare flip-flops, off the scan chains"
+    foreach entry $::spare_off_chain {
+      puts $report [format "  %-48s clock %s" {*}$entry]
+    }
+  }
+  if {[llength $::kept_cells] > 0} {
+    puts $report ""
+    puts $report "Cells that the patch leaves without loads, kept in place"
+    foreach name $::kept_cells {
+      puts $report "  $name"
+    }
+  }
+  close $report
+}
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 eco_place_near $::new_insts
-eco_legalize $::new_insts
+if {$spares_only} {
+  set ::new_insts [eco_use_spares $::new_insts]
+} else {
+  eco_legalize $::new_insts
+}
 
 # ------------------------------------------------------------------------------
 # Equivalent nets
@@ -309,6 +650,15 @@ set scan_groups [dict create]
 foreach entry $::clock_pins {
   lassign $entry inst clock leaves enables
   set domain [eco_domain_of_clock $clock]
+
+  # A spare flip-flop keeps its clock pin on the tree and its scan pins on
+  # their tie nets, so it stays off the chains.
+  if {$spares_only} {
+    set clock_net [[[$inst findITerm CLK] getNet] getName]
+    lappend ::spare_off_chain [list [$inst getName] $clock_net]
+    puts "eco_functional: [$inst getName] stays on $clock_net and off the scan chains"
+    continue
+  }
 
   set leaf [eco_nearest $inst $leaves]
   if {$leaf eq ""} {
@@ -532,7 +882,11 @@ dict for {name net} $touched {
 if {[llength $fanout_buffers] > 0} {
   global_connect
   eco_place_near $fanout_buffers
-  eco_legalize $fanout_buffers
+  if {$spares_only} {
+    set fanout_buffers [eco_use_spares $fanout_buffers]
+  } else {
+    eco_legalize $fanout_buffers
+  }
 }
 puts "eco_functional: [llength $fanout_buffers] buffers split nets over the fanout limit"
 
@@ -547,6 +901,52 @@ foreach inst [$block getInsts] {
 }
 if {$moved > 0} {
   error "eco_functional: $moved routed cells moved"
+}
+
+# ------------------------------------------------------------------------------
+# Base layers
+# ------------------------------------------------------------------------------
+
+# A metal-only change leaves every cell of the start database with its
+# master and place, the used spares under their new names, and adds none.
+if {$spares_only} {
+  set differences {}
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::spare_renamed $name]} {
+      set name [dict get $::spare_renamed $name]
+    }
+    dict set present $name 1
+    if {![dict exists $start_masters $name]} {
+      lappend differences "$name is added"
+    } elseif {[dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+      lappend differences "$name is [[$inst getMaster] getName], was [dict get $start_masters $name]"
+    } elseif {[dict get $start_locations $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+      lappend differences "$name is moved"
+    }
+  }
+  foreach name [dict keys $start_masters] {
+    if {![dict exists $present $name]} {
+      lappend differences "$name is removed"
+    }
+  }
+  if {[llength $differences] > 0} {
+    eco_spare_report "FAILED, [llength $differences] differences in the base layers"
+    foreach difference [lrange $differences 0 19] {
+      puts "eco_functional: $difference"
+    }
+    error "eco_functional: [llength $differences] cells differ from the start database"
+  }
+
+  # Used spares and the tie nets that they left are held, so that no later
+  # repair sizes or removes a cell of the base layers.
+  foreach object $::spare_held {
+    $object setDoNotTouch 1
+  }
+  set result "[llength $::spare_used] new cells on spares, [dict size $start_masters] cells as in the start database"
+  eco_spare_report $result
+  puts "eco_functional: $result"
 }
 
 write_db $::env(ECO_OUTPUT)

@@ -66,6 +66,7 @@ CHANGE_SOURCES    = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.l
 CHANGE_MAKE       = $(FLOW_MAKE) NUM_CORES=4 FLOW_VARIANT=$(CHANGE_VARIANT) \
                 VERILOG_FILES="$(addprefix $(CURDIR)/,$(CHANGE_SOURCES))"
 CHANGE_RUN        = ECO_BASE=$(CHANGE_START) $(CHANGE_MAKE) run
+ECO_SPARES        ?= 0
 KIT_LIBRARY       = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHANGE_LIBERTY    = $(KIT_LIBRARY)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                 $(foreach m,RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
@@ -80,12 +81,13 @@ change-synth: change-copy
 	$(CHANGE_MAKE) $(CHANGE_RESULT)/1_2_yosys.v
 
 # The stage is built again when the content of an input differs from the
-# last build's, and the GDS, written last, marks a complete build.
+# last build's, and the GDS, written last, marks a complete build. A
+# metal-only build (ECO_SPARES=1) counts as another input.
 change-eco:
 	$(change_guard)
 	test -f $(CHANGE_START) || { echo "change-eco: the start database $(CHANGE_START) is missing, run make eco"; exit 1; }
 	$(MAKE) --no-print-directory change-copy
-	digest=$$(cat $(CHANGE_INPUTS) | sha256sum | cut -c1-64); \
+	digest=$$( (cat $(CHANGE_INPUTS); $(if $(filter 1,$(ECO_SPARES)),echo ECO_SPARES=1)) | sha256sum | cut -c1-64); \
 	if test -f $(CHANGE_FINAL)/6_final.gds && test "$$(cat $(FLOW_WORK)/stamps/$(CHANGE).sha256 2>/dev/null)" = "$$digest"; then \
 	  echo "change-eco: inputs unchanged, kept"; \
 	else \
@@ -107,7 +109,7 @@ change-patch:
 	  --liberty $(CHANGE_LIBERTY) --tcl $(CHANGE_OBJECTS)/eco_patch.tcl --report $(CHANGE_REPORTS)/eco_patch.rpt \
 	  --work $(CHANGE_OBJECTS) --prefix eco_$(CHANGE)
 	ECO_START=$(CHANGE_START) ECO_PATCH=$(CHANGE_OBJECTS)/eco_patch.tcl ECO_OUTPUT=$(CHANGE_OBJECTS)/eco_patch.odb \
-	  ECO_CHAINS_IN=$(FLOW_RESULT)/regen.chains ECO_CHAINS_OUT=$(CHANGE_RESULT)/regen.chains \
+	  ECO_SPARES=$(ECO_SPARES) ECO_CHAINS_IN=$(FLOW_RESULT)/regen.chains ECO_CHAINS_OUT=$(CHANGE_RESULT)/regen.chains \
 	  $(CHANGE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_patch
 	ECO_MODE=func ECO_INPUT=$(CHANGE_OBJECTS)/eco_patch.odb ECO_OUTPUT=$(CHANGE_OBJECTS)/eco_func.odb \
 	  $(CHANGE_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_func

@@ -101,7 +101,7 @@ on the placed database, and the floorplan and chain checks.
 | `make own-checks` | the own post-layout checks on the final database |
 | `make signoff` | rebuilds the level to GDS with the ECO stage, runs `signoff run` and the own checks |
 | `make handoff` | GDS, LEF, netlists, SPEF and Liberty per corner, SDC per mode, scan chains, spare-cell list, manifest |
-| `make change-copy change-eco change-signoff change-handoff CHANGE=name` | a functional ECO of the released database from the patches in eco/name (plan section 9) |
+| `make change-copy change-eco change-signoff change-handoff CHANGE=name` | a functional ECO of the released database from the patches in eco/name (plan section 9); `ECO_SPARES=1` takes every new cell from the spare cells |
 
 `build/` holds every result and is never committed. `handoff/` keeps the
 scan-chain description as the chip team's view: `regen.chains` and

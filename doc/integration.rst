@@ -680,7 +680,7 @@ again).
 
 The clean run r15 (``runs/r15_second_pass.rst``) rebuilt release 1.1
 identically to r08 and both passes from a fresh clone of ``b524b3f``. The
-complete sign-off run on r15's database (``runs/r16_mute_record.rst``)
+complete sign-off run on r15's database (``runs/r15_record.txt``)
 gave setup +0.143 ns, hold +0.015 ns and no moved cell, with every check
 but one goal passing. The goal of routing under 1% of the nets again (541)
 was missed by three patches (997, 2,018 and 992 nets), and the second

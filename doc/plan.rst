@@ -729,10 +729,10 @@ for the spares' inputs.
 
 Twelve regions of 20 spares and 7 tie cells give 240 spare cells, 48 of
 them flip-flops, and 324 cells in all. The figures are derived below. The
-utilization figures come from a trial of the first ten regions on a copy
-of release 1.1's placement, and the scheduler and ingress regions were
-added after the design review (``doc/design_review.rst``), each with 0.02
-points more.
+trial figures come from the first ten regions on a copy of release 1.1's
+placement. The scheduler and ingress regions were added after the review
+of release 2.0 (REGEN design review, section 5), and the last row is
+release 2.0's own floorplan with all twelve.
 
 ==================================  ============  ===========================
 Quantity                            Value         Basis
@@ -743,6 +743,8 @@ Starting utilization without them   51.89%        release 1.1, floorplan
 Starting utilization with them      52.08%        ten regions, trial
 Placed utilization without them     55.15%        release 1.1, placed
 Placed utilization with them        55.34%        ten regions, trial
+Starting utilization of release     52.88%        twelve regions, r16b
+2.0 with them                                     (``check-utilization``)
 ==================================  ============  ===========================
 
 Area does not bound the count, since each region adds only 0.02 points.

@@ -41,7 +41,11 @@ place, stopped in the route's first rescue round at 76 violations. r14p is
 the second pass of the reference mute ECO on r14's database in the working
 checkout (complete sign-off run), r15a the first pass with the cells of
 release 1.1 kept in place in the working checkout, stopped in its route at
-2 to 6 violations, and r15 the clean run of both passes.
+2 to 6 violations, and r15 the clean run of both passes. r16a is a trial
+of release 2.0's flow on the RTL with the mute merged, before the resume
+fix and the spare cells (working checkout, slack from the flow's own
+estimate after global route), and r16b the release 2.0 RTL with the spare
+cells through placement (the project's ``check-placed`` slack).
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -71,4 +75,6 @@ r14k   6           ECO route    \-        \-        \-       \-        76     \-
 r14p   6           ECO (mute)   +0.143    0         +0.015   \-        0      \-            r15_second_pass.rst
 r15a   6           ECO route    \-        \-        \-       \-        6      \-            r15_second_pass.rst
 r15    6           ECO (mute)   +0.143    0         +0.015   \-        0      \-            r15_second_pass.rst
+r16a   6           global rt.   +0.20     0         +0.08    0         \-     \-            r16_release20.rst
+r16b   6           placement    -0.040    \-        \-       \-        \-     \-            r16_release20.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

@@ -19,7 +19,9 @@ registers and timing of the block are given in the specification and the
 interface description, and the floorplan and clocks in the implementation
 plan.
 
-The layout figures below are from runs r05, r07 and r08, measured either
+The layout figures below are from runs r05, r07 and r08 (release 1.1),
+and release 2.0 keeps the same pins, supply straps and clock structure
+(run r16, ``runs/r16_release20.rst``). The figures were measured either
 on the flow's final database (the base variant) or on the ECO stage's
 output (the ECO variant, which the sign-off configuration reads, and which
 equals the base variant in r07 and r08). Each figure names its run. The
@@ -566,8 +568,10 @@ gates whose other inputs come from ``scan_mode``, ``scan_en`` or a tie
 cell. A gate that enables ``scan_out`` with ``scan_mode`` therefore changes
 neither file, and the self-test puts such a gate ahead of every scan
 output in a copy of the database to show it. On r05 the eight chains hold
-829 or 830 flip-flops and two lockup latches, and the port buffers of the
-ECO stage lie between the chain ends and the ports.
+829 or 830 flip-flops and two lockup latches, and on release 2.0 (r16) 851
+or 852 flip-flops and two lockup latches. The port buffers of the ECO
+stage lie between the chain ends and the ports. The 48 spare flip-flops of
+release 2.0 are on no chain (plan section 10).
 
 8 Neighbours
 ============
@@ -630,7 +634,7 @@ Release  Commit       Change                                     Run            
                       route of crossing nets
 1.2      ``b524b3f``  reference mute (``REF_MUTE``) as a         r15, sign-off    not signed off, 1,056 nets
                       functional ECO on release 1.1's database   figures of r14p  routed again (goal 541)
-2.0      see README   respin: mute in the RTL, open-loop         see README       see README
+2.0      ``f749af2``  respin: mute in the RTL, open-loop         r16              SIGNOFF PASS, every own check
                       resume fixed, spare cells
 =======  ===========  =========================================  ===============  =============================
 
@@ -693,3 +697,27 @@ read back every view (``runs/r15_handoff.txt``).
 
 Releases 1.1 and 1.2 share the open-loop weakness of specification section
 3.6 (verification section 8), which release 2.0 removes.
+
+9.4 Release 2.0
+---------------
+
+Release 2.0 is a respin of release 1.1 on the same floorplan, pins, macro
+places, power grid, clock structure and modes. The reference mute of
+release 1.2 is part of the RTL, and ``ID`` reads 0x5247_4E33. Each
+residual carries the fetch that it releases (specification section 3.6),
+so a pair that open-loop fetches put ahead is back in step at its next
+residual, no residual is lost and egress returns to the converter's rate
+(99.8 MS/s or more in every bench run that measures it). A lost residual
+(a protocol error) leaves its pair one sample short as before. The block
+carries 240 spare cells with their tie cells in twelve regions for
+metal-only changes (plan section 10), listed in ``regen.spares``.
+
+``make signoff`` from a fresh clone of ``f749af2`` (run r16,
+``runs/r16_release20.rst``) ended in SIGNOFF PASS with every own check
+passing. Setup meets its limit by 1.3 ps at the slow corner, on the load
+enable of the NCO's operand registers, and the worst hold is +0.055 ns.
+``make handoff`` built and read back every view (``runs/r16_handoff.txt``),
+and the abstract has release 1.1's outline and the same 225 pins with
+identical shapes. Commits after ``f749af2`` change the functional ECO's
+spare-cell mapping, which the release build does not run, and documents
+and ``runs/``.

@@ -45,7 +45,9 @@ release 1.1 kept in place in the working checkout, stopped in its route at
 of release 2.0's flow on the RTL with the mute merged, before the resume
 fix and the spare cells (working checkout, slack from the flow's own
 estimate after global route), and r16b the release 2.0 RTL with the spare
-cells through placement (the project's ``check-placed`` slack).
+cells through placement (the project's ``check-placed`` slack). r16 is
+the clean run of release 2.0 at ``f749af2`` through ``make signoff``
+(SIGNOFF PASS), in which the ECO handed the base database over unchanged.
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -77,4 +79,5 @@ r15a   6           ECO route    \-        \-        \-       \-        6      \-
 r15    6           ECO (mute)   +0.143    0         +0.015   \-        0      \-            r15_second_pass.rst
 r16a   6           global rt.   +0.20     0         +0.08    0         \-     \-            r16_release20.rst
 r16b   6           placement    -0.040    \-        \-       \-        \-     \-            r16_release20.rst
+r16    6           final        +0.001    0         +0.055   0         0      942,013       r16_release20.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

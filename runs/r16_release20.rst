@@ -170,6 +170,11 @@ cfg-to-core offset in shift     0.486 ns           0.466 ns
 static IR drop, worst rail      0.069%             0.175%
 ==============================  =================  =================
 
+``signoff run --release`` on r16's database, in the same clone after
+``make signoff`` had recorded its figures, gave ``SIGNOFF PASS`` with 31
+checks passed, ``record`` among them (``runs/r16_release.txt``). Release
+2.0 is declared at ``f749af2``.
+
 The hand-off views of r16 were built and read back by ``make handoff``
 (``runs/r16_handoff.txt``). Its LEF was compared with release 1.2's,
 whose outline and pins the sign-off command's frozen check had held equal

@@ -9,12 +9,13 @@ residual that the canceller returns. The block is one flat level, `regen`,
 in IHP SG13G2 at 120 MHz, built with OpenROAD-flow-scripts and the
 project's own Tcl hooks on an L-shaped outline.
 
-![routed layout](runs/routed.png)
+![routed layout](runs/r16_routed.png)
 
-The picture shows the routed design of run r08 (release 1.1): SRAMs in dark
+The picture shows the routed design of run r16 (release 2.0): SRAMs in dark
 grey, window blue, filter red, NCO green, loop yellow, slope cyan,
-registers purple, FIFOs orange, other cells light grey. The southeast
-quarter is the notch for the converter interface.
+registers purple, FIFOs orange, spare cells magenta (drawn larger), other
+cells light grey. The southeast quarter is the notch for the converter
+interface.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -35,10 +36,17 @@ checkout of its commit, and the release notes (integration notes, section
 | 1.0 | `98df6a2` | first release, six pairs | not signed off: SRAM input slew 0.661 ns against 0.595 ns | r06 | `make signoff` at `9ea692a` |
 | 1.1 | `7487097` | flow only: shift clock balance, SRAM input buffers and track phase, ECO route of crossing nets | **signed off**, SIGNOFF PASS with every own check | r08 | `make signoff` |
 | 1.2 | `b524b3f` | reference mute (`REF_MUTE`) as a functional ECO on release 1.1's database | not signed off: 1,056 nets routed again against the goal of 541, after three patches ([runs/r15_second_pass.rst](runs/r15_second_pass.rst)) | r15 | `make mute-signoff` |
-| 2.0 | not yet declared | respin: the mute in the RTL, the open-loop resume fixed at its cause, 240 spare cells | not signed off yet | \- | `make signoff` |
+| 2.0 | `f749af2` | respin: the mute in the RTL, the open-loop resume fixed at its cause, 240 spare cells | **signed off**, SIGNOFF PASS with every own check, release verdict SIGNOFF PASS | r16 ([runs/r16_release20.rst](runs/r16_release20.rst)) | `make signoff` |
 
-Release 1.1 is the signed-off release. Release 2.0 is footprint- and
-pin-compatible with it: the outline, pins and pin order, macro places,
+Release 2.0 is the current release and is **signed off**. `make signoff`
+from a fresh clone of `f749af2` (run r16) ended in SIGNOFF PASS with every
+own check passing, `signoff run --release` on its database gave SIGNOFF
+PASS ([runs/r16_release.txt](runs/r16_release.txt)), and `make handoff`
+built and read back every view, the spare-cell list included
+([runs/r16_handoff.txt](runs/r16_handoff.txt)). Setup meets its limit by
+1.3 ps. Commits after `f749af2` change the functional ECO's spare-cell
+mapping, which the release build does not run, and documents and `runs/`.
+Release 2.0 is footprint- and pin-compatible with release 1.1: the outline, pins and pin order, macro places,
 power grid, clock structure, modes and `NUM_PAIRS` stay as they are. Its
 `ID` register reads 0x5247_4E33. Each residual now carries the fetch that
 it releases, so a pair that open-loop fetches put ahead is back in step at
@@ -49,27 +57,29 @@ its next residual and egress returns to the converter's rate
 ## Targets
 
 The targets of the specification are listed below against the measured
-results of each release, each with the run that gave it.
+results of each release, each with the run that gave it. Release 2.0's
+figures come from the clean run r16 at `f749af2` unless another run is
+named.
 
 | Target | Limit | Release 1.1 | Run | Release 2.0 | Run |
 |---|---|---|---|---|---|
-| Egress (bench_egress_msps) | at least 99.5 MS/s | 100 | r08 sign-off | 100 | bench on the 2.0 RTL |
-| Egress after an open-loop resume (bench_min_resume_egress_msps) | at least 99.5 MS/s | 55.3 (probe, a listed miss) | verification section 8 | 99.8 | bench on the 2.0 RTL |
-| Bench, coverage | every run, 90% lines and branches | 18 of 18 items, 100% lines, 99.4% branches | r08 sign-off | 18 of 18, 946 of 946 lines, 386 of 388 branches | bench on the 2.0 RTL |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r08 sign-off | 29 of 30, 18 of 20 | bench on the 2.0 RTL |
-| Placed cells | about 32,000 | 55,500 at six pairs, final | r08 | not built yet | \- |
-| Starting utilization of the L core | 52% | 51.9% | r08 (`check-utilization`) | 52.88% with the spare cells | r16b (`check-utilization`) |
+| Egress (bench_egress_msps) | at least 99.5 MS/s | 100 | r08 sign-off | 100 | r16 sign-off |
+| Egress after an open-loop resume (bench_min_resume_egress_msps) | at least 99.5 MS/s | 55.3 (probe, a listed miss) | verification section 8 | 99.8 | r16 sign-off |
+| Bench, coverage | every run, 90% lines and branches | 18 of 18 items, 100% lines, 99.4% branches | r08 sign-off | 18 of 18, 100% lines, 99.5% branches | r16 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r08 sign-off | 29 of 30, 18 of 20 | r16 sign-off |
+| Placed cells | about 32,000 | 55,500 at six pairs, final | r08 | 57,080, with 324 spare and tie cells | r16 sign-off |
+| Starting utilization of the L core | 52% | 51.9% | r08 (`check-utilization`) | 52.88% with the spare cells | r16 (`check-utilization`) |
 | Placed setup slack, slow corner | at least -0.42 ns | +0.089 ns | r08 (`check-placed`) | -0.040 ns | r16b (`check-placed`) |
-| Setup slack, every mode, slow corner | at least 0 ns | +0.120 ns | r08 sign-off | not built yet | \- |
-| Hold slack, every mode and corner | at least 0 ns | +0.026 ns (shift, fast corner, `ref_q[13]`) | r08 sign-off | not built yet | \- |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met | r08 sign-off | not built yet | \- |
-| Skew per domain, every mode and corner | at most 0.6 ns | 0.560 ns | r08 (`check-clocks`) | not built yet | \- |
-| Insertion delay from the block pin, every mode | at most 2.7 ns | 2.424 ns | r08 (`check-clocks`) | not built yet | \- |
-| Static IR drop per rail | at most 3% | 0.065% VDD, 0.069% VSS | r08 sign-off | not built yet | \- |
-| DRC and LVS with the kit's decks | no violation | pass, pass | r08 sign-off | not built yet | \- |
-| Netlist simulation and equivalence | every run, proved | pass | r08 sign-off | not built yet | \- |
-| Die area (goal) | 3,168,000 to 3,233,000 um2 | 3,200,602 um2 | r08 sign-off | unchanged outline | \- |
-| TopMetal2 | unused; TM2.bR spacing | no shape | r08 (`check-topmetal2`) | not built yet | \- |
+| Setup slack, every mode, slow corner | at least 0 ns | +0.120 ns | r08 sign-off | +0.001 ns (func and capture, `run_core` to the NCO operand load) | r16 sign-off |
+| Hold slack, every mode and corner | at least 0 ns | +0.026 ns (shift, fast corner, `ref_q[13]`) | r08 sign-off | +0.055 ns (shift, fast corner, `ref_i[6]`); `ref_q[13]` above +0.076 ns | r16 sign-off |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met | r08 sign-off | met | r16 sign-off |
+| Skew per domain, every mode and corner | at most 0.6 ns | 0.560 ns | r08 (`check-clocks`) | 0.563 ns (clk_smp, func and capture, slow corner) | r16 (`check-clocks`) |
+| Insertion delay from the block pin, every mode | at most 2.7 ns | 2.424 ns | r08 (`check-clocks`) | 2.422 ns (clk_core, func and capture, slow corner) | r16 (`check-clocks`) |
+| Static IR drop per rail | at most 3% | 0.065% VDD, 0.069% VSS | r08 sign-off | 0.175% (2.1 mV, worst rail) | r16 sign-off |
+| DRC and LVS with the kit's decks | no violation | pass, pass | r08 sign-off | pass, pass | r16 sign-off |
+| Netlist simulation and equivalence | every run, proved | pass | r08 sign-off | pass | r16 sign-off |
+| Die area (goal) | 3,168,000 to 3,233,000 um2 | 3,200,602 um2 | r08 sign-off | 3,200,602 um2 | r16 sign-off |
+| TopMetal2 | unused; TM2.bR spacing | no shape | r08 (`check-topmetal2`) | no shape | r16 (`check-topmetal2`) |
 
 ## Use
 

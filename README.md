@@ -46,8 +46,10 @@ built and read back every view, the spare-cell list included
 ([runs/r16_handoff.txt](runs/r16_handoff.txt)). Setup meets its limit by
 1.3 ps. Commits after `f749af2` change the functional ECO's spare-cell
 mapping, which the release build does not run, and documents and `runs/`.
-Release 2.0 is footprint- and pin-compatible with release 1.1: the outline, pins and pin order, macro places,
-power grid, clock structure, modes and `NUM_PAIRS` stay as they are. Its
+
+Release 2.0 is footprint- and pin-compatible with release 1.1: the
+outline, pins and pin order, macro places, power grid, clock structure,
+modes and `NUM_PAIRS` stay as they are. Its
 `ID` register reads 0x5247_4E33. Each residual now carries the fetch that
 it releases, so a pair that open-loop fetches put ahead is back in step at
 its next residual and egress returns to the converter's rate

@@ -326,3 +326,63 @@ and does not arise in the rule as built. Points found sound include the
 mute's hold count with a pair ahead or short, the mute tag through the
 pipeline, the ``REF_MUTE`` register, the spare count, area and tie fanout,
 and the removal of dead logic only before the spares are inserted.
+
+6 Review of release 2.1
+=======================
+
+Release 2.1's change was reviewed from the specification and the RTL
+change alone: ``CTRL.RUN``, held off by ``scan_mode``, joins the reset ports
+at both crossing FIFOs' raw reset (specification section 3.6), and ``ID``
+reads 0x5247_4E37. The review worked its cases by hand on the patched RTL,
+edge by edge, and ran no simulation. Cases T1 to T5 are faults and U1 to U4
+points where the specification was silent.
+
+=====  ========  ====================================  ====================================  ====================================
+Case   Severity  Failing case                          Fix                                   Test or run
+=====  ========  ====================================  ====================================  ====================================
+T1     medium    The first constraint file of the      The exception names only the clk_smp  r17 sign-off (func timing of the
+                 change bounded the path from          side's first stages. The clk_core     path into the clk_core side)
+                 ``CTRL.RUN`` to every FIFO reset      side is timed as an ordinary clk_cfg
+                 synchronizer with a maximum delay     to clk_core path with setup and hold.
+                 and no hold check. The minimum
+                 ``RUN``-low time counts the clk_core
+                 side's edges exactly, and a missed
+                 hold there would let the last old
+                 sample into the new stream.
+T2     low       The two-cycle ``RUN``-low case that   Section 3.6 states that the slave's   ``restart_gap`` (a set offered two
+                 the documents described cannot occur  fastest turnaround keeps two ``CTRL``  cycles after the clear is taken at
+                 through the bus, because the slave    writes three cycles apart, so the     the third), forced-register probe
+                 writes ``CTRL`` at most once in       minimum holds for any bus sequence.   (verification section 10.4)
+                 three clk_cfg cycles.
+T3     low       Section 3.6 counted five clk_smp      Corrected to four.                    none
+                 edges inside the minimum gap, where
+                 four are certain.
+T4     low       A register reset now also empties     Section 4.2 says so in the reset      ``restart_resets``
+                 both FIFOs and clears the sign        table and the text.
+                 history, which section 4.2 did not
+                 state.
+T5     low       Scan cannot observe the ``RUN`` term  None. The term must be held off in    none
+                 of the FIFO reset, which is held off  the test modes so that no scan
+                 in ``scan_mode``.                     flip-flop drives a reset.
+U1     medium    A converter that stops clk_smp for    Section 3.6 requires clk_smp to run   none
+                 the whole stop leaves the clk_smp     while ``RUN`` is 0, as for any reset.
+                 sides out of reset, and the stream
+                 stays wrong until a reset.
+U2     low       ``RES_LATENCY`` written during a      Section 3.6 asks for the write 200 ns none
+                 stop had no stated bound by which     before ``RUN`` is set.
+                 the clk_smp copy follows.
+U3     low       Up to three samples can still be      Section 3.6 states it, and their      ``restart_free`` (converter running
+                                                                                             through the gap)
+                 taken after the clear, and            residuals are owed.
+                 ``ref_valid`` can rise once more.
+U4     low       The first fetch is one cycle later    Section 3.6 names the start by a      none
+                 only for a start by writing ``RUN``.  write of ``RUN``.
+=====  ========  ====================================  ====================================  ====================================
+
+The review found sound the pointer order of both FIFOs at the clear and
+the release, the credit window, the grants and the NCO start values at the
+new start, the loop across the stop, owed residuals including fewer than
+``RES_LATENCY`` of a pair, each reset in or across the gap, the combined
+raw reset against glitches, scan shift and capture, coefficient commands
+and the ``RES_LATENCY`` handshake, and the one-cycle-later first fetch
+against the 12-cycle loop bound and the register copies.

@@ -164,8 +164,9 @@ The map is listed below.
 =======  =================  ====  ==============================================
 Offset   Name               Type  Contents
 =======  =================  ====  ==============================================
-0x000    ``ID``             RO    0x5247_4E33 in release 2.0 (0x5247_4E32
-                                  in 1.2, 0x5247_4E31 in 1.1)
+0x000    ``ID``             RO    0x5247_4E37 in release 2.1 (0x5247_4E33
+                                  in 2.0, 0x5247_4E32 in 1.2, 0x5247_4E31
+                                  in 1.1)
 0x004    ``CTRL``           RW    bit 0 ``RUN``, bit 1 ``ROLLOFF``,
                                   bit 2 ``LOOP_HOLD``; reset 0
 0x008    ``STATUS``         RO    bits 7:0 lock per pair, bits 15:8 consuming
@@ -221,9 +222,13 @@ S0 falls at or after that third edge.
 release 1.1 ``ID`` ends in 0x31 and offset 0x028 is not in the map and
 answers ``SLVERR``, so software reads ``ID`` before it uses the mute. Bits
 7:6 of ``REF_MUTE`` belong to pairs that the build does not have, so they
-read 0 and ignore writes. Release 2.0 has the same register map as 1.2,
-and its ``ID`` ends in 0x33 because the open-loop rule of specification
-section 3.6 changed.
+read 0 and ignore writes. Releases 2.0 and 2.1 have the same register
+map as 1.2. The ``ID`` of 2.0 ends in 0x33 because the open-loop rule of
+specification section 3.6 changed, and that of 2.1 ends in 0x37 because a
+stop now empties the crossing FIFOs (specification section 3.6), so that
+software of 2.1 needs no drain before a start. The value 0x37 sets a single
+bit of the read data, which the metal-only change could make on its spare
+cells.
 
 A W1C write to ``FLAGS`` acts at the same third clk_core edge. The bits
 written with 1 are cleared there unless their event occurs at that edge.
@@ -378,7 +383,18 @@ Case                                       Outcome
 =========================================  =========================================
 residual captured while the residual       the residual is lost (specification
 FIFO is full                               section 3.6)
-residual arriving while ``RUN`` is 0       read and dropped
+residual arriving while ``RUN`` is 0       ignored, the residual FIFO is held in
+                                           reset
+``RUN`` cleared with samples in the        samples and residuals discarded,
+reference FIFO or residuals in the         ``ref_valid`` low without a transfer,
+residual FIFO                              sign history and sample counts cleared
+                                           (specification section 3.6)
+``RUN`` set again three or more clk_cfg    the new stream holds no sample of the
+cycles after it was cleared                old one, and owed residuals are
+                                           dropped at the port
+``RUN`` set again two clk_cfg cycles       up to two samples of the old stream
+after it was cleared                       enter the new one, which the
+                                           specification does not allow
 FIFO write and read of one entry           never at one edge, an entry becomes
                                            visible to the reader only after the
                                            write pointer has crossed

@@ -194,12 +194,47 @@ order 0 to ``NUM_PAIRS - 1``. While ``CTRL.RUN`` is 0 no fetch is issued and
 every pair's state is held at its start value: phase 0, rate ``RATE_NOM``,
 integrator 0, window all zeros, waiting state, deficit 0, lock count 0,
 grant count 0, sample history ``y(-1) = y(-2) = 0``. The issue count is also
-0. Clearing ``RUN`` does not flush the FIFOs. Before ``RUN`` is set again,
-the converter must therefore pull until ``ref_valid`` stays low, or a reset
-of either crossing FIFO (``rst_smp_n`` or ``rst_core_n``) must clear them.
-Samples left in the reference FIFO would otherwise reach the converter
-after the start, and the clk_smp side, which counts a pair's samples from
-the start, would match their residuals with the wrong fetches (below).
+0. While ``RUN`` is 0 both crossing FIFOs are also held in reset, as during
+a reset of ``rst_core_n`` or ``rst_smp_n`` (section 4.2). A stop therefore
+discards the samples in the reference FIFO, the sample presented at the
+``ref_`` port (``ref_valid`` falls without a transfer) and the residuals in
+the residual FIFO, and it clears the sign history and the sample counts of
+the clk_smp side. ``res_valid`` is ignored until the next start. ``RUN`` can
+be set again without a drain by the converter, and the residuals that the
+converter still owes for samples taken before the stop are dropped at the
+port (below), so every pair is in step from its first kept residual of the
+new start.
+
+``RUN`` must stay 0 for at least three clk_cfg cycles, counted from the
+clk_cfg edge that clears it to the clk_cfg edge that sets it. The last fetch
+before a stop has its S0 in the cycle that ends at the first clk_core edge
+after the clear, and its sample is written into the reference FIFO at the
+eighth edge. The FIFO's write side enters reset at the second clk_core edge
+after the clear, through its two-stage synchronizer, and leaves it at the
+second edge after the set. With six clk_core cycles between clear and set,
+the last write of the old stream therefore falls while the write side is
+still in reset. The clk_smp side sees the 0 at four of its edges at least,
+so clk_smp must run while ``RUN`` is 0, as it must during any reset. With
+two clk_cfg cycles the write side would leave reset at the sixth edge, and
+the samples of the last two fetches before the stop would enter the
+reference FIFO of the new stream. The register slave completes one write in
+three clk_cfg cycles at the fastest (interface section 1.5), so two writes
+of ``CTRL`` are always far enough apart, and the minimum holds for any
+sequence of bus writes. Because the write side leaves reset one clk_core
+edge after the core copy of ``RUN`` is set, the first fetch after a start by
+``RUN`` issues one cycle later than in release 2.0. A start at the end of a
+core reset with ``RUN`` set is timed as before.
+
+Until the clk_smp side sees the clear, through its synchronizer, the
+converter can take up to three more samples, and ``ref_valid`` can rise once
+more before it falls. The residuals of these samples are owed like the
+others and dropped after the next start. ``RES_LATENCY`` must be written at
+least 200 ns before ``RUN`` is set, so that the clk_smp copy holds it before
+the first sample of the new stream arrives there (section 5).
+
+Up to release 2.0 a stop left both FIFOs as they were, and before the next
+start the converter had to pull until ``ref_valid`` stayed low. Release 2.1
+removes that step.
 
 The reference FIFO's credit is 32 less the number of samples written to it
 or in the pipeline and not yet read by the clk_smp side. A fetch needs one
@@ -215,7 +250,7 @@ pair ``p`` gives one grant once its loop update has been written (section
 ``p`` only when pair ``p`` holds no grant and its last fetch of the credit
 window has issued, so that no fetch of the window sees an update and the
 fetch that a residual releases always uses exactly that residual's update.
-Residuals that arrive while ``RUN`` is 0 are read and dropped.
+Residuals that arrive while ``RUN`` is 0 are ignored at the port.
 
 Once the credit window has closed, the scheduler counts the cycles in which
 the next pair holds no grant. When the count reaches ``TIMEOUT`` the pair is
@@ -284,7 +319,7 @@ samples ``y(j-1)`` and ``y(j-2)``, lock counts, the waiting or consuming
 state and the deficits keep their values.
 
 The converter still owes the residuals of the ``RES_LATENCY`` samples of
-each pair that it consumed before such a reset. The clk_smp side therefore
+each pair that it consumed before such a reset or a stop. The clk_smp side therefore
 counts, for each pair, the samples delivered since the sign history was
 last cleared, and drops a residual of pair ``p`` captured while that count
 is ``RES_LATENCY`` or less, before it enters the residual FIFO. The first
@@ -482,7 +517,8 @@ Reset           Clears                                            Minimum
 ==============  ================================================  =========
 ``rst_core_n``  core domain, both crossing FIFOs, the command     100 ns
                 handshake
-``rst_cfg_n``   registers, AXI slave, the command handshake       100 ns
+``rst_cfg_n``   registers, AXI slave, the command handshake,      100 ns
+                and through ``CTRL.RUN`` both crossing FIFOs
 ``rst_smp_n``   sign history, both crossing FIFOs                 100 ns
 ==============  ================================================  =========
 
@@ -493,7 +529,9 @@ one for the cleared logic to settle, that is 67 ns, rounded up to 100 ns.
 A reset of one domain alone returns that domain to idle. Each crossing FIFO
 is cleared on both sides while either of its domains' resets is asserted, so
 both pointers, both synchronizer chains, ``ref_valid``, the residual write
-enable and the scheduler's credit are cleared together. The command
+enable and the scheduler's credit are cleared together. ``CTRL.RUN`` at 0
+holds both FIFOs in reset in the same way (section 3.6), so a register reset,
+which clears ``RUN``, also empties both FIFOs and clears the sign history. The command
 handshake between clk_cfg and clk_core is cleared on both sides by either
 reset, so that neither side sees a request that the other did not send. A
 command whose write response is still open when its handshake is cleared
@@ -526,6 +564,9 @@ any raw reset           each clock        two-stage reset synchronizer
 ``RES_LATENCY``         clk_smp           toggle request and acknowledge,
 (clk_cfg)                                 repeated continuously
 ``CTRL.RUN`` (clk_cfg)  clk_smp           two-stage synchronizer
+``CTRL.RUN`` (clk_cfg)  both crossing     two-stage reset synchronizer on
+                        FIFOs' resets     each side, timed as a synchronous
+                                          path into the clk_core side
 registers (clk_cfg)     clk_core          synchronous, timed
 status (clk_core)       clk_cfg           synchronous, timed
 ``scan_en``             each controller   two-stage synchronizer

@@ -388,7 +388,9 @@ Specification                          Checked by
                                        ``pauses`` (timeout, a pause below it,
                                        end of the credit window), ``backlog``
                                        (lost residual), the resume tests of
-                                       section 9 (released fetch count)
+                                       section 9 (released fetch count), the
+                                       restart tests of section 10 (a stop
+                                       and a start without a drain)
 3.7 Timing loop                        every closed-loop run, ``reset_cfg``
                                        (saturation and clamp), ``coef`` and
                                        ``underrun`` (``LOOP_HOLD``), the lock
@@ -925,3 +927,251 @@ return (one pause cannot give more, and each round of open-loop fetches in
 a later pause costs every pair a residual), an open-loop fetch of a pair
 that is one sample short after a lost residual, and a resume at another
 ``RES_LATENCY`` than 2.
+
+10 Release 2.1 start without a drain
+====================================
+
+Release 2.1 holds both crossing FIFOs in reset while ``CTRL.RUN`` is 0
+(specification section 3.6), so a stop discards the samples and residuals
+in flight and a start needs no drain by the converter. The change is the
+patch set ``eco/restart``, and its bench changes are
+``eco/restart/30_tb.patch``. The new tests are folded into nine runs as a
+third test of the run (``+then2``), so the bench keeps 12 runs. The model
+and the cases are unchanged.
+
+10.1 Method
+-----------
+
+A stop returns the core to its start values, but the rings keep their
+symbols and their read position. Every restart test therefore gives the
+old stream only 36 symbols per pair, which its rings use up about ten
+fetches before the stop. The samples left in the reference FIFO are then
+the decay of each window and differ from those of the new stream. The
+decoder starts again from symbol 0 at the fourth clk_core edge after the
+handshake that clears ``RUN``, one edge after the core copy has fallen, so
+the empty rings receive the case's symbols from the first. ``RING_DELAY``
+is 1 in these tests, which lets every pair consume from its first advance
+even after the shortest gap. As in the resume tests of section 9, the
+``hold`` case runs with ``LOOP_HOLD`` cleared and every residual zero, so
+each new stream must equal the case's ``expected.hex`` from its first
+sample, muted samples as 0. This reuses a committed case. A case written
+for the restart would have to name the symbol at which the old stream
+stopped, which depends on the exact fetch count at the stop.
+
+The bench judges each start from the ports and its own records, as listed
+below.
+
+==================  ==========================================================
+Quantity            Measurement
+==================  ==========================================================
+stop                The converter runs at full rate through the write that
+                    clears ``RUN``, with residuals in flight, or it stands
+                    with every grant used, so that the 24 samples fetched
+                    beyond those taken wait in the reference FIFO, one of
+                    them presented at ``ref_``. ``ref_valid`` must be low
+                    from the third ``clk_smp`` edge after the clear.
+old residuals       The residuals of the last rounds before the stop, and the
+                    ``RES_LATENCY`` residuals per pair that the converter
+                    owes after it, are (2000, 0), whose error exceeds
+                    ``LOCK_THRESH``. One of them taken by the new stream
+                    moves a rate and clears a lock count.
+gap                 ``RUN`` is cleared by a write placed on a chosen
+                    ``clk_cfg`` edge and set by a write offered so that its
+                    handshake falls exactly three edges later, or a core or
+                    register reset is placed between the two writes. With a
+                    reset in the gap no sample may be taken before the start.
+new stream          Compared exactly with the case from sample 0. Lock bits
+                    clear at the stop after 63 residuals per pair and set at
+                    the one after 64, no open-loop flag, and 4
+                    (``GRANT_LEAD``) fetches per pair beyond the samples taken
+                    at the last stop.
+egress              From sample 72 to sample 390 of the new stream, at least
+                    99.5 MS/s at full rate, printed as
+                    ``FIGURE restart_egress_msps`` with one decimal. A paced
+                    converter (99 of 100 ``clk_smp`` cycles) must never find
+                    ``ref_valid`` low.
+==================  ==========================================================
+
+10.2 Tests
+----------
+
+The tests and the runs that hold them are listed below.
+
+========================  ======================  ========================================
+Test                      Runs                    Checks
+========================  ======================  ========================================
+``restart_free``          ``workload``,           converter running through a gap of
+                          ``pauses``,             three cycles and the new stream at full
+                          ``latency`` (``clk_     rate, then the converter standing with
+                          smp`` 2000 ppm slow)    a sample presented and the new stream
+                                                  paced
+``restart_gap``           ``underrun``, ``scan``  a gap of exactly three cycles at three
+                                                  stop points, then a gap of two, which
+                                                  the bench reports and does not judge
+                                                  (section 10.4)
+``restart_mute``          ``coef``,               one pair muted through the stop and the
+                          ``reset_all``           start, its new samples 0 up to the stop
+                                                  after 63 residuals, then ``LOOP_HOLD``
+                                                  set through the stop with every
+                                                  ``RATE`` at ``RATE_NOM`` afterwards
+``restart_resets``        ``reset_core``,         a core reset in the gap with the
+                          ``reset_cfg``           converter running, and a register reset
+                                                  in the gap with the converter standing,
+                                                  after which the case is written again
+========================  ======================  ========================================
+
+10.3 Earlier tests under the new rule
+-------------------------------------
+
+Release 2.1 changes the expectation of some earlier tests, which were
+updated as listed below. No check was removed.
+
+==========================  =================================================
+Test                        Change
+==========================  =================================================
+``axi``, and the ``ID``     ``ID`` 0x5247_4E37
+reads of ``pauses``,
+``reset_core``,
+``reset_cfg`` and ``scan``
+resume tests (section 9)    The fetches beyond those taken were counted by a
+                            drain with ``RUN`` cleared, which now discards
+                            them. The drain is made with ``RUN`` set and
+                            residuals withheld, after ``TIMEOUT`` has been
+                            raised to 65,535 and the open-loop flags
+                            cleared. ``FLAGS`` must show no open-loop fetch
+                            after it, and ``RUN`` is cleared only then.
+``resume_resets``           After the register reset the converter finds no
+                            sample (5 of pair 0 and 4 of every other pair up
+                            to release 2.0).
+register resets with the    The old samples were drained before the start.
+converter running (runs     Now no sample may be taken in 40 ``clk_smp``
+``reset_cfg`` and           cycles after the reset.
+``reset_core``)
+``reset_core`` boundary     The first fetch after a start issues one clk_core
+start                       cycle later, so the two symbols are placed one
+                            edge later. One edge later still, the release 2.1
+                            RTL fails, so the test stays at its boundary.
+``pauses`` end of the       The read of ``RATE0`` falls on a clk_cfg edge and
+credit window               still samples it at core edge 32 after the
+                            handshake, which remains a valid one-sided bound
+                            but is no longer tight, since the bound is now
+                            edge 33. A second check was added (section 10.5).
+==========================  =================================================
+
+10.4 The two-cycle gap
+----------------------
+
+The specification allows up to two samples of the old stream into the new
+one when ``RUN`` stays 0 for only two clk_cfg cycles. That gap cannot be
+made at the ports. The slave presents a write response from the edge after
+the handshake and takes the next address and data only once that response
+has been taken (interface section 1.5), so two writes to ``CTRL`` are at
+least three clk_cfg edges apart. ``restart_gap`` offers the write that sets
+``RUN`` two edges after the one that cleared it, and in both runs the
+slave took it at the third edge. The trial then passed every check, which
+the bench prints as a note, because any check that fails in this trial is
+printed as an observation and does not fail the run.
+
+A scratch probe outside the bench forced the ``RUN`` register output of the
+release 2.1 RTL low for exactly two clk_cfg cycles, in nine trials with the
+converter running through the stop and nine with it standing (seeds 1 to
+3). The results are listed below.
+
+=========================  =========================================================
+Converter at the stop      Outcome
+=========================  =========================================================
+running at full rate       one sample of the old stream reached the converter ahead
+                           of the new stream in four trials and two in five, each
+                           with a pair index that continued the old stream's order
+                           and I and Q at 0. The new stream was shifted in
+                           egress order and failed the exact compare. One or two
+                           residuals were lost at full egress, and in three trials
+                           four were lost, two pairs were one fetch short (released
+                           4 4 4 4 3 3) and egress fell to 55.3 MS/s.
+standing, grants used      no sample of the old stream, since no fetch was in flight
+                           at the clear, and every check passed
+=========================  =========================================================
+
+10.5 Results
+------------
+
+The bench was built against two copies of the sources in the build folder,
+made by ``make change-copy CHANGE=restart``. One holds the release 2.1 RTL
+and the other the same copy with ``10_rtl.patch`` reversed, which is the
+release 2.0 RTL. The command ``signoff run signoff/regen_restart.toml
+--only lock,design,bench`` gave the results below, and
+``runs/r17_restart_bench_20.txt`` holds the release 2.0 output.
+
+=================================  ==================================  ==========================
+Trial                              Release 2.0                         Release 2.1
+=================================  ==================================  ==========================
+bench items                        8 of 18                             18 of 18
+converter running, gap of three    ``ref_valid`` high after the third  passes, 100.0 MS/s
+cycles                             ``clk_smp`` edge, old samples
+                                   first in the new stream, 8.1 to
+                                   55.8 MS/s, 17 to 20 residuals lost
+converter standing, gap of three   old samples first, 3.9 to 12.6      passes
+cycles                             MS/s, 24 residuals lost
+register reset in the gap          old samples first                   passes
+core reset in the gap              two samples taken in the gap, the   passes
+                                   new stream in step
+lowest ``restart_egress_msps``     3.9                                 99.8 (``latency``), 100.0
+                                                                       elsewhere
+=================================  ==================================  ==========================
+
+On the release 2.0 RTL the restart tests failed in every run that reached
+them. The runs ``axi``, ``pauses``, ``reset_core``, ``reset_cfg`` and
+``scan`` failed on the ``ID`` (0x5247_4E33 against 0x5247_4E37), as
+expected, and ended at the case load of their next test. In a further copy
+with only the ``ID`` changed, the restart tests of ``pauses`` and ``scan``
+failed in the same way, ``reset_core`` failed at the boundary start and
+``reset_cfg`` at the drain after the register reset, both expectations
+that release 2.1 changed, and ``restart_resets`` failed when run alone.
+``reset_smp`` and ``backlog``, which hold no restart test, passed on
+every copy.
+
+The command ``signoff run signoff/regen_restart.toml --only
+lock,design,bench,coverage,mutants -j 4`` on the release 2.1 copy gave the
+figures below, against those of release 2.0 (section 9.3).
+
+=============================  ==========================  ==========================
+Figure                         Release 2.0                 Release 2.1
+=============================  ==========================  ==========================
+bench items                    18 of 18                    18 of 18
+lines covered                  946 of 946                  946 of 946
+branches covered               386 of 388                  387 of 388
+                                                           (``regen_sched.sv`` line
+                                                           301, of release 1.1)
+mutants caught, all modules    29 of 30                    29 of 30 (one more proved
+                                                           equivalent)
+mutants caught, control logic  18 of 20                    18 of 20
+``rtl_simulation_s``           5.4                         9.3
+=============================  ==========================  ==========================
+
+The 12 runs take 9.3 s of simulation together (10.5 s in a second run of
+the bench alone), against the bench's 40 s, and the command took about 7
+min 50 s. The survivors are the three of section 7 (``product_q`` without
+reset, ``busy`` without the L1 term and the coefficient read enable held
+on), here draws 11, 92 and 106.
+
+The first draw on the release 2.1 copy left ``u_sched.issue_count[3]``
+stuck at 1 in the end test of the credit window (draw 9, draw 8 of section
+7) as a new survivor. It ends pair 0's credit window at its fetch 18
+instead of 24 at ``RES_LATENCY`` 1, so the loop takes that pair's first
+residual one or two cycles early. Up to release 2.0 ``pauses`` caught it by
+``RATE0`` at core edge 32, but with the later first fetch the earliest
+legal update is now edge 33, which no clk_cfg read can separate from the
+mutant's edge 32. In a scratch copy with the mutant planted, twelve start
+phases one clk_core cycle apart all read ``RATE_NOM`` at edge 32. The test
+added to ``pauses`` mutes pair 0 from its last credit-window fetch by a
+``REF_MUTE`` write whose copy changes at core edge 27 after the ``RUN``
+handshake and sends that pair's residual 0 as (2000, 0). The residual may
+only be taken after that fetch, so it is held and ``RATE0`` stays at
+``RATE_NOM``. With the mutant the residual is taken before the fetch and
+``RATE0`` read 0x81F4_FA00. The test passes on the release 2.0 and 2.1
+RTL.
+
+Not tested: a gap of two clk_cfg cycles at the ports, which the register
+slave cannot produce (section 10.4), a stop while a coefficient command is
+open, and a stop during an open-loop pause. The netlists of release 2.1
+(``gatesim``) need the ECO database and were not run here.

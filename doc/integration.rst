@@ -122,10 +122,10 @@ The start-up sequence is as follows.
    consuming once its ring holds ``RING_DELAY`` symbols.
 5. Let the converter interface pull the reference and return residuals.
 
-Clearing ``CTRL.RUN`` stops the fetches but does not flush the crossing
-FIFOs. Before the next start, either the converter interface keeps pulling
-until ``ref_valid`` stays low, or a reset of ``rst_core_n`` or
-``rst_smp_n`` clears both FIFOs. ``RES_LATENCY`` and ``RING_DELAY`` are
+Clearing ``CTRL.RUN`` stops the fetches and empties both crossing FIFOs,
+so the next start needs no drain by the converter interface (from release
+2.1). ``RUN`` must stay 0 for at least three clk_cfg cycles before it is set
+again. ``RES_LATENCY`` and ``RING_DELAY`` are
 changed only while ``RUN`` is 0 or ``CTRL.LOOP_HOLD`` is set. A core reset
 keeps the coefficients, and a register reset returns every register to its
 reset value, which clears ``RUN``.

@@ -616,30 +616,45 @@ written again with the new positions. A net of the patch over the fanout
 limit of 8 drives its loads through buffers, and a routed net that the
 patch took over the limit hands only its new loads to a buffer.
 
-A change that must stay in the metal layers is made with ``make change-eco
-CHANGE=name ECO_SPARES=1`` from the spare cells of section 10. After the
-new cells have their starting places, each of them, fanout buffers
-included, takes the place of the nearest unused spare of its master, which
-is a spare whose output is open and whose inputs other than the clock are
-on the spares' tie nets. The spare keeps its place and takes the new cell's
-name, so that a flip-flop in use leaves the ``spare_`` names by which the
-chain check accepts it off the chains (section 10.4). A new register takes
-only a spare flip-flop whose clock comes from the same net ahead of the
-tree as the leaves of its domain, and it keeps that clock pin and stays off
-the chains. A new tie cell hands its loads to a spare tie net with room. A
-cell that the patch leaves without loads stays in place, and fill is not
-taken out. The step fails and writes no database when a new cell has no
-spare of its master within 150 um of its starting place, when a cell is
-added, or when a cell of the start database is removed, moved or given
-another master.
-That distance adds 26 fF of wire, with which the weakest spare
+A change that must stay in the metal layers sets ``ECO_SPARES = 1`` in its
+``eco/CHANGE/settings.mk`` and is made from the spare cells of section 10.
+Its copy is synthesized with the spare masters as the only gates (every
+other gate is ``DONT_USE``), so that whatever the patch copies is already
+in those masters, and the patch takes no more gates of a master than one
+region holds. Where a changed data pin finds no one-gate patch in its own
+fan-in, the difference between its routed and its new next state is built
+by one gate from nets of the routed fan-in, and a second gate (an XOR, an
+AND with an inverted input, an OR, or a multiplexer to a tie) joins it to
+the routed data net, so that pins with the same difference share the first
+gate. Among patches of equal size, masters with more spares left are
+taken first.
+
+After the new cells have their starting places, each of them, fanout
+buffers included, takes the place of the nearest unused spare of its
+master, which is a spare whose output is open and whose inputs other than
+the clock are on the spares' tie nets. The spare keeps its name and place,
+so that the base layers hold the same cells under the same names, and
+``eco_spares.rpt`` gives the new cell that it stands for with its distance.
+A new register takes only a spare flip-flop whose clock comes from the same
+net ahead of the tree as the leaves of its domain, and it keeps that clock
+pin and stays off the chains. A new tie cell hands its loads to a spare tie
+net with room. A cell that the patch leaves without loads stays in place,
+and fill is not taken out. The step fails and writes no database when a new
+cell has no spare of its master within reach of its starting place, when a
+cell is added, or when a cell of the start database is removed, moved or
+given another master.
+The reach is 150 um unless a change sets ``ECO_SPARE_REACH`` with its
+reason. That distance adds 26 fF of wire, with which the weakest spare
 (``o21ai_1``, three loads) switches in 0.55 ns at the slow corner, inside
-the flow's 0.75 ns slew limit less its 20% margin. The spares used are
-listed with their distance in ``eco_spares.rpt``, and they and the tie
-nets that they left are dont_touch when the step ends. Only this step is
-held to the spares, and the repair sessions that follow may still add or
-size cells, which the ``base_layers`` check of the ``[frozen]`` table
-reports.
+the flow's 0.75 ns slew limit less its 20% margin. The spares used and the
+tie nets that they left are dont_touch when the step ends.
+
+A metal-only change has no repair session and no second pass, because no
+cell may be added, sized or moved, so its timing is closed by the route
+alone. The route step (``ECO_METAL_ONLY``) keeps fill and legalizes
+nothing, routes only the nets whose connections the patch changed, keeps
+every other wire as the start database has it, and repairs antennas with
+layer jumpers only, never with diodes.
 
 The ECO stage of section 8 then completes the change with release 1.1's
 final database as its base. Its repair sessions repair only what misses a
@@ -681,6 +696,55 @@ remove. The removed cells are listed with their reason. The goals of the
 ECO are no moved cell and fewer than 1% of the nets routed again. Release
 1.2 met the first and missed the second with 1,056 nets against 541
 (release notes in the integration notes, section 9.3).
+
+Release 2.1 (``CHANGE=restart``) is the first metal-only change. It takes
+the register region's spares (``ECO_SPARE_REGION = regs``), because the
+registers that it changes, the read data port registers and the crossing
+FIFOs' reset synchronizers (synthesis shares one of each clock between both
+FIFOs), lie above the register file. Of that region's 20 spares, 8 have a
+kept wire of another net on a pin (``spare_regs_1`` to ``_4``, ``_10``,
+``_11``, ``_14`` and ``_16``), which leaves no ``or2_1``, ``a21oi_1`` or
+``mux2_1``. The proved patch has four gates, counted below by master
+against the region's usable spares, with the distance of the spare that
+each gate took (``eco_spares.rpt``).
+
+==============  =====  =============  ==========  ===================================
+Master          Patch  Usable spares  Left after  Spare taken, distance from the gate
+==============  =====  =============  ==========  ===================================
+``nor2_1``      2      2              0           ``spare_regs_7``, 56 um (``RUN`` or
+                                                  ``scan_mode``), ``spare_regs_8``,
+                                                  79 um (read of ``ID``)
+``nor2b_1``     1      1              0           ``spare_regs_9``, 126 um (raw reset)
+``xor2_1``      1      1              0           ``spare_regs_15``, 203 um (read data
+                                                  bit 2)
+==============  =====  =============  ==========  ===================================
+
+The ``ID`` of release 2.1 is 0x5247_4E37. The next value in sequence,
+0x5247_4E34, clears two bits of the read data and sets one, which needs a
+gate for the read of ``ID`` and one for each bit. The region's usable
+spares hold one ``nor2b_1`` and one ``xor2_1`` and nothing else that
+clears a bit on its own, so the value was chosen to set one bit only.
+Four forms were tried before. A copy of the read data cones from the
+spare-master netlist took 106 gates, of which 79 found no spare. The
+difference form (one gate for the read of ``ID``, one per bit) took six
+gates in the region's mix, but the route of that form met a kept Metal2
+wire on the pin of ``spare_regs_14`` (``or2_1``), which no iteration
+cleared (run r17a). With the spares that have such a wire left out, the
+value 0x5247_4E34 needs five gates of the ``nor`` family where three are
+usable. The read data register lies 203 um from its spare, beyond the
+default reach, and its gate drives that one register pin, so the change
+sets a reach of 220 um (``eco/restart/settings.mk``). The weakest master
+that it uses reaches 0.6 ns output slew at the slow corner at 44 fF, which
+leaves 40 fF, or 230 um of wire.
+
+The goal on ``nets_rerouted`` follows from the patch and its spare mapping,
+before any route. The patch makes 4 new nets. Six routed nets gain or lose
+a pin: the read data net of bit 2, which now feeds the XOR, the two decode
+nets of the read of ``ID``, ``ctrl_run`` and a buffered copy of
+``scan_mode``, which gain a load, and the raw reset net, which drives the
+``nor2b_1`` in place of both synchronizer pins. The four spares leave four
+tie nets. The goal is therefore 14 nets, and every other net keeps its
+wire.
 
 10 Spare cells
 ==============
@@ -838,6 +902,8 @@ A spare flip-flop that a change puts to use is clocked by ``scan_clk`` in
 shift with its scan enable tied low, so it captures functional data on
 every shift edge. Test generation must then treat it as a non-scan
 register, whose state is unknown during shift. A change that uses one
-therefore renames it out of the ``spare_`` names, so that the chain check
-no longer accepts it by name, lists it there as a register off the chains
-with its reason, and states the lost coverage in its record.
+keeps its name, since the frozen base layers compare cells by name, so the
+chain check still accepts it off the chains by that name. The change must
+therefore list it as a non-scan register in its record, its ``regen.spares``
+(where it is shown in use) and the test notes, with the lost coverage.
+Release 2.1 uses no spare flip-flop.

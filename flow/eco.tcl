@@ -39,8 +39,13 @@ if {[dict size $changed_insts] == 0 && [dict size $changed_nets] == 0} {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Fill goes in again after detailed routing.
-remove_fillers
+# Fill goes in again after detailed routing. A metal-only change
+# (ECO_METAL_ONLY=1) adds, moves and removes no cell, so fill stays and
+# nothing is legalized.
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) eq "1"}]
+if {!$metal_only} {
+  remove_fillers
+}
 
 # Only new and resized cells may move. Cells that the flow fixed or made firm
 # stay as they were. In a functional ECO, ECO_FROZEN names the frozen
@@ -64,9 +69,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
+if {!$metal_only} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+}
 
 foreach inst $locked {
   $inst setPlacementStatus PLACED

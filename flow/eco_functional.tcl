@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source [file join [file dirname [info script]] eco_util.tcl]
 
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
@@ -238,13 +239,18 @@ proc eco_legalize {insts} {
 # spare of its master within 150 um of its starting place. That much signal
 # wire adds 26 fF at the flow's 0.173 fF/um, and with three loads the
 # weakest spare (o21ai_1) then switches in 0.55 ns at the slow corner, inside
-# the flow's 0.75 ns slew limit less its 20% margin.
-set ::spare_limit     [expr {150 * $dbu}]
+# the flow's 0.75 ns slew limit less its 20% margin. A change whose cells
+# drive fewer loads sets its own reach in ECO_SPARE_REACH (um).
+set spare_reach 150
+if {[info exists ::env(ECO_SPARE_REACH)] && $::env(ECO_SPARE_REACH) ne ""} {
+  set spare_reach $::env(ECO_SPARE_REACH)
+}
+set ::spare_limit     [expr {round($spare_reach * $dbu)}]
 set ::spare_used      {}
-set ::spare_renamed   [dict create]
 set ::spare_failed    {}
 set ::spare_held      {}
 set ::spare_off_chain {}
+set ::spare_blocked   {}
 
 # The net ahead of a clock net's tree buffers and delay cells
 proc eco_clock_root {net} {
@@ -310,7 +316,9 @@ proc eco_microns {distance} {
 }
 
 # The new cell's pins go to the spare, whose own inputs leave their tie
-# nets, and the spare takes the new cell's name. OpenROAD reconnects no pin
+# nets. The spare keeps its name, so that the base layers hold the same
+# cells under the same names, and the report gives the new cell that it
+# stands for. OpenROAD reconnects no pin
 # of a dont_touch cell or net (ODB-0369), so the flag is cleared here and
 # set again before the database is written.
 proc eco_take_spare {inst spare distance} {
@@ -351,8 +359,6 @@ proc eco_take_spare {inst spare distance} {
     }
     $iterm connect $net
   }
-  $spare rename $name
-  dict set ::spare_renamed $name $spare_name
   lappend ::spare_used [list $name $spare_name $master [eco_microns $distance]]
   return $spare
 }
@@ -412,11 +418,17 @@ proc eco_take_tie {inst} {
 # only a spare flip-flop whose clock comes from the same net ahead of the
 # tree as one of its domain's leaves, and keeps that spare's clock pin.
 proc eco_use_spares {insts} {
+  set blocked [eco_blocked_spares $::block $::dbu]
   set free [dict create]
   foreach inst [$::block getInsts] {
-    if {[string match spare_* [$inst getName]] && [eco_spare_unused $inst]} {
-      dict lappend free [[$inst getMaster] getName] $inst
+    if {![string match spare_* [$inst getName]] || ![eco_spare_unused $inst]} {
+      continue
     }
+    if {[dict exists $blocked [$inst getName]]} {
+      lappend ::spare_blocked [list [$inst getName] [dict get $blocked [$inst getName]]]
+      continue
+    }
+    dict lappend free [[$inst getMaster] getName] $inst
   }
   set roots [dict create]
   foreach entry $::clock_pins {
@@ -520,6 +532,14 @@ proc eco_spare_report {result} {
     foreach failure $::spare_failed {
       lassign $failure name master reason
       puts $report [format "  %-48s %-18s %s" $name $master $reason]
+    }
+  }
+  if {[llength $::spare_blocked] > 0} {
+    puts $report ""
+    puts $report "Spares not taken, a kept wire of another net lies on a pin (pin net)"
+    foreach entry [lsort -index 0 $::spare_blocked] {
+      lassign $entry name pins
+      puts $report [format "  %-28s %s" $name $pins]
     }
   }
   if {[llength $::spare_off_chain] > 0} {
@@ -908,15 +928,12 @@ if {$moved > 0} {
 # ------------------------------------------------------------------------------
 
 # A metal-only change leaves every cell of the start database with its
-# master and place, the used spares under their new names, and adds none.
+# name, master and place, and adds none.
 if {$spares_only} {
   set differences {}
   set present [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::spare_renamed $name]} {
-      set name [dict get $::spare_renamed $name]
-    }
     dict set present $name 1
     if {![dict exists $start_masters $name]} {
       lappend differences "$name is added"

@@ -455,8 +455,9 @@ def prove(patch, old, new, library, work):
     # register data and reset pins on both sides
     compared = ("D", "RESET_B")
     left_registers = {}
+    # spare flip-flops are not design registers, and only the routed side has them
     for name, (kind, pins) in patch["old_registers"].items():
-        if name not in dead:
+        if name not in dead and not name.startswith("spare_"):
             left_registers[name] = {pin: left.bit(pins[pin]) for pin in compared if pin in pins}
     for name, pin, value in patch["reconnect"]:
         left_registers[name][pin] = resolve(value)
@@ -685,7 +686,7 @@ def derive(arguments, library, old, new):
             added.append(name)
     removed = sorted(name for name in set(old_registers) - set(new_registers) if root(name) not in new_roots)
     removed_registers = [name for name in removed if old.cells[name][0] not in ("sg13g2_dllrq_1",)
-                         and not name.startswith("scan_lockup")]
+                         and not name.startswith("scan_lockup") and not name.startswith("spare_")]
 
     # copy of the new netlist's gates where no routed net has the function
     lines = []
@@ -696,6 +697,32 @@ def derive(arguments, library, old, new):
     memo = {}
     building = set()
     counter = [0]
+
+    # A metal-only change takes its gates from the spare masters alone.
+    # An entry MASTER:COUNT also limits how many gates of that master the
+    # patch may take, as one region's spares hold.
+    allowed = None
+    budget = {}
+    if arguments.masters:
+        allowed = set()
+        for entry in arguments.masters.split():
+            kind, _, count = entry.partition(":")
+            allowed.add(kind)
+            if count:
+                budget[kind] = int(count)
+
+    def remaining(kind):
+        if kind not in budget:
+            return 0
+        return budget[kind] - sum(1 for cell in new_cells if cell[1] == kind)
+
+    def usable(kind, extra=0):
+        if kind.startswith("sg13g2_tie"):
+            return True
+        if allowed is not None and kind not in allowed:
+            return False
+        taken = sum(1 for cell in new_cells if cell[1] == kind)
+        return taken + extra < budget.get(kind, taken + extra + 1)
 
     def fresh(kind):
         counter[0] += 1
@@ -721,18 +748,18 @@ def derive(arguments, library, old, new):
                    if not isinstance(bit, str) and bit in old_value and bit not in port_nets
                    and not old.is_state(old.driver[bit][0])]
 
-    def resubstitute(bit, target):
+    def resubstitute(bit, target, pool=None):
         support = new_support.get(bit, 0)
         outside = ~support
         candidates = []
-        for routed_bit, value, routed_support in routed_nets:
-            if routed_support & outside == 0 and value not in (0, MASK):
+        for routed_bit, value, routed_support in (routed_nets if pool is None else pool):
+            if (pool is not None or routed_support & outside == 0) and value not in (0, MASK):
                 root = buffer_root(routed_bit)
                 candidates.append((value, ("old", [old.net_name(b) for b in by_value[value]
                                                    if buffer_root(b) == root])))
         for copied_bit, connection in memo.items():
             # a net still being built lies on the path to this one
-            if isinstance(copied_bit, str) or connection[0] != "new" or copied_bit in building:
+            if pool is not None or isinstance(copied_bit, str) or connection[0] != "new" or copied_bit in building:
                 continue
             if new_support.get(copied_bit, 0) & outside == 0:
                 candidates.append((new_value[copied_bit], connection))
@@ -751,8 +778,10 @@ def derive(arguments, library, old, new):
             ("sg13g2_nand2_1", "A", "B", "Y", cover, cover, lambda x, y: ~(x & y) & MASK),
             ("sg13g2_nor2_1", "A", "B", "Y", apart, apart, lambda x, y: ~(x | y) & MASK),
         ]
+        # masters with more spares left come first
+        tries.sort(key=lambda entry: -remaining(entry[0]))
         for cell, pin_x, pin_y, out_pin, firsts, seconds, function in tries:
-            if len(firsts) * len(seconds) > 250000:
+            if not usable(cell) or len(firsts) * len(seconds) > (250000 if pool is None else 4000000):
                 continue
             for first_value, first in firsts:
                 for second_value, second in seconds:
@@ -760,9 +789,9 @@ def derive(arguments, library, old, new):
                         return cell, {pin_x: first, pin_y: second}, out_pin
         by_candidate = {value: connection for value, connection in candidates}
         for value, connection in candidates:
-            if (value ^ target) in by_candidate:
+            if usable("sg13g2_xor2_1") and (value ^ target) in by_candidate:
                 return "sg13g2_xor2_1", {"A": connection, "B": by_candidate[value ^ target]}, "X"
-            if (value ^ inverse) in by_candidate:
+            if usable("sg13g2_xnor2_1") and (value ^ inverse) in by_candidate:
                 return "sg13g2_xnor2_1", {"A": connection, "B": by_candidate[value ^ inverse]}, "Y"
         return None
 
@@ -821,6 +850,10 @@ def derive(arguments, library, old, new):
         if BUFFERS.match(kind) and not new.is_state(name):
             memo[bit] = implement(pins["A"])
             return memo[bit]
+        if not new.is_state(name) and not usable(kind):
+            raise SystemExit(f"eco_patch.py: {name} ({kind}) would be copied, but the spares allow no more "
+                             f"{kind} (allowed: {' '.join(f'{k}:{budget.get(k, chr(42))}' for k in sorted(allowed))}; "
+                             f"taken so far: {' '.join(cell[1] for cell in new_cells)})")
         if new.is_state(name):
             if name in new_registers and name not in old_registers:
                 memo[bit] = ("register", name, out_pin)
@@ -919,6 +952,15 @@ def derive(arguments, library, old, new):
         ("sg13g2_nor2b_1", "B_N", "A", "Y", lambda a, b: a & ~b & MASK),
         ("sg13g2_nand2b_1", "A_N", "B", "Y", lambda a, b: (a | ~b) & MASK),
     ]
+    # A multiplexer that forces the pin to a tie where the new net is high
+    constant_gates = [
+        ("sg13g2_mux2_1", "A0", "S", "X", lambda a, b: a & ~b & MASK, {"A1": "0"}, False),
+        ("sg13g2_mux2_1", "A0", "S", "X", lambda a, b: (a | b) & MASK, {"A1": "1"}, False),
+    ]
+    # A gate on the inverted routed net, through a new inverter
+    inverted_gates = [
+        ("sg13g2_nor2_1", "A", "B", "Y", lambda a, b: a & ~b & MASK, {}, True),
+    ]
 
     new_by_value = {}
     new_port_bits = {bit for direction, bit in new.ports.values()}
@@ -941,42 +983,165 @@ def derive(arguments, library, old, new):
         # looked up across the netlist, among nets of the same sources.
         outside = ~new_support.get(new_bit, 0)
         for bit in new_by_value.get(routed ^ target, []):
-            if new_support.get(bit, 0) & outside == 0:
+            if usable("sg13g2_xor2_1") and new_support.get(bit, 0) & outside == 0:
                 candidate = (1 + distinct_cost(bit), bit, "sg13g2_xor2_1", "A", "B", "X")
                 if best is None or candidate[0] < best[0]:
                     best = candidate
+        # the routed net's inverse, where the routed netlist has it already
+        inverse_names = routed_match(~routed & MASK, old_support.get(old_bit, 0))
         for bit in cone(new_bit):
             signature = new_value[bit]
             for cell, routed_pin, new_pin, out_pin, function in patch_gates:
-                if function(routed, signature) == target:
+                if usable(cell) and function(routed, signature) == target:
                     candidate = (1 + distinct_cost(bit), bit, cell, routed_pin, new_pin, out_pin)
                     if best is None or candidate[0] < best[0]:
                         best = candidate
+            for cell, routed_pin, new_pin, out_pin, function, constants, inverted in inverted_gates:
+                if inverse_names and usable(cell) and function(routed, signature) == target:
+                    candidate = (1 + distinct_cost(bit), ("cone", bit, inverse_names), cell, routed_pin, new_pin,
+                                 out_pin)
+                    if best is None or candidate[0] < best[0]:
+                        best = candidate
+        # The difference between the routed and the new next state, built by
+        # one gate from nets of the routed cone, patches the pin with a
+        # second gate, and pins with the same difference share the first.
+        if best is None or best[0] > 2:
+            difference = routed ^ target
+            if difference not in difference_memo:
+                # A constant bit that was 0 leaves its decode out of the pin's
+                # own cone, so the cones of every changed data pin and of the
+                # other bits of the same register are offered.
+                stem = re.sub(r"\[\d+\]", "[]", name)
+                siblings = [other for other in old_registers if re.sub(r"\[\d+\]", "[]", other) == stem]
+                starts = [old_bit] + [old_registers[other][1]["D"] for other in
+                                      [entry[0] for entry in changed] + siblings
+                                      if "D" in old_registers.get(other, (None, {}))[1]]
+                pool_bits = dict.fromkeys(bit for start in starts for bit in old_cone(start))
+                pool = [(bit, old_value[bit], 0) for bit in pool_bits
+                        if bit in old_value and bit in by_value.get(old_value[bit], [])]
+                difference_memo[difference] = resubstitute(new_bit, difference, pool)
+            built = difference_memo[difference]
+            if built is not None:
+                shared = 1 if difference in difference_nets else 2
+                pending = 0 if difference in difference_nets else 1
+                gates = [gate + ({}, False) for gate in patch_gates] + constant_gates + inverted_gates
+                for cell, routed_pin, new_pin, out_pin, function, constants, inverted in gates:
+                    extra = pending if cell == built[0] else 0
+                    new_inverter = inverted and not inverse_names
+                    if not usable(cell, extra) or (new_inverter and not usable("sg13g2_inv_1")):
+                        continue
+                    if function(routed, difference) == target:
+                        candidate = (shared + int(new_inverter) + spread.get(cell, 0) / 10,
+                                     ("difference", difference, constants, inverted),
+                                     cell, routed_pin, new_pin, out_pin)
+                        if best is None or candidate[0] < best[0]:
+                            best = candidate
         # The patch keeps the routed cone, so it is taken unless its own new
-        # gates outnumber those of a copy.
-        if best is None or best[0] > distinct_cost(new_bit):
+        # gates outnumber those of a copy. On spares it is always taken,
+        # since it needs fewer kinds of gate than a copy.
+        if best is None or (allowed is None and best[0] > distinct_cost(new_bit)):
             return None
+        spread[best[2]] = spread.get(best[2], 0) + 1
         return best
+
+    # Nets of the routed fan-in of a pin, nearest first
+    def old_cone(bit, limit=3000):
+        seen = []
+        queue = [bit]
+        visited = set()
+        while queue and len(seen) < limit:
+            current = queue.pop(0)
+            if current in visited or isinstance(current, str):
+                continue
+            visited.add(current)
+            seen.append(current)
+            driver = old.driver.get(current)
+            if driver is None or old.is_state(driver[0]):
+                continue
+            kind, pins = old.cells[driver[0]]
+            queue.extend(b for p, b in sorted(pins.items()) if netlist_direction(kind, p) == "input")
+        return seen
+
+    difference_memo = {}
+    difference_nets = {}
+    # a master already taken counts a little more, so that equal patches
+    # spread over the spare masters
+    spread = {}
+
+    def difference_net(difference):
+        if difference not in difference_nets:
+            cell, inputs, out_pin = difference_memo[difference]
+            net = fresh("net")
+            new_nets.append(net)
+            connections = {out_pin: ("new", net)}
+            connections.update(inputs)
+            new_cells.append((fresh("difference"), cell, connections))
+            difference_nets[difference] = ("new", net)
+        return difference_nets[difference]
 
     # registers whose next state changed, then new ones
     reconnect = []
     patched_pins = 0
-    for name, differs in changed:
+    # Pins that fewer gate forms can patch choose first, so that a set bit,
+    # which no AND form serves, still finds its OR or XOR spare.
+    def forms(name):
+        if "D" not in dict.fromkeys(changed_pins[name]):
+            return 0
+        routed = old_value[old_registers[name][1]["D"]]
+        target = new_value[new_registers[name][1]["D"]]
+        gates = [gate[:5] for gate in patch_gates] + [gate[:5] for gate in constant_gates + inverted_gates]
+        return sum(1 for gate in gates if gate[4](routed, routed ^ target) == target)
+
+    changed_pins = dict(changed)
+    patch_memo = {}
+    pin_patches = {}
+    for name, differs in sorted(changed, key=lambda entry: (forms(entry[0]), entry[0])):
         pins = new_registers[name][1]
         for pin in differs:
-            patch = data_patch(name, pin) if pin == "D" else None
+            patch = None
+            if pin == "D":
+                # a pin on the same routed net with the same new function
+                # takes the same patch
+                same = (old.net_name(old_registers[name][1][pin]), new_value[pins[pin]])
+                if same not in pin_patches:
+                    pin_patches[same] = data_patch(name, pin)
+                patch = pin_patches[same]
             if patch is None:
                 before = len(new_cells)
                 reconnect.append((name, pin, implement(pins[pin])))
                 print(f"eco_patch.py: {name} {pin} copied with {len(new_cells) - before} gates")
                 continue
             _, bit, cell, routed_pin, new_pin, out_pin = patch
-            net = fresh("net")
-            new_nets.append(net)
+            connections = {}
             routed_net = old.net_name(old_registers[name][1][pin])
-            new_cells.append((fresh("patch"), cell, {routed_pin: ("old", [routed_net]), new_pin: implement(bit),
-                                                      out_pin: ("new", net)}))
-            reconnect.append((name, pin, ("new", net)))
+            routed_side = ("old", [routed_net])
+            inverse_names = routed_match(~old_value[old_registers[name][1][pin]] & MASK,
+                                         old_support.get(old_registers[name][1][pin], 0))
+            if isinstance(bit, tuple) and bit[0] == "cone":
+                partner = implement(bit[1])
+                routed_side = ("old", bit[2])
+            elif isinstance(bit, tuple):
+                partner = difference_net(bit[1])
+                for constant_pin, value in bit[2].items():
+                    connections[constant_pin] = implement(value)
+                if bit[3] and inverse_names:
+                    routed_side = ("old", inverse_names)
+                elif bit[3]:
+                    inverted_net = fresh("net")
+                    new_nets.append(inverted_net)
+                    new_cells.append((fresh("inv"), "sg13g2_inv_1", {"A": routed_side, "Y": ("new", inverted_net)}))
+                    routed_side = ("new", inverted_net)
+            else:
+                partner = implement(bit)
+            # pins with the same patch (two synchronizers of one reset) share its gate
+            key = (cell, repr(routed_side), repr(partner), repr(sorted(connections.items())))
+            if key not in patch_memo:
+                net = fresh("net")
+                new_nets.append(net)
+                connections.update({routed_pin: routed_side, new_pin: partner, out_pin: ("new", net)})
+                new_cells.append((fresh("patch"), cell, connections))
+                patch_memo[key] = net
+            reconnect.append((name, pin, ("new", patch_memo[key])))
             patched_pins += 1
     print(f"eco_patch.py: {patched_pins} data pins patched by one gate on their routed net, "
           f"{len(new_cells)} gates for the changed registers")
@@ -1133,6 +1298,7 @@ def main():
     parser.add_argument("--scan-cell", default="sg13g2_sdfrbpq_1")
     parser.add_argument("--work", required=True, help="folder for the proof's netlists")
     parser.add_argument("--counterexamples", help="patterns of an earlier run, JSON")
+    parser.add_argument("--masters", help="the only masters that new gates may use, as a list")
     arguments = parser.parse_args()
 
     if arguments.counterexamples:
@@ -1224,6 +1390,12 @@ def main():
     report.append(f"tie cells added     {nonlocal_ties[0]}")
     report.append(f"proof               equal to the new netlist after {proof_rounds} rounds, "
                   f"{len(COUNTEREXAMPLES)} counterexamples")
+    masters = {}
+    for name, kind, connections in new_register_cells + new_cells:
+        masters[kind] = masters.get(kind, 0) + 1
+    report.append(f"new cells by master {sum(masters.values())}")
+    for kind in sorted(masters):
+        report.append(f"  {kind:20s} {masters[kind]:4d}")
     report.append(f"routed cells swept  {len(dead)}")
     for cell in sorted(dead):
         report.append(f"  {cell} {old.cells[cell][0]}")

@@ -13,6 +13,12 @@ read_db $::env(RESULTS_DIR)/6_1_fill.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source constraints/$mode.sdc
+# a change's own constraints of the mode (eco/CHANGE/MODE.sdc)
+if {[info exists ::env(ECO_EXTRA_SDC_DIR)] && $::env(ECO_EXTRA_SDC_DIR) ne ""} {
+  foreach extra [glob -nocomplain [file join $::env(ECO_EXTRA_SDC_DIR) $mode.sdc]] {
+    source $extra
+  }
+}
 eco_read_parasitics $folder
 
 # Fanout counts an antenna diode as a load, which sign-off leaves out.

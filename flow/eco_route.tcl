@@ -15,18 +15,86 @@ set route_args [list \
   -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
 
+# A metal-only change (ECO_METAL_ONLY=1) may add no diode. The kit's
+# antenna rule adds up the ratios of every layer below the one where the
+# driver joins the net, so a jumper does not help (r17b: a net of 200 um
+# on Metal4 and Metal5 at 209.8 against 200, left by five jumper rounds). A
+# net in violation is therefore routed again with its guides moved to
+# Metal3 and below, on the layer of the same direction, so that its driver
+# joins its wire there.
+set metal_only [expr {[info exists ::env(ECO_METAL_ONLY)] && $::env(ECO_METAL_ONLY) eq "1"}]
+
+proc eco_lower_antenna_nets {report} {
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set nets {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend nets [string map {\\ {}} $name]
+    }
+  }
+  close $handle
+  if {[llength $nets] == 0} {
+    error "eco_route: antenna violations counted, but no net named in $report"
+  }
+  set lower {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2 && [$layer getRoutingLevel] <= 3} {
+      dict set lower [$layer getDirection] $layer
+    }
+  }
+  foreach net [$block getNets] {
+    if {[lsearch -exact $nets [$net getName]] < 0} {
+      $net clearGuides
+      continue
+    }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      set via   [$guide getViaLayer]
+      if {[$layer getRoutingLevel] > 3} {
+        set layer [dict get $lower [$layer getDirection]]
+      }
+      if {$via ne "NULL" && [$via getRoutingLevel] > 3} {
+        set via [dict get $lower [$via getDirection]]
+      }
+      lappend boxes [list $layer $via [$guide getBox] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    foreach entry $boxes {
+      lassign $entry layer via box to_term
+      set copy [odb::dbGuide_create $net $layer [expr {$via eq "NULL" ? $layer : $via}] $box 0]
+      $copy setIsConnectedToTerm $to_term
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco_route: [$net getName] routed again on Metal3 and below for its antenna ratio"
+  }
+}
+
 if {$step eq "route"} {
   load_design 5_1_grt.odb 5_1_grt.sdc
   detailed_route {*}$route_args
 
   set rounds 1
-  if {[repair_antennas]} {
-    detailed_route {*}$route_args
-  }
-  while {[check_antennas] && $rounds < 5} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
+  if {$metal_only} {
+    set report $::env(REPORTS_DIR)/eco_antenna_round.rpt
+    while {[check_antennas -report_violating_nets -report_file $report] && $rounds < 3} {
+      eco_lower_antenna_nets $report
+      detailed_route {*}$route_args
+      incr rounds
+    }
+  } else {
+    if {[repair_antennas]} {
+      detailed_route {*}$route_args
+    }
+    while {[check_antennas] && $rounds < 5} {
+      repair_antennas
+      detailed_route {*}$route_args
+      incr rounds
+    }
   }
   close [open $::env(OBJECTS_DIR)/eco_rescued_nets.txt w]
   write_db $::env(RESULTS_DIR)/5_2_route.odb

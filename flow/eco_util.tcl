@@ -235,12 +235,25 @@ proc eco_copy_guides {files} {
 # session. A net changed in an earlier session is therefore made again under
 # its own name, with its type, its rule and its terminals, which marks it for
 # the router.
+# Spare cells and tie nets that a metal-only change used are dont_touch,
+# which OpenDB enforces on every connection, so the flags are lifted for the
+# renewal and set again.
 proc eco_renew_net {block net} {
   set name   [$net getName]
   set type   [$net getSigType]
   set rule   [$net getNonDefaultRule]
+  set held   [$net isDoNotTouch]
   set iterms [$net getITerms]
   set bterms [$net getBTerms]
+  set held_insts {}
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held_insts $inst
+    }
+  }
+  $net setDoNotTouch 0
   foreach terminal [concat $iterms $bterms] {
     $terminal disconnect
   }
@@ -253,4 +266,98 @@ proc eco_renew_net {block net} {
   foreach terminal [concat $iterms $bterms] {
     $terminal connect $net
   }
+  $net setDoNotTouch $held
+  foreach inst $held_insts {
+    $inst setDoNotTouch 1
+  }
+}
+
+# A spare whose signal pin lies under a kept Metal2 wire of another net
+# cannot take its access via there without moving that wire (r17a: one
+# Metal2 short that no iteration removed), so it is not taken, and only the
+# change's own nets are routed again. The margin is half the Metal2 width
+# and 0.05 um. Nets on the spare's own pins (its tie nets) do not count,
+# since a change that takes the spare routes them again.
+proc eco_blocked_spares {block dbu} {
+  set margin [expr {round(0.15 * $dbu)}]
+  set bin    [expr {5 * $dbu}]
+  set pins   [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set own {}
+      foreach other [$inst getITerms] {
+        if {[$other getNet] ne "NULL"} {
+          lappend own [[$other getNet] getName]
+        }
+      }
+      set entry [list $inst [[$iterm getMTerm] getName] $own \
+                   [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                   [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
+        for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
+          dict lappend pins "$x,$y" $entry
+        }
+      }
+    }
+  }
+  set blocked [dict create]
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $decoder begin [$net getWire]
+    set layer ""
+    set last {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [[$decoder getLayer] getName]
+        set last {}
+        continue
+      }
+      if {$opcode ni [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT \
+                      $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      if {$last eq {}} {
+        set last [list $x $y]
+      }
+      if {$layer eq "Metal2"} {
+        lassign $last last_x last_y
+        set x0 [expr {min($x, $last_x)}]
+        set x1 [expr {max($x, $last_x)}]
+        set y0 [expr {min($y, $last_y)}]
+        set y1 [expr {max($y, $last_y)}]
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+          for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+            if {![dict exists $pins "$bx,$by"]} {
+              continue
+            }
+            foreach entry [dict get $pins "$bx,$by"] {
+              lassign $entry inst pin own px0 py0 px1 py1
+              if {[$net getName] in $own} {
+                continue
+              }
+              if {$x0 <= $px1 && $x1 >= $px0 && $y0 <= $py1 && $y1 >= $py0} {
+                dict set blocked [$inst getName] $pin [$net getName]
+              }
+            }
+          }
+        }
+      }
+      set last [list $x $y]
+      if {$opcode in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set layer [[$decoder getLayer] getName]
+      }
+    }
+  }
+  return $blocked
 }

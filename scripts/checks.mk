@@ -276,11 +276,11 @@ handoff-check-slack:
 # orientation, and nothing else is.
 handoff-spares:
 	mkdir -p $(HANDOFF)/check
-	$(call handoff_run,openroad,,scripts/spare_list.tcl)
+	$(call handoff_run,openroad,SPARE_REPORT=$(SPARE_REPORT),scripts/spare_list.tcl)
 
 handoff-check-spares:
 	mkdir -p $(HANDOFF)/check
-	$(call handoff_run,openroad,SPARE_LIST=$(HANDOFF)/regen.spares,scripts/spare_list.tcl)
+	$(call handoff_run,openroad,SPARE_REPORT=$(SPARE_REPORT) SPARE_LIST=$(HANDOFF)/regen.spares,scripts/spare_list.tcl)
 
 # Every view must be there and not empty, and the GDS must end in ENDLIB,
 # since it is copied while the flow may still be writing it.

@@ -26,6 +26,15 @@ if {$view in {lef netlist spef lib sdc} && ![file readable $::env(HANDOFF_DB)]} 
 # Corner and mode
 # ------------------------------------------------------------------------------
 
+# A change adds its own constraints of a mode in eco/CHANGE/MODE.sdc, named
+# by HANDOFF_EXTRA_SDC_DIR.
+proc handoff_extra_sdc {mode} {
+  if {![info exists ::env(HANDOFF_EXTRA_SDC_DIR)] || $::env(HANDOFF_EXTRA_SDC_DIR) eq ""} {
+    return {}
+  }
+  return [glob -nocomplain [file join $::env(HANDOFF_EXTRA_SDC_DIR) $mode.sdc]]
+}
+
 # The SDC views carry the port budgets of the built tree at the slow corner.
 set corner [expr {[info exists ::env(HANDOFF_CORNER)] ? $::env(HANDOFF_CORNER) : ""}]
 if {$view eq "sdc"} {
@@ -295,6 +304,9 @@ switch -- $view {
 
   sdc {
     read_sdc constraints/$mode.sdc
+    foreach extra [handoff_extra_sdc $mode] {
+      read_sdc $extra
+    }
     write_sdc -no_timestamp $out/regen_$mode.sdc
 
     # Reference registers of the port budgets

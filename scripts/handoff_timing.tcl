@@ -14,6 +14,15 @@ set corner $::env(HANDOFF_CORNER)
 set mode   $::env(HANDOFF_MODE)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
+# A change adds its own constraints of a mode in eco/CHANGE/MODE.sdc, named
+# by HANDOFF_EXTRA_SDC_DIR.
+proc handoff_extra_sdc {mode} {
+  if {![info exists ::env(HANDOFF_EXTRA_SDC_DIR)] || $::env(HANDOFF_EXTRA_SDC_DIR) eq ""} {
+    return {}
+  }
+  return [glob -nocomplain [file join $::env(HANDOFF_EXTRA_SDC_DIR) $mode.sdc]]
+}
+
 if {$check ni {arcs database views}} {
   puts "handoff: unknown timing check $check"
   exit 1
@@ -93,6 +102,9 @@ switch -- $check {
     proc set_output_delay {args} {}
     proc set_driving_cell {args} {}
     source constraints/$mode.sdc
+    foreach extra [handoff_extra_sdc $mode] {
+      source $extra
+    }
     rename set_input_delay  {}
     rename set_output_delay {}
     rename handoff_set_input_delay  set_input_delay
@@ -100,6 +112,9 @@ switch -- $check {
   }
   database {
     source constraints/$mode.sdc
+    foreach extra [handoff_extra_sdc $mode] {
+      source $extra
+    }
   }
   views {
     set sdc $out/regen_$mode.sdc

@@ -186,6 +186,7 @@ if {![design_is_routed]} {
 # Rules of the kept nets
 set handle [open $::env(OBJECTS_DIR)/eco_kept_rules.txt]
 set restored 0
+set ruled [dict create]
 foreach line [split [string trim [read $handle]] \n] {
   if {$line eq ""} {
     continue
@@ -198,7 +199,32 @@ foreach line [split [string trim [read $handle]] \n] {
   }
   $net setNonDefaultRule $rule
   incr restored
+  dict set ruled $net_name $net
 }
 close $handle
 puts "eco_route: non-default rules restored on $restored kept nets"
+
+# The router writes every wire back, and a kept wire written while its net
+# had no rule comes back as default-width segments (TAPER in DEF), although
+# no point of it moved (r17b: 68 clock nets). Each such kept net takes its
+# wire again from the base database, under its rule.
+if {[info exists ::env(ECO_BASE)] && $::env(ECO_BASE) ne ""} {
+  set base_db [odb::dbDatabase_create]
+  odb::read_db $base_db $::env(ECO_BASE)
+  set base_block [[$base_db getChip] getBlock]
+  set copied 0
+  dict for {name net} $ruled {
+    set base_net [$base_block findNet $name]
+    if {$base_net eq "NULL" || [$base_net getWire] eq "NULL" || [lsearch -exact $rescued $name] >= 0} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append [$base_net getWire]
+    incr copied
+  }
+  odb::dbDatabase_destroy $base_db
+  puts "eco_route: $copied kept nets with a rule take their wires from [file tail $::env(ECO_BASE)] again"
+}
 write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -127,7 +127,7 @@ eco_route:
 	    ECO_ROUTE_STEP=rescue ECO_ROUTE_ROUND=$$round $(ECO_MAKE) NUM_CORES=4 \
 	      RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_rescue_$${round}_again run; } || exit 1; \
 	done
-	ECO_ROUTE_STEP=finish $(ECO_MAKE) NUM_CORES=6 RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	ECO_BASE=$(ECO_BASE_ODB) ECO_ROUTE_STEP=finish $(ECO_MAKE) NUM_CORES=6 RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route_finish run
 	$(ECO_MAKE) NUM_CORES=6 do-5_3_fillcell do-5_route do-5_route.sdc \
 	  do-6_1_fill do-6_1_fill.sdc
@@ -135,8 +135,13 @@ eco_route:
 	  ECO_MODE=$$mode $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl \
 	    RUN_LOG_NAME_STEM=6_0_eco_report_$$mode || exit 1; \
 	done
-	$(PYTHON) flow/eco_compare.py $(ECO_OBJECTS)/func/nominal.spef $(ECO_OBJECTS)/report_func/nominal.spef \
-	  $(ECO_OBJECTS)/eco_rerouted_nets.txt >> $(ECO_REPORTS)/eco_timing.rpt
+	if test -f $(ECO_OBJECTS)/func/nominal.spef; then \
+	  $(PYTHON) flow/eco_compare.py $(ECO_OBJECTS)/func/nominal.spef $(ECO_OBJECTS)/report_func/nominal.spef \
+	    $(ECO_OBJECTS)/eco_rerouted_nets.txt >> $(ECO_REPORTS)/eco_timing.rpt || exit 1; \
+	else \
+	  echo "no repair session, so the kept nets' parasitics have no earlier extraction to compare" \
+	    >> $(ECO_REPORTS)/eco_timing.rpt; \
+	fi
 	cat $(ECO_REPORTS)/eco_timing.rpt
 	$(ECO_MAKE) do-6_report
 	cp $(ECO_RESULT)/6_1_fill.sdc $(ECO_RESULT)/6_final.sdc

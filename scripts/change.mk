@@ -225,12 +225,14 @@ change-paths:
 # The own checks read the ECO's final database, netlist, GDS and chains. The
 # starting utilization is a property of the floorplan, which the ECO leaves
 # as it is, so that check reads the floorplan database as for the release.
-CHANGE_OWN_CHECKS := occ-sim-netlist shift-sim fourstate-netlist check-clocks check-utilization check-topmetal2
+CHANGE_OWN_CHECKS := occ-sim-netlist shift-sim fourstate-netlist check-clocks check-chains check-utilization \
+                     check-topmetal2
 
 .PHONY: change-own-checks change-signoff
 
 change-own-checks:
 	$(MAKE) --no-print-directory own-checks RESULTS=$(CHANGE_FINAL) CHAINS=$(CHANGE_FINAL)/regen.chains \
+	  PLACED_ODB=$(CHANGE_FINAL)/6_final.odb \
 	  OWN_LOGS=build/checks/$(CHANGE)-own OWN_CHECKS="$(CHANGE_OWN_CHECKS)"
 
 .NOTPARALLEL: change-signoff

@@ -784,7 +784,14 @@ foreach entry $::clock_pins {
 # Chain description
 # ------------------------------------------------------------------------------
 
+# A change that joins no register to the chains keeps the chain views
+# byte for byte, so that they still equal the committed ones.
 set design [$block getName]
+if {[llength $inserted] == 0} {
+  file copy -force $::env(ECO_CHAINS_IN) $::env(ECO_CHAINS_OUT)
+  file copy -force [file rootname $::env(ECO_CHAINS_IN)].scandef [file rootname $::env(ECO_CHAINS_OUT)].scandef
+  puts "eco_functional: no register joins the chains, chain views copied unchanged"
+} else {
 set table [open $::env(ECO_CHAINS_OUT) w]
 puts $table "# scan chains of $design, scan_mode = 1 and scan_en = 1, shifted by scan_clk"
 puts $table "# written by flow/eco_functional.tcl"
@@ -833,6 +840,7 @@ puts $def ""
 puts $def "END DESIGN"
 close $def
 close $table
+}
 foreach entry $inserted {
   puts "eco_functional: [lindex $entry 0] joins chain [lindex $entry 1]"
 }

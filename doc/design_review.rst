@@ -340,9 +340,9 @@ points where the specification was silent.
 =====  ========  ====================================  ====================================  ====================================
 Case   Severity  Failing case                          Fix                                   Test or run
 =====  ========  ====================================  ====================================  ====================================
-T1     medium    The first constraint file of the      The exception names only the clk_smp  r17 sign-off (func timing of the
-                 change bounded the path from          side's first stages. The clk_core     path into the clk_core side)
-                 ``CTRL.RUN`` to every FIFO reset      side is timed as an ordinary clk_cfg
+T1     medium    The first constraint file of the      The exception names only the clk_smp  r17 sign-off, and r17's path slack
+                 change bounded the path from          side's first stages. The clk_core     into the clk_core side (setup
+                 ``CTRL.RUN`` to every FIFO reset      side is timed as an ordinary clk_cfg  +5.99 ns, hold +0.91 ns)
                  synchronizer with a maximum delay     to clk_core path with setup and hold.
                  and no hold check. The minimum
                  ``RUN``-low time counts the clk_core

@@ -378,15 +378,22 @@ SPEF         ``regen_CORNER.spef``   ``extract_parasitics`` with the platform's
                                      ``IHP_rcx_patterns.rules`` (section 7.2)
 Liberty      ``regen_CORNER.lib``    ``write_timing_model`` on the func SDC view without
                                      drivers, one session for each corner (section 7.2)
-SDC          ``regen_MODE.sdc``      ``write_sdc`` after ``constraints/MODE.sdc`` is read
+SDC          ``regen_MODE.sdc``      ``write_sdc`` after ``constraints/MODE.sdc`` is read,
+                                     and for a change its ``eco/CHANGE/MODE.sdc``
                                      (section 7.2)
 Scan chains  ``regen.chains``,       copies of the stitcher's files in the flow's results
              ``regen.scandef``       (section 7.4)
 Scan test    ``regen.scan``          chains traced in the database, with the test
                                      protocol (section 7.4)
 Spare cells  ``regen.spares``        ``scripts/spare_list.tcl``, every ``spare_`` cell with
-                                     master, origin, orientation and region, read back
-                                     against the database
+                                     master, origin, orientation, region, use (free, tie
+                                     or the net that it drives) and, when used, its
+                                     distance from the gate that it stands for, then the
+                                     spares outside their fence and the free spares of
+                                     each region, read back against the database
+Mask layers  ``regen.masks``         ``scripts/mask_compare.py``, for a change only: each
+                                     layer of its GDS against the start's, changed or the
+                                     same, failing a metal-only change on any other layer
 ===========  ======================  =====================================================
 
 The kit characterizes its SRAMs for the fast corner at -55 C rather than
@@ -636,6 +643,8 @@ Release  Commit       Change                                     Run            
                       functional ECO on release 1.1's database   figures of r14p  routed again (goal 541)
 2.0      ``f749af2``  respin: mute in the RTL, open-loop         r16              SIGNOFF PASS, every own check
                       resume fixed, spare cells
+2.1      ``75dedd3``  a start without a drain, metal-only on     r17              SIGNOFF PASS, every own check,
+                      release 2.0's spare cells                                   base layers frozen
 =======  ===========  =========================================  ===============  =============================
 
 9.1 Release 1.0
@@ -721,3 +730,36 @@ and the abstract has release 1.1's outline and the same 225 pins with
 identical shapes. Commits after ``f749af2`` change the functional ECO's
 spare-cell mapping, which the release build does not run, and documents
 and ``runs/``.
+
+9.5 Release 2.1
+---------------
+
+Release 2.1 removes the drain before a start. While ``CTRL.RUN`` is 0 both
+crossing FIFOs are held in reset, as during a reset of either converter or
+core domain, so samples and residuals of the stream before a stop never
+reach the next one, and the converter interface can stop pulling at any
+time (specification section 3.6). ``RUN`` must stay 0 for three clk_cfg
+cycles, which two writes of ``CTRL`` always give, clk_smp must run while
+it is 0, and ``RES_LATENCY`` must be written 200 ns before the next start.
+``ID`` reads 0x5247_4E37. Software of release 2.0 runs unchanged, since
+the drain that it makes before a start finds the FIFOs empty.
+
+The change is made in the metal layers alone, on four spare cells of the
+register region (plan section 9), with ``make change-signoff CHANGE=restart``
+on release 2.0's final database. Every cell of release 2.0 keeps its name,
+master and place, fill included, and 14 nets are routed again, as the patch
+predicts. The mask layers that differ from release 2.0 are Metal1 to
+Metal5 and Via1 to Via4 (``regen.masks`` in the hand-off). The spare cells
+taken and those left in each region are listed in ``regen.spares``.
+
+Run r17 (``runs/r17_release21.rst``) rebuilt release 2.0 with ``make
+signoff`` from a fresh clone of ``5495cbb``, with the DEF of r16, and then
+ran ``make change-signoff CHANGE=restart`` at ``75dedd3`` in the same build
+folder. It ended in SIGNOFF PASS with every own check passing, setup +3.7
+ps on the path of release 2.0 and hold +0.055 ns, and ``signoff run
+--release`` gave SIGNOFF PASS. ``make change-handoff`` built and read back
+every view. The abstract has release 2.0's size and 225 pins with the same
+shapes, and its Metal4 obstruction has 4 more rectangles, where the
+change's wires run. A chip that routes Metal4 over the block should take
+the 2.1 abstract.
+

@@ -653,8 +653,14 @@ A metal-only change has no repair session and no second pass, because no
 cell may be added, sized or moved, so its timing is closed by the route
 alone. The route step (``ECO_METAL_ONLY``) keeps fill and legalizes
 nothing, routes only the nets whose connections the patch changed, keeps
-every other wire as the start database has it, and repairs antennas with
-layer jumpers only, never with diodes.
+every other wire as the start database has it, and adds no diode. The
+kit's antenna rule adds up the ratios of every layer below the one where a
+net's driver joins it, so a jumper does not help, and a net in violation is
+routed again with its guides moved to Metal3 and below on the layer of the
+same direction, where its driver joins its wire. After the route every
+kept net with a non-default rule takes its wire again from the start
+database, because the router writes kept wires back as default-width
+segments while their rules are off for the route.
 
 The ECO stage of section 8 then completes the change with release 1.1's
 final database as its base. Its repair sessions repair only what misses a

@@ -1173,5 +1173,6 @@ RTL.
 
 Not tested: a gap of two clk_cfg cycles at the ports, which the register
 slave cannot produce (section 10.4), a stop while a coefficient command is
-open, and a stop during an open-loop pause. The netlists of release 2.1
-(``gatesim``) need the ECO database and were not run here.
+open, and a stop during an open-loop pause. The netlist simulations of
+release 2.1 (``gatesim``, 24 runs) passed in the complete sign-off runs of
+r17b and r17 on the ECO's final database (``runs/r17_release21.rst``).

@@ -48,6 +48,12 @@ estimate after global route), and r16b the release 2.0 RTL with the spare
 cells through placement (the project's ``check-placed`` slack). r16 is
 the clean run of release 2.0 at ``f749af2`` through ``make signoff``
 (SIGNOFF PASS), in which the ECO handed the base database over unchanged.
+r17 is a clean run of release 2.0 at ``5495cbb`` (the first row, SIGNOFF
+PASS with r16's figures and DEF) followed in the same build folder by the
+metal-only change of release 2.1 at ``75dedd3`` (the second row, its
+complete sign-off run). r17a is the first metal-only form on a copy of
+r16's database, stopped in its route at one short, and r17b the final form
+on that copy through a complete sign-off run.
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -80,4 +86,8 @@ r15    6           ECO (mute)   +0.143    0         +0.015   \-        0      \-
 r16a   6           global rt.   +0.20     0         +0.08    0         \-     \-            r16_release20.rst
 r16b   6           placement    -0.040    \-        \-       \-        \-     \-            r16_release20.rst
 r16    6           final        +0.001    0         +0.055   0         0      942,013       r16_release20.rst
+r17    6           final        +0.001    0         +0.055   0         0      942,013       r17_release21.rst
+r17    6           ECO (2.1)    +0.004    0         +0.055   \-        0      942,013       r17_release21.rst
+r17a   6           ECO route    \-        \-        \-       \-        1      \-            r17_release21.rst
+r17b   6           ECO (2.1)    +0.004    0         +0.055   \-        0      942,013       r17_release21.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

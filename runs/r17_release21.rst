@@ -179,7 +179,23 @@ the LEF file is not identical to release 2.0's. The chain views equal the
 committed ones. ``regen.masks`` lists Metal1 to Metal5 and Via1 to Via4 as
 changed and every other layer as the same.
 
-6 Loose ends of release 2.0
+6 Bench
+=======
+
+The new bench items (verification section 10) fail on the release 2.0 RTL,
+8 of 18 items passing, with the old stream's samples first in the new one,
+17 to 24 residuals lost and egress between 3.9 and 55.8 MS/s
+(``runs/r17_restart_bench_20.txt``), and pass on release 2.1's, 18 of 18
+with ``bench_min_restart_egress_msps`` 99.8. ``RUN`` was held low for the
+minimum of three clk_cfg cycles. One cycle less cannot be made through the
+register slave, which takes the second write at the third cycle. A
+scratch probe outside the bench forced the register low for two cycles on
+the release 2.1 RTL: with the converter running, one or two zero samples
+of the old stream came out ahead of the new one, the comparison failed,
+one to four residuals were lost and egress fell to 55 MS/s in three
+trials; with the converter standing, no old sample came out.
+
+7 Loose ends of release 2.0
 ===========================
 
 The static IR drop rose from 0.065% and 0.069% (release 1.1, r08) to
@@ -217,7 +233,7 @@ region, whose fence (``register_file``) they straddle at its top edge
 y = 1,237.64 um: 4 lie in the ``axi_ports`` fence above it and 8 in no
 fence. ``spare_regs_11``, ``_14`` and ``_18`` are among them.
 
-7 Not done
+8 Not done
 ==========
 
 Release 2.1 uses no spare flip-flop, so ``check-clocks`` and

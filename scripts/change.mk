@@ -22,7 +22,7 @@ CHANGE_CONFIG     ?= signoff/regen_$(CHANGE).toml
 change_guard = test -n "$(CHANGE)" && ls $(CHANGE_DIR)/*.patch > /dev/null 2>&1 \
                  || { echo "$@: name a change with patches in eco/CHANGE, e.g. make $@ CHANGE=name"; exit 1; }
 
-.PHONY: change-copy change-cases-check change-bench
+.PHONY: change-copy change-cases-check change-bench change-bench-sweep
 
 change-copy:
 	$(change_guard)
@@ -45,6 +45,10 @@ change-cases-check: change-copy
 
 change-bench: change-copy
 	$(SIGNOFF) run $(CHANGE_CONFIG) -D copy=$(CHANGE_COPY) --only lock,design,bench --out build/signoff/$(CHANGE)-bench
+
+change-bench-sweep: change-copy
+	$(PYTHON) scripts/bench_sweep/bench_sweep.py --design $(CHANGE_COPY)/design.json --work $(BUILD)/sweep-$(CHANGE) \
+	  --seeds $(SWEEP_SEEDS) --jobs $(SWEEP_JOBS)
 
 # ------------------------------------------------------------------------------
 # Functional ECO on the released routed database
@@ -226,7 +230,7 @@ change-paths:
 # starting utilization is a property of the floorplan, which the ECO leaves
 # as it is, so that check reads the floorplan database as for the release.
 CHANGE_OWN_CHECKS := occ-sim-netlist shift-sim fourstate-netlist check-clocks check-chains check-utilization \
-                     check-topmetal2
+                     check-topmetal2 change-bench-sweep
 
 .PHONY: change-own-checks change-signoff
 

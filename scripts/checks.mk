@@ -108,7 +108,7 @@ self-tests: check-placed-self-test
 # ------------------------------------------------------------------------------
 
 OWN_CHECKS := occ-sim-rtl occ-sim-netlist shift-sim fourstate-rtl fourstate-netlist check-clocks \
-              check-utilization check-topmetal2
+              check-utilization check-topmetal2 bench-sweep
 OWN_LOGS   := build/checks/own
 
 # Every check runs, and the target fails at the end if any of them failed.

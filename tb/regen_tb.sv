@@ -292,6 +292,7 @@ module regen_tb;
   int           num_samples;
   int           row_count;
   logic [9:0]   row_list  [0:1023];
+  bit           set_rows_loaded;
   bit           has_alt;
   bit           has_release;
   bit           has_final;
@@ -443,7 +444,8 @@ module regen_tb;
       fail("mute.hex holds no event");
 
     // rows the run loads before RUN
-    row_count = 0;
+    row_count       = 0;
+    set_rows_loaded = 1'b0;
     if (row_mem[0] != 12'hfff) begin
       for (int index = 0; index < 1024 && row_mem[index] != 12'hfff; index++) begin
         row_list[row_count] = row_mem[index][9:0];
@@ -805,6 +807,12 @@ module regen_tb;
       default: ready = 1'b0;
     endcase
     if (conv_on && taken >= stop_at)
+      ready = 1'b0;
+
+    // A converter that is off takes nothing. With ready left high it would
+    // take samples whose residuals it never returns, a protocol error that
+    // leaves each such pair one sample short (specification 3.6).
+    if (!conv_on)
       ready = 1'b0;
 
     take = conv_on && ready && ref_valid;
@@ -1798,6 +1806,25 @@ module regen_tb;
   // release, between its first fetch (edge 4 if the copy reloads at edge 3
   // and RUN at edge 4) and its second (edge 10), so only its first fetch is
   // muted and only its first RES_LATENCY + 8 residuals are held.
+  // The case lists only the rows that its model reaches. After a reset the
+  // bench sends random residuals, whose rates it does not predict, so every
+  // other row of the set is loaded once beforehand. An unwritten row would
+  // give a pair 0 at its output whatever the mute.
+  task automatic load_set_rows();
+    bit listed [int];
+    int row;
+    if (set_rows_loaded)
+      return;
+    for (int index = 0; index < row_count; index++)
+      listed[int'(row_list[index])] = 1'b1;
+    for (int index = 0; index < 256; index++) begin
+      row = int'({case_ctrl[1], 8'(index)});
+      if (!listed.exists(row))
+        coef_write(row, coef_mem[row]);
+    end
+    set_rows_loaded = 1'b1;
+  endtask
+
   task automatic reset_with_converter(input int domain);
     logic [31:0] data;
     logic [31:0] rate;
@@ -1829,6 +1856,7 @@ module regen_tb;
     for (int pair = 0; pair < NUM_PAIRS; pair++)
       carry_held[pair] = 0;
     note(label);
+    load_set_rows();
     if (case_ctrl[2]) begin
       fail($sformatf("%s: needs a closed-loop case", label));
       return;

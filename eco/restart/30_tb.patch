@@ -58,7 +58,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
      if (errors == 0)
        $display("BENCH PASS");
      else
-@@ -556,6 +575,12 @@
+@@ -558,6 +577,12 @@
    int          pace_period;
    int          pace_phase;
  
@@ -71,7 +71,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
    // Converter carried through a reset of one domain. Residuals follow each
    // pair's own count of consumed samples, which runs on across the reset.
    bit          carry_on;
-@@ -722,7 +747,12 @@
+@@ -724,7 +749,12 @@
      // residual for the sample taken at the edge just passed
      res_valid = 1'b0;
      if (take_q && res_on) begin
@@ -85,7 +85,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
          pair  = int'(take_pair_q);
          index = carry_count[pair] - 1 - res_latency;
          if (index >= 0 && index < CARRY_DEPTH) begin
-@@ -817,6 +847,8 @@
+@@ -825,6 +855,8 @@
        if (compare_mode == CMP_NONE && last_pair >= 0 && int'(ref_pair) != (last_pair + 1) % NUM_PAIRS)
          fail($sformatf("egress pair %0d follows pair %0d", ref_pair, last_pair));
        last_pair = int'(ref_pair);
@@ -94,7 +94,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
        if (taken == window_low)
          window_first = $realtime;
        if (taken < window_high)
-@@ -857,6 +889,7 @@
+@@ -865,6 +897,7 @@
        exact_shift[pair] = 0;
        resync[pair]      = 1'b0;
        last_line[pair]   = pair - NUM_PAIRS;
@@ -102,7 +102,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
      end
    endtask
  
-@@ -1807,7 +1840,6 @@
+@@ -1834,7 +1867,6 @@
      int          lock;
      int          quiet;
      int          base;
@@ -110,7 +110,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
      int          fetched;
      int          magnitude;
      int          kind;
-@@ -1918,12 +1950,12 @@
+@@ -1946,12 +1978,12 @@
            reg_expect(REG_REF_MUTE, 32'h0, label);
          program_case(1'b0);
  
@@ -129,7 +129,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
          last_pair = NUM_PAIRS - 1;
          for (int pair = 0; pair < NUM_PAIRS; pair++)
            carry_base[pair] = carry_count[pair];
-@@ -2144,6 +2176,7 @@
+@@ -2172,6 +2204,7 @@
  
      open_loop_edges();
      window_end_edges();
@@ -137,7 +137,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
    endtask
  
    // With RES_LATENCY 1 the credit window is 30 fetches and pair 0's last
-@@ -2199,6 +2232,45 @@
+@@ -2227,6 +2260,45 @@
      note("RATE0 held until the end of pair 0's credit window in three starts");
    endtask
  
@@ -183,7 +183,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
    // One start with no residual and the converter stopped. Pairs 0, 1 and 2
    // are issued open loop once each, TIMEOUT + 1 cycles apart from the end of
    // the credit window, and then the credit is spent. The access to the flag
-@@ -2499,12 +2571,13 @@
+@@ -2527,12 +2599,13 @@
  
    // Start with RING_DELAY 1 and two symbols accepted exactly four edges
    // before the S0 of the fetch that needs them. The RUN copy changes at the
@@ -203,7 +203,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
    task automatic boundary_start();
      longint  carries;
      int      counted;
-@@ -2557,7 +2630,7 @@
+@@ -2585,7 +2658,7 @@
        begin
          wait (cfg_edges == start);
          #1.0;
@@ -212,7 +212,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
          dec_plan_edge = run_edge + NUM_PAIRS * first + 1 - 4;
          dec_plan_pair = 1;
          wait (dec_plan_pair < 0);
-@@ -2573,7 +2646,7 @@
+@@ -2601,7 +2674,7 @@
          dec_pair_cap[0] = NEVER;
        end
      join
@@ -221,7 +221,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
                     run_edge + NUM_PAIRS * first - 3, run_edge + NUM_PAIRS * second - 4));
      compare_mode = CMP_EXACT;
      res_on       = 1'b1;
-@@ -4042,6 +4115,9 @@
+@@ -4070,6 +4143,9 @@
    int          open_count [NUM_PAIRS];
    real         resume_low;
    int          resume_windows;
@@ -231,7 +231,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
  
    // Rows of the fetches that the resume tests reach. Every pair steps its
    // phase from 0 at RATE_NOM, so fetch f reads the same row in each pair.
-@@ -4149,15 +4225,21 @@
+@@ -4177,15 +4253,21 @@
      note($sformatf("%0d residuals sent one at a time, each release marked by its parity", NUM_PAIRS * rounds));
    endtask
  
@@ -260,7 +260,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
      stop_at    = NEVER;
      ready_mode = READY_HIGH;
      idle       = 0;
-@@ -4168,6 +4250,11 @@
+@@ -4196,6 +4278,11 @@
      count = taken - start;
      for (int pair = 0; pair < NUM_PAIRS; pair++)
        released[pair] = count / NUM_PAIRS + (pair < count % NUM_PAIRS ? 1 : 0);
@@ -272,7 +272,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
    endtask
  
    // Egress from 72 samples after base to the stop at 63 residuals per
-@@ -4215,9 +4302,15 @@
+@@ -4243,9 +4330,15 @@
      if (pace == 0) begin
        if (msps < 99.5)
          fail($sformatf("%s: egress %0.3f MS/s after the resume is below 99.5", label, msps));
@@ -291,7 +291,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
      end
  
      // lock bits from 63 residuals per pair on
-@@ -4327,9 +4420,10 @@
+@@ -4355,9 +4448,10 @@
    // of a pause of seven open-loop fetches and the others owe none. After
    // the core reset with RUN left set the scheduler starts from its start
    // values, so no pair owes a residual. The register reset clears RUN,
@@ -305,7 +305,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
    task automatic run_resume_resets();
      logic [31:0] data;
      int          released [NUM_PAIRS];
-@@ -4366,9 +4460,9 @@
+@@ -4394,9 +4488,9 @@
          text = "";
          for (int pair = 0; pair < NUM_PAIRS; pair++) begin
            text = {text, $sformatf(" %0d", released[pair])};
@@ -318,7 +318,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
          end
          note($sformatf("register reset in the resume: drained per pair%s", text));
          program_case(1'b0);
-@@ -4481,6 +4575,275 @@
+@@ -4509,6 +4603,275 @@
    endtask
  
    // ==========================================================================
@@ -594,7 +594,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
    // Run dispatch
    // ==========================================================================
  
-@@ -4516,6 +4879,14 @@
+@@ -4544,6 +4907,14 @@
    initial begin wait (then_go); if (test_name == "resume_paced") begin run_resume_paced(); run_done = 1'b1; end end
    initial begin wait (then_go); if (test_name == "resume_race")  begin run_resume_race();  run_done = 1'b1; end end
  
@@ -609,7 +609,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -4535,6 +4906,10 @@
+@@ -4563,6 +4934,10 @@
        then_test = "";
      if (!$value$plusargs("then_case=%s", then_case))
        then_case = "";
@@ -620,7 +620,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("samples=%d", sample_limit))
-@@ -4643,6 +5018,12 @@
+@@ -4671,6 +5046,12 @@
      run_go             = 1'b0;
      run_done           = 1'b0;
      then_go            = 1'b0;
@@ -633,7 +633,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
      num_events         = 0;
      mute_switches      = 0;
      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-@@ -4651,6 +5032,7 @@
+@@ -4679,6 +5060,7 @@
        mute_pending[pair] = 1'b0;
        mute_single[pair]  = NEVER;
        carry_held[pair]   = 0;
@@ -641,7 +641,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
      end
      mark_expect.delete();
      pace_period        = 1;
-@@ -4691,16 +5073,24 @@
+@@ -4719,16 +5101,24 @@
      if (!(test_name inside {"workload", "pauses", "coef", "underrun", "reset_core", "reset_cfg", "reset_smp",
                              "reset_all", "axi", "latency", "scan", "backlog"})
          || !(then_test inside {"", "mute", "mute_traffic", "mute_resets", "mute_smp_reset", "resume_free",
@@ -670,7 +670,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
        note($sformatf("%s done, %0d samples compared, %0d mismatches", test_name, taken, mismatches));
        conv_on      = 1'b0;
        ready_mode   = READY_LOW;
-@@ -4713,20 +5103,25 @@
+@@ -4741,20 +5131,25 @@
          res_drop[pair]    = NEVER;
          exact_until[pair] = NEVER;
        end

@@ -309,8 +309,18 @@ waits at the short pair, the pairs behind it hold their grants, their next
 residuals wait at the residual FIFO's head as described above, and egress
 can stay well below the converter's rate. A residual that finds the
 residual FIFO full is lost in the same way. The pair is back in step at
-the next start, or after its next open-loop fetch, since its next residual
-then has ``d`` of 0 again.
+the next start or reset of either crossing FIFO, or after its next
+open-loop fetch, since its next residual then has ``d`` of 0 again.
+
+Every sample that the converter takes is owed a residual, so the converter
+must hold ``ref_ready`` low while it will not return residuals, for
+example while it is stopped or in its own reset. A sample taken and never
+answered is a lost residual as above. The benches of releases 2.0 and 2.1
+broke this rule after a core reset with ``RUN`` left set. Their converter
+model, while switched off, still drove ``ref_ready`` high, and at most
+clk_smp phases it took the first samples of pairs 0 and 1 of the new
+stream without returning their residuals. Those pairs then stayed one
+sample short with egress near 55 MS/s (design review section 7).
 
 A reset of either crossing FIFO empties the stream, so the scheduler starts
 a new credit window from pair 0 with no grants and a cleared wait count,
@@ -326,6 +336,17 @@ is ``RES_LATENCY`` or less, before it enters the residual FIFO. The first
 residual kept after a restart then belongs to the first sample of the new
 stream, and fetch ``j`` of the new stream again uses residual
 ``j - RES_LATENCY - 4``.
+
+A reset of either crossing FIFO, or a stop, restarts the counts of both
+sides together at every phase of clk_smp. The scheduler's fetch counts,
+credit window and grants are held cleared until the clk_core edge at which
+the reference FIFO's write side leaves reset, and the clk_smp sample
+counts and the ``ref_`` output register until the clk_smp edge at which
+its read side leaves reset. Each side leaves reset at its second edge
+after the raw reset ends, and the first sample of the new stream reaches
+the read side at least eight clk_core cycles and two clk_smp edges after
+the write side leaves reset. Every sample and residual of the new stream
+is therefore counted from 0 on both sides.
 
 As a result, in normal operation fetch ``j`` of pair ``p``, for ``j`` at or
 above ``RES_LATENCY + 4``, uses the rate after the update by pair ``p``'s

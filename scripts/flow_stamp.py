@@ -91,6 +91,21 @@ def stage_outputs(results, stage):
     return sorted(glob.glob(os.path.join(results, f"{stage}_*")))
 
 
+# The flow's report steps are make targets named by their logs, which sit in
+# the log folder beside the results.
+def stage_logs(results, stage):
+    logs = results.replace(f"{os.sep}results{os.sep}", f"{os.sep}logs{os.sep}")
+    if logs == results:
+        return []
+    return sorted(glob.glob(os.path.join(logs, f"{stage}_*")))
+
+
+# The flow writes the clock period from the constraints before synthesis and
+# compares its date with theirs. It is kept with the first stage, or a new
+# checkout of unchanged constraints would start the flow again.
+STAGE_ONE_DERIVED = ["clock_period.txt"]
+
+
 # ------------------------------------------------------------------------------
 # Commands
 # ------------------------------------------------------------------------------
@@ -111,8 +126,13 @@ def check(root, results, stamps, variant_base=None):
         outputs = stage_outputs(results, stage)
         recorded = open(stamp).read().strip() if os.path.isfile(stamp) else ""
         if not stale and outputs and recorded == digest:
-            for path in outputs:
-                os.utime(path, (base - 0.5 + position * 0.01, base - 0.5 + position * 0.01))
+            when = base - 0.5 + position * 0.01
+            kept = outputs + stage_logs(results, stage)
+            if position == 0 and not variant_base:
+                kept += [path for path in (os.path.join(results, name) for name in STAGE_ONE_DERIVED)
+                         if os.path.isfile(path)]
+            for path in kept:
+                os.utime(path, (when, when))
             print(f"flow_stamp: stage {stage} unchanged, kept")
             continue
         if not stale:

@@ -4416,6 +4416,41 @@ module regen_tb;
       resume_judge(kind == 0 ? "after a core reset in the resume" : "after a register reset in the resume", 0, 0,
                    -1);
     end
+
+    // A core reset with RUN left set while the converter keeps pulling, at a
+    // random point of a clk_smp cycle. The clk_smp side enters reset at its
+    // second edge, so up to two more old samples are taken, and the counts
+    // restart four edges after the assertion. The converter answers every
+    // sample, so the first RES_LATENCY samples of each pair in the new
+    // stream return the residuals owed for the old one, which the port must
+    // drop. These are (2000, 0), and one that is kept moves a rate and a
+    // lock count.
+    resume_begin(1'b0, 100);
+    resume_pause(7, pause_for(7, 100), 8'h00);
+    stop_at      = NEVER;
+    compare_mode = CMP_NONE;
+    wait_taken(resume_base + NUM_PAIRS * 3 + random_range(0, NUM_PAIRS - 1), 100);
+    @(posedge clk_smp);
+    #(0.1 * random_range(1, 99));
+    rst_core_n = 1'b0;
+    smp_cycles(4);
+    taken         = 0;
+    last_pair     = -1;
+    res_zero_base = -NUM_PAIRS * res_latency;
+    res_craft.delete();
+    for (int index = 1; index <= NUM_PAIRS * res_latency; index++)
+      res_craft[-index] = {16'd2000, 16'd0};
+    dec_restart = 1'b1;
+    #(110.0 + random_range(0, 16));
+    rst_core_n = 1'b1;
+    core_cycles(4);
+    reg_expect(REG_FLAGS, 32'h0, "FLAGS after a core reset with the converter pulling");
+    reg_expect(REG_CTRL, resume_ctrl | CTRL_RUN, "CTRL after a core reset with the converter pulling");
+    resume_judge("after a core reset with the converter pulling", 0, 0, -1);
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      reg_expect(REG_RATE + 12'(4 * pair), rate_nom,
+                 $sformatf("RATE%0d after a core reset with the converter pulling", pair));
+    res_craft.delete();
   endtask
 
   // Converter paced at 99 of 100 cycles, then at full rate

@@ -318,7 +318,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
          end
          note($sformatf("register reset in the resume: drained per pair%s", text));
          program_case(1'b0);
-@@ -4509,6 +4603,275 @@
+@@ -4544,6 +4638,275 @@
    endtask
  
    // ==========================================================================
@@ -594,7 +594,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
    // Run dispatch
    // ==========================================================================
  
-@@ -4544,6 +4907,14 @@
+@@ -4579,6 +4942,14 @@
    initial begin wait (then_go); if (test_name == "resume_paced") begin run_resume_paced(); run_done = 1'b1; end end
    initial begin wait (then_go); if (test_name == "resume_race")  begin run_resume_race();  run_done = 1'b1; end end
  
@@ -609,7 +609,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -4563,6 +4934,10 @@
+@@ -4598,6 +4969,10 @@
        then_test = "";
      if (!$value$plusargs("then_case=%s", then_case))
        then_case = "";
@@ -620,7 +620,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("samples=%d", sample_limit))
-@@ -4671,6 +5046,12 @@
+@@ -4706,6 +5081,12 @@
      run_go             = 1'b0;
      run_done           = 1'b0;
      then_go            = 1'b0;
@@ -633,7 +633,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
      num_events         = 0;
      mute_switches      = 0;
      for (int pair = 0; pair < NUM_PAIRS; pair++) begin
-@@ -4679,6 +5060,7 @@
+@@ -4714,6 +5095,7 @@
        mute_pending[pair] = 1'b0;
        mute_single[pair]  = NEVER;
        carry_held[pair]   = 0;
@@ -641,7 +641,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
      end
      mark_expect.delete();
      pace_period        = 1;
-@@ -4719,16 +5101,24 @@
+@@ -4754,16 +5136,24 @@
      if (!(test_name inside {"workload", "pauses", "coef", "underrun", "reset_core", "reset_cfg", "reset_smp",
                              "reset_all", "axi", "latency", "scan", "backlog"})
          || !(then_test inside {"", "mute", "mute_traffic", "mute_resets", "mute_smp_reset", "resume_free",
@@ -670,7 +670,7 @@ diff -u a/tb/regen_tb.sv b/tb/regen_tb.sv
        note($sformatf("%s done, %0d samples compared, %0d mismatches", test_name, taken, mismatches));
        conv_on      = 1'b0;
        ready_mode   = READY_LOW;
-@@ -4741,20 +5131,25 @@
+@@ -4776,20 +5166,25 @@
          res_drop[pair]    = NEVER;
          exact_until[pair] = NEVER;
        end

@@ -18,19 +18,19 @@ core reset with ``CTRL.RUN`` set (the bench's ``reset_core`` run had read
 after global routing aims at +0.20 ns setup and +0.08 ns hold. The figures
 of each stage are listed below, from the flow's own logs with the flow SDC.
 
-================  ========  ====================  ===========  ==================
-Stage             Cells     Setup slow (ns)       Hold (ns)    Other
-================  ========  ====================  ===========  ==================
-placement         49,952    -0.089 (check-placed) \-           800,170 um2 of
-                                                               cells, 53.9% of
-                                                               the L with macros
-clock tree        \-        TNS 0 after repair    544 hold     3.8 minutes
-                                                  buffers
-global route      53,431    +0.208 after repair   47 hold      0 overflow
-                                                  buffers
-detailed route    53,446    \-                    \-           0 violations,
-                                                               0 antenna, 58 min
-================  ========  ====================  ===========  ==================
+================  ========  ======================  ===========  ==================
+Stage             Cells     Setup slow (ns)         Hold (ns)    Other
+================  ========  ======================  ===========  ==================
+placement         49,952    -0.089 (check-placed)   \-           800,170 um2 of
+                                                                 cells, 53.9% of
+                                                                 the L with macros
+clock tree        \-        TNS 0 after repair      544 hold     3.8 minutes
+                                                    buffers
+global route      53,431    +0.208 after repair     47 hold      0 overflow
+                                                    buffers
+detailed route    53,446    \-                      \-           0 violations,
+                                                                 0 antenna, 58 min
+================  ========  ======================  ===========  ==================
 
 The flow's final report gave a worst static IR drop of 7.3 mV (0.61%) on
 VDD and 2.2 mV (0.19%) on VSS.

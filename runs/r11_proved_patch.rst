@@ -166,7 +166,7 @@ change the nets that fed them. Meeting the goal would need a patch of
 about half the size, so the item stays open with its cause.
 
 6 The repair with estimated nets (r12p)
-======================================
+=======================================
 
 r12p repeated r11t's patch and repair sessions and its placement, with
 the scripts of ``a9cb0db``, as far as the global route. The func session

@@ -3,9 +3,9 @@
    r13_clean_mute_runs.rst : clean runs of the reference mute ECO
    ===========================================================================
 
-==========================================================
+=============================================================
 r13 and r14: clean runs of the reference mute ECO to sign-off
-==========================================================
+=============================================================
 
 1 Runs
 ======
@@ -17,18 +17,18 @@ fresh clone with an empty build folder and ran ``make mute-signoff``, then
 detailed route and the finish. r13 and r14 ran at the same time on the
 machine's 15 cores.
 
-=====  ==========  =====================================================
-Run    Commit      What ran
-=====  ==========  =====================================================
-r13    ``a8cbdae`` clean run, the proved patch of r11t with the repair
-                   that reads the patch's nets at their estimate
-r13p   working     the ECO-friendly patch (section 2), from synthesis to
-                   the ECO placement, on r08's database
-r14    ``f57a29e`` clean run with the ECO-friendly patch
-r14k   working     r14's repaired database placed again with the routed
-                   cells kept in place (section 5) and routed, stopped in
-                   its first rescue round
-=====  ==========  =====================================================
+=====  ===========  =====================================================
+Run    Commit       What ran
+=====  ===========  =====================================================
+r13    ``a8cbdae``  clean run, the proved patch of r11t with the repair
+                    that reads the patch's nets at their estimate
+r13p   working      the ECO-friendly patch (section 2), from synthesis to
+                    the ECO placement, on r08's database
+r14    ``f57a29e``  clean run with the ECO-friendly patch
+r14k   working      r14's repaired database placed again with the routed
+                    cells kept in place (section 5) and routed, stopped in
+                    its first rescue round
+=====  ===========  =====================================================
 
 Both clean runs rebuilt release 1.1 with a final DEF and netlist
 identical to r08's (MD5 ``806e31dd`` and ``980ce5e4``), in 107 and 103

@@ -3,9 +3,9 @@
    r15_second_pass.rst : second pass of the reference mute ECO
    ===========================================================================
 
-=====================================================
+=========================================================
 r14p, r15a and r15: second pass of the reference mute ECO
-=====================================================
+=========================================================
 
 1 Runs
 ======
@@ -17,19 +17,19 @@ and its upsized routed cells are moved by the legalization where they no
 longer fit. Three runs tried a repair after the route, each with 4 threads
 for the repair sessions and 6 for the detailed route and the finish.
 
-=====  ==========  =====================================================
-Run    Commit      What ran
-=====  ==========  =====================================================
-r14p   working     the second pass (section 2) on r14's routed database
-                   from the clean run at ``f57a29e``, then a complete
-                   sign-off run
-r15a   working     the first pass with the cells of release 1.1 kept in
-                   place by its own repair sessions, from r14's patch,
-                   stopped in its route
-r15    ``b524b3f`` clean run of ``make mute-signoff`` and ``make
-                   mute-handoff``, with ``signoff run --release`` on its
-                   database at ``0d92add``
-=====  ==========  =====================================================
+=====  ===========  =====================================================
+Run    Commit       What ran
+=====  ===========  =====================================================
+r14p   working      the second pass (section 2) on r14's routed database
+                    from the clean run at ``f57a29e``, then a complete
+                    sign-off run
+r15a   working      the first pass with the cells of release 1.1 kept in
+                    place by its own repair sessions, from r14's patch,
+                    stopped in its route
+r15    ``b524b3f``  clean run of ``make mute-signoff`` and ``make
+                    mute-handoff``, with ``signoff run --release`` on its
+                    database at ``0d92add``
+=====  ===========  =====================================================
 
 2 The second pass
 =================
@@ -106,19 +106,19 @@ nets_rerouted               541          992           1,056
 The worst hold on r14p is ``ref_mute_core[3]`` in func at the fast corner
 (+0.015 ns, r14 +0.018 ns). Slack per mode and corner is listed below.
 
-================  =========  =========  =========  =========
-Mode, corner      Setup r08  Setup r14p Hold r08   Hold r14p
-================  =========  =========  =========  =========
-func, slow           +0.120     +0.143     +0.195     +0.195
-func, typ            +2.043     +2.034     +0.096     +0.096
-func, fast           +2.882     +2.876     +0.044     +0.015
-capture, slow        +0.120     +0.143     +0.195     +0.195
-capture, typ         +2.043     +2.034     +0.096     +0.096
-capture, fast        +2.882     +2.876     +0.044     +0.044
-shift, slow         +16.983    +16.974     +0.178     +0.174
-shift, typ          +17.858    +17.838     +0.084     +0.078
-shift, fast         +18.172    +18.156     +0.026     +0.023
-================  =========  =========  =========  =========
+================  =========  ==========  =========  =========
+Mode, corner      Setup r08  Setup r14p  Hold r08   Hold r14p
+================  =========  ==========  =========  =========
+func, slow           +0.120     +0.143      +0.195     +0.195
+func, typ            +2.043     +2.034      +0.096     +0.096
+func, fast           +2.882     +2.876      +0.044     +0.015
+capture, slow        +0.120     +0.143      +0.195     +0.195
+capture, typ         +2.043     +2.034      +0.096     +0.096
+capture, fast        +2.882     +2.876      +0.044     +0.044
+shift, slow         +16.983    +16.974      +0.178     +0.174
+shift, typ          +17.858    +17.838      +0.084     +0.078
+shift, fast         +18.172    +18.156      +0.026     +0.023
+================  =========  ==========  =========  =========
 
 4 r15a
 ======

@@ -114,23 +114,23 @@ copies them unchanged.
 
 The figures of r17b and of the release run r17 are listed below.
 
-=============================  ==============  ==============  ==============
-Figure                         Release 2.0     r17b            r17
-                               (r16, r17)
-=============================  ==============  ==============  ==============
-Sign-off                       SIGNOFF PASS    30 passed,      SIGNOFF PASS,
-                                               rebuilt and     31 passed
-                                               record failed
-Setup slack, slow corner       +0.0013 ns      +0.0037 ns      +0.0037 ns
-Hold slack                     +0.055 ns       +0.055 ns       +0.055 ns
-Power                          74.89 mW        74.08 mW        74.08 mW
-Cells added, removed,          \-              0, 0, 0, 0      0, 0, 0, 0
+===============================  ==============  ==============  ==============
+Figure                           Release 2.0     r17b            r17
+                                 (r16, r17)
+===============================  ==============  ==============  ==============
+Sign-off                         SIGNOFF PASS    30 passed,      SIGNOFF PASS,
+                                                 rebuilt and     31 passed
+                                                 record failed
+Setup slack, slow corner         +0.0013 ns      +0.0037 ns      +0.0037 ns
+Hold slack                       +0.055 ns       +0.055 ns       +0.055 ns
+Power                            74.89 mW        74.08 mW        74.08 mW
+Cells added, removed,            \-              0, 0, 0, 0      0, 0, 0, 0
 resized, moved
-Nets routed again              \-              14 (goal 14)    14 (goal 14)
-Wire length                    2.8807 m        2.8820 m        2.8820 m
-IR drop, VDD                   0.18%           0.18%           0.18%
-Skew, insertion (check-clocks)  0.563, 2.422   not run         0.563, 2.423 ns
-=============================  ==============  ==============  ==============
+Nets routed again                \-              14 (goal 14)    14 (goal 14)
+Wire length                      2.8807 m        2.8820 m        2.8820 m
+IR drop, VDD                     0.18%           0.18%           0.18%
+Skew, insertion (check-clocks)    0.563, 2.422   not run         0.563, 2.423 ns
+===============================  ==============  ==============  ==============
 
 The final DEF of r17 has the checksum of r17b's, so the change builds the
 same layout from a clean start. r17b failed only ``rebuilt``, the chain

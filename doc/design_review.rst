@@ -341,19 +341,19 @@ points where the specification was silent.
 Case   Severity  Failing case                          Fix                                   Test or run
 =====  ========  ====================================  ====================================  ====================================
 T1     medium    The first constraint file of the      The exception names only the clk_smp  r17 sign-off, and r17's path slack
-                 change bounded the path from          side's first stages. The clk_core     into the clk_core side (setup
-                 ``CTRL.RUN`` to every FIFO reset      side is timed as an ordinary clk_cfg  +5.99 ns, hold +0.91 ns)
-                 synchronizer with a maximum delay     to clk_core path with setup and hold.
-                 and no hold check. The minimum
+                 change bounded the path from          side's first stages. The clk_core     into the clk_core side (setup +5.99
+                 ``CTRL.RUN`` to every FIFO reset      side is timed as an ordinary clk_cfg  ns, hold +0.91 ns)
+                 synchronizer with a maximum delay     to clk_core path with setup and
+                 and no hold check. The minimum        hold.
                  ``RUN``-low time counts the clk_core
                  side's edges exactly, and a missed
                  hold there would let the last old
                  sample into the new stream.
 T2     low       The two-cycle ``RUN``-low case that   Section 3.6 states that the slave's   ``restart_gap`` (a set offered two
-                 the documents described cannot occur  fastest turnaround keeps two ``CTRL``  cycles after the clear is taken at
-                 through the bus, because the slave    writes three cycles apart, so the     the third), forced-register probe
-                 writes ``CTRL`` at most once in       minimum holds for any bus sequence.   (verification section 10.4)
-                 three clk_cfg cycles.
+                 the documents described cannot occur  fastest turnaround keeps two          cycles after the clear is taken at
+                 through the bus, because the slave    ``CTRL`` writes three cycles apart,   the third), forced-register probe
+                 writes ``CTRL`` at most once in       so the minimum holds for any bus      (verification section 10.4)
+                 three clk_cfg cycles.                 sequence.
 T3     low       Section 3.6 counted five clk_smp      Corrected to four.                    none
                  edges inside the minimum gap, where
                  four are certain.
@@ -365,15 +365,14 @@ T5     low       Scan cannot observe the ``RUN`` term  None. The term must be he
                  of the FIFO reset, which is held off  the test modes so that no scan
                  in ``scan_mode``.                     flip-flop drives a reset.
 U1     medium    A converter that stops clk_smp for    Section 3.6 requires clk_smp to run   none
-                 the whole stop leaves the clk_smp     while ``RUN`` is 0, as for any reset.
-                 sides out of reset, and the stream
+                 the whole stop leaves the clk_smp     while ``RUN`` is 0, as for any
+                 sides out of reset, and the stream    reset.
                  stays wrong until a reset.
-U2     low       ``RES_LATENCY`` written during a      Section 3.6 asks for the write 200 ns none
-                 stop had no stated bound by which     before ``RUN`` is set.
+U2     low       ``RES_LATENCY`` written during a      Section 3.6 asks for the write 200    none
+                 stop had no stated bound by which     ns before ``RUN`` is set.
                  the clk_smp copy follows.
 U3     low       Up to three samples can still be      Section 3.6 states it, and their      ``restart_free`` (converter running
-                                                                                             through the gap)
-                 taken after the clear, and            residuals are owed.
+                 taken after the clear, and            residuals are owed.                   through the gap)
                  ``ref_valid`` can rise once more.
 U4     low       The first fetch is one cycle later    Section 3.6 names the start by a      none
                  only for a start by writing ``RUN``.  write of ``RUN``.
@@ -386,3 +385,82 @@ new start, the loop across the stop, owed residuals including fewer than
 raw reset against glitches, scan shift and capture, coefficient commands
 and the ``RES_LATENCY`` handshake, and the one-cycle-later first fetch
 against the 12-cycle loop bound and the register copies.
+
+7 Review of the seed sweep after release 2.1
+============================================
+
+A sweep of the bench over other seeds, after release 2.1 was signed off,
+found two runs that fail at some converter phases on the RTL of both
+releases 2.0 and 2.1 with their own benches (verification section 11).
+Waveform probes of a failing seed against a passing one gave the cause of
+each, and both lie in the bench. The RTL was not changed. The diagnosis,
+the bench fixes and the RTL behaviour at resets of each domain, ``RUN``
+toggles, the mute and open-loop pauses were then reviewed. The review
+worked the core reset through the RTL edge by edge and ran its own probe
+bench (2,880 core-reset trials at 20 reset points, three converter
+behaviours, ``RES_LATENCY`` 1, 2, 4 and 9 and both clock periods, with no
+failure, and 12 of 12 failing on a copy that keeps owed residuals). W1 and
+W2 are the two failures, V1 to V3 the review's findings and U5 and U6
+points where the specification was silent.
+
+=====  ========  ====================================  ====================================  ====================================
+Case   Severity  Failing case                          Fix                                   Test or run
+=====  ========  ====================================  ====================================  ====================================
+W1     high      ``reset_cfg`` then ``resume_resets``  Bench: a converter model that is off  ``make bench-sweep`` and
+                 at seeds 12, 14 to 19, 21 and 22: a   holds ``ref_ready`` low. No count of  ``change-bench-sweep
+                 core reset with ``RUN`` left set      the RTL is out of step. Both sides    CHANGE=restart`` (r18), the pulling
+                 after seven open-loop fetches, then   restart their counts before the       trial of ``resume_resets``
+                 egress 55 MS/s and a pair one fetch   first new sample arrives at any
+                 short. The bench switched its         phase (specification 3.6).
+                 converter off but left ``ref_ready``
+                 high, so at most phases the first
+                 samples of pairs 0 and 1 of the new
+                 stream were taken (168,355.8 and
+                 168,365.8 ns at seed 12) and never
+                 answered, a lost residual.
+W2     medium    ``reset_smp`` then                    Bench: every row of the case's set    ``make bench-sweep`` (r18)
+                 ``mute_smp_reset`` at seeds 49 and    is loaded before the reset tests
+                 60: pair 5 "sent only zeros". The     that send random residuals.
+                 case loads only the rows that its
+                 model reaches, and the random
+                 residuals after the reset moved
+                 pairs 4 and 5 onto rows 103 to 107
+                 and 148 to 153, which were never
+                 written and read 0.
+V1     low       The W1 fix holds ``ref_ready`` low    None. The rule is the model's         none
+                 whenever the converter model is off,  definition of an idle converter, and
+                 so a later test that stops the        a sample taken while it is off
+                 converter in mid-stream is not        cannot occur. The review found such
+                 reported. The old bench took samples  transfers in three runs, only one of
+                 while off in runs 2, 6 and 8.         them judged.
+V2     low       No test pulled samples through a      Added to ``resume_resets``: a core    ``resume_resets`` at 32 seeds and
+                 core reset right after open-loop      reset at a random point of a clk_smp  two periods (r18); it fails on an
+                 fetches, returning the owed           cycle with the converter pulling,     RTL copy that keeps owed residuals
+                 residuals.                            owed residuals (2000, 0) returned     (verification section 11)
+                                                       and every ``RATE`` read back as
+                                                       ``RATE_NOM``.
+V3     low       With ``RUN`` low for exactly three    None. That sample is always 0 at a    review probe (carried signs of 576
+                 clk_cfg cycles, the last old sample   start, so no carried sign is wrong.   runs, none wrong)
+                 enters the new stream's slope
+                 history.
+U5     medium    The specification did not say that    Section 3.6 states the rule.          W1's test
+                 the converter must hold
+                 ``ref_ready`` low while it returns
+                 no residuals. A converter that ties
+                 it high through its own reset does
+                 what the old bench did.
+U6     low       A pair that is one sample short is    Section 3.6 names the reset.          none (read from the RTL)
+                 also back in step after a reset of
+                 either crossing FIFO, which section
+                 3.6 did not list.
+=====  ========  ====================================  ====================================  ====================================
+
+The review found no fault at a core reset with ``RUN`` left set. Every
+count, pointer and tag of both sides (scheduler fetch counts, credit
+window, grants, the clk_smp sample and drop counts, the ``ref_`` output
+register and both FIFOs) restarts before the first sample of the new
+stream, at every phase. Not reviewed in the same depth: the reset point of
+``rst_cfg_n`` and ``rst_smp_n`` alone beyond what the bench and the sweep
+do, and the fetches of unwritten rows that the fixed bench still makes in
+runs 1, 2, 4, 8 and 11 (234 of the review's 576 runs), all of which pass
+and none of which was traced to a judged sample.

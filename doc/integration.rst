@@ -641,10 +641,13 @@ Release  Commit       Change                                     Run            
                       route of crossing nets
 1.2      ``b524b3f``  reference mute (``REF_MUTE``) as a         r15, sign-off    not signed off, 1,056 nets
                       functional ECO on release 1.1's database   figures of r14p  routed again (goal 541)
-2.0      ``f749af2``  respin: mute in the RTL, open-loop         r16              SIGNOFF PASS, every own check
-                      resume fixed, spare cells
-2.1      ``75dedd3``  a start without a drain, metal-only on     r17              SIGNOFF PASS, every own check,
-                      release 2.0's spare cells                                   base layers frozen
+2.0      ``f749af2``  respin: mute in the RTL, open-loop resume  r16              SIGNOFF PASS, every own
+                      fixed, spare cells                                          check; bench miss found after
+                                                                                  sign-off (section 9.6)
+2.1      ``75dedd3``  a start without a drain, metal-only on     r17              SIGNOFF PASS, every own
+                      release 2.0's spare cells                                   check, base layers frozen;
+                                                                                  bench miss found after
+                                                                                  sign-off (section 9.6)
 =======  ===========  =========================================  ===============  =============================
 
 9.1 Release 1.0
@@ -763,3 +766,26 @@ shapes, and its Metal4 obstruction has 4 more rectangles, where the
 change's wires run. A chip that routes Metal4 over the block should take
 the 2.1 abstract.
 
+9.6 Bench miss found after release 2.1
+--------------------------------------
+
+After release 2.1 was signed off, a sweep of the bench over other seeds
+found that the benches of releases 2.0 and 2.1 failed at most converter
+phases in one run (a core reset with ``RUN`` left set after open-loop
+fetches, egress 55 MS/s) and at two of 100 seeds in another (a pair that
+sent only zeros after a converter-side reset). Both faults lie in the
+bench. Its converter model took samples while switched off without
+returning their residuals, and the case left rows unwritten that the
+reset tests reach (verification section 11, design review section 7).
+The RTL, netlists and layouts of both releases are unchanged, and no
+release follows from it.
+
+The benches are corrected at ``22f993e``. With them the RTL of both
+releases passes every run at seeds 1 to 100 and both clk_core periods, and
+run r18 signed off release 2.0 and release 2.1 again on r17's databases
+(``runs/r18_bench_sweep.rst``). A converter interface must hold
+``ref_ready`` low while it returns no residuals, for example during its own
+reset (specification section 3.6). An interface that ties ``ref_ready``
+high through its own reset loses a residual for each sample that it takes
+then, and the pair stays one sample short until the next start or crossing
+FIFO reset.

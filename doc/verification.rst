@@ -1176,3 +1176,115 @@ slave cannot produce (section 10.4), a stop while a coefficient command is
 open, and a stop during an open-loop pause. The netlist simulations of
 release 2.1 (``gatesim``, 24 runs) passed in the complete sign-off runs of
 r17b and r17 on the ECO's final database (``runs/r17_release21.rst``).
+
+11 Seed sweep after release 2.1
+===============================
+
+The sign-off's bench check takes each of the 12 runs at one seed, and the
+seed sets the phase of clk_smp against clk_core and the random choices of
+each test. After release 2.1 was signed off, a sweep of every run over
+other seeds found failures that the committed seeds did not reach, in the
+benches of releases 2.0 and 2.1 alike. This is a miss of both releases'
+verification, found after their sign-off. Its cause lies in the bench and
+not in the RTL (design review section 7, W1 and W2), so the RTL and the
+layout of both releases stay as they are.
+
+11.1 Method
+-----------
+
+``scripts/bench_sweep/bench_sweep.py`` builds the bench with Verilator,
+with the flags and kit memory models of the sign-off's bench check, and
+runs every run of a design description at each seed of a list and at two
+clk_core periods, 8.333 ns and 7.692 ns (clk_cfg follows at twice the
+period). A run passes as in the sign-off's check, on a last line of
+``BENCH PASS`` with no failure, error or failed assertion. A run that does
+not end within 120 s, a build that fails or a missing model fails the
+sweep. ``make bench-sweep`` runs it on the release 2.0 sources and ``make
+change-bench-sweep CHANGE=restart`` on release 2.1's patched copy, each at
+seeds 1 to 32 (768 runs). Both are in CI and among the own checks of
+``make signoff`` and ``make change-signoff``.
+
+11.2 Failures found
+-------------------
+
+The sweep of the committed benches, before any fix, gave the results
+below (``runs/r18_sweep_before.txt``).
+
+=================  ==============  ==============  ===============================================
+Bench and RTL      Seeds           Failed          Runs that failed
+=================  ==============  ==============  ===============================================
+release 2.0        1 to 32         37 of 768       ``reset_cfg`` then ``resume_resets``: 25 of 32
+                                                   seeds at 8.333 ns, 12 of 32 at 7.692 ns
+release 2.1        1 to 32         48 of 768       the same run: 25 of 32 at 8.333 ns, 23 of 32
+                                                   at 7.692 ns
+both, first fix    1 to 100        2 of 1,200 at   ``reset_smp`` then ``mute_smp_reset`` at seeds
+                                   each period     49 and 60
+=================  ==============  ==============  ===============================================
+
+The first failure gave egress of 55.3 MS/s (59.9 MS/s at 7.692 ns) after a
+core reset with ``RUN`` left set, and a drain four samples short of the
+expected lead. Probes of seed 12 against seed 13 showed the bench's
+converter model, switched off through the reset, still driving
+``ref_ready`` high. At seed 12 the first samples of pairs 0 and 1 of the
+new stream were taken at 168,355.8 and 168,365.8 ns while the model was
+off, so their residuals were never returned. The design then behaves as
+specification section 3.6 states for a lost residual. At seed 13 the new
+stream's first sample came after the model was on again. The second
+failure came from rows that the case never loads. The random residuals of
+the reset tests moved pairs 4 and 5 onto rows 103 to 107 and 148 to 153,
+which read 0, so that pair sent only zeros.
+
+11.3 Bench changes
+------------------
+
+The bench changes are listed below. Each is made in ``tb/regen_tb.sv``
+and carried into ``eco/restart/30_tb.patch``.
+
+=======================  ===================================================
+Change                   Effect
+=======================  ===================================================
+converter model off      ``ref_ready`` is low whenever the model is off, so
+                         every sample taken is counted and answered
+rows of the set          the reset tests that send random residuals first
+                         load every row of the case's set that the case does
+                         not list
+pulling core reset       ``resume_resets`` gains a third trial: seven
+                         open-loop fetches, then a core reset with ``RUN``
+                         left set at a random point of a clk_smp cycle while
+                         the converter keeps pulling. The first
+                         ``RES_LATENCY`` samples of each pair in the new
+                         stream return the owed residuals as (2000, 0), which
+                         the port must drop, and every ``RATE`` must read
+                         ``RATE_NOM`` afterwards.
+=======================  ===================================================
+
+The third trial failed, as intended, on a scratch copy of the RTL whose
+residual port keeps owed residuals (``res_keep`` tied to 1): egress
+55.3 MS/s and two residuals lost at seeds 4 and 5, while the first two
+trials of the run passed on that copy. It passes on the release 2.0 and 2.1
+RTL.
+
+11.4 Results
+------------
+
+The results with the changed bench are listed below.
+
+==========================================  ==============================  ==============================
+Check                                       Release 2.0                     Release 2.1
+==========================================  ==============================  ==============================
+sweep, seeds 1 to 32, both periods          768 of 768                      768 of 768
+sweep, seeds 1 to 100, both periods         2,400 of 2,400                  2,400 of 2,400
+``bench``, ``coverage``, ``mutants`` (r18   18 of 18, 946 of 946 lines,     18 of 18, 946 of 946 lines,
+sign-off)                                   386 of 388 branches, 29 of 30   387 of 388 branches, 29 of 30
+                                            and 18 of 20                    and 18 of 20
+``gatesim`` (r18 sign-off)                  24 of 24                        24 of 24
+lowest resume and restart egress            99.8 MS/s, restart not judged   99.8 and 99.8 MS/s
+==========================================  ==============================  ==============================
+
+The survivors are those of section 10.5, and the 12 runs took 4.2 s of
+simulation together on release 2.0 and 6.8 s on release 2.1.
+
+Not tested: a sweep of the reset point of ``rst_cfg_n`` or ``rst_smp_n``
+alone beyond the seeds, and fetches of rows that the bench never writes,
+which the review found in runs 1, 2, 4, 8 and 11 and which pass but were
+not traced to a judged sample.

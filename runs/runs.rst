@@ -53,7 +53,10 @@ PASS with r16's figures and DEF) followed in the same build folder by the
 metal-only change of release 2.1 at ``75dedd3`` (the second row, its
 complete sign-off run). r17a is the first metal-only form on a copy of
 r16's database, stopped in its route at one short, and r17b the final form
-on that copy through a complete sign-off run.
+on that copy through a complete sign-off run. r18 is the sign-off of
+releases 2.0 and 2.1 again at ``22f993e`` with the corrected bench, on a
+copy of r17's build folder in which every flow stage was kept (2.0's row)
+and 2.1's ECO stage was built again to r17's DEF (2.1's row).
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -90,4 +93,6 @@ r17    6           final        +0.001    0         +0.055   0         0      94
 r17    6           ECO (2.1)    +0.004    0         +0.055   \-        0      942,013       r17_release21.rst
 r17a   6           ECO route    \-        \-        \-       \-        1      \-            r17_release21.rst
 r17b   6           ECO (2.1)    +0.004    0         +0.055   \-        0      942,013       r17_release21.rst
+r18    6           final        +0.001    0         +0.055   0         0      942,013       r18_bench_sweep.rst
+r18    6           ECO (2.1)    +0.004    0         +0.055   \-        0      942,013       r18_bench_sweep.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

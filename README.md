@@ -11,65 +11,61 @@ project's own Tcl hooks on an L-shaped outline.
 
 ![routed layout](runs/r17_routed.png)
 
-The picture shows the routed design of run r17 (release 2.1, the same
-cells and places as release 2.0): SRAMs in dark grey, window blue, filter
-red, NCO green, loop yellow, slope cyan, registers purple, FIFOs orange,
-spare cells magenta (drawn larger), other cells light grey. The southeast
-quarter is the notch for the converter interface.
+The picture shows run r17's routed design (release 2.1, with release 2.0's
+cells and places): SRAMs dark grey, window blue, filter red, NCO green,
+loop yellow, slope cyan, registers purple, FIFOs orange, spare cells
+magenta, other cells light grey. The notch in the southeast quarter holds
+the converter interface.
 
-The specification is in [doc/specification.rst](doc/specification.rst), the
-ports and registers in [doc/interface.rst](doc/interface.rst), the
-implementation plan in [doc/plan.rst](doc/plan.rst), the review results in
-[doc/design_review.rst](doc/design_review.rst), the verification plan in
-[doc/verification.rst](doc/verification.rst), integration notes, hand-off
-views and release notes in [doc/integration.rst](doc/integration.rst) and
-the runs in [runs/runs.rst](runs/runs.rst).
+The documents are the [specification](doc/specification.rst), the
+[ports and registers](doc/interface.rst), the [plan](doc/plan.rst), the
+[review results](doc/design_review.rst), the
+[verification plan](doc/verification.rst), the
+[integration and release notes](doc/integration.rst) and the
+[runs](runs/runs.rst).
 
 ## Releases
 
-The releases are listed below. Each is rebuilt by its command in a clean
-checkout of its commit, and the release notes (integration notes, section
-9) give the history of each.
+The releases are listed below, each rebuilt by its command in a clean
+checkout of its commit. Integration notes section 9 gives their history.
 
 | Release | Commit | Change | Status | Run | Rebuild |
 |---|---|---|---|---|---|
 | 1.0 | `98df6a2` | first release, six pairs | not signed off: SRAM input slew 0.661 ns against 0.595 ns | r06 | `make signoff` at `9ea692a` |
 | 1.1 | `7487097` | flow only: shift clock balance, SRAM input buffers and track phase, ECO route of crossing nets | **signed off**, SIGNOFF PASS with every own check | r08 | `make signoff` |
 | 1.2 | `b524b3f` | reference mute (`REF_MUTE`) as a functional ECO on release 1.1's database | not signed off: 1,056 nets routed again against the goal of 541, after three patches ([runs/r15_second_pass.rst](runs/r15_second_pass.rst)) | r15 | `make mute-signoff` |
-| 2.0 | `f749af2` | respin: the mute in the RTL, the open-loop resume fixed at its cause, 240 spare cells | **signed off**, SIGNOFF PASS with every own check, release verdict SIGNOFF PASS | r16 ([runs/r16_release20.rst](runs/r16_release20.rst)) | `make signoff` |
-| 2.1 | `75dedd3` | a start without a drain (`CTRL.RUN` at 0 empties both crossing FIFOs), a metal-only change on four of release 2.0's spare cells | **signed off**, SIGNOFF PASS with every own check and base layers frozen, release verdict SIGNOFF PASS | r17 ([runs/r17_release21.rst](runs/r17_release21.rst)) | `make signoff`, then `make change-signoff change-handoff CHANGE=restart` |
+| 2.0 | `f749af2` | respin: the mute in the RTL, the open-loop resume fixed at its cause, 240 spare cells | **signed off**, SIGNOFF PASS with every own check, release verdict SIGNOFF PASS; a bench miss found after sign-off, fixed in the bench, signed off again with it (r18) | r16 ([runs/r16_release20.rst](runs/r16_release20.rst)) | `make signoff` |
+| 2.1 | `75dedd3` | a start without a drain (`CTRL.RUN` at 0 empties both crossing FIFOs), a metal-only change on four of release 2.0's spare cells | **signed off**, SIGNOFF PASS with every own check and base layers frozen, release verdict SIGNOFF PASS; the same bench miss, signed off again with the fixed bench (r18) | r17 ([runs/r17_release21.rst](runs/r17_release21.rst)) | `make signoff`, then `make change-signoff change-handoff CHANGE=restart` |
 
 Release 2.1 is the current release and is **signed off**. It lets
 `CTRL.RUN` be cleared and set again without a drain by the converter
 (specification section 3.6), and `ID` reads 0x5247_4E37. The change is
 made in the metal layers alone on four spare cells of release 2.0 (plan
 section 9). Run r17 rebuilt release 2.0 with `make signoff` from a fresh
-clone of `5495cbb` and an empty build folder (SIGNOFF PASS, the DEF of
-r16), and then, moved to `75dedd3`, ran `make change-signoff
-CHANGE=restart` in the same folder: SIGNOFF PASS with every own check,
-no cell added, removed, resized or moved, and 14 nets routed again as the
-patch predicts ([runs/r17_release21.rst](runs/r17_release21.rst)).
-`signoff run --release` gave SIGNOFF PASS
-([runs/r17_release.txt](runs/r17_release.txt)), and `make change-handoff`
-built and read back every view ([runs/r17_handoff.txt](runs/r17_handoff.txt)).
-Only Metal1 to Metal5 and Via1 to Via4 differ from release 2.0. The
-abstract has release 2.0's size and the same 225 pins with identical
-shapes, but 4 more Metal4 obstruction rectangles of its 3,759, where
-the change's wires run, so the LEF file is not identical to 2.0's. Setup
-meets its limit by 3.7 ps.
+clone and an empty build folder, and then ran `make change-signoff
+CHANGE=restart` in the same folder: SIGNOFF PASS with every own check, no
+cell added, removed, resized or moved, 14 nets routed again as the patch
+predicts, and SIGNOFF PASS from `signoff run --release`
+([runs/r17_release21.rst](runs/r17_release21.rst)). Only Metal1 to Metal5
+and Via1 to Via4 differ from release 2.0. The abstract has 2.0's size and
+225 pins, but 4 more Metal4 obstruction rectangles, so its LEF file is not
+identical to 2.0's. Setup meets its limit by 3.7 ps.
 
-Releases 2.0 and 2.1 are footprint- and pin-compatible with release 1.1:
-the outline, pins and pin order, macro places, power grid, clock
-structure, modes and `NUM_PAIRS` stay as they are. Each residual carries
-the fetch that it releases, so a pair that open-loop fetches put ahead is
-back in step at its next residual (specification section 3.6), which
-releases 1.1 and 1.2 missed (verification section 8).
+**Miss found after sign-off.** A sweep of every bench run over 32 seeds and
+two clk_core periods found that the benches of releases 2.0 and 2.1 failed
+a core reset in the resume at most converter phases (egress 55 MS/s), and
+a second run at 2 of 100 seeds. Both faults are in the bench: its converter
+model took samples while off without answering them, and the case left
+rows unwritten (verification section 11, design review section 7). No RTL
+fault was found behind it, so no release 2.2 is made and no layout
+changes. With the fixed bench, run r18 signed off both releases again on
+r17's databases (SIGNOFF PASS with every own check, [runs/r18_bench_sweep.rst](runs/r18_bench_sweep.rst)),
+and the sweep passes every run at seeds 1 to 100.
 
 ## Targets
 
-The targets of the specification are listed below against the measured
-results of releases 2.0 and 2.1, each with the run that gave it (the
-releases table and the release notes give the earlier ones).
+The targets of the specification are listed below against the results of
+releases 2.0 and 2.1, each with the run that measured it.
 
 | Target | Limit | Release 2.0 | Run | Release 2.1 | Run |
 |---|---|---|---|---|---|
@@ -78,6 +74,7 @@ releases table and the release notes give the earlier ones).
 | Egress after a start without a drain (bench_min_restart_egress_msps) | at least 99.5 MS/s | 3.9 to 55.8 (a stop needed a drain) | `runs/r17_restart_bench_20.txt` | 99.8 | r17 sign-off |
 | Bench, coverage | every run, 90% lines and branches | 18 of 18, 100% lines, 99.5% branches | r16 sign-off | 18 of 18, 100% lines, 99.7% branches | r17 sign-off |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 18 of 20 | r16 sign-off | 29 of 30, 18 of 20 | r17 sign-off |
+| Bench sweep (own check), 12 runs, seeds 1 to 32, two periods | every run | 768 of 768 | r18 (`bench-sweep`) | 768 of 768 | r18 (`change-bench-sweep`) |
 | Placed cells | about 32,000 | 57,080, with 324 spare and tie cells | r16 sign-off | the same cells, 4 spares in use | r17 sign-off (`frozen`) |
 | Starting utilization of the L core | 52% | 52.88% with the spare cells | r16 (`check-utilization`) | 52.88% | r17 (`check-utilization`) |
 | Placed setup slack, slow corner | at least -0.42 ns | -0.040 ns | r16b (`check-placed`) | not placed again (metal-only) | \- |
@@ -96,28 +93,25 @@ releases table and the release notes give the earlier ones).
 ## Use
 
 The tools that the project needs are installed on the build machine:
-`signoff` (the sign-off command, which is the project's sign-off; only its
-SIGNOFF PASS is signed off), Yosys with its built-in `read_slang` and its ABC
-(`yosys-abc`, which the ECO patch script runs), OpenROAD
-and OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog,
-KLayout and a Python with its module (`$PYTHON_EXE`), the IHP SG13G2 kit
+`signoff`, the project's sign-off command (only its SIGNOFF PASS is signed
+off), Yosys with `read_slang` and `yosys-abc`, OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout
+with a Python that has its module (`$PYTHON_EXE`), the IHP SG13G2 kit
 (`$PDK_ROOT/ihp-sg13g2`), GNU make and Python 3.
 
 The test command is `make ci`, which `.ci/run` calls after installing make
-and Python. It checks that the model regenerates the committed cases, runs
-`signoff run signoff/regen.toml --only lock,design,bench,coverage,mutants`,
-the same bench on release 2.1's patched copy with
-`signoff/regen_restart.toml` (and the check that its model writes the
-committed cases), the mask-comparison script's self-test, the controller
-and four-state simulations on RTL, the flow through
-placement, the placed-database check (unconstrained endpoints, names that
-match nothing, macro legality, supply connections), `signoff run --early`
-on the placed database, and the floorplan and chain checks.
+and Python. It checks that the model writes the committed cases, runs
+`signoff run --only lock,design,bench,coverage,mutants` on release 2.0's
+sources and the bench on release 2.1's patched copy, the seed sweep of
+both benches, the mask script's self-test, the controller and four-state
+simulations on RTL, the flow through placement with the placed-database
+check, `signoff run --early`, and the floorplan and chain checks.
 
 | Target | Does |
 |---|---|
 | `make cases` | regenerates the model's cases in tests/cases |
 | `make bench` | sign-off bench check on RTL |
+| `make bench-sweep`, `make change-bench-sweep CHANGE=name` | every bench run at seeds 1 to 32 and clk_core 8.333 and 7.692 ns, on the sources or a change's patched copy |
 | `make synth floorplan place cts route finish` | flow stages into build/flow, kept while their inputs' content is unchanged |
 | `make check-placed check-floorplan check-chains check-clocks check-utilization check-topmetal2` | the project's own database checks |
 | `make occ-sim-rtl fourstate-rtl shift-sim` | the project's own simulations (netlist forms: `occ-sim-netlist`, `fourstate-netlist`) |
@@ -131,8 +125,6 @@ on the placed database, and the floorplan and chain checks.
 | `make change-paths change-masks CHANGE=name` | slack of the paths in eco/name/paths.txt before and after a change, and its mask layers against the start's GDS |
 
 `build/` holds every result and is never committed. `handoff/` keeps the
-scan-chain description as the chip team's view: `regen.chains` and
-`regen.scandef`, written by `flow/scan_stitch.tcl`, which the sign-off
-command's `rebuilt` check compares with the ones that the flow builds
-again, and `regen.scan`, the chains with the test protocol, written by
-`scripts/handoff_chains.tcl`.
+scan-chain views `regen.chains` and `regen.scandef` (written by
+`flow/scan_stitch.tcl`, compared by the sign-off's `rebuilt` check) and
+`regen.scan`, the chains with the test protocol.

@@ -1210,27 +1210,28 @@ seeds 1 to 32 (768 runs). Both are in CI and among the own checks of
 The sweep of the committed benches, before any fix, gave the results
 below (``runs/r18_sweep_before.txt``).
 
-=================  ==============  ==============  ===============================================
-Bench and RTL      Seeds           Failed          Runs that failed
-=================  ==============  ==============  ===============================================
-release 2.0        1 to 32         37 of 768       ``reset_cfg`` then ``resume_resets``: 25 of 32
-                                                   seeds at 8.333 ns, 12 of 32 at 7.692 ns
-release 2.1        1 to 32         48 of 768       the same run: 25 of 32 at 8.333 ns, 23 of 32
-                                                   at 7.692 ns
-both, first fix    1 to 100        2 of 1,200 at   ``reset_smp`` then ``mute_smp_reset`` at seeds
-                                   each period     49 and 60
-=================  ==============  ==============  ===============================================
+=================  ======================  ==========  =============================================
+Bench and RTL      Seeds                   Failed      Runs that failed
+=================  ======================  ==========  =============================================
+release 2.0        1 to 32, both periods   37 of 768   ``reset_cfg`` then ``resume_resets``: 25 of
+                                                       32 seeds at 8.333 ns, 12 of 32 at 7.692 ns
+release 2.1        1 to 32, both periods   48 of 768   the same run: 25 of 32 at 8.333 ns, 23 of 32
+                                                       at 7.692 ns
+first fix only     41 to 60, 8.333 ns      2 of 240    ``reset_smp`` then ``mute_smp_reset`` at
+                                                       seeds 49 and 60 of both releases
+=================  ======================  ==========  =============================================
 
 The first failure gave egress of 55.3 MS/s (59.9 MS/s at 7.692 ns) after a
-core reset with ``RUN`` left set, and a drain four samples short of the
-expected lead. Probes of seed 12 against seed 13 showed the bench's
+core reset with ``RUN`` left set, and a drain two samples short of the
+expected lead of four per pair. Probes of seed 12 against seed 13 showed the bench's
 converter model, switched off through the reset, still driving
 ``ref_ready`` high. At seed 12 the first samples of pairs 0 and 1 of the
 new stream were taken at 168,355.8 and 168,365.8 ns while the model was
 off, so their residuals were never returned. The design then behaves as
 specification section 3.6 states for a lost residual. At seed 13 the new
 stream's first sample came after the model was on again. The second
-failure came from rows that the case never loads. The random residuals of
+failure, found first by a scratch sweep of seeds 1 to 100 (2 of 1,200 runs
+at each period), came from rows that the case never loads. The random residuals of
 the reset tests moved pairs 4 and 5 onto rows 103 to 107 and 148 to 153,
 which read 0, so that pair sent only zeros.
 
@@ -1269,17 +1270,18 @@ RTL.
 
 The results with the changed bench are listed below.
 
-==========================================  ==============================  ==============================
-Check                                       Release 2.0                     Release 2.1
-==========================================  ==============================  ==============================
-sweep, seeds 1 to 32, both periods          768 of 768                      768 of 768
-sweep, seeds 1 to 100, both periods         2,400 of 2,400                  2,400 of 2,400
-``bench``, ``coverage``, ``mutants`` (r18   18 of 18, 946 of 946 lines,     18 of 18, 946 of 946 lines,
-sign-off)                                   386 of 388 branches, 29 of 30   387 of 388 branches, 29 of 30
-                                            and 18 of 20                    and 18 of 20
-``gatesim`` (r18 sign-off)                  24 of 24                        24 of 24
-lowest resume and restart egress            99.8 MS/s, restart not judged   99.8 and 99.8 MS/s
-==========================================  ==============================  ==============================
+==============================  ======================================  ======================================
+Check                           Release 2.0                             Release 2.1
+==============================  ======================================  ======================================
+sweep, 1 to 32, both periods    768 of 768                              768 of 768
+sweep, 1 to 100, both periods   2,400 of 2,400                          2,400 of 2,400
+``bench`` (r18 sign-off)        18 of 18                                18 of 18
+``coverage`` (r18 sign-off)     946 of 946 lines, 386 of 388 branches   946 of 946 lines, 387 of 388 branches
+``mutants`` (r18 sign-off)      29 of 30, 18 of 20                      29 of 30, 18 of 20
+``gatesim`` (r18 sign-off)      24 of 24                                24 of 24
+lowest resume egress            99.8 MS/s                               99.8 MS/s
+lowest restart egress           not judged                              99.8 MS/s
+==============================  ======================================  ======================================
 
 The survivors are those of section 10.5, and the 12 runs took 4.2 s of
 simulation together on release 2.0 and 6.8 s on release 2.1.

@@ -51,16 +51,16 @@ and Via1 to Via4 differ from release 2.0. The abstract has 2.0's size and
 225 pins, but 4 more Metal4 obstruction rectangles, so its LEF file is not
 identical to 2.0's. Setup meets its limit by 3.7 ps.
 
-**Miss found after sign-off.** A sweep of every bench run over 32 seeds and
-two clk_core periods found that the benches of releases 2.0 and 2.1 failed
-a core reset in the resume at most converter phases (egress 55 MS/s), and
-a second run at 2 of 100 seeds. Both faults are in the bench: its converter
-model took samples while off without answering them, and the case left
-rows unwritten (verification section 11, design review section 7). No RTL
-fault was found behind it, so no release 2.2 is made and no layout
-changes. With the fixed bench, run r18 signed off both releases again on
-r17's databases (SIGNOFF PASS with every own check, [runs/r18_bench_sweep.rst](runs/r18_bench_sweep.rst)),
-and the sweep passes every run at seeds 1 to 100.
+**Miss found after sign-off.** A seed sweep found that the benches of
+releases 2.0 and 2.1 failed a core reset in the resume at most converter
+phases (egress 55 MS/s), and a second run at 2 of 100 seeds. Both faults
+are in the bench: its converter model took samples while off without
+answering them, and the case left rows unwritten (verification section 11,
+design review section 7). No RTL fault was found behind it, so no release
+2.2 is made and no layout changes. With the fixed bench, run r18 signed off both releases again on
+r17's databases (SIGNOFF PASS with every own check and from `--release`,
+[runs/r18_bench_sweep.rst](runs/r18_bench_sweep.rst)), and the sweep passes
+every run at seeds 1 to 100.
 
 ## Targets
 

@@ -437,7 +437,14 @@ checked in part.
 7 Status
 ========
 
-The results so far are listed below, each with the run that gave it.
+After release 2.1 was signed off, a sweep of the bench over other seeds
+found that the benches of releases 2.0 and 2.1 failed at most converter
+phases in one run. This is a miss of both releases found after sign-off.
+Its causes lie in the bench, which is corrected, and both releases passed
+their sign-off again with it in run r18 (section 11).
+
+The results of the first sign-off are listed below, each with the run that
+gave it.
 
 =====================  ==============================  ==========================================
 Check                  Scope                           Result

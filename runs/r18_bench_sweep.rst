@@ -126,8 +126,8 @@ simulation of the 12 runs, 2.0 and 2.1  5.4 and 9.3 s                   4.2 and 
 ``make change-handoff CHANGE=restart`` built and read back every view, and
 its LEF file is byte-identical to r17's. The list of changed mask layers
 names the same nine layers (Metal1 to Metal5, Via1 to Via4). ``signoff run
-signoff/regen_restart.toml --release`` on the r18 database gave SIGNOFF
-PASS with 32 passed (``runs/r18_release.txt``). A CI run of ``.ci/run`` in a
+--release`` on the r18 databases gave SIGNOFF PASS with 32 passed for
+release 2.1 and 31 passed for release 2.0 (``runs/r18_release.txt``). A CI run of ``.ci/run`` in a
 fresh clone of ``43c3f90`` with an empty ``HOME`` passed 14 of 14 steps,
 the two sweeps included, in 20 min 13 s beside the release run.
 

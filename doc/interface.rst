@@ -102,6 +102,12 @@ Port                Dir  Width  Function
 ``ref_q``           out  16     quadrature reference
 ==================  ===  =====  ============================================
 
+Every sample taken is owed one residual on the ``res_`` port. The converter
+must therefore hold ``ref_ready`` low whenever it will not return the
+residuals of what it takes, for example while it is stopped or in its own
+reset. A sample taken and never answered leaves its pair one sample short
+(specification section 3.6).
+
 1.5 AXI4-Lite (clk_cfg)
 -----------------------
 

@@ -462,5 +462,5 @@ register and both FIFOs) restarts before the first sample of the new
 stream, at every phase. Not reviewed in the same depth: the reset point of
 ``rst_cfg_n`` and ``rst_smp_n`` alone beyond what the bench and the sweep
 do, and the fetches of unwritten rows that the fixed bench still makes in
-runs 1, 2, 4, 8 and 11 (234 of the review's 576 runs), all of which pass
-and none of which was traced to a judged sample.
+runs 1, 2, 4, 8 and 11 (234 of the review's 576 runs), all of which pass.
+They are traced in part in verification section 11.4.

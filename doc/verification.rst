@@ -1293,7 +1293,11 @@ lowest restart egress           not judged                              99.8 MS/
 The survivors are those of section 10.5, and the 12 runs took 4.2 s of
 simulation together on release 2.0 and 6.8 s on release 2.1.
 
+The review found fetches of rows that the bench never writes in runs 1, 2,
+4, 8 and 11. A scratch tracker on the final bench at seeds 1, 2, 3, 5, 8
+and 13 found them only in run 2, three fetches of row 14 about 275 us into
+the run, while the bench's comparison with the case is off. The other runs
+were not traced.
+
 Not tested: a sweep of the reset point of ``rst_cfg_n`` or ``rst_smp_n``
-alone beyond the seeds, and fetches of rows that the bench never writes,
-which the review found in runs 1, 2, 4, 8 and 11 and which pass but were
-not traced to a judged sample.
+alone beyond the seeds.

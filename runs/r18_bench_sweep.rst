@@ -138,4 +138,4 @@ The sign-off of both releases ran on r17's databases, not from an empty
 build folder. The flow's inputs are unchanged since r17, which the stamps
 confirm. A sweep of the reset point of ``rst_cfg_n`` or ``rst_smp_n`` alone
 was not made beyond the seeds, and the fetches of rows that the bench never
-writes in runs 1, 2, 4, 8 and 11 were not traced (design review section 7).
+writes were traced only in part (verification section 11.4).

@@ -71,17 +71,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload +then=resume_free +then_case=hold",
-      "+test=pauses +case=workload +seed=2 +samples=300 +then=resume_free +then_case=hold",
-      "+test=coef +case=hold +then=mute_traffic",
-      "+test=underrun +case=underrun +then=resume_steps +then_case=hold",
-      "+test=reset_core +case=workload +seed=3 +samples=120 +then=mute_resets",
-      "+test=reset_cfg +case=clamp +seed=4 +samples=120 +then=resume_resets +then_case=hold",
+      "+test=workload +case=workload +then=resume_free +then_case=hold +then2=restart_free +then2_case=hold",
+      "+test=pauses +case=workload +seed=2 +samples=300 +then=resume_free +then_case=hold +then2=restart_free +then2_case=hold",
+      "+test=coef +case=hold +then=mute_traffic +then2=restart_mute +then2_case=hold",
+      "+test=underrun +case=underrun +then=resume_steps +then_case=hold +then2=restart_gap +then2_case=hold",
+      "+test=reset_core +case=workload +seed=3 +samples=120 +then=mute_resets +then2=restart_resets +then2_case=hold",
+      "+test=reset_cfg +case=clamp +seed=4 +samples=120 +then=resume_resets +then_case=hold +then2=restart_resets +then2_case=hold",
       "+test=reset_smp +case=rowedge +seed=5 +samples=120 +loop_case=latency4 +then=mute_smp_reset",
-      "+test=reset_all +case=saturate +seed=6 +samples=120 +then=resume_mute +then_case=hold",
+      "+test=reset_all +case=saturate +seed=6 +samples=120 +then=resume_mute +then_case=hold +then2=restart_mute +then2_case=hold",
       "+test=axi +seed=7",
-      "+test=latency +case=latency14 +seed=8 +smp_drift_ppm=2000 +then=resume_paced +then_case=hold",
-      "+test=scan +case=workload +seed=9 +samples=120 +then=resume_race +then_case=hold",
+      "+test=latency +case=latency14 +seed=8 +smp_drift_ppm=2000 +then=resume_paced +then_case=hold +then2=restart_free +then2_case=hold",
+      "+test=scan +case=workload +seed=9 +samples=120 +then=resume_race +then_case=hold +then2=restart_gap +then2_case=hold",
       "+test=backlog +case=rolloff1 +seed=10 +samples=200 +then=mute +then_case=mute"
     ]
   },

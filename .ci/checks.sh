@@ -43,11 +43,7 @@ mkdir -p build/ci
 step cases        make --no-print-directory cases-check
 step function     signoff_partial build/ci/function.log signoff/regen.toml \
                     --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-function
-step cases-2.1    make --no-print-directory change-cases-check CHANGE=restart
-step function-2.1 signoff_partial build/ci/function-restart.log signoff/regen_restart.toml \
-                    -D copy=build/change-restart --only lock,design,bench -j 6 --out build/signoff/ci-function-restart
 step sweep        make --no-print-directory bench-sweep
-step sweep-2.1    make --no-print-directory change-bench-sweep CHANGE=restart
 step masks        make --no-print-directory mask-self-test
 step occ-rtl      make --no-print-directory occ-sim-rtl
 step fourstate    make --no-print-directory fourstate-rtl

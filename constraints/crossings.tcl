@@ -71,3 +71,24 @@ set_false_path -hold -from $cfg_clock -to $latency_copy
 # The acknowledge toggle is taken by a two-stage synchronizer in the cfg domain.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_smp] -to $ack_stage
 set_false_path -hold -from [get_clocks clk_smp] -to $ack_stage
+
+# ------------------------------------------------------------------------------
+#  CTRL.RUN into the crossing FIFOs' resets
+# ------------------------------------------------------------------------------
+
+# While CTRL.RUN is 0 it holds both crossing FIFOs in reset through their
+# two-stage reset synchronizers. On the clk_smp side it is asynchronous and
+# bounded as the reset ports are, and hold has no meaning there. On the
+# clk_core side it is an ordinary clk_cfg to clk_core path, which the minimum
+# RUN-low time relies on. Synthesis keeps one clk_smp synchronizer for both
+# FIFOs, under either FIFO's name. In the test modes scan_mode holds RUN off.
+if {$regen_mode in {func flow}} {
+    set run_stages [concat \
+        [get_pins -quiet u_ref_fifo.u_rst_rd.stage1_q*/D] \
+        [get_pins -quiet u_res_fifo.u_rst_wr.stage1_q*/D]]
+    if {[llength $run_stages] == 0} {
+        error "crossings.tcl: no clk_smp reset synchronizer of the crossing FIFOs"
+    }
+    set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk_cfg] -to $run_stages
+    set_false_path -hold -from [get_clocks clk_cfg] -to $run_stages
+}

@@ -96,7 +96,8 @@ Reset           Clears                                            Minimum
 ==============  ================================================  =========
 ``rst_core_n``  core domain, both crossing FIFOs, the command     100 ns
                 handshake
-``rst_cfg_n``   registers, AXI slave, the command handshake       100 ns
+``rst_cfg_n``   registers, AXI slave, the command handshake,      100 ns
+                and through ``CTRL.RUN`` both crossing FIFOs
 ``rst_smp_n``   sign history, both crossing FIFOs                 100 ns
 ==============  ================================================  =========
 
@@ -125,8 +126,8 @@ The start-up sequence is as follows.
 Clearing ``CTRL.RUN`` stops the fetches and empties both crossing FIFOs,
 so the next start needs no drain by the converter interface (from release
 2.1). ``RUN`` must stay 0 for at least three clk_cfg cycles before it is set
-again. ``RES_LATENCY`` and ``RING_DELAY`` are
-changed only while ``RUN`` is 0 or ``CTRL.LOOP_HOLD`` is set. A core reset
+again. ``RES_LATENCY`` is changed only while ``RUN`` is 0, and
+``RING_DELAY`` only while ``RUN`` is 0 or ``CTRL.LOOP_HOLD`` is set. A core reset
 keeps the coefficients, and a register reset returns every register to its
 reset value, which clears ``RUN``.
 
@@ -787,5 +788,6 @@ run r18 signed off release 2.0 and release 2.1 again on r17's databases
 ``ref_ready`` low while it returns no residuals, for example during its own
 reset (specification section 3.6). An interface that ties ``ref_ready``
 high through its own reset loses a residual for each sample that it takes
-then, and the pair stays one sample short until the next start or crossing
-FIFO reset.
+then, and the pair stays one sample short until the next start, the next
+reset of either crossing FIFO or the pair's next open-loop fetch
+(specification section 3.6).

@@ -83,7 +83,8 @@ Port                Dir  Width  Function
 
 A residual stream that follows this rule never fills the residual FIFO. A
 residual that is missing although the converter goes on is a protocol error
-and leaves its pair one sample short until the next start (specification
+and leaves its pair one sample short until the next start, the next reset
+of either crossing FIFO or the pair's next open-loop fetch (specification
 section 3.6). A converter that stops returning residuals altogether makes the
 scheduler issue each pair open loop after ``TIMEOUT``.
 
@@ -143,7 +144,8 @@ the slave holds both its address and its data (the write handshake), and
 its response is presented from that edge, or for a coefficient command once
 the command is carried out (section 2.2). A read samples its register at
 the clk_cfg edge after its address is taken. The next write address and
-data are taken only once the previous response has been taken.
+data are taken only once the previous response has been taken. The next
+read address is taken only once the previous read data has been taken.
 
 Address bits 1:0 are ignored. An access to an address that is not in the
 map returns ``SLVERR`` and reads as 0. A B or R beat is presented until it
@@ -159,8 +161,9 @@ as 0. The reset values of RW registers are those after ``rst_cfg_n``. The
 RO contents that come from the core domain take their reset values with
 ``rst_core_n`` (0x8000_0000 for each rate, 0 for every other field). Fields
 not listed read as 0 and ignore writes. A write to an
-RO register is ignored and answered with ``OKAY``. RW fields honour
-``s_axi_wstrb``. W1C bits are cleared by writing 1.
+RO register is ignored and answered with ``OKAY``. Every write honours
+``s_axi_wstrb``, and in ``FLAGS`` and ``COEF_CMD`` a byte that is not
+strobed counts as 0. W1C bits are cleared by writing 1.
 
 2.1 Register map
 ----------------
@@ -170,9 +173,9 @@ The map is listed below.
 =======  =================  ====  ==============================================
 Offset   Name               Type  Contents
 =======  =================  ====  ==============================================
-0x000    ``ID``             RO    0x5247_4E37 in release 2.1 (0x5247_4E33
-                                  in 2.0, 0x5247_4E32 in 1.2, 0x5247_4E31
-                                  in 1.1)
+0x000    ``ID``             RO    0x5247_4E38 in release 2.2 (0x5247_4E37
+                                  in 2.1, 0x5247_4E33 in 2.0, 0x5247_4E32
+                                  in 1.2, 0x5247_4E31 in 1.1)
 0x004    ``CTRL``           RW    bit 0 ``RUN``, bit 1 ``ROLLOFF``,
                                   bit 2 ``LOOP_HOLD``; reset 0
 0x008    ``STATUS``         RO    bits 7:0 lock per pair, bits 15:8 consuming
@@ -218,8 +221,9 @@ which changes at the third clk_core edge after the write handshake, one
 clk_core cycle after the response is presented. A fetch uses
 ``CTRL.ROLLOFF`` as the copy holds it at S0. A loop update takes
 ``LOOP_GAIN`` and ``LOCK_THRESH`` in its second stage (L2) and ``RATE_NOM``
-in its third (L3). ``RES_LATENCY`` and ``RING_DELAY`` are changed only while
-``RUN`` is 0 or ``LOOP_HOLD`` is set. A fetch is muted when its pair's bit
+in its third (L3). ``RES_LATENCY`` is changed only while
+``RUN`` is 0, and ``RING_DELAY`` only while ``RUN`` is 0 or ``LOOP_HOLD`` is
+set. A fetch is muted when its pair's bit
 of the ``REF_MUTE`` copy is set at S0 (specification section 3.10), so
 the write that sets or clears a bit acts on each pair's first fetch whose
 S0 falls at or after that third edge.
@@ -234,7 +238,10 @@ specification section 3.6 changed, and that of 2.1 ends in 0x37 because a
 stop now empties the crossing FIFOs (specification section 3.6), so that
 software of 2.1 needs no drain before a start. The value 0x37 sets a single
 bit of the read data, which the metal-only change could make on its spare
-cells.
+cells. Release 2.2 has the same map and ends in 0x38. Its windows take
+every symbol that the four-edge rule of specification section 3.2 covers,
+where earlier releases could take a zero for such a symbol while other
+pairs' ring reads were waiting.
 
 A W1C write to ``FLAGS`` acts at the same third clk_core edge. The bits
 written with 1 are cleared there unless their event occurs at that edge.
@@ -351,8 +358,9 @@ flight or a grant held                     grant is used
 3.4 Symbol ring
 ---------------
 
-The ingress writes the ring on the macro's port A and the window's
-prefetch reads it on port B, both on clk_core. The cases are listed below.
+The ingress writes the ring on the macro's port A, and each fetch reads
+its pair's oldest symbol on port B in its S0, both on clk_core. The cases
+are listed below.
 
 =========================================  =========================================
 Case                                       Outcome
@@ -361,8 +369,8 @@ symbol presented while a ring is full      ``sym_ready`` is already low, and the
                                            symbol waits on the port and is taken
                                            once every ring holds 62 or fewer, so
                                            no symbol is lost or overwritten
-ring write and prefetch read of one        never at one edge, since a read is
-address                                    requested only for a symbol already
+ring write and read of one address         never at one edge, since a read is
+                                           requested only for a symbol already
                                            written and reaches the macro two
                                            edges after its write, and an entry is
                                            written again only 64 symbols later,
@@ -372,8 +380,11 @@ address                                    requested only for a symbol already
 symbol advance of a consuming pair with    zero symbol, underrun flag and one
 an empty ring                              more deficit (specification section
                                            3.2)
-late symbol discarded while its read is    the read is cancelled and the
-in flight                                  prefetch register is not loaded
+late symbol discarded in the S0 of its     the ring is not read for that fetch,
+pair's fetch                               and an advance of the fetch takes a
+                                           zero as for an empty ring, since the
+                                           next symbol was accepted fewer than
+                                           four edges before that S0
 =========================================  =========================================
 
 A ring holds at most 63 symbols, since ``sym_ready`` falls after the edge at

@@ -60,12 +60,12 @@ A symbol is transferred on ``sym_`` when ``sym_valid`` and ``sym_ready`` are
 both high at a rising edge of ``clk_core``. It carries its pair index and is
 appended to that pair's ring. Each ring holds up to 64 symbols in the
 two-port SRAM at address ``{pair, index}``. No symbol is ever dropped by the
-ingress. ``sym_ready`` is registered. It is high while every pair's ring
+ingress. A decoder may lower ``sym_valid`` or change the symbol before it
+is taken. ``sym_ready`` is registered. It is high while every pair's ring
 holds at most 62 symbols and low while any ring holds 63 or 64, counting
 symbols accepted but not yet written, so that a ``RING_DELAY`` of 63 can be
 reached. The occupancy of a ring is the number
-of symbols accepted and not yet consumed or discarded, including a symbol
-already fetched into the window's prefetch register.
+of symbols accepted and not yet consumed or discarded.
 
 3.2 Symbol consumption
 ----------------------
@@ -194,7 +194,7 @@ order 0 to ``NUM_PAIRS - 1``. While ``CTRL.RUN`` is 0 no fetch is issued and
 every pair's state is held at its start value: phase 0, rate ``RATE_NOM``,
 integrator 0, window all zeros, waiting state, deficit 0, lock count 0,
 grant count 0, sample history ``y(-1) = y(-2) = 0``. The issue count is also
-0. While ``RUN`` is 0 both crossing FIFOs are also held in reset, as during
+0. ``FLAGS`` keep their bits across a stop. While ``RUN`` is 0 both crossing FIFOs are also held in reset, as during
 a reset of ``rst_core_n`` or ``rst_smp_n`` (section 4.2). A stop therefore
 discards the samples in the reference FIFO, the sample presented at the
 ``ref_`` port (``ref_valid`` falls without a transfer) and the residuals in
@@ -253,8 +253,10 @@ fetch that a residual releases always uses exactly that residual's update.
 Residuals that arrive while ``RUN`` is 0 are ignored at the port.
 
 Once the credit window has closed, the scheduler counts the cycles in which
-the next pair holds no grant. When the count reaches ``TIMEOUT`` the pair is
-issued without a grant and its open-loop flag is set. This covers a
+the next pair holds no grant. The pair is issued without a grant in any
+cycle in which the count is ``TIMEOUT`` or more, so ``TIMEOUT`` 0 issues it
+at once and a lowered ``TIMEOUT`` acts at once. Its open-loop flag is then
+set. This covers a
 converter that pauses or stops returning residuals.
 
 An open-loop fetch takes in advance the grant of the residual that it did
@@ -332,7 +334,9 @@ The converter still owes the residuals of the ``RES_LATENCY`` samples of
 each pair that it consumed before such a reset or a stop. The clk_smp side therefore
 counts, for each pair, the samples delivered since the sign history was
 last cleared, and drops a residual of pair ``p`` captured while that count
-is ``RES_LATENCY`` or less, before it enters the residual FIFO. The first
+is ``RES_LATENCY`` or less, before it enters the residual FIFO. A converter
+whose latency changes while ``RUN`` is 0 returns no residual of the old
+stream. The first
 residual kept after a restart then belongs to the first sample of the new
 stream, and fetch ``j`` of the new stream again uses residual
 ``j - RES_LATENCY - 4``.
@@ -523,6 +527,9 @@ Paths between clk_cfg and clk_core are timed as synchronous paths. Every
 transfer between them that lasts one core cycle uses a toggle, because
 clk_cfg sees only every second core edge.
 
+clk_smp may stop while ``RUN`` is 1 and no reset is asserted, and the core
+then waits as for a pause of ``ref_ready``.
+
 4.2 Resets
 ----------
 
@@ -596,8 +603,9 @@ status (clk_core)       clk_cfg           synchronous, timed
 ``CTRL.RUN`` is also synchronized into clk_smp, where a start clears the
 sign history. ``RES_LATENCY`` is sent by a toggle request that the cfg side repeats each
 time the previous one is acknowledged, so the clk_smp copy equals the
-register within a few hundred nanoseconds of any write or reset. It is
-changed only while the loops are held.
+register within a few hundred nanoseconds of any write or reset.
+``RES_LATENCY`` is changed only while ``RUN`` is 0, and ``RING_DELAY`` only
+while ``RUN`` is 0 or ``LOOP_HOLD`` is set.
 
 6 Clock control and test modes
 ==============================
@@ -671,17 +679,23 @@ short pair, and the limit does not hold until that pair is back in step.
 
 One output is computed per issued fetch. The stages are clk_core cycles. The
 next pair's phase and rate are loaded into operand registers in the cycle
-before its issue, because the issue order is fixed.
+before its issue, because the issue order is fixed. For the same reason
+each fetch reads its pair's oldest symbol from the ring in its own S0,
+whether or not its step carries, so the ring's read port has no other
+user and a read never waits.
 
 =====  ======================================================================
 Stage  Work
 =====  ======================================================================
 S0     issue, NCO step on the operand registers, carry and row address
-       registered
-S1     five RAMs read the row, window shift and symbol consumption on carry,
-       phase written back
-S2     row captured in flip-flops at each macro's pin edge, pair decoded
-S3     row carried to the filter, mirror applied, window of the pair selected
+       registered, ring read of the pair's oldest symbol requested
+S1     five RAMs and the ring read, window shift and symbol consumption on
+       carry, phase written back
+S2     row captured in flip-flops at each macro's pin edge, ring word
+       captured beside the ring, pair decoded
+S3     row carried to the filter, mirror applied, window of the pair
+       selected, with the ring word or a zero as its new entry 0 after a
+       carry
 S4     24 products of 6 x 12 bits
 S5     three partial sums
 S6     total, rounding and saturation

@@ -221,8 +221,9 @@ run starts with ``RING_DELAY`` 1, pair 1 empty and pair 0 holding one
 symbol, and has a symbol of pair 1 accepted exactly four edges before the
 earliest S0 of its first advance and one of pair 0 four edges before its
 second. The stream must then match the case, in which every pair consumes
-from its first advance. With either symbol one edge later the present RTL
-fails, so the test sits at the boundary. The ``pauses`` run starts three
+from its first advance. The RTL also takes a symbol accepted only one edge
+before S0, so the test holds the RTL to the specification's bound rather
+than to its own. The ``pauses`` run starts three
 times at ``RES_LATENCY`` 1, where pair 0's last credit-window fetch is fetch
 24. The loop may take a residual only after that fetch and the update takes
 five cycles, so ``RATE0`` read with its R beat valid at edge 29 after the

@@ -10,7 +10,7 @@ set flow_dir [file dirname [info script]]
 
 # The macro clock pins that cts_tree.tcl held off the tree join the branch of
 # their capture registers: the net one level above the registers' most common
-# leaf net, or that leaf net itself, whichever has room under the fanout
+# leaf net, or one of their leaf nets, the first with room under the fanout
 # limit of 8. A macro clocked a buffer ahead of its registers gains read time.
 set block [ord::get_db_block]
 if {![info exists ::tree_macro_branches] || $::tree_macro_branches eq {}} {
@@ -49,20 +49,22 @@ foreach branch $::tree_macro_branches {
     lappend candidates [$block findNet $name]
   }
 
-  set chosen NULL
-  foreach net $candidates {
-    if {[tree_fanout $net] + [llength $clock_terms] <= 8} {
-      set chosen $net
-      break
-    }
-  }
-  if {$chosen eq "NULL"} {
-    error "cts.tcl: no branch of $macro_name has room for [llength $clock_terms] clock pins"
-  }
+  # The ring's two clock pins may land on two nets of the branch when no
+  # net has room for both.
   foreach term $clock_terms {
+    set chosen NULL
+    foreach net $candidates {
+      if {[tree_fanout $net] < 8} {
+        set chosen $net
+        break
+      }
+    }
+    if {$chosen eq "NULL"} {
+      error "cts.tcl: no branch of $macro_name has room for clock pin $term"
+    }
     [$macro findITerm $term] connect $chosen
+    puts [format "cts.tcl: %s %s joins %s (fanout %d)" $macro_name $term [$chosen getName] [tree_fanout $chosen]]
   }
-  puts [format "cts.tcl: %s joins %s (fanout %d)" $macro_name [$chosen getName] [tree_fanout $chosen]]
 }
 
 # ------------------------------------------------------------------------------

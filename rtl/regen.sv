@@ -418,6 +418,7 @@ module regen #(
     .rst_n             (rst_core_sync_n),
     .run               (run_core),
     .ring_delay        (ring_delay_core),
+    .issue_select      (issue_select),
     .step_advance      (advance),
     .ring_read_enable  (ring_read_enable),
     .ring_read_address (ring_read_address),
@@ -505,11 +506,18 @@ module regen #(
     .res_fetch      (res_fetch)
   );
 
+  // Clearing RUN holds both crossing FIFOs in reset, as a reset of either
+  // domain does, so that a start finds no sample or residual of the stream
+  // before it. In the test modes the reset ports keep control.
+  logic stream_rst_n;
+
+  assign stream_rst_n = rst_smp_n & (ctrl_run | scan_mode);
+
   regen_cdc_fifo #(.WIDTH(37), .DEPTH(32)) u_ref_fifo (
     .wr_clk    (clk_core_g),
     .rd_clk    (clk_smp_g),
     .rst_a_n   (rst_core_n),
-    .rst_b_n   (rst_smp_n),
+    .rst_b_n   (stream_rst_n),
     .scan_mode (scan_mode),
     .wr_rst_n  (ref_fifo_wr_rst_n),
     .wr_en     (ref_fifo_write),
@@ -542,7 +550,7 @@ module regen #(
   regen_cdc_fifo #(.WIDTH(41), .DEPTH(16)) u_res_fifo (
     .wr_clk    (clk_smp_g),
     .rd_clk    (clk_core_g),
-    .rst_a_n   (rst_smp_n),
+    .rst_a_n   (stream_rst_n),
     .rst_b_n   (rst_core_n),
     .scan_mode (scan_mode),
     .wr_rst_n  (),

@@ -95,7 +95,7 @@ module regen_regs #(
   localparam logic [9:0] ADDR_OCCUPANCY   = 10'h020;
   localparam logic [9:0] ADDR_RATE        = 10'h028;
 
-  localparam logic [31:0] ID_VALUE = 32'h5247_4E33;
+  localparam logic [31:0] ID_VALUE = 32'h5247_4E38;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

@@ -1,5 +1,5 @@
 // =============================================================================
-// regen_window.sv : ring prefetch, symbol windows and underrun handling
+// regen_window.sv : ring read, symbol windows and underrun handling
 // =============================================================================
 
 module regen_window #(
@@ -10,7 +10,8 @@ module regen_window #(
   input  logic                                run,
   input  logic [5:0]                          ring_delay,
 
-  // S1 advance
+  // S0 issue and S1 advance
+  input  logic [NUM_PAIRS-1:0]                issue_select,
   input  logic [NUM_PAIRS-1:0]                step_advance,
 
   // Ring read port
@@ -38,51 +39,41 @@ module regen_window #(
   logic [NUM_PAIRS-1:0]             select;
   logic [NUM_PAIRS-1:0][11:0]       entry_select;
   logic [11:0][11:0]                selected;
-  logic [NUM_PAIRS-1:0][11:0]       prefetch;
-  logic [NUM_PAIRS-1:0]             prefetch_valid;
   logic [NUM_PAIRS-1:0][5:0]        deficit;
   logic [NUM_PAIRS-1:0]             underrun_clear_last;
 
   logic [NUM_PAIRS-1:0]             readable;
-  logic [NUM_PAIRS-1:0]             in_flight;
   logic [NUM_PAIRS-1:0]             discard;
-  logic [NUM_PAIRS-1:0]             need;
   logic [NUM_PAIRS-1:0]             advance;
   logic [NUM_PAIRS-1:0]             take;
   logic [NUM_PAIRS-1:0]             underrun;
   logic [NUM_PAIRS-1:0]             start;
-  logic [NUM_PAIRS-1:0]             land;
   logic [NUM_PAIRS-1:0][6:0]        deficit_next;
 
-  logic                             read_found;
-  logic [3:0]                       candidate;
-  logic [2:0]                       read_pair;
-  logic [2:0]                       read_pointer;
-  logic [2:0]                       macro_pair;
-  logic                             macro_valid;
-  logic [2:0]                       capture_pair;
-  logic                             capture_valid;
+  logic [2:0]                       issue_pair;
+  logic [5:0]                       issue_index;
+  logic                             issue_hit;
+  logic                             shift_s2;
+  logic                             shift_s3;
+  logic                             take_s2;
+  logic                             take_s3;
+  logic [11:0]                      entry_new;
 
   // ---------------------------------------------------------------------------
   // Pair conditions
   // ---------------------------------------------------------------------------
 
   // Late symbols are discarded one per cycle as soon as they are in the ring,
-  // which keeps the deficit equal to the count of missing symbols. A discard
-  // also cancels a read of that pair still on its way to the prefetch
-  // register, since it consumes the symbol being read.
+  // which keeps the deficit equal to the count of missing symbols. The ring
+  // read of a fetch is made in its S0, so ring_read_enable in S1 tells
+  // whether the pair's oldest symbol was there to be read.
   always_comb begin
     for (int p = 0; p < NUM_PAIRS; p++) begin
       readable[p]  = written_count[p] != read_count[p];
-      in_flight[p] = (ring_read_enable && ring_read_address[8:6] == 3'(p))
-                  || (macro_valid && macro_pair == 3'(p))
-                  || (capture_valid && capture_pair == 3'(p));
       discard[p]   = consuming[p] && deficit[p] != '0 && readable[p];
-      need[p]      = !prefetch_valid[p] && !in_flight[p] && readable[p] && !discard[p];
-      land[p]      = capture_valid && capture_pair == 3'(p) && !discard[p];
       advance[p]   = step_advance[p];
-      start[p]     = !consuming[p] && prefetch_valid[p] && occupancy[p] >= 7'(ring_delay);
-      take[p]      = advance[p] && prefetch_valid[p] && (consuming[p] ? deficit[p] == '0 : start[p]);
+      start[p]     = !consuming[p] && occupancy[p] >= 7'(ring_delay);
+      take[p]      = advance[p] && ring_read_enable && (consuming[p] ? deficit[p] == '0 : start[p]);
       underrun[p]  = advance[p] && consuming[p] && !take[p];
       deficit_next[p] = {1'b0, deficit[p]} - 7'(discard[p]) + 7'(underrun[p]);
     end
@@ -92,67 +83,48 @@ module regen_window #(
   // Ring read
   // ---------------------------------------------------------------------------
 
+  // Every fetch reads its pair's oldest symbol in S0, whether or not its NCO
+  // step carries. Fetches issue one per cycle in pair order, so the read
+  // port has no other user, and the word reaches the ring's own register
+  // in S3, where the window is selected. A symbol that is only now being
+  // discarded is not read, since the read would return it.
   always_comb begin
-    read_found = 1'b0;
-    read_pair  = read_pointer;
-    for (int i = NUM_PAIRS - 1; i >= 0; i--) begin
-      candidate = {1'b0, read_pointer} + 4'(i);
-      if (candidate >= 4'(NUM_PAIRS)) begin
-        candidate = candidate - 4'(NUM_PAIRS);
-      end
-      if (need[candidate[2:0]]) begin
-        read_found = 1'b1;
-        read_pair  = candidate[2:0];
+    issue_pair  = '0;
+    issue_index = '0;
+    issue_hit   = 1'b0;
+    for (int p = 0; p < NUM_PAIRS; p++) begin
+      if (issue_select[p]) begin
+        issue_pair  = 3'(p);
+        issue_index = read_count[p][5:0];
+        issue_hit   = run && readable[p] && !discard[p];
       end
     end
   end
 
-  // The macro reads in the cycle after the request and its word is captured
-  // in the ring's own register one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_read_enable <= 1'b0;
-      read_pointer     <= '0;
-      macro_valid      <= 1'b0;
-      macro_pair       <= '0;
-      capture_valid    <= 1'b0;
-      capture_pair     <= '0;
     end else begin
-      ring_read_enable <= read_found;
-      if (read_found) begin
-        read_pointer <= (read_pair == 3'(NUM_PAIRS - 1)) ? 3'd0 : read_pair + 3'd1;
-      end
-      macro_valid   <= ring_read_enable && !discard[ring_read_address[8:6]];
-      macro_pair    <= ring_read_address[8:6];
-      capture_valid <= macro_valid && !discard[macro_pair];
-      capture_pair  <= macro_pair;
+      ring_read_enable <= issue_hit;
     end
   end
 
   // Read address register without reset, as it drives macro pins
   always_ff @(posedge clk) begin
-    ring_read_address <= {read_pair, read_count[read_pair][5:0]};
+    ring_read_address <= {issue_pair, issue_index};
   end
 
   // ---------------------------------------------------------------------------
-  // Prefetch and read count
+  // Read count
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prefetch       <= '0;
-      prefetch_valid <= '0;
-      read_count     <= '0;
+      read_count <= '0;
     end else begin
       for (int p = 0; p < NUM_PAIRS; p++) begin
         if (take[p] || discard[p]) begin
           read_count[p] <= read_count[p] + 7'd1;
-        end
-        if (take[p] || discard[p]) begin
-          prefetch_valid[p] <= 1'b0;
-        end else if (land[p]) begin
-          prefetch_valid[p] <= 1'b1;
-          prefetch[p]       <= ring_read_data;
         end
       end
     end
@@ -162,8 +134,27 @@ module regen_window #(
   // Windows and consumption state
   // ---------------------------------------------------------------------------
 
-  // The carry of a fetch is registered at the end of S0, so its window
-  // shifts at the end of S1, before the window is read at S3.
+  // The carry of a fetch is registered at the end of S0, so entries 1 to 11
+  // of its window shift at the end of S1. The new entry 0 is the ring word
+  // of S3, which the select below passes on directly and which is written
+  // into the window at the end of S3. A pair's next S1 comes at least
+  // NUM_PAIRS cycles later, so no other fetch sees entry 0 in between.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_s2 <= 1'b0;
+      shift_s3 <= 1'b0;
+      take_s2  <= 1'b0;
+      take_s3  <= 1'b0;
+    end else begin
+      shift_s2 <= run && |advance;
+      shift_s3 <= run && shift_s2;
+      take_s2  <= |take;
+      take_s3  <= take_s2;
+    end
+  end
+
+  assign entry_new = take_s3 ? ring_read_data : 12'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window <= '0;
@@ -171,7 +162,9 @@ module regen_window #(
       for (int p = 0; p < NUM_PAIRS; p++) begin
         if (advance[p]) begin
           window[p][11:1] <= window[p][10:0];
-          window[p][0]    <= take[p] ? prefetch[p] : 12'd0;
+        end
+        if (shift_s3 && select[p]) begin
+          window[p][0] <= entry_new;
         end
       end
     end
@@ -265,7 +258,8 @@ module regen_window #(
     if (!rst_n) begin
       symbols <= '0;
     end else begin
-      symbols <= selected;
+      symbols[11:1] <= selected[11:1];
+      symbols[0]    <= shift_s3 ? entry_new : selected[0];
     end
   end
 

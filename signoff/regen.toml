@@ -30,6 +30,11 @@ gds   = "$results/6_final.gds"
 figure = "bench_min_resume_egress_msps"
 min    = 99.5
 
+# Egress after a start without a drain, held to the same limit
+[[goal]]
+figure = "bench_min_restart_egress_msps"
+min    = 99.5
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
@@ -84,9 +89,10 @@ from   = ["u_*_fifo.*_q"]
 reason = "Gray pointers of the crossing FIFOs, named by pattern because synthesis keeps the top bit of each pointer under either its binary or its Gray register"
 
 [[crossing]]
-scheme = "synchroniser"
-from   = ["u_regs.lat_req*", "u_slope.lat_ack", "ctrl_run"]
-reason = "RES_LATENCY request and acknowledge toggles, and CTRL.RUN into clk_smp, where it only clears the sign history"
+scheme   = "synchroniser"
+from     = ["u_regs.lat_req*", "u_slope.lat_ack", "ctrl_run"]
+gated_by = ["rst_core_n", "rst_smp_n", "scan_mode"]
+reason   = "RES_LATENCY request and acknowledge toggles, and CTRL.RUN into clk_smp, where it clears the sign history and, with the reset ports, holds both crossing FIFOs in reset while it is 0"
 
 [[crossing]]
 scheme = "qualified"

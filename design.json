@@ -82,7 +82,7 @@
       "+test=axi +seed=7",
       "+test=latency +case=latency14 +seed=8 +smp_drift_ppm=2000 +then=resume_paced +then_case=hold +then2=restart_free +then2_case=hold",
       "+test=scan +case=workload +seed=9 +samples=120 +then=resume_race +then_case=hold +then2=restart_gap +then2_case=hold",
-      "+test=backlog +case=rolloff1 +seed=10 +samples=200 +then=mute +then_case=mute"
+      "+test=backlog +case=rolloff1 +seed=10 +samples=200 +then=mute +then_case=mute +then2=symbol_deadline +then2_case=hold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,6 +58,7 @@ module regen_tb;
   localparam int CMP_ROWS     = 3;
   localparam int CMP_MUTE     = 4;
   localparam int CMP_MARK     = 5;
+  localparam int CMP_DEADLINE = 6;
 
   localparam logic [31:0] OWED_RESIDUAL = {16'sd2000, 16'sd0};
 
@@ -595,6 +596,21 @@ module regen_tb;
   logic [31:0] carry_value  [NUM_PAIRS][CARRY_DEPTH];
   logic [31:0] carry_sample [NUM_PAIRS][CARRY_DEPTH];
 
+  // Symbols timed against the earliest S0 of the fetch that uses them
+  // (section Symbols at their deadline), and each symbol's acceptance edge
+  bit          deadline_on;
+  int          deadline_edge;
+  int          deadline_last;
+  int          deadline_trials;
+  int          deadline_lead  [NUM_PAIRS];
+  int          deadline_extra [NUM_PAIRS];
+  int          deadline_band  [NUM_PAIRS];
+  int          deadline_from  [NUM_PAIRS][3];
+  int          deadline_to    [NUM_PAIRS][3];
+  int          advance_fetch  [MAX_PER_PAIR];
+  int          symbol_edge    [NUM_PAIRS][MAX_PER_PAIR];
+  bit          symbol_late    [NUM_PAIRS][MAX_PER_PAIR];
+
   function automatic logic [7:0] row_index(input int fetch);
     logic [31:0] phase;
     phase = 32'(longint'(fetch + 1) * longint'(rate_nom));
@@ -732,6 +748,16 @@ module regen_tb;
           mismatches++;
           fail($sformatf("sample %0d (pair %0d, fetch %0d) %s: got %h, case %h", index, pair, index / NUM_PAIRS,
                          is_new ? "not muted" : (sample == other ? "muted" : "differs"), sample, expected));
+        end
+      end
+
+      // window from the symbols that met their deadline
+      CMP_DEADLINE: begin
+        expected = window_sample(index % NUM_PAIRS, index / NUM_PAIRS, rate_nom, 1'b1);
+        if (sample != expected) begin
+          mismatches++;
+          fail($sformatf("trial %0d: sample %0d (pair %0d, fetch %0d): got %h expected %h", deadline_trials, index,
+                         index % NUM_PAIRS, index / NUM_PAIRS, sample, expected));
         end
       end
       default: ;
@@ -965,10 +991,13 @@ module regen_tb;
 
     // symbol accepted at the edge just passed
     if (dec_take_q) begin
-      if (dec_pair_q < NUM_PAIRS)
+      if (dec_pair_q < NUM_PAIRS) begin
+        if (dec_next[dec_pair_q] < MAX_PER_PAIR)
+          symbol_edge[dec_pair_q][dec_next[dec_pair_q]] = core_edges;
         dec_next[dec_pair_q]++;
-      else
+      end else begin
         dec_strays++;
+      end
       sym_valid = 1'b0;
     end
 
@@ -1003,7 +1032,7 @@ module regen_tb;
       sym_q     = 6'(stray_next());
     end
     if (!sym_valid && dec_on && !dec_hold) begin
-      pair = dec_eligible();
+      pair = deadline_on ? deadline_pick() : dec_eligible();
       if (pair >= 0) begin
         sym_valid = 1'b1;
         sym_pair  = 3'(pair);
@@ -4907,6 +4936,377 @@ module regen_tb;
   endtask
 
   // ==========================================================================
+  // Symbols at their deadline
+  // ==========================================================================
+
+  // Every trial starts from empty rings at RATE_NOM 0xFC00_0000, where a
+  // pair advances at 63 of 64 fetches, and with RES_LATENCY 15, whose credit
+  // window of 114 fetches issues at up to one fetch per cycle and holds
+  // every compared sample. The loops are held. Fetch n has its S0 no
+  // earlier than the fourth edge after the RUN handshake plus n, which
+  // places each symbol against the four-edge rule without a view inside the
+  // block. Symbols of pairs without a lead go at that limit or a few edges
+  // before it, pairs with a lead keep 1 to 12 symbols ahead, and pauses of
+  // 6 to 24 cycles leave symbols late. The outputs then follow from the rows
+  // and from which symbols met their deadline.
+  localparam logic [31:0] DEADLINE_RATE    = 32'hFC00_0000;
+  localparam int          DEADLINE_LATENCY = 15;
+  localparam int          DEADLINE_TRIALS  = 32;
+  localparam int          DEADLINE_SYMBOLS = 64;
+
+  int          deadline_exact;
+  int          deadline_certain;
+  int          deadline_undecided;
+  int          deadline_judged;
+  int          deadline_failed;
+  logic [11:0] deadline_saved [NUM_PAIRS][DEADLINE_SYMBOLS];
+
+  function automatic int deadline_fetch(input int pair, input int symbol);
+    return NUM_PAIRS * advance_fetch[symbol] + pair;
+  endfunction
+
+  function automatic bit deadline_used(input int pair, input int symbol);
+    return symbol < dec_next[pair] && symbol_edge[pair][symbol] <= deadline_edge + deadline_fetch(pair, symbol);
+  endfunction
+
+  // Earliest deadline first among the pairs whose next symbol is due, none
+  // of them in one of its pauses. A pair without a lead aims at its
+  // deadline less deadline_extra edges, and one with a lead about
+  // deadline_lead advances ahead. A symbol past its deadline goes out as
+  // zero, so that its window entry is zero whether or not its advance still
+  // counts it, and it is marked when the converter has taken its fetch's
+  // sample. The last late symbol before a pair is back in time waits until
+  // deadline_band edges past its deadline, which puts it in the edges where
+  // the rule leaves the count open.
+  function automatic int deadline_pick();
+    int pick;
+    int key;
+    int best;
+    int next_edge;
+    int symbol;
+    int fetch;
+    int limit;
+    int target;
+    bit paused;
+
+    pick      = -1;
+    best      = NEVER;
+    next_edge = core_edges + 1;
+    if (!sym_ready)
+      return -1;
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      symbol = dec_next[pair];
+      if (symbol + 1 >= pair_total[pair] || symbol + 1 >= DEADLINE_SYMBOLS)
+        continue;
+      fetch  = deadline_fetch(pair, symbol);
+      limit  = deadline_edge + fetch;
+      paused = 1'b0;
+      for (int slot = 0; slot < 3; slot++)
+        paused |= next_edge - deadline_edge >= deadline_from[pair][slot]
+                  && next_edge - deadline_edge < deadline_to[pair][slot];
+      if (fetch > deadline_last || paused)
+        continue;
+
+      // slack to the deadline, then late symbols ahead of any lead
+      if (next_edge <= limit) begin
+        target = limit - (deadline_lead[pair] > 0 ? NUM_PAIRS * deadline_lead[pair] : deadline_extra[pair]);
+        key    = next_edge >= target ? limit - next_edge : NEVER;
+      end else if (next_edge <= deadline_edge + deadline_fetch(pair, symbol + 1)) begin
+        key = next_edge >= limit + deadline_band[pair] ? 1 : NEVER;
+      end else begin
+        key = 4;
+      end
+      if (key < best) begin
+        pick = pair;
+        best = key;
+      end
+    end
+
+    if (pick >= 0 && next_edge > deadline_edge + deadline_fetch(pick, dec_next[pick])) begin
+      pair_symbol[pick][dec_next[pick]] = 12'h000;
+      symbol_late[pick][dec_next[pick]] = taken > deadline_fetch(pick, dec_next[pick]);
+    end
+    return pick;
+  endfunction
+
+  // Sample of one fetch from the case's rows and the window that the
+  // consumption rule leaves: every symbol used, or when timed only those
+  // that met their deadline, with zeros in place of the others.
+  function automatic logic [35:0] window_sample(input int pair, input int fetch, input logic [31:0] rate,
+                                                input bit timed);
+    longint       steps;
+    logic [31:0]  phase;
+    logic [143:0] taps;
+    int           advances;
+    int           symbol;
+    int           tap;
+    int           sum_i;
+    int           sum_q;
+    int           out_i;
+    int           out_q;
+
+    steps    = longint'(fetch + 1) * longint'(rate);
+    phase    = steps[31:0];
+    advances = int'(steps >>> 32);
+    taps     = coef_mem[{case_ctrl[1], phase[31] ? ~phase[30:23] : phase[30:23]}];
+    sum_i    = 0;
+    sum_q    = 0;
+    for (int k = 0; k < 12; k++) begin
+      symbol = advances - 1 - k;
+      if (symbol < 0 || symbol >= MAX_PER_PAIR || (timed && !deadline_used(pair, symbol)))
+        continue;
+      tap    = int'($signed(taps[12 * (phase[31] ? 11 - k : k) +: 12]));
+      sum_i += tap * int'($signed(pair_symbol[pair][symbol][11:6]));
+      sum_q += tap * int'($signed(pair_symbol[pair][symbol][5:0]));
+    end
+    out_i = (sum_i + 1) >>> 1;
+    out_q = (sum_q + 1) >>> 1;
+    out_i = out_i > 32767 ? 32767 : (out_i < -32768 ? -32768 : out_i);
+    out_q = out_q > 32767 ? 32767 : (out_q < -32768 ? -32768 : out_q);
+    return {1'b0, 3'(pair), 16'(out_i), 16'(out_q)};
+  endfunction
+
+  // One start. Half the trials run one pair without a lead next to a pair
+  // with a lead while the other four starve, a quarter pause every decoder
+  // together once, and a quarter pause each pair on its own.
+  task automatic deadline_trial(input logic [31:0] ctrl);
+    logic [31:0] flags;
+    logic [31:0] status;
+    logic [7:0]  expected;
+    logic [7:0]  judged;
+    realtime     limit_time;
+    int          ring;
+    int          kind;
+    int          first;
+    int          offset;
+    int          shared;
+    int          span;
+    int          from;
+    int          length;
+    int          start;
+    int          taken_all;
+    int          fetches;
+    int          fetch;
+    int          preload [NUM_PAIRS];
+    bit          certain;
+    bit          undecided;
+    bit          filled;
+
+    // settings
+    deadline_trials++;
+    ring   = random_range(2, 8);
+    kind   = random_range(0, 3);
+    first  = random_range(0, NUM_PAIRS - 1);
+    offset = random_range(0, DEADLINE_SYMBOLS - 1);
+    shared = random_range(8, 35);
+    span   = random_range(6, 24);
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      for (int index = 0; index < DEADLINE_SYMBOLS; index++)
+        pair_symbol[pair][index] = deadline_saved[pair][(index + offset) % DEADLINE_SYMBOLS];
+      deadline_lead[pair]  = random_range(0, 2) == 0 ? random_range(1, 12) : 0;
+      deadline_extra[pair] = random_range(0, 3) == 0 ? random_range(1, 4) : 0;
+      deadline_band[pair]  = random_range(1, 3);
+      for (int slot = 0; slot < 3; slot++) begin
+        from   = kind == 2 && slot == 0 ? shared : random_range(8 + 35 * slot, 35 + 35 * slot);
+        length = kind == 2 && slot == 0 ? span : (random_range(0, 2) == 0 ? 0 : random_range(6, 24));
+        deadline_from[pair][slot] = from;
+        deadline_to[pair][slot]   = from + length;
+      end
+      if (kind < 2 && pair == first) begin
+        deadline_lead[pair]  = 0;
+        deadline_extra[pair] = 0;
+      end else if (kind < 2 && pair == (first + 1) % NUM_PAIRS) begin
+        deadline_lead[pair] = random_range(1, 12);
+      end else if (kind < 2) begin
+        deadline_lead[pair]    = 0;
+        deadline_from[pair][0] = 0;
+        deadline_to[pair][0]   = NEVER;
+      end
+      preload[pair] = ring + deadline_lead[pair];
+    end
+
+    // rings emptied by a core reset with RUN clear
+    deadline_on = 1'b0;
+    conv_on     = 1'b0;
+    ready_mode  = READY_LOW;
+    dec_hold    = 1'b1;
+    reg_write(REG_CTRL, ctrl);
+    reg_write(REG_RING_DELAY, 32'(ring));
+    rst_core_n = 1'b0;
+    core_cycles(4);
+    dec_restart = 1'b1;
+    #(110.0);
+    rst_core_n = 1'b1;
+    core_cycles(4);
+
+    // RING_DELAY symbols or more, so every pair consumes from its first advance
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      dec_pair_cap[pair] = preload[pair];
+    dec_limit  = 0;
+    dec_hold   = 1'b0;
+    dec_on     = 1'b1;
+    limit_time = $realtime + 5000.0;
+    do begin
+      core_cycles(1);
+      filled = 1'b1;
+      for (int pair = 0; pair < NUM_PAIRS; pair++)
+        filled &= (dec_next[pair] >= preload[pair]);
+      if ($realtime > limit_time) begin
+        fail("symbol deadline: rings not filled before RUN");
+        finish_run();
+      end
+    end while (!filled);
+    dec_hold = 1'b1;
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      dec_pair_cap[pair] = NEVER;
+
+    // The converter takes the credit window's samples and returns the
+    // residuals that it owes for them, which release GRANT_LEAD more fetches
+    // of each pair, so the fetches that issue are known.
+    taken_all = NUM_PAIRS * (res_latency + GRANT_LEAD);
+    fetches   = taken_all + NUM_PAIRS * GRANT_LEAD;
+    converter_restart();
+    compare_mode  = CMP_DEADLINE;
+    res_on        = 1'b1;
+    res_zero      = 1'b1;
+    res_zero_base = 0;
+    res_craft.delete();
+    ready_mode    = READY_HIGH;
+    conv_on       = 1'b1;
+    stop_at       = taken_all;
+    deadline_last = fetches - 1;
+
+    // RUN on a known edge, decoder timed from it
+    start = cfg_edges + 4;
+    fork
+      write_at_edge(REG_CTRL, ctrl | CTRL_RUN, start);
+      begin
+        wait (cfg_edges == start);
+        #1.0;
+        deadline_edge = core_edges;
+        deadline_on   = 1'b1;
+        dec_hold      = 1'b0;
+      end
+    join
+    wait_taken(taken_all, 100);
+    core_cycles(64);
+    dec_hold = 1'b1;
+
+    // An underrun flag is expected where a symbol missed its deadline and
+    // was sent after its fetch's sample or not at all. A late symbol sent
+    // before that may still have counted, so such a pair is judged only if
+    // it also has a certain underrun.
+    expected = 8'h00;
+    judged   = PAIR_MASK;
+    for (int pair = 0; pair < NUM_PAIRS; pair++) begin
+      certain   = 1'b0;
+      undecided = 1'b0;
+      for (int symbol = 0; symbol < DEADLINE_SYMBOLS; symbol++) begin
+        fetch = deadline_fetch(pair, symbol);
+        if (fetch >= fetches)
+          break;
+        if (symbol < dec_next[pair] && symbol_edge[pair][symbol] == deadline_edge + fetch)
+          deadline_exact++;
+        if (deadline_used(pair, symbol))
+          continue;
+        if (symbol >= dec_next[pair] || symbol_late[pair][symbol]) begin
+          certain = 1'b1;
+          deadline_certain++;
+        end else begin
+          undecided = 1'b1;
+          deadline_undecided++;
+        end
+      end
+      expected[pair] = certain;
+      judged[pair]   = certain || !undecided;
+      deadline_judged += judged[pair];
+    end
+    reg_read(REG_FLAGS, flags);
+    reg_read(REG_STATUS, status);
+    if (((flags[7:0] ^ expected) & judged) != 8'h00)
+      fail($sformatf("trial %0d: FLAGS underrun %h, expected %h (pairs judged %h)", deadline_trials, flags[7:0],
+                     expected, judged));
+    if (status[15:8] != PAIR_MASK)
+      fail($sformatf("trial %0d: STATUS consuming %h, expected %h", deadline_trials, status[15:8], PAIR_MASK));
+
+    deadline_on  = 1'b0;
+    conv_on      = 1'b0;
+    res_on       = 1'b0;
+    res_zero     = 1'b0;
+    ready_mode   = READY_LOW;
+    compare_mode = CMP_NONE;
+  endtask
+
+  task automatic run_symbol_deadline();
+    logic [31:0] ctrl;
+    longint      steps;
+    int          differ;
+    int          count;
+    int          compared;
+
+    if (has_release || has_mute || !case_ctrl[2]) begin
+      fail("symbol deadline needs a LOOP_HOLD case with every symbol preloaded");
+      finish_run();
+    end
+
+    // the bench's window model against the case
+    differ = 0;
+    for (int index = 0; index < NUM_PAIRS * num_samples; index++)
+      if (window_sample(index % NUM_PAIRS, index / NUM_PAIRS, rate_nom, 1'b0) != exp_mem[index])
+        differ++;
+    if (differ != 0) begin
+      fail($sformatf("window model differs from case %s in %0d of %0d samples", case_name, differ,
+                     NUM_PAIRS * num_samples));
+      return;
+    end
+    for (int pair = 0; pair < NUM_PAIRS; pair++)
+      for (int index = 0; index < DEADLINE_SYMBOLS; index++)
+        deadline_saved[pair][index] = pair_symbol[pair][index];
+
+    // RUN cleared before RES_LATENCY changes, and TIMEOUT at its maximum so
+    // that no fetch issues open loop after the window
+    rate_nom       = DEADLINE_RATE;
+    res_latency    = DEADLINE_LATENCY;
+    timeout_cycles = 65535;
+    ctrl           = (case_ctrl & CTRL_ROLL) | CTRL_HOLD;
+    reg_write(REG_CTRL, ctrl);
+    program_case(1'b0);
+    reg_write(REG_REF_MUTE, 32'h0);
+    resume_rows();
+
+    // fetch of each advance, the same in every pair
+    count = 0;
+    for (int fetch = 0; count < MAX_PER_PAIR; fetch++) begin
+      steps = longint'(rate_nom) * longint'(fetch + 1);
+      if ((steps >>> 32) > longint'(count)) begin
+        advance_fetch[count] = fetch;
+        count++;
+      end
+    end
+
+    deadline_trials    = 0;
+    deadline_exact     = 0;
+    deadline_certain   = 0;
+    deadline_undecided = 0;
+    deadline_judged    = 0;
+    deadline_failed    = 0;
+    compared           = 0;
+    for (int trial = 0; trial < DEADLINE_TRIALS; trial++) begin
+      count = errors;
+      deadline_trial(ctrl);
+      compared += taken;
+      if (errors != count)
+        deadline_failed++;
+    end
+    note($sformatf("symbol deadline: %0d trials, %0d failed, %0d samples compared, %0d symbols at their deadline",
+                   deadline_trials, deadline_failed, compared, deadline_exact));
+    note($sformatf("symbol deadline: %0d zeros certain, %0d undecided, underrun flags judged for %0d of %0d pairs",
+                   deadline_certain, deadline_undecided, deadline_judged, NUM_PAIRS * deadline_trials));
+    if (deadline_exact == 0 || deadline_certain == 0 || deadline_undecided == 0)
+      fail("symbol deadline: no symbol at its deadline, or no late symbol of either kind");
+  endtask
+
+  // ==========================================================================
   // Run dispatch
   // ==========================================================================
 
@@ -4949,6 +5349,7 @@ module regen_tb;
   initial begin wait (then2_go); if (test_name == "restart_gap")    begin run_restart_gap();    run_done = 1'b1; end end
   initial begin wait (then2_go); if (test_name == "restart_mute")   begin run_restart_mute();   run_done = 1'b1; end end
   initial begin wait (then2_go); if (test_name == "restart_resets") begin run_restart_resets(); run_done = 1'b1; end end
+  initial begin wait (then2_go); if (test_name == "symbol_deadline") begin run_symbol_deadline(); run_done = 1'b1; end end
 
   // ==========================================================================
   // Main
@@ -5051,6 +5452,8 @@ module regen_tb;
     dec_only       = -1;
     dec_plan_pair  = -1;
     dec_plan_edge  = 0;
+    deadline_on    = 1'b0;
+    deadline_trials = 0;
     core_edges     = 0;
     saturated      = 0;
     for (int pair = 0; pair < NUM_PAIRS; pair++)
@@ -5137,7 +5540,8 @@ module regen_tb;
                             "reset_all", "axi", "latency", "scan", "backlog"})
         || !(then_test inside {"", "mute", "mute_traffic", "mute_resets", "mute_smp_reset", "resume_free",
                                "resume_steps", "resume_mute", "resume_resets", "resume_paced", "resume_race"})
-        || !(then2_test inside {"", "restart_free", "restart_gap", "restart_mute", "restart_resets"})
+        || !(then2_test inside {"", "restart_free", "restart_gap", "restart_mute", "restart_resets",
+                                "symbol_deadline"})
         || (then2_test != "" && then_test == "")) begin
       fail({"unknown test ", test_name, " ", then_test, " ", then2_test});
       finish_run();

@@ -464,3 +464,81 @@ stream, at every phase. Not reviewed in the same depth: the reset point of
 do, and the fetches of unwritten rows that the fixed bench still makes in
 runs 1, 2, 4, 8 and 11 (234 of the review's 576 runs), all of which pass.
 They are traced in part in verification section 11.4.
+
+8 Review of release 2.2
+=======================
+
+Release 2.2 changes how the windows take their symbols. Each pair had a
+one-symbol prefetch register, refilled through the ring's single read port
+by a round-robin arbiter, and a refill could wait behind other pairs'
+refills long enough that an advance which specification section 3.2
+covers found the register empty. Each fetch now reads its pair's oldest
+symbol in its own S0 and the word reaches entry 0 of the window in S3
+(specification section 7). The change was reviewed from the specification
+and the RTL. The review worked the cases below edge by edge and ran its own
+probe, which joins the ingress, ring and window RTL with the kit's SRAM
+model and a copy of the scheduler's issue order, and checks every advance
+against section 3.2: 80 seeds of 300,000 cycles each at 6 and at 8 pairs,
+with random stops, core and FIFO resets, ``RING_DELAY`` 1, 2, 63 and
+random, and random symbol rates. The probe passed on the new RTL and failed
+on the old one (pair 5 missed a symbol accepted four edges before its S0,
+at 8 pairs). Cases X1 to X8 found no fault, X9 is a point that the RTL
+change took up, and X10 and X11 are points where the documents or the
+bench differ from the RTL.
+
+=====  ========  ====================================  ====================================  ====================================
+Case   Severity  Failing case                          Fix                                   Test or run
+=====  ========  ====================================  ====================================  ====================================
+X1     none      A symbol accepted exactly four edges  None. The symbol is read in S0 and    ``symbol_deadline``, review probe,
+                 before S0, and one, two or three      taken in S1, and the word read is     ``window-proof``
+                 edges before, which may count.        the one consumed, since only a
+                                                       discard could move the read count
+                                                       and a discard blocks the read.
+X2     none      A late symbol discarded in the S0     None. The read is not made, S1 takes  review probe, ``window-proof``
+                 of its pair's fetch, with the next    a zero as for an empty ring, and the
+                 symbol due.                           next symbol was accepted at S0 or
+                                                       later, which the rule leaves open.
+X3     none      The start at ``RING_DELAY`` 1 and     None                                  review probe, ``reset_core``
+                 63, and the deficit limit of 63.
+X4     none      A stop at each of S0 to S3 of a       None. Entries 1 to 11 shift and the   review probe, restart tests
+                 fetch that carries, and a core        fill marks clear as before, and
+                 reset.                                entry 0 is written only while
+                                                       ``RUN`` stays set.
+X5     none      Write and read of one ring address    None. A read comes two edges after    review probe, no collision seen
+                 at one edge.                          the write, and an entry is rewritten
+                                                       only after it has been read.
+X6     none      ``NUM_PAIRS`` 8, and a pair's next    None at the stated reset lengths. A   review probe at 8 pairs,
+                 S1 before the previous fetch's S3.    pair's next S1 comes at least         ``window-proof`` at 8 pairs
+                                                       ``NUM_PAIRS`` cycles later, and
+                                                       after a reference FIFO reset at
+                                                       least 11.
+                                                       Only a reset pulse of one clk_core
+                                                       cycle, which section 4.2 does not
+                                                       allow, could overwrite entry 0.
+X7     none      ``OCCUPANCY`` and ``sym_ready``.      None. The read count moves at the     ``workload``, ``underrun``
+                                                       same edges as before.
+X8     none      Timing of the new paths.              None. The read request is 9 cells     r19 sign-off
+                                                       and the entry-0 select 2 in the unit
+                                                       alone, against 14 for the arbiter
+                                                       that was removed.
+X9     low       The first form read the ring in       The read is also conditioned on       r19
+                 every cycle in which the next pair    ``RUN``.
+                 held a symbol, also while ``RUN``
+                 was 0, about 2.3 mW at the typical
+                 corner.
+X10    low       Specification section 7 and a         The stage table and verification      none
+                 sentence of verification section 3    section 3 were corrected.
+                 still described the old timing (a
+                 symbol one edge later failed the
+                 RTL).
+X11    low       Section 3.2 discards late symbols at  None. Section 3.2 is kept as it is.   none
+                 each advance, and the RTL as soon as  The two agree while symbols arrive
+                 they arrive. Symbols that arrive      before the advance that needs them,
+                 late and are discarded before a stop  which is the condition that the
+                 are gone at the next start, where     section states.
+                 the section's rule would still hold
+                 them.
+=====  ========  ====================================  ====================================  ====================================
+
+The review did not cover the merge of release 2.1's start without a drain
+into the RTL, which section 6 reviewed as a patch and which is unchanged.

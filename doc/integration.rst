@@ -20,8 +20,9 @@ interface description, and the floorplan and clocks in the implementation
 plan.
 
 The layout figures below are from runs r05, r07 and r08 (release 1.1),
-and release 2.0 keeps the same pins, supply straps and clock structure
-(run r16, ``runs/r16_release20.rst``). The figures were measured either
+and releases 2.0 and 2.2 keep the same pins, supply straps and clock
+structure (runs r16 and r19, ``runs/r16_release20.rst`` and
+``runs/r19_release22.rst``). The figures were measured either
 on the flow's final database (the base variant) or on the ECO stage's
 output (the ECO variant, which the sign-off configuration reads, and which
 equals the base variant in r07 and r08). Each figure names its run. The
@@ -576,8 +577,9 @@ gates whose other inputs come from ``scan_mode``, ``scan_en`` or a tie
 cell. A gate that enables ``scan_out`` with ``scan_mode`` therefore changes
 neither file, and the self-test puts such a gate ahead of every scan
 output in a copy of the database to show it. On r05 the eight chains hold
-829 or 830 flip-flops and two lockup latches, and on release 2.0 (r16) 851
-or 852 flip-flops and two lockup latches. The port buffers of the ECO
+829 or 830 flip-flops and two lockup latches, on release 2.0 (r16) 851
+or 852 flip-flops and two lockup latches, and on release 2.2 (r19) 841 or
+842 flip-flops and two lockup latches. The port buffers of the ECO
 stage lie between the chain ends and the ports. The 48 spare flip-flops of
 release 2.0 are on no chain (plan section 10).
 
@@ -649,6 +651,9 @@ Release  Commit       Change                                     Run            
                       release 2.0's spare cells                                   check, base layers frozen;
                                                                                   bench miss found after
                                                                                   sign-off (section 9.6)
+2.2      ``8f604d2``  every covered symbol taken (ring read in   r19              SIGNOFF PASS, every own
+                      each fetch's S0), 2.1's start without a                     check
+                      drain in the RTL, new layout from RTL
 =======  ===========  =========================================  ===============  =============================
 
 9.1 Release 1.0
@@ -791,3 +796,38 @@ high through its own reset loses a residual for each sample that it takes
 then, and the pair stays one sample short until the next start, the next
 reset of either crossing FIFO or the pair's next open-loop fetch
 (specification section 3.6).
+
+9.7 Release 2.2
+---------------
+
+Release 2.2 repairs the symbol windows. In releases 1.0 to 2.1 each pair
+refilled a one-symbol prefetch register through the ring's single read
+port, and when several pairs refilled at once a refill could come too late
+for an advance that specification section 3.2 covers. The pair then took a
+zero with a false underrun, discarded the due symbol as late, and sent
+twelve wrong samples. It was seen mostly at rates near one symbol per fetch
+(``RATE_NOM`` 0xFC00_0000) after decoder pauses. In release 2.2 each fetch
+reads its own symbol in its S0 (specification section 7), so every symbol
+accepted four or more clk_core edges before the S0 of the fetch that needs
+it is taken. ``ID`` reads 0x5247_4E38, and the register map and the rules
+of use are those of release 2.1.
+
+Release 2.2 is built from RTL with release 2.1's start without a drain in
+its RTL and constraints, on the floorplan, pins, power grid and clock
+structure of release 2.0, so every cell may differ from release 2.1 and
+the abstract and timing views must be taken again. Release 2.1's
+metal-only change (``eco/restart``) no longer applies to the sources. It
+is kept as the record of that change and runs at ``8df45cd`` with ``make
+signoff`` and then ``make change-signoff change-handoff CHANGE=restart``.
+
+Run r19 (``runs/r19_release22.rst``) built release 2.2 in a fresh clone
+with an empty build folder and ended in SIGNOFF PASS with every own check
+passing, setup +0.147 ns, hold +0.080 ns, clk_smp skew 0.589 ns and
+insertion 2.454 ns, and ``signoff run --release`` gave SIGNOFF PASS.
+``make handoff`` built and read back every view. The abstract has release
+2.0's size, notch and 223 signal pins on the same edges, and the eight
+chains hold 841 or 842 flip-flops, so ``regen.chains``, ``regen.scandef``
+and ``regen.scan`` of release 2.2 replace the earlier ones. The flow places
+the 324 spare cells by the rule of release 2.0 (plan section 10), and none
+is used.
+

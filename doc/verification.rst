@@ -378,7 +378,8 @@ Specification                          Checked by
                                        ``pauses``, ``underrun``
 3.2 Consumption, underrun, deficit     ``underrun``, ``reset_cfg``,
                                        ``reset_core`` (symbols four edges
-                                       before S0), model self-test
+                                       before S0), ``symbol_deadline``
+                                       (section 12), model self-test
 3.3 NCO                                every bit-exact run, model self-test
 3.4 Coefficients and filter            every bit-exact run, ``coef``,
                                        ``reset_all`` (saturation), model
@@ -437,6 +438,10 @@ checked in part.
 
 7 Status
 ========
+
+Release 2.2 was signed off in run r19 with the bench of section 12, and
+the figures of that run are given there. The rest of this section holds
+the results of the first sign-off.
 
 After release 2.1 was signed off, a sweep of the bench over other seeds
 found that the benches of releases 2.0 and 2.1 failed at most converter
@@ -1302,3 +1307,84 @@ were not traced.
 
 Not tested: a sweep of the reset point of ``rst_cfg_n`` or ``rst_smp_n``
 alone beyond the seeds.
+
+12 Symbols at their deadline (release 2.2)
+==========================================
+
+12.1 Test
+---------
+
+``symbol_deadline`` is the third test of the ``backlog`` run
+(``+then2=symbol_deadline +then2_case=hold``). It holds the windows to the
+four-edge rule of specification section 3.2 from the ports alone, because
+the bench never looks inside the block and also runs on netlists. Each of
+its 32 trials starts from empty rings after a core reset, with
+``LOOP_HOLD`` set, ``RATE_NOM`` 0xFC00_0000 (a carry at 63 of 64 fetches),
+``RING_DELAY`` 2 to 8 and ``RES_LATENCY`` 15. The credit window of that
+latency is 114 fetches, issued at up to one a cycle, and fetch ``n`` has
+its S0 no earlier than the fourth clk_core edge after the ``RUN`` write
+handshake plus ``n`` (interface section 2.2). That bound places every
+symbol against the rule without a view of the scheduler.
+
+Each pair is loaded with at least ``RING_DELAY`` symbols, so it consumes
+from its first advance. Pairs without a lead then get each symbol exactly
+four edges before the earliest S0 of the fetch that uses it, or a few
+edges before. Other pairs keep 1 to 12 symbols ahead. Pauses of 6 to 24
+cycles, of all decoders together or of single pairs, leave symbols late,
+and a late symbol is sent as zero, so that its window entry is zero
+whether or not its advance still counts it. The converter takes all 114
+samples of the window and returns the 24 residuals that release 24 more
+fetches.
+
+Every sample is compared with a window model of the bench, which computes
+the NCO steps, rows, mirror, rounding and saturation from the symbols that
+met their deadline. The model is checked at the start of every run against
+the 3,600 samples of the ``hold`` case. The underrun flags are compared
+where the rule decides them (106 to 111 of the 192 pair trials of a run)
+and left unjudged where a late zero may still have counted.
+
+12.2 Results
+------------
+
+The results are listed below. The RTL of release 2.1 was taken with the
+``ID`` of release 2.2, so that only the windows differ.
+
+===========================  ====================  ==============================
+Check                        RTL                   Result
+===========================  ====================  ==============================
+``backlog`` alone, seeds 1   release 2.1 windows   fails 64 of 64 runs, by the
+to 32, both periods                                fifth trial at the latest
+                                                   (seed 10: sample 73 of pair 1,
+                                                   fetch 12, got ``11f140ecc``,
+                                                   expected ``11e600f80``)
+the same                     release 2.2           passes 64 of 64
+``make bench-sweep``         release 2.2           768 of 768
+sign-off, r19                release 2.2           bench 18 of 18, gatesim 24 of
+                                                   24, coverage 100% of lines
+                                                   (937) and 99.7% of branches
+                                                   (384 of 385), mutants 29 of
+                                                   30 and 18 of 20
+===========================  ====================  ==============================
+
+The test passed on two scratch copies of the RTL that refill in time by
+other means (a refill one edge after the ring write, and a refill exactly
+four edges ahead without arbitration) and failed every trial on the
+second copy made one cycle slower, so it sits on the rule's boundary. The
+``backlog`` run takes 0.7 s. The mutant survivors are those of section 7.
+Section 6.4's loop bound and the stages of specification section 7 are
+unchanged by the windows, which now take their symbol in S3.
+
+12.3 Not covered
+----------------
+
+The test is tight only inside the credit window, where the specification
+bounds each S0 from below. In the residual-gated state it gives no exact
+S0, so the long pauses (up to 120 cycles) at a steady state are not
+driven. The bench runs at six pairs only. The eight-pair build and random
+stops and resets around the windows were checked only by the design
+review's scratch probe (design review section 8). A bounded formal check
+of the windows was started and not finished, and it is not part of the
+project. Some earlier restart tests write ``RES_LATENCY`` while ``RUN`` is
+set under ``LOOP_HOLD``, which specification section 5 now excludes. They
+pass, but the result of such a write is not specified.
+

@@ -56,7 +56,12 @@ r16's database, stopped in its route at one short, and r17b the final form
 on that copy through a complete sign-off run. r18 is the sign-off of
 releases 2.0 and 2.1 again at ``22f993e`` with the corrected bench, on a
 copy of r17's build folder in which every flow stage was kept (2.0's row)
-and 2.1's ECO stage was built again to r17's DEF (2.1's row).
+and 2.1's ECO stage was built again to r17's DEF (2.1's row). r19a is
+a trial of release 2.2's first RTL form in the working checkout (slack
+from the flow's own estimate after global route), and r19 the clean run of
+release 2.2 from ``9d5b3a5`` through ``make signoff`` at ``8f604d2``
+(SIGNOFF PASS), in which the ECO stage repaired shift hold at the fast
+corner.
 
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================
 Run    Pairs       Stage        WNS (ns)  TNS (ns)  Hold     Overflow  DRC    Area (um2)    Record
@@ -95,4 +100,6 @@ r17a   6           ECO route    \-        \-        \-       \-        1      \-
 r17b   6           ECO (2.1)    +0.004    0         +0.055   \-        0      942,013       r17_release21.rst
 r18    6           final        +0.001    0         +0.055   0         0      942,013       r18_bench_sweep.rst
 r18    6           ECO (2.1)    +0.004    0         +0.055   \-        0      942,013       r18_bench_sweep.rst
+r19a   6           global rt.   +0.17     0         +0.07    0         \-     \-            r19_release22.rst
+r19    6           final        +0.147    0         +0.080   0         0      937,094       r19_release22.rst
 =====  ==========  ===========  ========  ========  =======  ========  =====  ============  ==========================

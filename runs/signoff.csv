@@ -1,19 +1,20 @@
 name,figure,value
 regen,bench_egress_msps,100
+regen,bench_restart_egress_msps,100
 regen,bench_resume_egress_msps,100
-regen,cell_area_um2,942013
+regen,cell_area_um2,937094
 regen,core_area_um2,3.12257e+06
 regen,die_area_um2,3.2006e+06
-regen,excepted_endpoints,1400
-regen,exceptions,36
-regen,hold_slack_ns,0.055138
+regen,excepted_endpoints,1398
+regen,exceptions,38
+regen,hold_slack_ns,0.080493
 regen,max_delays_ns,8
 regen,period_ns,8.333
-regen,power_mw,74.8915
-regen,setup_slack_ns,0.001284
-regen,synth_cells,54277
-regen,timed_endpoints,46761
-regen,wire_length_um,2.88069e+06
+regen,power_mw,73.574
+regen,setup_slack_ns,0.1473
+regen,synth_cells,53783
+regen,timed_endpoints,46164
+regen,wire_length_um,2.92029e+06
 regen-mute,bench_egress_msps,100
 regen-mute,cell_area_um2,921077
 regen-mute,core_area_um2,3.12257e+06
